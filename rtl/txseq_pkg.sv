@@ -4,7 +4,7 @@
 
 package txseq_pkg;
 
-  localparam int DIST_LATENCY = 20;
+  localparam int DIST_LATENCY = 16;
 
   localparam logic [1:0] MODE_FOCAL    = 2'd0;
   localparam logic [1:0] MODE_FMC      = 2'd1;
