@@ -1,0 +1,629 @@
+=====================================
+TXSEQ Transmit Focal-Law Sequencer
+=====================================
+
+:Block: ``txseq``
+:Process: IHP SG13G2
+:Core clock: 140 MHz (``clk``, 7.14 ns)
+:APB clock: 50 MHz (``pclk``, 20 ns)
+:RTL status: not yet frozen
+
+
+1 Design
+========
+
+TXSEQ is the transmit focal-law sequencer of a 64-element phased-array
+ultrasonic flaw detector. It turns a part surface measured by the imaging
+block into a transmit delay for each element and sends the delays to the
+pulser front end, one shot at a time. It is one flat hard macro with no
+hardened partition.
+
+The datapath works on one focal column at a time. A window of 64 stored
+surface points gives the candidate entry points for the column. The couplant
+engines compute the couplant-leg time from each of the 64 elements to each
+candidate and write it into a table of four SRAM strips. For each focal point
+of the column, the part engine computes the part-leg time from each candidate
+to the focal point into a row file of 64 entries. Sixteen lanes add the two
+legs for sixteen candidates a cycle, and a compare tree keeps the least sum
+for each element. By Fermat's principle this sum is the element's time of
+flight. The law buffer holds the element times of two laws and forms the
+delays while it drains them to the pulser on a trigger.
+
+The same engines serve two other modes. In Hadamard mode each focal point is
+a virtual source, and its law is fired as 64 shots with encoded polarities.
+In full-matrix mode each element fires alone, one shot per element.
+
+The block contains the units listed below. The cell counts are plan
+estimates and will be replaced by the figures of the first full synthesis.
+
+======================================  =============================================================  ================
+Unit                                    Function                                                       Cells (estimate)
+======================================  =============================================================  ================
+``txseq_dist_engine``                   distance and time, one result a cycle. ``COUPLANT_ENGINES``    6,500 each
+                                        copies load the table and one more fills the row file
+``txseq_table``                         four 256x64 strips, write lane masks, DOUT capture registers   1,500
+``txseq_lane`` (16)                     leg adder and row-file slice                                   3,000 in all
+``txseq_min_tree``                      16 to 1 in four registered levels, then a compare-and-hold     1,500
+                                        over four beats
+``txseq_law_buffer``                    256x32 store in two banks, per-bank state, drain               900
+``txseq_surface_store``                 stream loader and 256x32 store                                 400
+``txseq_seq``                           frame, column and focal-point sequencing                       900
+``txseq_apb_bridge``, ``txseq_regs``    APB front end in ``pclk``, registers in ``clk``                1,800
+``txseq_sample_pipe``                   two registered stages of 193 bits                              450
+======================================  =============================================================  ================
+
+With ``COUPLANT_ENGINES = 2`` the estimate is about 30,000 cells and 5,700
+flops. The parameter accepts 1 to 3. It is set after the first synthesis to
+the value that comes nearest 30,000 cells, and the CAP register reports it.
+
+The ports and registers are specified in the TXSEQ Interface Specification.
+
+
+2 Operation
+===========
+
+2.1 Focal mode
+--------------
+
+A focal frame covers a grid of ``FOC_NX`` columns by ``FOC_NZ`` rows. For
+column c the window starts at stored point base(c) (Section 3) and holds the
+64 candidates s = 0 to 63, candidate s being stored point base(c) + s. A
+candidate at or past the stored point count is masked.
+
+For focal point (c, r) and element e the block forms, for every candidate,
+the sum of the couplant-leg time from element e to candidate s (couplant
+slowness) and the part-leg time from candidate s to the focal point (part
+slowness). The element time is the least of the 64 sums, and the lowest
+candidate wins a tie. The delay of element e is the largest element time of
+the law less its own element time. Every element is enabled with polarity 0,
+and the law is fired as one shot.
+
+A stored surface holds at least one point, and candidate 0 always lies inside
+it. A law therefore never consists of masked sums alone.
+
+2.2 Hadamard mode
+-----------------
+
+Each focal point (c, r) serves as a virtual source. The element time is the
+couplant-leg time from element e to the source, and the delay is the element
+time less the least element time of the law. The surface is not used. The law
+is fired as 64 shots k = 0 to 63. In shot k, element e has polarity
+popcount(k AND e) mod 2 (1 inverts), which is row k of the 64 by 64
+Sylvester Hadamard matrix. All elements are enabled.
+
+2.3 Full-matrix mode
+--------------------
+
+A full-matrix frame is one law of 64 shots. Shot k enables element k alone,
+with zero delay and polarity 0. The surface and the geometry are not used.
+
+2.4 Laws and shots
+------------------
+
+The table below gives the content of a frame in each mode.
+
+===========  ========  =====================  ==============
+Mode         ``MODE``  Laws per frame         Shots per law
+===========  ========  =====================  ==============
+focal        0         ``FOC_NX * FOC_NZ``    1
+full-matrix  1         1                      64
+Hadamard     2         ``FOC_NX * FOC_NZ``    64
+===========  ========  =====================  ==============
+
+Laws are written in frame order, columns outer and rows inner, into the two
+banks of the law buffer, which are filled and drained alternately. A bank
+records the mode when it is opened. The drain forms each delay from the
+bank's own maximum or minimum and mode, so a law still buffered when
+``MODE`` changes is sent as it was computed. A shot starts on a trigger while
+``law_ready`` is high and is never cut short.
+
+While both banks hold laws that are not yet sent, the sequencer waits. A
+frame therefore advances only as fast as the pulser triggers shots. The frame
+ends when its last law has been written, and its last laws may still drain
+after the next frame has started.
+
+
+3 Number formats
+================
+
+The formats in the table below are bit-exact between the model, the RTL and
+the testbench. Positions are in units of 1/16384 mm before rounding and
+1/256 mm after it.
+
+=====================  ==========================================================================
+Quantity               Definition
+=====================  ==========================================================================
+Geometry registers     24-bit two's complement, 1/16384 mm (range of 512 mm either side of 0)
+Element position       px = (``ELEM_X0`` + e * ``ELEM_DX``) mod 2^24, pz likewise from ``ELEM_Z0``, ``ELEM_DZ``
+Focal position         fx = (``FOC_X0`` + c * ``FOC_DX``) mod 2^24, fz = (``FOC_Z0`` + r * ``FOC_DZ``) mod 2^24
+Rounding               q = ((p + 32) mod 2^24) >> 6, read as 18-bit two's complement
+Surface point          x and z 16-bit two's complement at 1/64 mm, used as 4x and 4z (18 bits)
+Distance               dx = Ax - Bx, dz = Az - Bz (19 bits, exact), d = floor(sqrt(dx^2 + dz^2)),
+                       radicand below 2^37, d 19 bits
+Slowness               unsigned 16 bits with 6 fraction bits, ns/mm
+Time                   t = min(65535, (d * s + 2^13) >> 14), ns
+Window base            base(c) = clamp(``WIN_BASE`` + floor(c * ``WIN_STEP`` / 256), 0, max(count - 64, 0)),
+                       with c * ``WIN_STEP`` exact and the floor an arithmetic shift by 8
+Candidate valid        base(c) + s < count
+Leg sum                couplant + part, 17 bits, masked candidate 0x1FFFF
+Compare key            {sum[16:0], s[5:0]}, so the lower candidate wins every tie
+Focal delay            min(65535, law_max - element_time[e]), law_max the largest element time
+Hadamard delay         element_time[e] - law_min, element_time 16 bits, law_min the least
+=====================  ==========================================================================
+
+No real leg sum reaches 0x1FFFF, because each leg saturates at 65,535.
+
+Positions are held at 1/16384 mm and rounded to 1/256 mm once, after the
+element or focal index has been applied. This is because an element pitch
+such as 0.6 mm is not a whole number of 1/64 mm units (38.4). Held as 38
+units, the pitch would be 0.59375 mm, and the whole-unit steps would put
+element 63 0.39 mm from its true place. At a steering angle of 20 degrees
+this is 0.13 mm of path in water, about 91 ns, against a delay budget of
+12.5 ns (Section 9). The pitch held as 9,830 units of 1/16384 mm is within
+1/32768 mm of 0.6 mm, and the single rounding leaves at most 1/512 mm in each
+coordinate.
+
+
+4 Schedule
+==========
+
+4.1 Frame and column order
+--------------------------
+
+A focal frame runs columns c = 0 to ``FOC_NX`` - 1 and, within each column,
+rows r = 0 to ``FOC_NZ`` - 1. Each column starts with the table load by the
+couplant engines and, in parallel, the part engine's fill of the row file for
+row 0. Each row then takes one compare, which writes the 64 element times
+into the open law bank. The fill for the next row overlaps the tail of the
+compare. The load for the next column starts during the last compare of the
+column, timed so that its first table write lands after the last table read.
+
+In Hadamard mode couplant engine 0 computes the 64 element times of each
+virtual source and writes them straight into the open bank. In full-matrix
+mode the sequencer opens and closes one bank.
+
+4.2 Table and row file
+----------------------
+
+The table holds the couplant-leg time of candidate s for element e in strip
+(s/4) mod 4, lane s mod 4 (bits 16 * (s mod 4) to 16 * (s mod 4) + 15),
+address 4e + s/16, where / is integer division. Each time is written with a
+16-bit lane mask.
+
+The compare takes four beats for each element. In beat b of element e all
+four strips read address 4e + b, strip k feeds lanes 4k to 4k + 3, and lane j
+receives candidate 16b + j. Lane j holds row-file entries j, 16 + j, 32 + j
+and 48 + j and adds entry 16b + j to the table time.
+
+4.3 Law period
+--------------
+
+The compare reads 16 candidates a cycle, so an element takes 4 cycles and a
+law 256. The part engine may rewrite row-file entry k only after element 63
+has read it in beat k/16. Its own latency is hidden by issuing early, so its
+64 writes start as soon as element 63's first beat has read entries 0 to 15,
+and the next compare starts when all 64 entries are written. The law period
+is built up in the table below. The turnaround figure is a plan estimate.
+
+===========================================================  ========
+Step                                                         Cycles
+===========================================================  ========
+Compare up to the first beat of element 63                   252
+Table read and lane stage before the row file is read        3
+Row fill, one entry a cycle                                  64
+Sequencer turnaround between rows (estimate)                 6
+Law period                                                   325
+Limit                                                        360
+===========================================================  ========
+
+The bench's sustained workload run measures the period as ``law_cycles``,
+the longest interval between two law completions within a column after its
+first law.
+
+4.4 Column load
+---------------
+
+A column load writes 4,096 items, one for each pair of candidate and element.
+Each couplant engine issues one item a cycle, so the load takes about
+4,096 / N cycles for N engines, plus ``DIST_LATENCY`` (at most 28 cycles) from
+the last issue to the last write.
+
+The items form four strip queues of 1,024. Queue k holds the candidates of
+strip k (4k to 4k + 3, 16 + 4k to 16 + 4k + 3, and so on), in candidate-major,
+element-minor order. Time is cut into phases of 8 cycles. In phase q,
+engine i works the next 8 items of queue (q + i) mod 4 and is idle if that
+queue is empty. Two engines never work the same queue in one phase, and all
+engines have the same latency, so at most one write reaches a strip in any
+cycle. Because 64 is a multiple of 8, a phase never spans two candidates, and
+an engine needs one surface point for each phase.
+
+The table below gives the load for each engine count. ``LOAD_CYCLES`` counts
+from the first issue to the last write inclusive, so it includes the engine
+latency, here taken at its bound of 28 cycles.
+
+=========  ===============  ==================  ==================  =========
+Engines N  Issue cycles     With latency (28)   Engine-cycles       Limit
+=========  ===============  ==================  ==================  =========
+1          4,096            4,124               4,124               4,200
+2          2,048            2,076               4,152               4,200
+3          1,368            1,396               4,188               4,200
+=========  ===============  ==================  ==================  =========
+
+With three engines each queue is served in three phases out of four, so its
+128 phases of work end within 171 phases, which is 1,368 cycles.
+
+The phases replace the 64-cycle slots of the first plan, in which an engine
+took a whole candidate (64 items) of a strip per slot. With three engines the
+64 candidates needed 22 slots, and 22 slots of 64 cycles give 1,408 cycles,
+or 4,224 engine-cycles before any latency, which exceeds the limit of 4,200
+(TXSEQ Design Review, item S4). With phases of 8 cycles the load ends within
+one phase of the ideal 4,096 / N cycles.
+
+The first column of a frame carries the engine latency in its start-up.
+Later columns start their load during the previous column's last compare,
+which hides the latency from the frame but not from ``LOAD_CYCLES``. The
+bench's workload run reads ``LOAD_CYCLES`` as ``column_cycles`` and
+``CAP[3:0]`` as ``couplant_engines``, and their product must not exceed
+4,200. Separate runs of the workload at one, two and three engines cover the
+other engine counts.
+
+
+5 Sample-bus feed-through
+=========================
+
+The 192-bit receive-sample bus and its valid enter on the west edge and leave
+on the east edge after exactly two ``clk`` stages. The block does not use the
+samples. The valid registers are reset by the core reset and the data
+registers are not. Each stage's data registers are clock gated by the valid
+entering that stage, so data moves only with a valid transfer. The port rules
+are given in the TXSEQ Interface Specification, Section 5.
+
+The port budgets (Section 6.3) leave about 3.7 ns from a west pin to the
+first stage and about 3.3 ns from the second stage to an east pin, after
+uncertainty. The first stage is therefore placed near the west pins, the
+second near the east pins, and the crossing of about 1.8 mm falls on the path
+between the stages, which has a full period.
+
+
+6 Clocks, modes and constraints
+===============================
+
+6.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, with the periods and
+uncertainties below.
+
+========  ==============  ===========  =====================  ====================
+Clock     Function mode   Shift mode   Uncertainty, setup     Uncertainty, hold
+========  ==============  ===========  =====================  ====================
+``clk``   7.14 ns         40 ns        0.21 ns                0.05 ns
+``pclk``  20 ns           40 ns        0.6 ns                 0.05 ns
+========  ==============  ===========  =====================  ====================
+
+Every register except the APB bridge is in the ``clk`` domain. The bridge
+captures the APB inputs in ``pclk`` registers and drives ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr`` from ``pclk`` registers, so no port path
+crosses domains. Requests cross by a four-phase request and acknowledge
+handshake with two-stage synchronizers in each direction. The held address,
+data, strobe, write and read-data registers have no reset and load only when
+a request starts. They cross as qualified data under a maximum delay of one
+core period, 7.14 ns.
+
+6.2 Timing modes and corners
+----------------------------
+
+The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 by case analysis and both clocks run at 25 MHz. In
+``func`` both are 0. Timing is signed off at ``slow_1p08V_125C`` (setup and
+hold), ``fast_1p32V_m40C`` (hold) and ``typ_1p20V_25C``, with 5% on-chip
+variation. The kit characterizes its SRAM macros at the fast corner only at
+-55 degrees C, so the fast-corner analysis uses those models with the cells
+at -40 degrees C.
+
+6.3 Port budgets
+----------------
+
+The port budgets below apply in ``func`` against the clock's mean arrival.
+Minimum input delays are 0 ns, inputs are driven by ``sg13g2_buf_4`` and
+outputs are loaded with 20 fF.
+
+=======================  ==========  ==========  ==========
+Ports                    Clock       Input (ns)  Output (ns)
+=======================  ==========  ==========  ==========
+``smp_in_*``             ``clk``     3.2
+``smp_out_*``            ``clk``                 3.6
+``srf_*``                ``clk``     2.9         2.9
+``pul_*``                ``clk``     3.9         3.9
+``shot_trigger``         ``clk``     2.5
+``law_ready``            ``clk``                 2.5
+``apb_*``                ``pclk``    9.0         9.0
+=======================  ==========  ==========  ==========
+
+Every output comes straight from a register, and every input goes into a
+register first or through very little logic.
+
+6.4 Scan and clock gating
+-------------------------
+
+The block has full scan in nine chains. Chains 0 to 7 are on ``clk``,
+balanced in length and stitched by placement, and chain 8 is on ``pclk``. No
+chain ends on the first stage of a synchronizer. ``test_mode`` bypasses both
+reset synchronizers. ``scan_en`` drives the test enable of every clock gate
+(``sg13g2_slgcp_1`` behind ``txseq_clock_gate``) through its own buffer
+tree. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied to 0, as
+the chains are stitched in the layout.
+
+
+7 Resets
+========
+
+7.1 Reset domains
+-----------------
+
+The core reset (``rst_n``) and the APB reset (``presetn``) assert
+asynchronously and deassert through two-stage synchronizers, on ``clk`` and
+on ``pclk``. The core domain is every register on ``clk``. The APB domain is
+the bridge alone.
+
+A core reset alone returns the core to idle. The frame stops, the law buffer
+empties and its laws are lost, the surface store is emptied, the sample pipe
+loses the transfers inside it, and the registers and sticky flags return to
+0. The bridge keeps running. A two-stage synchronizer carries the core's
+reset into ``pclk`` as a core-in-reset flag, and while that flag is set the
+bridge completes any access at once with ``apb_pslverr`` and no effect.
+
+An APB reset alone returns the bridge to idle and leaves the core domain
+running. An access that has already reached the core completes there without
+a response. The outcome at each port is given in the TXSEQ Interface
+Specification, Section 9.
+
+7.2 Minimum reset length
+------------------------
+
+Each of ``rst_n`` and ``presetn`` must stay low for at least 4 ``pclk``
+periods (80 ns), with both clocks running. The core reset is the longer case.
+A request pending in the bridge must be withdrawn before the core's request
+synchronizer leaves reset, or the core would perform an access that the
+bridge has already reported as refused. The chain that must complete within
+the core reset is listed below.
+
+=============================================================  ==============  ========
+Step                                                           Edges           Time
+=============================================================  ==============  ========
+Core-in-reset flag through two stages, first edge uncertain    3 ``pclk``      60 ns
+Bridge completes the access and drops its request              1 ``pclk``      20 ns
+Core reset minimum                                                             80 ns
+=============================================================  ==============  ========
+
+The core leaves reset at least two ``clk`` edges after ``rst_n`` rises, by
+which time the request has been withdrawn.
+
+An APB reset drops the request at once. The core sees the drop through its
+two-stage synchronizer and clears its acknowledge within 4 ``clk`` edges
+(28.6 ns), and the same 80 ns minimum covers this with margin. The bench
+applies both resets at the minimum length, alone and together.
+
+
+8 Floorplan
+===========
+
+8.1 Core size
+-------------
+
+The outline is a rectangle 1.4 wide (east to west) to 1 high. Utilization
+counts standard cells and macros over the core and is 46% with the first
+scan-inserted netlist. The core size is derived below from plan estimates,
+which the figures of that netlist will replace. The outline is fixed at RTL
+freeze.
+
+===============================================================  ==================
+Item                                                             Value
+===============================================================  ==================
+Standard cells with scan (plan estimate)                         600,000 um2
+Macros, 4 x (784.48 x 118.78) + 2 x (416.64 x 118.78) um         471,700 um2
+Utilization                                                      46%
+Core area, (600,000 + 471,700) / 0.46                            2,329,800 um2
+Core, width 1.4 times height                                     1,806 x 1,290 um
+===============================================================  ==================
+
+Two strips side by side with the centre gap take 2 x 784.48 + 100 = 1,669 um
+of the 1,806 um width. This leaves about 68 um on each side, which is above
+the 20 um keep-out and carries the north-to-south signals that cannot cross
+the strips.
+
+8.2 Macros and channel
+----------------------
+
+The four table strips face each other across one horizontal channel north of
+the core's centre, as sketched below (T0 to T3 are the strip places).
+
+::
+
+   north:  APB, shot control, clk, resets, scan
+   +----------------------------------------------------------------------+
+   | APB bridge, registers, sequencer                                     |
+   | west pins ========= sample-bus corridor (Metal3, Metal5) ========= east pins
+   |                                                                      |
+   | [T0 strip 0, R0, pins down]   centre gap   [T1 strip 2, R0, pins down] |
+   | ------- channel: DOUT capture, lanes, row file, compare tree ------- |
+   | [T2 strip 1, MX, pins up]     centre gap   [T3 strip 3, MX, pins up]   |
+   |                                                                      |
+   | part and couplant engines                       [surface store] <-- srf_*
+   |                        [law buffer, drain]                           |
+   +----------------------------------------------------------------------+
+   south:  pul_*
+
+Strip 0 (lanes 0 to 3) and strip 1 (lanes 4 to 7) face each other in the
+west half, strip 2 (lanes 8 to 11) and strip 3 (lanes 12 to 15) in the east
+half. The SRAM pins lie along one long edge, and the orientations turn them
+towards the channel. Lane j of a strip sits under its DOUT bits 16j to
+16j + 15, and the mirrored strip keeps the same x. The 256 table bits, the
+1,024-bit row file and the sixteen lanes thus meet in the channel, and the
+last levels of the compare tree are short.
+
+The strips block Metal1 to Metal4, and Metal5 runs horizontally, so no signal
+crosses a strip from north to south. The centre gap, at least 100 um wide,
+and the side margins carry those signals. The table sits north of centre, so
+the engines, the surface store and the law buffer share the larger south
+band. The surface store is placed near the east edge beside the ``srf_*``
+pins, and the law buffer near the centre of the south edge beside the
+``pul_*`` pins. Macros are at least 40 um apart and at least 20 um from other
+objects, on the placement grid. The floorplan script finds them by instance
+name.
+
+8.3 Pins and sample-bus corridor
+--------------------------------
+
+The pins are grouped by interface on the edges listed below.
+
+=========  ==============================================================================
+Edge       Ports
+=========  ==============================================================================
+north      ``apb_*``, ``shot_trigger``, ``law_ready``, clocks, resets, ``test_mode``,
+           ``scan_en``, ``scan_in``, ``scan_out``
+west       ``smp_in_data``, ``smp_in_valid``
+east       ``smp_out_data``, ``smp_out_valid`` (north band), ``srf_*`` (near the surface store)
+south      ``pul_*``
+=========  ==============================================================================
+
+The sample-bus pins lie at the same heights on the west and east edges, in
+the north band above the strips, alternating between Metal3 and Metal5 at
+about 2 um pitch. The 193 pins on each side thus take about 390 um of edge,
+and the bus runs straight across the north band without crossing the table.
+
+8.4 Power grid and clock tree
+-----------------------------
+
+The supply grid uses Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are also the block's supply pins. Over each strip the
+Metal5 straps cross the macro's vertical Metal4 pins ``VDD!``,
+``VDDARRAY!`` (only above 45.5 um of the macro's height) and ``VSS!``, and
+the bus corridor leaves room for these straps. Signals stay on Metal1 to
+Metal5, and no TopMetal2 is drawn. The static drop limit is 3% per rail,
+with the supply taken from the points where the chip's TopMetal2 straps are
+assumed to cross the TopMetal1 pins.
+
+The ``clk`` tree is rooted at the north pin. The kit's slow-corner timing
+model gives a clock-to-DOUT delay of 5.15 to 5.4 ns for the 256x64 macro, so
+each DOUT is captured in a register next to its pin with no logic between,
+and the strips' clock pins may be balanced early against the capture
+registers.
+
+
+9 Error budget
+==============
+
+9.1 Model
+---------
+
+The delay error is the difference between a delay sent by the block and the
+delay of the exact real-number focal law for the same register values. It
+must stay within 1/16 of a 5 MHz period, 12.5 ns. The budget takes the
+register values as the true geometry, so their resolution is not counted. An
+unrepresentable pitch leaves at most 64/32768 = 1/512 mm at element 63.
+
+The budget uses the knee and slope model (A. B. Kinsman, Ph.D. thesis,
+McMaster University, Chapter 5, Section 5.1.1). Below its knee point an error
+is bounded in absolute terms by the knee, and above it in relative terms by
+the slope. Each leg time t is bounded here by knee + slope * t, which is never
+below the model's max(knee, slope * t).
+
+The bounds below are interval widths. If every element time carries an error
+within an interval of width W, then law_max carries one within the same
+interval, and each delay, a difference of two such times, is in error by at
+most W. The leg sum is exact, and the least of 64 sums keeps the interval of
+the sums. The widths of the sources therefore add along both legs and carry
+through the minimum and the delay subtraction unchanged. Saturated times and
+delays lie outside the budget.
+
+9.2 Sources
+-----------
+
+The sources and their bounds are listed below. The widths use the workload
+slownesses, water at 674.3 ns/mm (43,155/64) and steel at 168.9 ns/mm
+(10,810/64).
+
+=============================  ===========================================  ============  ===========
+Source                         Bound                                        Couplant leg  Part leg
+=============================  ===========================================  ============  ===========
+Position rounding to 1/256 mm  end point within 1/512 mm in x and z,        3.73 ns       0.93 ns
+                               so the leg within sqrt(2)/512 mm either way
+Floored root                   -1/256 mm to 0                               2.63 ns       0.66 ns
+Time rounding to 1 ns          -0.5 ns to 0.5 ns                            1.00 ns       1.00 ns
+Slowness quantisation          1/128 ns/mm either way, relative slope       2.32e-5 * t   9.25e-5 * t
+                               1.16e-5 (water) and 4.63e-5 (steel)
+=============================  ===========================================  ============  ===========
+
+On the couplant leg only the element end is rounded, because a surface point
+is exact at 1/256 mm. On the part leg only the focal end is rounded.
+
+The knee of the couplant leg is 7.36 ns and its slope 2.32e-5, so its knee
+point lies at 317,000 ns, beyond the 16-bit time range. The knee of the part
+leg is 2.59 ns and its slope 9.25e-5, so its knee point lies at 28,000 ns,
+about 166 mm of steel. Within practical paths every leg stays in the absolute
+region. The slowness term is also shared by every element of a law, so it
+enters a delay only as 1/128 ns/mm times the spread of the leg lengths in the
+law. For the workload, whose leg lengths spread over about 20 mm in all, this
+is about 0.16 ns.
+
+The finite set of 64 candidates adds a one-sided error. The exact minimum
+over the surface lies between two candidates h apart, and the total time is
+stationary there. For a flat or gently curved surface it exceeds its minimum
+by at most (h^2 / 8) * (s_w / L_w + s_p / L_p) at the nearest candidate,
+where s_w and s_p are the slownesses and L_w and L_p the shortest leg
+lengths. For the workload (h = 0.6 mm, L_w = 20 mm, L_p = 10 mm) this is
+2.30 ns. The true entry point must lie inside the window, which the window
+registers must ensure.
+
+9.3 Sum
+-------
+
+The worst-case sum for the workload geometry is given below.
+
+==============================================  ==========
+Term                                            Width (ns)
+==============================================  ==========
+Couplant leg, absolute (knee)                   7.36
+Part leg, absolute (knee)                       2.59
+Slowness, shared by the law                     0.16
+Candidate set                                   2.30
+Delay error, worst case                         12.41
+Limit                                           12.50
+==============================================  ==========
+
+The sum meets the limit with 0.09 ns to spare. It adds every bound at its
+extreme, which cannot happen on all elements of one law at once. For a linear
+array with its z coordinates on the 1/256 mm grid, as in the workload, only x
+is rounded at the element, the couplant rounding term drops to 2.63 ns and
+the worst case to 11.31 ns.
+
+In Hadamard mode each delay rests on one couplant leg whose two ends are both
+rounded. The same count gives 7.45 + 2.63 + 1.00 = 11.08 ns plus the
+slowness term.
+
+9.4 Measured figures
+--------------------
+
+The measured delay error of the fixed-point pipeline against a float64
+computation of the same focal law, and the contribution of each source, are
+to come from ``model/error_budget.py``. The script had not yet been run when
+this revision was written, so every figure in this section is an analytical
+bound.
+
+
+10 Status
+=========
+
+The RTL is not yet frozen. The following figures are plan estimates and are
+marked as such where they appear: the cell counts (Section 1), the sequencer
+turnaround in the law period (Section 4.3) and the standard-cell area behind
+the core size (Section 8.1). The column-load figures (Section 4.4) and the
+error bounds (Section 9) are derived by hand from the stated formats and
+schedules. The macro sizes and the clock-to-DOUT delay were read from the
+kit's LEF and slow-corner timing model.
+
+No simulation, synthesis or layout figure is quoted yet. The measured law
+period, column load and engine count will come from the bench's workload run
+and the engine-count runs, and the cell area from the first scan-inserted
+netlist.
