@@ -564,8 +564,9 @@ leg is 2.59 ns and its slope 9.25e-5, so its knee point lies at 28,000 ns,
 about 166 mm of steel. Within practical paths every leg stays in the absolute
 region. The slowness term is also shared by every element of a law, so it
 enters a delay only as 1/128 ns/mm times the spread of the leg lengths in the
-law. For the workload, whose leg lengths spread over about 20 mm in all, this
-is about 0.16 ns.
+law. Bounding the spread by the longest legs of the workload (couplant
+43.9 mm, part 34.9 mm, as printed by ``model/error_budget.py``) gives at most
+(43.9 + 34.9) / 128 = 0.62 ns.
 
 The finite set of 64 candidates adds a one-sided error. The exact minimum
 over the surface lies between two candidates h apart, and the total time is
@@ -573,30 +574,33 @@ stationary there. For a flat or gently curved surface it exceeds its minimum
 by at most (h^2 / 8) * (s_w / L_w + s_p / L_p) at the nearest candidate,
 where s_w and s_p are the slownesses and L_w and L_p the shortest leg
 lengths. For the workload (h = 0.6 mm, L_w = 20 mm, L_p = 10 mm) this is
-2.30 ns. The true entry point must lie inside the window, which the window
-registers must ensure.
+2.30 ns. ``model/error_budget.py`` finds the same 2.30 ns from the largest
+second derivative of the total time along the workload surface
+(52.1 ns/mm2) and the widest candidate spacing (0.594 mm). The true entry
+point must lie inside the window, which the window registers must ensure.
 
 9.3 Sum
 -------
 
-The worst-case sum for the workload geometry is given below.
+The worst-case sums are given below, for the workload's linear array with its
+z coordinates on the 1/256 mm grid, where only x is rounded at the element,
+and for an array whose element coordinates are both rounded.
 
-==============================================  ==========
-Term                                            Width (ns)
-==============================================  ==========
-Couplant leg, absolute (knee)                   7.36
-Part leg, absolute (knee)                       2.59
-Slowness, shared by the law                     0.16
-Candidate set                                   2.30
-Delay error, worst case                         12.41
-Limit                                           12.50
-==============================================  ==========
+=================================  ==================  ====================
+Term                               Linear array (ns)   Both rounded (ns)
+=================================  ==================  ====================
+Couplant leg, absolute (knee)      6.26                7.36
+Part leg, absolute (knee)          2.59                2.59
+Slowness, shared by the law        0.62                0.62
+Candidate set                      2.30                2.30
+Delay error, worst case            11.77               12.87
+Limit                              12.50               12.50
+=================================  ==================  ====================
 
-The sum meets the limit with 0.09 ns to spare. It adds every bound at its
-extreme, which cannot happen on all elements of one law at once. For a linear
-array with its z coordinates on the 1/256 mm grid, as in the workload, only x
-is rounded at the element, the couplant rounding term drops to 2.63 ns and
-the worst case to 11.31 ns.
+The workload geometry meets the limit by 0.73 ns in the worst case. With both
+element coordinates rounded the count exceeds the limit by 0.37 ns. The count
+adds every bound at its extreme, which cannot happen on all elements of one
+law at once, and the measured figures below stay far inside it.
 
 In Hadamard mode each delay rests on one couplant leg whose two ends are both
 rounded. The same count gives 7.45 + 2.63 + 1.00 = 11.08 ns plus the
@@ -605,11 +609,35 @@ slowness term.
 9.4 Measured figures
 --------------------
 
-The measured delay error of the fixed-point pipeline against a float64
-computation of the same focal law, and the contribution of each source, are
-to come from ``model/error_budget.py``. The script had not yet been run when
-this revision was written, so every figure in this section is an analytical
-bound.
+``model/error_budget.py`` compares the delays of the bit-exact model with a
+float64 computation of the same focal laws over the 16 focal points of the
+workload. It turns each source on alone to measure its contribution, and it
+compares the model both with the exact minimum over the same stored points
+and with the exact minimum over a dense surface (1/64 mm steps, refined to
+1/16384 mm). Its output is given below.
+
+=========================================  ===========  ==============
+Contribution                               Bound (ns)   Workload (ns)
+=========================================  ===========  ==============
+Geometry registers (1/16384 mm)            2.11         0.30
+Position rounding (1/256 mm)               3.57         0.55
+Floored root                               3.29         2.72
+Slowness (1/64 ns/mm)                      1.23         0.04
+Time rounding (0.5 ns a leg)               2.00         1.77
+Candidate sampling                         2.30         1.89
+Model against exact, same points                        3.69
+Model against exact, dense surface                      9.55
+Surface input at 1/64 mm, not the block    13.18        8.05
+=========================================  ===========  ==============
+
+The delay error of the block's arithmetic on the stored points is at most
+3.69 ns, and against the exact law on the dense surface at most 9.55 ns, both
+within 12.5 ns. The script's bounds add up to 14.50 ns because it also counts
+the register resolution and takes the slowness term leg by leg, without its
+correlation across the law. The largest measured term is the surface's own
+1/64 mm format, which is fixed by the imaging block and lies outside this
+budget. Its worst-case bound alone exceeds the limit, while on the workload it
+contributes 8.05 ns. Only the workload geometry has been measured.
 
 
 10 Status
@@ -619,9 +647,10 @@ The RTL is not yet frozen. The following figures are plan estimates and are
 marked as such where they appear: the cell counts (Section 1), the sequencer
 turnaround in the law period (Section 4.3) and the standard-cell area behind
 the core size (Section 8.1). The column-load figures (Section 4.4) and the
-error bounds (Section 9) are derived by hand from the stated formats and
-schedules. The macro sizes and the clock-to-DOUT delay were read from the
-kit's LEF and slow-corner timing model.
+error bounds (Sections 9.1 to 9.3) are derived by hand from the stated
+formats and schedules. The macro sizes and the clock-to-DOUT delay were read
+from the kit's LEF and slow-corner timing model. The figures of Section 9.4
+come from a run of ``python3 model/error_budget.py``.
 
 No simulation, synthesis or layout figure is quoted yet. The measured law
 period, column load and engine count will come from the bench's workload run
