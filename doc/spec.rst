@@ -1,8 +1,8 @@
-=====================================
-TXSEQ Transmit Focal-Law Sequencer
-=====================================
+=====================
+TXSEQ Specification
+=====================
 
-:Block: ``txseq``
+:Block: ``txseq``, transmit focal-law sequencer
 :Process: IHP SG13G2
 :Core clock: 140 MHz (``clk``, 7.14 ns)
 :APB clock: 50 MHz (``pclk``, 20 ns)
@@ -376,7 +376,7 @@ bridge completes any access at once with ``apb_pslverr`` and no effect.
 An APB reset alone returns the bridge to idle and leaves the core domain
 running. An access that has already reached the core completes there without
 a response. The outcome at each port is given in the TXSEQ Interface
-Specification, Section 9.
+Specification, Section 8.
 
 7.2 Minimum reset length
 ------------------------

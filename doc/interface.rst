@@ -1,0 +1,367 @@
+===============================
+TXSEQ Interface Specification
+===============================
+
+
+1 Ports
+=======
+
+The block has the ports listed below. Each interface sits on one edge of the
+macro. Every output is driven straight from a register, and every input goes
+into a register first. Only ``pul_ready`` and ``srf_valid`` may qualify an
+enable on the way. The ``clk`` domain is reset by the core reset and the
+``pclk`` domain by the APB reset.
+
+=================  ===  =====  ========  =====  ==========================================================================
+Port               Dir  Width  Clock     Edge   Function
+=================  ===  =====  ========  =====  ==========================================================================
+``clk``            in   1                north  core clock, 7.14 ns
+``rst_n``          in   1      async     north  core reset, active low
+``pclk``           in   1                north  APB clock, 20 ns, asynchronous to ``clk``
+``presetn``        in   1      async     north  APB reset, active low
+``test_mode``      in   1      static    north  1 in scan modes, where it bypasses both reset synchronizers, 0 in function
+``scan_en``        in   1                north  scan shift enable and clock-gate test enable, 0 in function
+``scan_in``        in   9                north  scan chain inputs, unused in the RTL
+``scan_out``       out  9                north  scan chain outputs, 0 in the RTL
+``smp_in_data``    in   192    ``clk``   west   receive samples
+``smp_in_valid``   in   1      ``clk``   west   sample transfer
+``smp_out_data``   out  192    ``clk``   east   receive samples, two cycles later
+``smp_out_valid``  out  1      ``clk``   east   sample transfer, two cycles later
+``srf_data``       in   32     ``clk``   east   surface point, x in [31:16], z in [15:0]
+``srf_valid``      in   1      ``clk``   east   surface point offered
+``srf_last``       in   1      ``clk``   east   last point of a surface
+``srf_ready``      out  1      ``clk``   east   surface point accepted when ``srf_valid`` is 1
+``pul_data``       out  32     ``clk``   south  law word (Section 3.1)
+``pul_valid``      out  1      ``clk``   south  law word offered
+``pul_ready``      in   1      ``clk``   south  law word accepted when ``pul_valid`` is 1
+``shot_trigger``   in   1      ``clk``   north  every cycle at 1 is one trigger
+``law_ready``      out  1      ``clk``   north  a law waits and the drain is idle
+``apb_psel``       in   1      ``pclk``  north  APB select
+``apb_penable``    in   1      ``pclk``  north  APB enable
+``apb_pwrite``     in   1      ``pclk``  north  APB write
+``apb_paddr``      in   12     ``pclk``  north  byte address, bits [1:0] ignored
+``apb_pprot``      in   3      ``pclk``  north  not used
+``apb_pstrb``      in   4      ``pclk``  north  byte write strobes
+``apb_pwdata``     in   32     ``pclk``  north  write data
+``apb_prdata``     out  32     ``pclk``  north  read data
+``apb_pready``     out  1      ``pclk``  north  access complete
+``apb_pslverr``    out  1      ``pclk``  north  access refused, valid with ``apb_pready``
+=================  ===  =====  ========  =====  ==========================================================================
+
+The surface and law streams follow the usual valid and ready rule. A transfer
+takes place in a cycle in which both are 1. Functional behaviour is specified
+with ``test_mode`` and ``scan_en`` at 0.
+
+
+2 Surface stream
+================
+
+``srf_ready`` is 1 while the core is out of reset and no frame runs
+(``STATUS.busy`` = 0). It is driven from a register. A point is accepted in a
+cycle with ``srf_valid`` and ``srf_ready`` both 1, and ``srf_data`` and
+``srf_last`` are taken with it. The coordinates are 16-bit two's complement at
+1/64 mm.
+
+The first point accepted after a core reset, or after a point with
+``srf_last``, starts a new surface. It clears the stored count, clears
+``STATUS.srf_valid`` and sets ``STATUS.srf_loading``. Each accepted point is
+stored at the index given by the count, and the count then increments, up to
+256. A point accepted while the count is 256 is dropped and sets the sticky
+``STATUS.srf_overflow``. The point with ``srf_last`` ends the surface, even
+when it is dropped. It clears ``srf_loading`` and sets ``srf_valid``. A
+surface may hold a single point.
+
+A focal frame needs a complete surface (``srf_valid`` = 1,
+``srf_loading`` = 0). The stored surface serves every focal frame until the
+first point of the next surface is accepted.
+
+
+3 Law stream and shot control
+=============================
+
+3.1 Law word
+------------
+
+Every shot sends 64 words for elements 0 to 63 in order. The word layout is
+given below.
+
+=======  ========  ====================
+Bits     Field     Function
+=======  ========  ====================
+[15:0]   delay     transmit delay in ns
+[21:16]  element   element index e
+[22]     polarity  1 inverts the pulse
+[23]     enable    1 fires the element
+[24]     last      1 on element 63 only
+[31:25]            0
+=======  ========  ====================
+
+The fields of element e in shot k of a law depend on the mode recorded in the
+law's bank, as listed below. The delays are defined bit-exactly in the TXSEQ
+Specification, Section 3.
+
+===========  =======  ==============  =======================  ==================
+Mode         Shots k  delay           polarity                 enable
+===========  =======  ==============  =======================  ==================
+focal        0        focal delay     0                        1
+Hadamard     0 to 63  Hadamard delay  popcount(k AND e) mod 2  1
+full-matrix  0 to 63  0               0                        1 if e = k, else 0
+===========  =======  ==============  =======================  ==================
+
+A focal frame sends its laws in the order of its focal points, columns outer
+and rows inner. A Hadamard frame sends 64 shots for each focal point in the
+same order, and a full-matrix frame sends its 64 shots once.
+
+3.2 Triggers and shots
+----------------------
+
+``law_ready`` is 1 while a complete law waits in the law buffer and the drain
+is idle. It is driven from a register. A trigger is any cycle with
+``shot_trigger`` = 1. A trigger in a cycle with ``law_ready`` = 1 starts one
+shot of the oldest complete law, and ``law_ready`` is 0 from the next cycle
+until the shot's last word has been accepted. ``STATUS.drain_busy`` is 1 over
+the same span.
+
+A shot sends its 64 words as the pulser accepts them. Once ``pul_valid`` is 1
+it stays 1, with ``pul_data`` unchanged, until the word is accepted. Between
+accepted words ``pul_valid`` may fall for some cycles while the law buffer
+serves its writer. A shot is never cut short, except by a core reset. The
+delay from the trigger to the first word is not specified.
+
+A trigger in a cycle with ``law_ready`` = 0 is ignored and sets the sticky
+``STATUS.trigger_error``. A ``shot_trigger`` held at 1 for several cycles is
+several triggers, of which at most the first is taken. After the last shot of
+a law the law's bank is free for the next law. While both banks hold laws not
+yet sent the frame waits, so a frame advances only as shots are triggered.
+
+
+4 APB access
+============
+
+The register file is an APB4 slave on ``pclk``. An access is carried to the
+``clk`` domain by a four-phase handshake and is completed by ``apb_pready`` = 1
+for one ``pclk`` cycle, with ``apb_prdata`` and ``apb_pslverr``. An access
+takes about 4 to 6 ``pclk`` cycles from its setup phase, and the next access
+can be held for a few more cycles while the handshake returns to idle. The
+block inserts no other wait states. Outside the completing cycle
+``apb_pready`` is 0.
+
+``apb_pslverr`` = 1 means that the access had no effect. The cases that set
+it are listed below.
+
+================================================  =================  =========
+Case                                              Access             Read data
+================================================  =================  =========
+Unmapped address (0x040 to 0xFFC)                 read and write     0
+Write to ``CAP`` or ``LOAD_CYCLES``               write
+Frame start refused (Section 6.2)                 write to ``CTRL``
+Configuration register while ``STATUS.busy`` = 1  write
+``MODE`` written with 3                           write
+Core in reset (Section 8.1)                       read and write     0
+================================================  =================  =========
+
+On a write, ``apb_pstrb`` selects the bytes that are written. Bytes beyond a
+field are ignored. On a read, ``apb_pstrb`` is ignored. ``apb_paddr[1:0]``
+and ``apb_pprot`` are ignored.
+
+
+5 Sample bus
+============
+
+The sample bus passes through two ``clk`` stages and has no back-pressure.
+``smp_out_valid`` in cycle t equals ``smp_in_valid`` in cycle t - 2.
+``smp_out_data`` changes only when a valid transfer reaches the output, and
+then equals the data of that transfer as it entered two cycles earlier. While
+``smp_out_valid`` is 0 the data holds its last value. Data presented with
+``smp_in_valid`` = 0 never reaches the output. Back-to-back and gapped
+transfers pass alike, and none is lost except at a core reset (Section 8.2).
+
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are in the ``clk`` domain and are listed below. The access
+types are RO (read only, a write is refused), WO (write only, reads return
+0), W1C (a 1 written clears the bit) and cfg (read and write, writes refused
+while a frame runs). Reads return the stored bits with unused bits at 0, and
+24-bit fields are not sign-extended.
+
+=======  ===============  =======  ===========  ====================================
+Address  Name             Access   Reset        Function
+=======  ===============  =======  ===========  ====================================
+0x000    ``CAP``          RO       0x0110_400N  capability, N = ``COUPLANT_ENGINES``
+0x004    ``CTRL``         WO                    frame start
+0x008    ``STATUS``       RO, W1C  0x0000_0000  frame, law, surface and error status
+0x00C    ``LOAD_CYCLES``  RO       0x0000_0000  longest column load of the frame
+0x010    ``MODE``         cfg      0x0000_0000  frame mode
+0x014    ``ELEM_X0``      cfg      0x0000_0000  x of element 0
+0x018    ``ELEM_Z0``      cfg      0x0000_0000  z of element 0
+0x01C    ``ELEM_DX``      cfg      0x0000_0000  x step from element to element
+0x020    ``ELEM_DZ``      cfg      0x0000_0000  z step from element to element
+0x024    ``FOC_X0``       cfg      0x0000_0000  x of focal column 0
+0x028    ``FOC_Z0``       cfg      0x0000_0000  z of focal row 0
+0x02C    ``FOC_DX``       cfg      0x0000_0000  x step from column to column
+0x030    ``FOC_DZ``       cfg      0x0000_0000  z step from row to row
+0x034    ``FOC_N``        cfg      0x0000_0000  focal grid size
+0x038    ``SLOWNESS``     cfg      0x0000_0000  couplant and part slowness
+0x03C    ``WINDOW``       cfg      0x0000_0000  candidate window
+=======  ===============  =======  ===========  ====================================
+
+6.2 Fields
+----------
+
+The fields of each register are given below. Bits not listed read 0 and are
+ignored on a write.
+
+=========================  =======  =============  ====================================================
+Register                   Bits     Field          Function
+=========================  =======  =============  ====================================================
+``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 1 to 3
+                           [15:8]   elements       64
+                           [23:16]  lanes          16
+                           [31:24]  version        0x01
+``CTRL``                   [0]      start          1 with ``apb_pstrb[0]`` requests a frame start
+``STATUS``                 [0]      busy           a frame runs
+                           [1]      law_ready      the ``law_ready`` port
+                           [2]      drain_busy     a shot is being sent
+                           [3]      srf_valid      a complete surface is stored
+                           [4]      srf_loading    a surface has begun and its last point is not yet in
+                           [5]      trigger_error  sticky, a trigger was ignored, W1C
+                           [6]      srf_overflow   sticky, a surface point was dropped, W1C
+                           [24:16]  srf_count      points stored, 0 to 256
+``LOAD_CYCLES``            [15:0]   cycles         longest column load of the current or last frame
+``MODE``                   [1:0]    mode           0 focal, 1 full-matrix, 2 Hadamard
+``ELEM_X0`` to ``FOC_DZ``  [23:0]   position       two's complement, 1/16384 mm
+``FOC_N``                  [7:0]    columns        ``FOC_NX`` - 1
+                           [15:8]   rows           ``FOC_NZ`` - 1
+``SLOWNESS``               [15:0]   couplant       unsigned, 6 fraction bits, ns/mm
+                           [31:16]  part           unsigned, 6 fraction bits, ns/mm
+``WINDOW``                 [15:0]   ``WIN_BASE``   two's complement, surface points
+                           [31:16]  ``WIN_STEP``   two's complement, 8 fraction bits, points per column
+=========================  =======  =============  ====================================================
+
+A write to ``CTRL`` with ``apb_pwdata[0]`` = 1 and ``apb_pstrb[0]`` = 1
+requests a frame start. The start is accepted when no frame runs and, in
+focal mode, a complete surface is stored, no surface is loading and no
+surface point is accepted in the same cycle. Otherwise the write is refused
+with ``apb_pslverr``. Any other write to ``CTRL`` does nothing and is not an
+error. ``STATUS.busy`` rises in the cycle after an accepted start and falls
+when the last law of the frame has been written into the law buffer. In
+full-matrix mode this takes only a few cycles.
+
+A write to ``STATUS`` with ``apb_pstrb[0]`` = 1 clears bit 5 or 6 where the
+written bit is 1. It is allowed at any time, even while a frame runs, and is
+never an error. ``LOAD_CYCLES`` counts the ``clk`` cycles from the first
+couplant-engine issue of a column to its last table write, inclusive, and
+holds the largest count of the frame. It is cleared when any frame starts, so
+it reads 0 during and after a Hadamard or full-matrix frame.
+
+A write to ``MODE`` with ``apb_pstrb[0]`` = 1 and ``apb_pwdata[1:0]`` = 3 is
+refused. A configuration write takes effect at the next frame start, since no
+configuration write is accepted while a frame runs.
+
+
+7 Concurrent requests
+=====================
+
+The outcome wherever two requests meet on one address or resource is given
+below. Where the order is free, both outcomes are allowed and the port or
+register shows which one occurred.
+
+==================================================  ==================================================================
+Requests                                            Outcome
+==================================================  ==================================================================
+Configuration write while a frame runs              refused with ``apb_pslverr``, no effect. Reads of every register
+                                                    are allowed.
+Configuration write near the end of a frame         order free. The write is accepted if ``STATUS.busy`` is 0 in the
+                                                    core cycle that performs it, and refused otherwise.
+``CTRL`` start while a frame runs                   refused with ``apb_pslverr``.
+``STATUS`` clear and the flag's event in one cycle  the flag stays set.
+Surface stream while a frame runs                   ``srf_ready`` is 0 from the cycle after the accepted start until
+                                                    ``STATUS.busy`` falls. The point waits and nothing is lost.
+Focal start during a surface transfer               refused with ``apb_pslverr`` in every cycle from the acceptance
+                                                    of the surface's first point to the acceptance of its ``srf_last``
+                                                    point, both included.
+First point and focal start in one cycle            the point is accepted and the start refused.
+Hadamard or full-matrix start during a transfer     the start is accepted. The transfer pauses while the frame runs
+                                                    and then resumes, and the surface completes as usual.
+Trigger while ``law_ready`` = 0                     ignored, ``STATUS.trigger_error`` set. A running shot continues
+                                                    whole.
+Law writer and drain on the law buffer              the writer has priority. The drain may pause between words, but
+                                                    ``pul_valid`` holds once raised and the shot is never cut short.
+``MODE`` change while a law is buffered             the law is sent in the mode recorded in its bank.
+Start while the last frame's laws are buffered      accepted. The new laws follow the buffered ones.
+New surface while laws are buffered                 the buffered laws are unchanged.
+==================================================  ==================================================================
+
+The APB has one master, so two register accesses never overlap. Each access
+is performed in one core cycle, and its outcome follows the state of that
+cycle.
+
+
+8 Resets
+========
+
+8.1 Entry and exit
+------------------
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer. The core leaves reset on the second ``clk`` edge after
+``rst_n`` rises, or the third if ``rst_n`` rises close to an edge. The bridge
+leaves reset on the second or third ``pclk`` edge after ``presetn`` rises.
+Each reset must stay low for at least 80 ns with both clocks running (TXSEQ
+Specification, Section 7.2).
+
+The bridge learns of a core reset through a core-in-reset flag, synchronized
+into ``pclk`` over two stages. The flag is set within 3 ``pclk`` edges after
+``rst_n`` falls and clears within 3 ``pclk`` edges after the core leaves
+reset, about 100 ns after ``rst_n`` rises at most. An access pending while
+the flag is set completes at once with ``apb_pslverr`` = 1,
+``apb_prdata`` = 0 and no effect.
+
+8.2 Core reset alone
+--------------------
+
+A core reset alone has the outcome below at each interface.
+
+===================  =============================  ======================  ============================================================
+Interface            Lost                           During reset            After reset
+===================  =============================  ======================  ============================================================
+Sample bus           transfers inside the pipe and  ``smp_out_valid`` = 0,  a transfer sampled on the first ``clk`` edge after the
+                     those presented during reset   ``smp_out_data`` holds  core leaves reset, or later, passes in two cycles
+Surface stream       the stored surface and any     ``srf_ready`` = 0       ``srf_ready`` rises on the first ``clk`` edge after the core
+                     partial surface                                        leaves reset. The next point starts a new surface, so a
+                                                                            source cut off in mid-surface must send it again.
+Law stream, trigger  buffered laws and the shot in  ``pul_valid`` = 0,      both stay 0 until a new frame writes a law. A trigger
+                     progress, which ends without   ``law_ready`` = 0,      while ``law_ready`` = 0 sets ``STATUS.trigger_error``.
+                     its last word                  triggers ignored
+APB                  every register value and the   accesses refused        registers at their reset values. Accesses complete
+                     frame in progress              (Section 8.1)           normally once the flag clears. An access begun while it
+                                                                            clears is either refused or performed, and the order is
+                                                                            free.
+===================  =============================  ======================  ============================================================
+
+8.3 APB reset alone
+-------------------
+
+An APB reset alone returns the bridge to idle and has no effect on the core.
+The frame, the surface stream, the law stream and the sample bus continue
+without a break, and every register keeps its value.
+
+An access in progress when ``presetn`` falls gets no response. If its request
+had already reached the core, the core completes it. A write is then
+performed in full on the addressed register or not at all, and no other
+register changes. ``apb_pready`` is 0 while the bridge is in reset. An access
+started in the first cycle after ``presetn`` rises is held in its access
+phase until the bridge leaves reset and then completes normally.
+
+8.4 Both resets
+---------------
+
+When both resets are asserted, each side behaves as in Sections 8.2 and 8.3.
+While the APB reset holds the flag's synchronizer, the flag reads as set, so
+after both resets end the bridge refuses accesses until the core's release
+has passed through it.
