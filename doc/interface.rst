@@ -250,7 +250,7 @@ surface point is accepted in the same cycle. Otherwise the write is refused
 with ``apb_pslverr``. Any other write to ``CTRL`` does nothing and is not an
 error. ``STATUS.busy`` rises in the cycle after an accepted start and falls
 when the last law of the frame has been written into the law buffer. In
-full-matrix mode this takes only a few cycles.
+full-matrix mode this takes only a few cycles once a bank is free.
 
 A write to ``STATUS`` with ``apb_pstrb[0]`` = 1 clears bit 5 or 6 where the
 written bit is 1. It is allowed at any time, even while a frame runs, and is
