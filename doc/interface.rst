@@ -189,13 +189,13 @@ types are RO (read only, a write is refused), WO (write only, reads return
 while a frame runs). Reads return the stored bits with unused bits at 0, and
 24-bit fields are not sign-extended.
 
-=======  ===============  =======  ===========  ====================================
+=======  ===============  =======  ===========  ===========================================
 Address  Name             Access   Reset        Function
-=======  ===============  =======  ===========  ====================================
+=======  ===============  =======  ===========  ===========================================
 0x000    ``CAP``          RO       0x0110_400N  capability, N = ``COUPLANT_ENGINES``
 0x004    ``CTRL``         WO                    frame start
 0x008    ``STATUS``       RO, W1C  0x0000_0000  frame, law, surface and error status
-0x00C    ``LOAD_CYCLES``  RO       0x0000_0000  longest column load of the frame
+0x00C    ``LOAD_CYCLES``  RO       0x0000_0000  longest column load of the last focal frame
 0x010    ``MODE``         cfg      0x0000_0000  frame mode
 0x014    ``ELEM_X0``      cfg      0x0000_0000  x of element 0
 0x018    ``ELEM_Z0``      cfg      0x0000_0000  z of element 0
@@ -208,7 +208,7 @@ Address  Name             Access   Reset        Function
 0x034    ``FOC_N``        cfg      0x0000_0000  focal grid size
 0x038    ``SLOWNESS``     cfg      0x0000_0000  couplant and part slowness
 0x03C    ``WINDOW``       cfg      0x0000_0000  candidate window
-=======  ===============  =======  ===========  ====================================
+=======  ===============  =======  ===========  ===========================================
 
 6.2 Fields
 ----------
@@ -216,9 +216,9 @@ Address  Name             Access   Reset        Function
 The fields of each register are given below. Bits not listed read 0 and are
 ignored on a write.
 
-=========================  =======  =============  ====================================================
+=========================  =======  =============  ======================================================
 Register                   Bits     Field          Function
-=========================  =======  =============  ====================================================
+=========================  =======  =============  ======================================================
 ``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 1 to 3
                            [15:8]   elements       64
                            [23:16]  lanes          16
@@ -232,7 +232,7 @@ Register                   Bits     Field          Function
                            [5]      trigger_error  sticky, a trigger was ignored, W1C
                            [6]      srf_overflow   sticky, a surface point was dropped, W1C
                            [24:16]  srf_count      points stored, 0 to 256
-``LOAD_CYCLES``            [15:0]   cycles         longest column load of the current or last frame
+``LOAD_CYCLES``            [15:0]   cycles         longest column load of the current or last focal frame
 ``MODE``                   [1:0]    mode           0 focal, 1 full-matrix, 2 Hadamard
 ``ELEM_X0`` to ``FOC_DZ``  [23:0]   position       two's complement, 1/16384 mm
 ``FOC_N``                  [7:0]    columns        ``FOC_NX`` - 1
@@ -241,7 +241,7 @@ Register                   Bits     Field          Function
                            [31:16]  part           unsigned, 6 fraction bits, ns/mm
 ``WINDOW``                 [15:0]   ``WIN_BASE``   two's complement, surface points
                            [31:16]  ``WIN_STEP``   two's complement, 8 fraction bits, points per column
-=========================  =======  =============  ====================================================
+=========================  =======  =============  ======================================================
 
 A write to ``CTRL`` with ``apb_pwdata[0]`` = 1 and ``apb_pstrb[0]`` = 1
 requests a frame start. The start is accepted when no frame runs and, in
@@ -256,8 +256,8 @@ A write to ``STATUS`` with ``apb_pstrb[0]`` = 1 clears bit 5 or 6 where the
 written bit is 1. It is allowed at any time, even while a frame runs, and is
 never an error. ``LOAD_CYCLES`` counts the ``clk`` cycles from the first
 couplant-engine issue of a column to its last table write, inclusive, and
-holds the largest count of the frame. It is cleared when any frame starts, so
-it reads 0 during and after a Hadamard or full-matrix frame.
+holds the largest count of the frame. It is cleared when a focal frame
+starts. Hadamard and full-matrix frames load no table and leave it unchanged.
 
 A write to ``MODE`` with ``apb_pstrb[0]`` = 1 and ``apb_pwdata[1:0]`` = 3 is
 refused. A configuration write takes effect at the next frame start, since no
