@@ -185,21 +185,242 @@ module txseq #(
   // Surface store, sequencer, table, lanes, minimum tree
   // ==========================================================================
 
-  // u_surface, u_seq, u_table, u_lane[0..15] and u_min_tree are connected
-  // here once their interfaces are fixed.
+  logic        couplant_fetch_valid;
+  logic [7:0]  couplant_fetch_index;
+  logic [1:0]  couplant_fetch_tag;
+  logic        couplant_point_valid;
+  logic [1:0]  couplant_point_tag;
+  logic        part_fetch_valid;
+  logic [7:0]  part_fetch_index;
+  logic [5:0]  part_fetch_tag;
+  logic        part_fetch_grant;
+  logic        part_point_valid;
+  logic [5:0]  part_point_tag;
+  logic [31:0] surface_point;
+
+  txseq_surface_store u_surface (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .srf_data             (srf_data),
+    .srf_valid            (srf_valid),
+    .srf_last             (srf_last),
+    .srf_ready            (srf_ready),
+    .frame_start          (frame_start),
+    .frame_busy           (frame_busy),
+    .stored               (srf_stored),
+    .loading              (srf_loading),
+    .count                (srf_count),
+    .overflow             (srf_overflow),
+    .couplant_valid       (couplant_fetch_valid),
+    .couplant_index       (couplant_fetch_index),
+    .couplant_tag         (couplant_fetch_tag),
+    .couplant_point_valid (couplant_point_valid),
+    .couplant_point_tag   (couplant_point_tag),
+    .part_valid           (part_fetch_valid),
+    .part_index           (part_fetch_index),
+    .part_tag             (part_fetch_tag),
+    .part_grant           (part_fetch_grant),
+    .part_point_valid     (part_point_valid),
+    .part_point_tag       (part_point_tag),
+    .point                (surface_point)
+  );
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  logic [3:0]       table_wr_valid;
+  logic [3:0][7:0]  table_wr_addr;
+  logic [3:0][1:0]  table_wr_lane;
+  logic [3:0][15:0] table_wr_time;
+  logic             table_rd_valid;
+  logic [7:0]       table_rd_addr;
+  logic [12:0]      table_rd_tag;
+  logic             fill_valid;
+  logic [5:0]       fill_entry;
+  logic [15:0]      fill_time;
+  logic             min_valid;
+  logic [5:0]       min_element;
+  logic [16:0]      min_time;
+  logic             law_bank_free;
+  logic             law_open;
+  logic [1:0]       law_mode;
+  logic             law_valid;
+  logic [5:0]       law_element;
+  logic [16:0]      law_time;
+  logic             law_close;
+
+  txseq_seq #(
+    .COUPLANT_ENGINES (COUPLANT_ENGINES)
+  ) u_seq (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .cfg_mode             (cfg_mode),
+    .cfg_elem_x0          (cfg_elem_x0),
+    .cfg_elem_z0          (cfg_elem_z0),
+    .cfg_elem_dx          (cfg_elem_dx),
+    .cfg_elem_dz          (cfg_elem_dz),
+    .cfg_foc_x0           (cfg_foc_x0),
+    .cfg_foc_z0           (cfg_foc_z0),
+    .cfg_foc_dx           (cfg_foc_dx),
+    .cfg_foc_dz           (cfg_foc_dz),
+    .cfg_foc_nx           (cfg_foc_nx),
+    .cfg_foc_nz           (cfg_foc_nz),
+    .cfg_slow_couplant    (cfg_slow_couplant),
+    .cfg_slow_part        (cfg_slow_part),
+    .cfg_win_base         (cfg_win_base),
+    .cfg_win_step         (cfg_win_step),
+    .srf_count            (srf_count),
+    .frame_start          (frame_start),
+    .frame_busy           (frame_busy),
+    .load_cycles          (load_cycles),
+    .couplant_fetch_valid (couplant_fetch_valid),
+    .couplant_fetch_index (couplant_fetch_index),
+    .couplant_fetch_tag   (couplant_fetch_tag),
+    .couplant_point_valid (couplant_point_valid),
+    .couplant_point_tag   (couplant_point_tag),
+    .part_fetch_valid     (part_fetch_valid),
+    .part_fetch_index     (part_fetch_index),
+    .part_fetch_tag       (part_fetch_tag),
+    .part_fetch_grant     (part_fetch_grant),
+    .part_point_valid     (part_point_valid),
+    .part_point_tag       (part_point_tag),
+    .point                (surface_point),
+    .table_wr_valid       (table_wr_valid),
+    .table_wr_addr        (table_wr_addr),
+    .table_wr_lane        (table_wr_lane),
+    .table_wr_time        (table_wr_time),
+    .table_rd_valid       (table_rd_valid),
+    .table_rd_addr        (table_rd_addr),
+    .table_rd_tag         (table_rd_tag),
+    .fill_valid           (fill_valid),
+    .fill_entry           (fill_entry),
+    .fill_time            (fill_time),
+    .min_valid            (min_valid),
+    .min_element          (min_element),
+    .min_time             (min_time),
+    .law_bank_free        (law_bank_free),
+    .law_open             (law_open),
+    .law_mode             (law_mode),
+    .law_valid            (law_valid),
+    .law_element          (law_element),
+    .law_time             (law_time),
+    .law_close            (law_close)
+  );
+
+  // ==========================================================================
+  // Couplant table
+  // ==========================================================================
+
+  logic            leg_valid;
+  logic [12:0]     leg_tag;
+  logic [3:0][63:0] leg_data;
+
+  txseq_table #(
+    .TAG_WIDTH (13)
+  ) u_table (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .wr_valid  (table_wr_valid),
+    .wr_addr   (table_wr_addr),
+    .wr_lane   (table_wr_lane),
+    .wr_time   (table_wr_time),
+    .rd_valid  (table_rd_valid),
+    .rd_addr   (table_rd_addr),
+    .rd_tag    (table_rd_tag),
+    .out_valid (leg_valid),
+    .out_tag   (leg_tag),
+    .out_data  (leg_data)
+  );
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  // Tag from the table: element [12:7], beat [6:5], lanes in the window [4:0]
+  logic [15:0][16:0] lane_sum;
+
+  for (genvar j = 0; j < 16; j++) begin : lane
+    txseq_lane #(
+      .LANE (j)
+    ) u_lane (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .fill_valid (fill_valid),
+      .fill_entry (fill_entry),
+      .fill_time  (fill_time),
+      .leg_valid  (leg_valid),
+      .leg_beat   (leg_tag[6:5]),
+      .leg_limit  (leg_tag[4:0]),
+      .leg_time   (leg_data[j/4][16*(j%4) +: 16]),
+      .sum        (lane_sum[j])
+    );
+  end
+
+  // Sideband of the sum stage
+  logic       sum_valid;
+  logic [1:0] sum_beat;
+  logic [5:0] sum_element;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= leg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leg_valid) begin
+      sum_beat    <= leg_tag[6:5];
+      sum_element <= leg_tag[12:7];
+    end
+  end
+
+  // Row-file slots still to be read by element 63 of the running compare.
+  // This register feeds only the check below.
+  logic [3:0] slot_unread;
+  logic       slot_read;
+
+  assign slot_read = leg_valid && (leg_tag[12:7] == 6'd63);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_unread <= '0;
+    end else if (table_rd_valid && table_rd_addr == 8'd0) begin
+      slot_unread <= 4'hF;
+    end else if (slot_read) begin
+      slot_unread[leg_tag[6:5]] <= 1'b0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_rst_n)
+                   fill_valid |-> !slot_unread[fill_entry[5:4]] ||
+                                  (slot_read && leg_tag[6:5] == fill_entry[5:4]))
+    else $error("txseq: row-file entry %0d written before its last compare read", fill_entry);
+
+  // ==========================================================================
+  // Minimum tree
+  // ==========================================================================
+
+  txseq_min_tree u_min_tree (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (sum_valid),
+    .in_beat     (sum_beat),
+    .in_element  (sum_element),
+    .in_sum      (lane_sum),
+    .out_valid   (min_valid),
+    .out_element (min_element),
+    .out_time    (min_time)
+  );
 
   // ==========================================================================
   // Law buffer and drain
   // ==========================================================================
-
-  logic        law_bank_free;
-  logic        law_open;
-  logic [1:0]  law_mode;
-  logic        law_valid;
-  logic [5:0]  law_element;
-  logic [16:0] law_time;
-  logic        law_close;
-  logic        law_idle;
 
   txseq_law_buffer u_law (
     .clk           (clk),
@@ -219,7 +440,7 @@ module txseq #(
     .pul_ready     (pul_ready),
     .trigger_error (trigger_error),
     .drain_busy    (drain_busy),
-    .idle          (law_idle)
+    .idle          ()
   );
 
   // ==========================================================================
