@@ -203,7 +203,8 @@ law 256. The part engine may rewrite row-file entry k only after element 63
 has read it in beat k/16. Its own latency is hidden by issuing early, so its
 64 writes start as soon as element 63's first beat has read entries 0 to 15,
 and the next compare starts when all 64 entries are written. The law period
-is built up in the table below. The turnaround figure is a plan estimate.
+is built up in the table below. The pipeline and turnaround figures are plan
+estimates.
 
 ===========================================================  ========
 Step                                                         Cycles
