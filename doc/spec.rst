@@ -542,8 +542,8 @@ delays lie outside the budget.
 -----------
 
 The sources and their bounds are listed below. The widths use the workload
-slownesses, water at 674.3 ns/mm (43,155/64) and steel at 168.9 ns/mm
-(10,810/64).
+slownesses, water at 674.3 ns/mm (43,156/64) and steel at 168.9 ns/mm
+(10,811/64).
 
 =============================  ===========================================  ============  ===========
 Source                         Bound                                        Couplant leg  Part leg
@@ -565,9 +565,9 @@ leg is 2.59 ns and its slope 9.25e-5, so its knee point lies at 28,000 ns,
 about 166 mm of steel. Within practical paths every leg stays in the absolute
 region. The slowness term is also shared by every element of a law, so it
 enters a delay only as 1/128 ns/mm times the spread of the leg lengths in the
-law. Bounding the spread by the longest legs of the workload (couplant
-43.9 mm, part 34.9 mm, as printed by ``model/error_budget.py``) gives at most
-(43.9 + 34.9) / 128 = 0.62 ns.
+law. On the workload the paths chosen spread over 1.4 mm on the couplant leg
+and 12.3 mm on the part leg (as printed by ``model/error_budget.py``), which
+gives (1.4 + 12.3) / 128 = 0.11 ns.
 
 The finite set of 64 candidates adds a one-sided error. The exact minimum
 over the surface lies between two candidates h apart, and the total time is
@@ -583,25 +583,25 @@ point must lie inside the window, which the window registers must ensure.
 9.3 Sum
 -------
 
-The worst-case sums are given below, for the workload's linear array with its
-z coordinates on the 1/256 mm grid, where only x is rounded at the element,
-and for an array whose element coordinates are both rounded.
+The worst-case sums for the workload are given below. The first column is for
+its linear array, whose z coordinates lie on the 1/256 mm grid so that only x
+is rounded at the element. The second is for an array whose element
+coordinates are both rounded.
 
-=================================  ==================  ====================
-Term                               Linear array (ns)   Both rounded (ns)
-=================================  ==================  ====================
-Couplant leg, absolute (knee)      6.26                7.36
-Part leg, absolute (knee)          2.59                2.59
-Slowness, shared by the law        0.62                0.62
-Candidate set                      2.30                2.30
-Delay error, worst case            11.77               12.87
-Limit                              12.50               12.50
-=================================  ==================  ====================
+=============================  =================  =================
+Term                           Linear array (ns)  Both rounded (ns)
+=============================  =================  =================
+Couplant leg, absolute (knee)  6.26               7.36
+Part leg, absolute (knee)      2.59               2.59
+Slowness, shared by the law    0.11               0.11
+Candidate set                  2.30               2.30
+Delay error, worst case        11.26              12.36
+Limit                          12.50              12.50
+=============================  =================  =================
 
-The workload geometry meets the limit by 0.73 ns in the worst case. With both
-element coordinates rounded the count exceeds the limit by 0.37 ns. The count
-adds every bound at its extreme, which cannot happen on all elements of one
-law at once, and the measured figures below stay far inside it.
+Both meet the limit, the second with only 0.14 ns to spare. The count adds
+every bound at its extreme, which cannot happen on all elements of one law at
+once, and the measured figures below stay far inside it.
 
 In Hadamard mode each delay rests on one couplant leg whose two ends are both
 rounded. The same count gives 7.45 + 2.63 + 1.00 = 11.08 ns plus the
@@ -612,42 +612,48 @@ slowness term.
 
 ``model/error_budget.py`` compares the delays of the bit-exact model with a
 float64 computation of the same focal laws over the 16 focal points of the
-workload. It turns each source on alone to measure its contribution, and it
-compares the model both with the exact minimum over the same stored points
-and with the exact minimum over a dense surface (1/64 mm steps, refined to
-1/16384 mm). Its output is given below.
+workload. It turns each source on alone to measure its contribution. It
+compares the model with the exact minimum over the same 64 stored points, over
+the polyline through them and over the smooth surface the points were taken
+from. Its output is given below.
 
-=========================================  ===========  ==============
-Contribution                               Bound (ns)   Workload (ns)
-=========================================  ===========  ==============
-Geometry registers (1/16384 mm)            2.11         0.30
-Position rounding (1/256 mm)               3.57         0.55
-Floored root                               3.29         2.72
-Slowness (1/64 ns/mm)                      1.23         0.04
-Time rounding (0.5 ns a leg)               2.00         1.77
-Candidate sampling                         2.30         1.89
-Model against exact, same points                        3.69
-Model against exact, dense surface                      9.55
-Surface input at 1/64 mm, not the block    13.18        8.05
-=========================================  ===========  ==============
+===========================================  ========  ==========  =============
+Contribution                                 Kind      Bound (ns)  Workload (ns)
+===========================================  ========  ==========  =============
+Geometry registers (1/16384 mm)              relative  0.58        0.30
+Position rounding (1/256 mm)                 absolute  1.65        0.55
+Floored root                                 absolute  3.29        2.72
+Slowness (1/64 ns/mm)                        relative  0.11        0.04
+Time rounding (0.5 ns a leg)                 absolute  2.00        1.77
+Candidate sampling (0.594 mm)                absolute  2.30        2.18
+Sum of the bounds                                      9.93
+Model against exact, same 64 points                                3.69
+Model against exact, polyline surface                              4.05
+Surface input at 1/64 mm, outside the block  absolute  10.54       8.05
+Model against exact, smooth surface                                9.55
+===========================================  ========  ==========  =============
 
-The delay error of the block's arithmetic on the stored points is at most
-3.69 ns, and against the exact law on the dense surface at most 9.55 ns, both
-within 12.5 ns. The script's bounds add up to 14.50 ns because it also counts
-the register resolution and takes the slowness term leg by leg, without its
-correlation across the law. The largest measured term is the surface's own
-1/64 mm format, which is fixed by the imaging block and lies outside this
-budget. Its worst-case bound alone exceeds the limit, while on the workload it
-contributes 8.05 ns. Only the workload geometry has been measured.
+The delay error of the block is at most 3.69 ns against the same points and
+4.05 ns against the polyline, both within 12.5 ns. The script's bounds add up
+to 9.93 ns, less than Section 9.3, because it takes the couplant rays as
+steep as they are on the workload (a sine of at most 0.273 from the normal)
+and so scales the element rounding down. It also counts the register
+resolution (0.58 ns), which Section 9.1 leaves out.
+
+The largest single term lies outside the block. The surface arrives at
+1/64 mm, a format fixed by the imaging block, and this alone contributes
+8.05 ns on the workload against a bound of 10.54 ns. Against the smooth
+surface the delay error is 9.55 ns, still within the limit. Only the workload
+geometry has been measured.
 
 
 10 Status
 =========
 
 The RTL is not yet frozen. The following figures are plan estimates and are
-marked as such where they appear: the cell counts (Section 1), the sequencer
-turnaround in the law period (Section 4.3) and the standard-cell area behind
-the core size (Section 8.1). The column-load figures (Section 4.4) and the
+marked as such where they appear: the cell counts (Section 1), the pipeline
+and turnaround cycles of the law period (Section 4.3) and the standard-cell
+area behind the core size (Section 8.1). The column-load figures (Section 4.4) and the
 error bounds (Sections 9.1 to 9.3) are derived by hand from the stated
 formats and schedules. The macro sizes and the clock-to-DOUT delay were read
 from the kit's LEF and slow-corner timing model. The figures of Section 9.4
