@@ -1,0 +1,67 @@
+# -----------------------------------------------------------------------------
+# synth.tcl  Synthesis of txseq at the slow corner
+# -----------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set sram     $::env(SRAM_DIR)
+set out      $::env(SYNTH_DIR)
+
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+# Standard cells first, since the first library sets the units.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Without the technology LEF the wires come from the wire load model, which
+# more than doubles the area of a block of this size.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+# Scan flops are left to the scan swap after the floorplan, and the clock
+# gates come only from the RTL's own instances.
+set_dont_use {
+    sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+}
+
+# =============================================================================
+# Registers and hierarchy
+# =============================================================================
+
+# Every register of the RTL keeps its name and polarity, so that the
+# sign-off's RTL check can pair them. Kept modules give cell counts by module
+# while optimisation still crosses their borders.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_keep_hierarchy -all -across
+
+# =============================================================================
+# Design and constraints
+# =============================================================================
+
+read_rtl -top txseq -parameter COUPLANT_ENGINES=$::env(COUPLANT_ENGINES) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+
+# =============================================================================
+# Reports and netlist
+# =============================================================================
+
+report_results          > $out/results.rpt
+report_estimate         > $out/estimate.rpt
+report_cell_usage       > $out/cells_by_module.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_self_check       > $out/self_check.rpt
+
+write_netlist -flat $out/txseq.v
