@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# Makefile  Implementation flow of txseq, synthesis to placement
+# -----------------------------------------------------------------------------
+
+include tools/flow.mk
+
+COUPLANT_ENGINES ?= 2
+PYTHON           ?= python3
+FLOW_DIR         ?= build/flow
+REPORT_DIR        = $(FLOW_DIR)/reports
+LOG_DIR           = $(FLOW_DIR)/logs
+SIGNOFF_CONFIG   ?= signoff/txseq.toml
+
+RTL_FILES = rtl/txseq_pkg.sv $(sort $(filter-out rtl/txseq_pkg.sv,$(wildcard rtl/*.sv)))
+FUNC_SDC  = constraints/func.sdc
+SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/txseq.sdc
+
+export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES
+export SYNTH_DIR = $(FLOW_DIR)/synth
+export SYNTH_SDC = $(FUNC_SDC)
+
+.PHONY: all synth floorplan pdn place picture ci-flow eqcheck early clean FORCE
+all: place
+
+# =============================================================================
+# Input hashes
+# =============================================================================
+
+# A stage depends on a file holding the sha256 sums of its inputs, and that
+# file is rewritten only when a sum changes, so touching a file or checking
+# it out again rebuilds nothing.
+define inputs_rule
+$(FLOW_DIR)/$(1).inputs: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_SETUP = flow/setup.tcl Makefile tools/flow.mk
+
+$(eval $(call inputs_rule,1_synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl Makefile tools/flow.mk))
+$(eval $(call inputs_rule,2_floorplan,$(SYNTH_DIR)/txseq.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl))
+$(eval $(call inputs_rule,3_scan,$(FLOW_DIR)/2_floorplan.odb $(FLOW_SETUP) flow/scan_swap.tcl))
+$(eval $(call inputs_rule,4_pdn,$(FLOW_DIR)/3_scan.odb $(FLOW_SETUP) flow/pdn.tcl))
+$(eval $(call inputs_rule,5_place_global,$(FLOW_DIR)/4_pdn.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_global.tcl))
+$(eval $(call inputs_rule,6_place_detail,$(FLOW_DIR)/5_place_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_detail.tcl))
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+synth: $(SYNTH_DIR)/txseq.v
+$(SYNTH_DIR)/txseq.v: $(FLOW_DIR)/1_synth.inputs
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	/usr/bin/time -f "synth %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_synth,$(LOG_DIR)/1_synth)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	/usr/bin/time -f "floorplan %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/floorplan.tcl,$(LOG_DIR)/2_floorplan)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/2_floorplan.log
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.inputs
+	/usr/bin/time -f "scan_swap %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/scan_swap.tcl,$(LOG_DIR)/3_scan)
+
+pdn: $(FLOW_DIR)/4_pdn.odb
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.inputs
+	/usr/bin/time -f "pdn %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/pdn.tcl,$(LOG_DIR)/4_pdn)
+
+$(FLOW_DIR)/5_place_global.odb: $(FLOW_DIR)/5_place_global.inputs
+	/usr/bin/time -f "place_global %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/place_global.tcl,$(LOG_DIR)/5_place_global)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/5_place_global.log
+
+place: $(FLOW_DIR)/6_place_detail.odb
+$(FLOW_DIR)/6_place_detail.odb: $(FLOW_DIR)/6_place_detail.inputs
+	/usr/bin/time -f "place_detail %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/place_detail.tcl,$(LOG_DIR)/6_place_detail)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/6_place_detail.log
+	$(PYTHON) flow/check_floorplan.py --legal --def $(FLOW_DIR)/6_place_detail.def
+
+# =============================================================================
+# Picture, checks and sign-off
+# =============================================================================
+
+picture: doc/txseq_placed.png
+doc/txseq_placed.png: $(FLOW_DIR)/6_place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+ci-flow: $(FLOW_DIR)/5_place_global.odb
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/5_place_global.def
+
+eqcheck: $(FLOW_DIR)/6_place_detail.odb
+	$(call run_equiv,$(FLOW_DIR)/eqcheck,$(FLOW_DIR)/6_place_detail.v,$(realpath $(SYNTH_DIR))/stages)
+
+early: $(FLOW_DIR)/6_place_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place_detail.def
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,9 @@
+# -----------------------------------------------------------------------------
+# func.sdc  Function mode of txseq
+# -----------------------------------------------------------------------------
+
+set clk_period  7.14
+set pclk_period 20.0
+set scan_mode   0
+
+source [file join [file dirname [info script]] txseq.sdc]

@@ -1,0 +1,112 @@
+# -----------------------------------------------------------------------------
+# txseq.sdc  Clocks, ports and crossings of both modes
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks pclk]
+set_clock_uncertainty -hold  0.05 [get_clocks pclk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Scan enable and test mode are tester pins that hold one value per mode:
+# 0 in function mode, 1 in shift, where the reset synchronizers are bypassed.
+set_case_analysis $scan_mode [get_ports scan_en]
+set_case_analysis $scan_mode [get_ports test_mode]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge  [at_mean_arrival pclk]
+
+# =============================================================================
+# Sample stream (clk)
+# =============================================================================
+
+set smp_in  [get_ports {smp_in_data[*] smp_in_valid}]
+set smp_out [get_ports {smp_out_data[*] smp_out_valid}]
+set_input_delay  {*}$core_edge -max 3.2 $smp_in
+set_input_delay  {*}$core_edge -min 0.0 $smp_in
+set_output_delay {*}$core_edge -max 3.6 $smp_out
+set_output_delay {*}$core_edge -min 0.0 $smp_out
+
+# =============================================================================
+# Surface points (clk)
+# =============================================================================
+
+set srf_in  [get_ports {srf_data[*] srf_valid srf_last}]
+set srf_out [get_ports srf_ready]
+set_input_delay  {*}$core_edge -max 2.9 $srf_in
+set_input_delay  {*}$core_edge -min 0.0 $srf_in
+set_output_delay {*}$core_edge -max 2.9 $srf_out
+set_output_delay {*}$core_edge -min 0.0 $srf_out
+
+# =============================================================================
+# Pulser laws and trigger (clk)
+# =============================================================================
+
+set pul_in  [get_ports pul_ready]
+set pul_out [get_ports {pul_data[*] pul_valid}]
+set_input_delay  {*}$core_edge -max 3.9 $pul_in
+set_input_delay  {*}$core_edge -min 0.0 $pul_in
+set_output_delay {*}$core_edge -max 3.9 $pul_out
+set_output_delay {*}$core_edge -min 0.0 $pul_out
+
+set_input_delay  {*}$core_edge -max 2.5 [get_ports shot_trigger]
+set_input_delay  {*}$core_edge -min 0.0 [get_ports shot_trigger]
+set_output_delay {*}$core_edge -max 2.5 [get_ports law_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports law_ready]
+
+# =============================================================================
+# APB (pclk)
+# =============================================================================
+
+set apb_in  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pprot[*] apb_pstrb[*] apb_pwdata[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay  {*}$apb_edge -max 9.0 $apb_in
+set_input_delay  {*}$apb_edge -min 0.0 $apb_in
+set_output_delay {*}$apb_edge -max 9.0 $apb_out
+set_output_delay {*}$apb_edge -min 0.0 $apb_out
+
+# =============================================================================
+# Scan ports (clk)
+# =============================================================================
+
+# Chains are clocked by clk, and the tester gives a quarter of the period at
+# each end, in both modes.
+set scan_budget [expr {0.25 * $clk_period}]
+set_input_delay  {*}$core_edge -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_edge -min 0.0          [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0          [get_ports {scan_out[*]}]
+
+# =============================================================================
+# Asynchronous resets
+# =============================================================================
+
+# rst_n and presetn assert asynchronously and are released through the reset
+# synchronizers, so they have no clock. The bound keeps their wires short.
+set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# Removal is judged at the synchronizers' own outputs, not at the pins.
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# place_detail.tcl  Legal placement, timing repair and placed reports
+# -----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_stage 5_place_global
+read_constraints
+set_layers
+
+# =============================================================================
+# Legalization
+# =============================================================================
+
+detailed_placement
+improve_placement
+check_placement
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} \
+    > $report_dir/6_place_detail_paths.rpt
+report_failing_paths -format tsv -max_count 200 -file $report_dir/6_place_detail_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/6_place_detail_electrical.rpt
+
+write_verilog $flow_dir/6_place_detail.v
+save_stage 6_place_detail

@@ -1,0 +1,45 @@
+# -----------------------------------------------------------------------------
+# place_global.tcl  Timing-driven global placement and repair
+# -----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_stage 4_pdn
+read_constraints
+set_layers
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+global_placement -timing_driven -routability_driven -density 0.60
+
+# =============================================================================
+# Ports and electrical repair
+# =============================================================================
+
+estimate_parasitics -placement
+buffer_ports
+
+# scan_en is held by case analysis, which would leave its thousands of scan
+# enable pins on one net; -case_ports gives it a buffer tree.
+repair_design -case_ports
+
+# =============================================================================
+# Checks and reports
+# =============================================================================
+
+# Every endpoint timed. rst_n and presetn have no input delay by design, so
+# that one check is left out here.
+set clean [check_setup -verbose -unconstrained_endpoints -no_output_delay -multiple_clock \
+               -no_clock -loops -generated_clocks]
+if {!$clean} {
+    error "place_global: check_setup found unconstrained or unclocked pins"
+}
+
+report_design_area
+report_checks -path_delay max -group_path_count 10 > $report_dir/5_place_global_paths.rpt
+report_wns
+report_tns
+
+save_stage 5_place_global

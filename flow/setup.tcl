@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# setup.tcl  Libraries, parasitics and stage saving
+# -----------------------------------------------------------------------------
+
+set platform   $::env(PLATFORM_DIR)
+set sram       $::env(SRAM_DIR)
+set flow_dir   $::env(FLOW_DIR)
+set report_dir $::env(REPORT_DIR)
+set macros     {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# =============================================================================
+# Timing libraries
+# =============================================================================
+
+# Placement is judged at the slow corner alone. Hold and the fast corner
+# belong to the stages after the clock tree.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Kept out of repairs: the platform's list and the antenna diode. The RTL's
+# own clock gates stay where they are.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# =============================================================================
+# Helpers
+# =============================================================================
+
+proc read_physical {} {
+    global platform sram macros
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach macro $macros {
+        read_lef $sram/lef/$macro.lef
+    }
+}
+
+proc read_stage {name} {
+    global flow_dir
+    read_db $flow_dir/$name.odb
+}
+
+proc read_constraints {} {
+    global platform
+    read_sdc constraints/func.sdc
+    source $platform/setRC.tcl
+}
+
+proc save_stage {name} {
+    global flow_dir
+    write_db  $flow_dir/$name.odb
+    write_def $flow_dir/$name.def
+}
+
+# Signals stay on Metal1 to Metal5. Routing capacity is cut hardest on the
+# crowded lower layers, which keeps detailed routing short on this kit.
+proc set_layers {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
