@@ -379,27 +379,20 @@ module txseq #(
     end
   end
 
-  // Row-file slots still to be read by element 63 of the running compare.
-  // This register feeds only the check below.
-  logic [3:0] slot_unread;
-  logic       slot_read;
+  // A row-file write must come no earlier than the lane-stage read of the
+  // same slot by element 63. Reads reach the lane stage three cycles after
+  // issue, so the issues of this and the two previous cycles, and any still
+  // to come, must hold no read of that slot.
+  logic [1:0] fill_slot;
 
-  assign slot_read = leg_valid && (leg_tag[12:7] == 6'd63);
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot_unread <= '0;
-    end else if (table_rd_valid && table_rd_addr == 8'd0) begin
-      slot_unread <= 4'hF;
-    end else if (slot_read) begin
-      slot_unread[leg_tag[6:5]] <= 1'b0;
-    end
-  end
+  assign fill_slot = fill_entry[5:4];
 
   assert property (@(posedge clk) disable iff (!core_rst_n)
-                   fill_valid |-> !slot_unread[fill_entry[5:4]] ||
-                                  (slot_read && leg_tag[6:5] == fill_entry[5:4]))
-    else $error("txseq: row-file entry %0d written before its last compare read", fill_entry);
+                   fill_valid |->
+                   !(table_rd_valid && table_rd_addr <= {6'd63, fill_slot}) &&
+                   !($past(table_rd_valid, 1) && $past(table_rd_addr[1:0], 1) == fill_slot) &&
+                   !($past(table_rd_valid, 2) && $past(table_rd_addr[1:0], 2) == fill_slot))
+    else $error("txseq: row-file entry %0d written before its last compare read", $sampled(fill_entry));
 
   // ==========================================================================
   // Minimum tree
