@@ -43,6 +43,8 @@ module txseq_surface_store (
   logic first;
   logic store_point;
   logic expect_first;
+  logic stored_q;
+  logic loading_q;
 
   assign accept      = srf_valid && srf_ready;
   assign first       = accept && expect_first;
@@ -52,8 +54,8 @@ module txseq_surface_store (
     if (!rst_n) begin
       srf_ready    <= 1'b0;
       expect_first <= 1'b1;
-      stored       <= 1'b0;
-      loading      <= 1'b0;
+      stored_q     <= 1'b0;
+      loading_q    <= 1'b0;
       count        <= '0;
       overflow     <= 1'b0;
     end else begin
@@ -62,8 +64,8 @@ module txseq_surface_store (
 
       if (accept) begin
         expect_first <= srf_last;
-        stored       <= srf_last;
-        loading      <= !srf_last;
+        stored_q     <= srf_last;
+        loading_q    <= !srf_last;
       end
 
       if (first) begin
@@ -73,6 +75,11 @@ module txseq_surface_store (
       end
     end
   end
+
+  // A focal start must lose to the first point of a new surface in the same
+  // cycle, so the status already shows that point as accepted.
+  assign stored  = stored_q && !first;
+  assign loading = loading_q || first;
 
   // ==========================================================================
   // Port arbitration and pin registers
