@@ -42,8 +42,6 @@ module txseq #(
   output logic         apb_pslverr
 );
 
-  import txseq_pkg::*;
-
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -313,8 +311,8 @@ module txseq #(
   // Couplant table
   // ==========================================================================
 
-  logic            leg_valid;
-  logic [12:0]     leg_tag;
+  logic             leg_valid;
+  logic [12:0]      leg_tag;
   logic [3:0][63:0] leg_data;
 
   txseq_table #(
