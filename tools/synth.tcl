@@ -51,6 +51,10 @@ set_keep_hierarchy -all -across
 read_rtl -top txseq -parameter COUPLANT_ENGINES=$::env(COUPLANT_ENGINES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# A clock gate whose enable is constant would be dropped, so every gate of
+# the RTL is held.
+set_dont_touch [get_cells -hierarchical u_cell]
+
 synthesize -stages $out/stages
 
 # =============================================================================
