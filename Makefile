@@ -11,7 +11,8 @@ REPORT_DIR        = $(FLOW_DIR)/reports
 LOG_DIR           = $(FLOW_DIR)/logs
 SIGNOFF_CONFIG   ?= signoff/txseq.toml
 
-RTL_FILES = rtl/txseq_pkg.sv $(sort $(filter-out rtl/txseq_pkg.sv,$(wildcard rtl/*.sv)))
+# The source list and its order are those of design.json.
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  = constraints/func.sdc
 SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/txseq.sdc
 
@@ -38,7 +39,7 @@ endef
 
 FLOW_SETUP = flow/setup.tcl Makefile tools/flow.mk
 
-$(eval $(call inputs_rule,1_synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl Makefile tools/flow.mk))
+$(eval $(call inputs_rule,1_synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl Makefile tools/flow.mk))
 $(eval $(call inputs_rule,2_floorplan,$(SYNTH_DIR)/txseq.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl))
 $(eval $(call inputs_rule,3_scan,$(FLOW_DIR)/2_floorplan.odb $(FLOW_SETUP) flow/scan_swap.tcl))
 $(eval $(call inputs_rule,4_pdn,$(FLOW_DIR)/3_scan.odb $(FLOW_SETUP) flow/pdn.tcl))

@@ -31,7 +31,8 @@ proc master_area {master} {
 }
 
 # The scan swap replaces every flop by its scan twin after this stage, so the
-# core is sized for the scan netlist.
+# core is sized for the scan netlist. Tie cells are left out because the
+# first repair shares them again.
 set scan_twin {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1
     sg13g2_dfrbp_2   sg13g2_sdfrbp_2
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$master getName]
+    if {[string match sg13g2_tie* $name]} continue
     if {[dict exists $scan_twin $name]} {
         set master [[ord::get_db] findMaster [dict get $scan_twin $name]]
     }
@@ -90,12 +92,16 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # =============================================================================
 
 # Strips of the table face each other across a horizontal channel north of
-# the core's centre. The channel holds the DOUT capture registers, the 16
-# lanes with the 1,024-bit row file and the compare tree.
+# the core's centre. The channel holds the table's pin and DOUT capture
+# registers (24,000 um2), the 16 lanes with the 1,024-bit row file
+# (88,800 um2) and the compare tree (26,600 um2): 139,500 um2, or 169,000 um2
+# once its 2,029 flops are scan flops. At a density of 0.65 over the 1,726 um
+# that the strips span, that is 151 um of rows, and with a 20 um halo on
+# both sides the channel is 51 rows (192.78 um) high.
 set halo          20.0
 set macro_space   40.0
 set edge_space    40.0
-set channel       170.1
+set channel       [expr {51 * $row_height}]
 set smp_pitch     2.1
 set smp_count     193
 

@@ -14,14 +14,10 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 }
 read_def $::env(FLOW_DIR)/$stage.def
 
-# Cells, macros and pins, with the supply straps faint and no signal wires.
-gui::set_display_controls "Layers/*"             visible false
-gui::set_display_controls "Layers/TopMetal1"     visible true
-gui::set_display_controls "Layers/Metal5"        visible true
-gui::set_display_controls "Nets/Signal"          visible false
-gui::set_display_controls "Nets/Clock"           visible false
-gui::set_display_controls "Instances/*"          visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Misc/Instances/Pins"  visible false
-
-save_image -width 1400 $image
+# Cells, macros and pins, without the supply straps. The display controls of
+# the GUI do not work without a window, so the options go to save_image.
+save_image -width 800 \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $image
