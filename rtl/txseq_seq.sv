@@ -443,6 +443,7 @@ module txseq_seq
     logic [23:0]          element_z;
     logic [2:0]           block;
     logic [TAG_WIDTH-1:0] in_tag;
+    logic                 position_clk;
 
     always_ff @(posedge clk) begin
       if (couplant_point_valid && couplant_point_tag == 2'(i)) begin
@@ -450,7 +451,15 @@ module txseq_seq
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Position and point registers run only while a load or source runs.
+    txseq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase_running || load_go),
+      .test_enable (scan_en),
+      .gclk        (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
       if (boundary) begin
         if (hadamard) begin
           point_x <= focal_x[23:6];
@@ -466,7 +475,7 @@ module txseq_seq
     // before, then one pitch is added per cycle.
     assign block = plan_chunk[i][2:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge position_clk) begin
       step_x <= (block[0] ? cfg_elem_dx : 24'd0) + (block[1] ? cfg_elem_dx << 1 : 24'd0) +
                 (block[2] ? cfg_elem_dx << 2 : 24'd0);
       step_z <= (block[0] ? cfg_elem_dz : 24'd0) + (block[1] ? cfg_elem_dz << 1 : 24'd0) +
@@ -477,7 +486,7 @@ module txseq_seq
       if (boundary) begin
         element_x <= base_x;
         element_z <= base_z;
-      end else if (phase_running) begin
+      end else begin
         element_x <= element_x + cfg_elem_dx;
         element_z <= element_z + cfg_elem_dz;
       end
