@@ -49,6 +49,7 @@ pdngen
 # Checks
 # =============================================================================
 
+connect_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

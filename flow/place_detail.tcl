@@ -41,4 +41,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/6_place_detail_electrical.rpt
 
 write_verilog $flow_dir/6_place_detail.v
+connect_supplies
 save_stage 6_place_detail

@@ -42,4 +42,5 @@ report_checks -path_delay max -group_path_count 10 > $report_dir/5_place_global_
 report_wns
 report_tns
 
+connect_supplies
 save_stage 5_place_global

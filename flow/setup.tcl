@@ -47,6 +47,23 @@ proc read_constraints {} {
     source $platform/setRC.tcl
 }
 
+# Cells that repairs add get their supplies from the stored rules, and every
+# supply pin of every instance must then be on a net.
+proc connect_supplies {} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins on no net, such as [lrange $open 0 2]"
+    }
+}
+
 proc save_stage {name} {
     global flow_dir
     write_db  $flow_dir/$name.odb
