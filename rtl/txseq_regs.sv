@@ -259,17 +259,19 @@ module txseq_regs
   // Frame start and status flags
   // ==========================================================================
 
+  // The start pulse leaves in the cycle that performs the write, not from a
+  // register, so busy rises and srf_ready falls in the next cycle and a
+  // surface point offered then cannot slip in behind an accepted start.
+  assign frame_start = write_access && mapped && (index == ADDR_CTRL[3:0]) && start_requested && start_allowed;
+
   logic sticky_trigger_error;
   logic sticky_srf_overflow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_start          <= 1'b0;
       sticky_trigger_error <= 1'b0;
       sticky_srf_overflow  <= 1'b0;
     end else begin
-      frame_start          <= write_access && mapped && (index == ADDR_CTRL[3:0])
-                              && start_requested && start_allowed;
       sticky_trigger_error <= trigger_error || (sticky_trigger_error && !clear_trigger_error);
       sticky_srf_overflow  <= srf_overflow || (sticky_srf_overflow && !clear_srf_overflow);
     end
