@@ -331,7 +331,7 @@ module txseq_law_buffer
       end
     end
     if (from_queue || to_port) begin
-      port_word <= from_queue ? queued_word : word;
+      port_word <= (queue_count != 2'd0) ? queued_word : word;
     end
   end
 
