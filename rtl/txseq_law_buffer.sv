@@ -31,9 +31,9 @@ module txseq_law_buffer
     FULL    = 2'd2
   } bank_state_t;
 
-  // Words at the port, in the queue and in flight together. Four cover the
-  // three-cycle read loop, so a shot streams a word a cycle when the
-  // pulser never stalls.
+  // Limit on words at the port, in the queue and in flight together. A word
+  // is counted for at least three cycles from its read to its handshake, so
+  // four keep a shot at a word a cycle when the pulser never stalls.
   localparam int HELD_LIMIT = 4;
 
   // ==========================================================================
