@@ -20,6 +20,8 @@ export THREADS PLATFORM_DIR SRAM_DIR
 SYNTH_TOOL    = gatesyn
 SYNTH_VERSION = $(shell gatesyn --version)
 run_synth     = gatesyn --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1
+SYNTH_MODULES ?= 0
+export SYNTH_MODULES
 
 # =============================================================================
 # Place and route (laypnr, OpenROAD command set)

@@ -37,25 +37,37 @@ set_dont_use {
 # =============================================================================
 
 # Every register of the RTL keeps its name and polarity, so that the
-# sign-off's RTL check can pair them. Kept modules give cell counts by module
-# while optimisation still crosses their borders.
+# sign-off's RTL check can pair them.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_keep_hierarchy -all -across
+
+# The flow's netlist is flat, with the dotted names that the constraints use.
+# A second pass keeps the modules for cell counts by module; optimisation
+# still crosses their borders.
+set modules $::env(SYNTH_MODULES)
+if {$modules} {
+    set_keep_hierarchy -all -across
+}
 
 # =============================================================================
 # Design and constraints
 # =============================================================================
 
 read_rtl -top txseq -parameter COUPLANT_ENGINES=$::env(COUPLANT_ENGINES) {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # A clock gate whose enable is constant would be dropped, so every gate of
 # the RTL is held.
-set_dont_touch [get_cells -hierarchical u_cell]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -stages $out/stages
+# The constraints name flat cells, so the pass with kept modules times every
+# clock at the core period instead of reading them.
+if {$modules} {
+    synthesize -period 7.14 -stages $out/stages
+} else {
+    read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+    synthesize -stages $out/stages
+}
 
 # =============================================================================
 # Reports and netlist
