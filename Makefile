@@ -20,7 +20,7 @@ export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth floorplan pdn place picture ci-flow eqcheck early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn place picture ci-flow eqcheck early clean FORCE
 all: place
 
 # =============================================================================
@@ -56,6 +56,12 @@ $(SYNTH_DIR)/txseq.v: $(FLOW_DIR)/1_synth.inputs
 	rm -rf $(SYNTH_DIR)/stages
 	/usr/bin/time -f "synth %e s" -a -o $(LOG_DIR)/times.txt \
 	    $(call run_synth,$(LOG_DIR)/1_synth)
+
+# Cell counts by module, from a pass with the modules kept.
+synth-modules:
+	@mkdir -p $(FLOW_DIR)/synth_modules $(LOG_DIR)
+	rm -rf $(FLOW_DIR)/synth_modules/stages
+	SYNTH_MODULES=1 SYNTH_DIR=$(FLOW_DIR)/synth_modules $(call run_synth,$(LOG_DIR)/1_synth_modules)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs

@@ -110,3 +110,51 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # Removal is judged at the synchronizers' own outputs, not at the pins.
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# =============================================================================
+# APB crossing (pclk to clk)
+# =============================================================================
+
+set bridge_req  [get_cells {u_bridge.req*}]
+set bridge_held [get_cells {u_bridge.addr* u_bridge.write* u_bridge.strb* u_bridge.wdata*}]
+set core_copy   [get_cells {u_regs.access_*}]
+set req_sync    [get_pins  {u_regs.u_req_sync.meta*/D}]
+
+# req enters a two-flop synchronizer; the bound only keeps its wire short.
+set_max_delay 7.14 -ignore_clock_latency -from $bridge_req -to $req_sync
+# Hold means nothing between unrelated clocks at a synchronizer input.
+set_false_path -hold -from $bridge_req -to $req_sync
+
+# The held fields are stable from before req rises until ack returns, and the
+# core copies them two clk cycles after req has crossed.
+set_max_delay 7.14 -ignore_clock_latency -from $bridge_held -to $core_copy
+# The copy is taken long after the fields settle, so hold cannot fail.
+set_false_path -hold -from $bridge_held -to $core_copy
+
+# =============================================================================
+# APB crossing (clk to pclk)
+# =============================================================================
+
+set core_ack    [get_cells {u_regs.apb_ack*}]
+set core_held   [get_cells {u_regs.apb_rdata* u_regs.apb_err*}]
+set core_reset  [get_cells {u_core_rst.held*}]
+set bridge_read [get_cells {u_bridge.apb_prdata* u_bridge.apb_pslverr*}]
+set ack_sync    [get_pins  {u_bridge.u_ack_sync.meta*/D}]
+set reset_sync  [get_pins  {u_bridge.u_core_rst_sync.meta*/D}]
+
+# ack enters a two-flop synchronizer; the bound only keeps its wire short.
+set_max_delay 7.14 -ignore_clock_latency -from $core_ack -to $ack_sync
+# Hold means nothing between unrelated clocks at a synchronizer input.
+set_false_path -hold -from $core_ack -to $ack_sync
+
+# Read data and error are loaded before ack rises and held until req falls,
+# so the bridge reads them two pclk cycles after ack has crossed.
+set_max_delay 7.14 -ignore_clock_latency -from $core_held -to $bridge_read
+# The bridge loads them long after they settle, so hold cannot fail.
+set_false_path -hold -from $core_held -to $bridge_read
+
+# The core's synchronized reset is sampled by the bridge's own synchronizer
+# for the core-in-reset flag.
+set_max_delay 7.14 -ignore_clock_latency -from $core_reset -to $reset_sync
+# Hold means nothing between unrelated clocks at a synchronizer input.
+set_false_path -hold -from $core_reset -to $reset_sync

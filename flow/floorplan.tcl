@@ -30,9 +30,9 @@ proc master_area {master} {
     expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# The scan swap replaces every flop by its scan twin after this stage, so the
-# core is sized for the scan netlist. Tie cells are left out because the
-# first repair shares them again.
+# Area as the scan swap after this stage will leave it, with every flop as
+# its scan twin. Tie cells are left out because the first repair shares them
+# again.
 set scan_twin {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1
     sg13g2_dfrbp_2   sg13g2_sdfrbp_2
@@ -55,13 +55,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set utilization 0.46
-set aspect      1.4
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+# The core was sized on the first scan netlist of the full RTL: 692,081 um2
+# of cells (synthesis without its buffer trees and tie cells, every flop as
+# its scan twin) and 471,699 um2 of macros, at 46% utilization, is 2,529,957
+# um2. At 1.4 to 1 that is 1,882.08 um (3,921 sites) by 1,345.68 um
+# (356 rows). Later netlists are held to it and only reported.
+set core_width  1882.08
+set core_height 1345.68
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, %.1f%% of the core" \
+          $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # =============================================================================
 # Outline
@@ -93,15 +95,15 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 # Strips of the table face each other across a horizontal channel north of
 # the core's centre. The channel holds the table's pin and DOUT capture
-# registers (24,000 um2), the 16 lanes with the 1,024-bit row file
-# (88,800 um2) and the compare tree (26,600 um2): 139,500 um2, or 169,000 um2
-# once its 2,029 flops are scan flops. At a density of 0.65 over the 1,726 um
-# that the strips span, that is 151 um of rows, and with a 20 um halo on
-# both sides the channel is 51 rows (192.78 um) high.
+# registers (27,000 um2), the 16 lanes with the 1,024-bit row file
+# (86,900 um2) and the compare tree (27,200 um2): 141,100 um2, or 170,600 um2
+# once its 2,037 flops are scan flops. At a density of 0.65 over the 1,802 um
+# that the strips span, that is 146 um of rows, and with a 20 um halo on
+# both sides the channel is 50 rows (189.00 um) high.
 set halo          20.0
 set macro_space   40.0
 set edge_space    40.0
-set channel       [expr {51 * $row_height}]
+set channel       [expr {50 * $row_height}]
 set smp_pitch     2.1
 set smp_count     193
 

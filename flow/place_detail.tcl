@@ -32,10 +32,12 @@ check_placement
 
 estimate_parasitics -placement
 report_design_area
-report_wns
+report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} \
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
     > $report_dir/6_place_detail_paths.rpt
+report_checks -path_delay max -path_group clk -group_path_count 100 -format end \
+    > $report_dir/6_place_detail_ends.rpt
 report_failing_paths -format tsv -max_count 200 -file $report_dir/6_place_detail_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/6_place_detail_electrical.rpt
