@@ -16,7 +16,7 @@ read_def $::env(FLOW_DIR)/$stage.def
 
 # Cells, macros and pins, without the supply straps. The display controls of
 # the GUI do not work without a window, so the options go to save_image.
-save_image -width 800 \
+save_image -width 720 \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
