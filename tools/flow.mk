@@ -17,8 +17,6 @@ export THREADS PLATFORM_DIR SRAM_DIR
 
 # The script reads the libraries, the RTL list and the function-mode SDC from
 # the environment; --run-record makes the exit code tell a refused input.
-SYNTH_TOOL    = gatesyn
-SYNTH_VERSION = $(shell gatesyn --version)
 run_synth     = gatesyn --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1
 SYNTH_MODULES ?= 0
 export SYNTH_MODULES
@@ -29,16 +27,11 @@ export SYNTH_MODULES
 
 # laypnr writes databases that openroad cannot read, so every stage also
 # writes a DEF for the picture and for signoff.
-PNR_TOOL      = laypnr
-PNR_VERSION   = $(shell laypnr -version)
 run_pnr       = laypnr -exit -no_splash -threads $(THREADS) -log $(2).log $(1) > /dev/null
 
 # =============================================================================
 # Equivalence (eqcheck)
 # =============================================================================
-
-EQUIV_TOOL    = eqcheck
-EQUIV_VERSION = $(shell eqcheck --version)
 
 # Reference of the RTL with scan_out removed, a netlist copy without it, and
 # a job with both clocks and scan_en held at 0. eqcheck refuses paths through
