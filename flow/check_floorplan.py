@@ -132,8 +132,15 @@ def read_def(path):
                                 for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
 
     special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)\s+\d+", parts["SPECIALNETS"]))
+    vias = {}
+    for entry in parts["SPECIALNETS"].split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        for x, y, via in re.findall(r"\( (-?\d+) (-?\d+) \) (via\S+)", match.group(2)):
+            vias.setdefault(match.group(1), []).append((int(x) / units, int(y) / units, via))
     return {"die": die, "rows": rows, "components": components, "pins": pins,
-            "nets": nets, "special_layers": special_layers}
+            "nets": nets, "special_layers": special_layers, "vias": vias}
 
 
 def read_routing_layers(path):
@@ -361,6 +368,33 @@ def check_pins(layout, boxes, core, found):
     found.check("Metal5" in layout["special_layers"], "Metal5 straps in the grid")
 
 
+def check_sram_grid(layout, boxes, found):
+    # Metal4 to Metal5 vias on VDD! (lowest 38.8 um in R0), VDDARRAY! (above
+    # 45.5 um) and VSS! of every SRAM, in macro coordinates.
+    if not boxes:
+        return
+    orients = {key: None for key in boxes}
+    for name, component in layout["components"].items():
+        for key, box in boxes.items():
+            if component["x"] is not None and abs(component["x"] - box[0]) < 1e-6 \
+                    and abs(component["y"] - box[1]) < 1e-6 and component["master"] in (STRIP_MASTER, STORE_MASTER):
+                orients[key] = component["orient"]
+    for key, box in boxes.items():
+        height = box[3] - box[1]
+
+        def rise(y):
+            return y - box[1] if orients[key] == "N" else box[3] - y
+
+        def count(net, low, high):
+            return sum(1 for x, y, via in layout["vias"].get(net, [])
+                       if via.startswith("via4_5") and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                       and low <= rise(y) <= high)
+
+        vdd, array, vss = count("VDD", 0.0, 38.825), count("VDD", 45.465, height), count("VSS", 0.0, height)
+        found.check(vdd > 0 and array > 0 and vss > 0,
+                    f"{key} grid reaches VDD! ({vdd} vias), VDDARRAY! ({array}) and VSS! ({vss})")
+
+
 def check_scan(layout, found):
     components, nets = layout["components"], layout["nets"]
     masters = [c["master"] for c in components.values()]
@@ -438,6 +472,7 @@ def main():
     core = check_core(layout, sizes, found)
     boxes = check_macros(layout, sizes, sram_pins, core, options.legal, found)
     check_pins(layout, boxes, core, found)
+    check_sram_grid(layout, boxes, found)
     check_scan(layout, found)
     check_settings(options.setup, found)
 

@@ -117,11 +117,14 @@ set smp_span      [expr {($smp_count - 1) * $smp_pitch}]
 set north_band    [expr {$smp_span + 2 * $halo}]
 set north_top     [expr {$core_y1 - $north_band}]
 set north_y       [expr {$core_y0 + floor(($north_top - $strip_height - $core_y0) / $row_height) * $row_height}]
-set south_y       [expr {$north_y - $channel - $strip_height}]
+set south_y       [expr {$core_y0 + floor(($north_y - $channel - $strip_height - $core_y0) / $row_height) * $row_height}]
 set west_x        [expr {$core_x0 + $edge_space}]
 set east_x        [expr {$core_x1 - $edge_space - $strip_width}]
 set centre_gap    [expr {$east_x - $west_x - $strip_width}]
 
+# South band: the law buffer stands 60 um off the south edge with its pins
+# down, so that the drain and the pul_* registers sit between it and the
+# pins. The surface store is mirrored in the south-east corner.
 set law_x         [expr {($core_x0 + $core_x1 - $store_width) / 2}]
 set law_y         [expr {$core_y0 + 60.0}]
 set surface_x     [expr {$core_x1 - $edge_space - $store_width}]
