@@ -311,6 +311,8 @@ module txseq #(
   // Couplant table
   // ==========================================================================
 
+  logic             next_leg_valid;
+  logic [12:0]      next_leg_tag;
   logic             leg_valid;
   logic [12:0]      leg_tag;
   logic [3:0][63:0] leg_data;
@@ -318,19 +320,21 @@ module txseq #(
   txseq_table #(
     .TAG_WIDTH (13)
   ) u_table (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .wr_valid  (table_wr_valid),
-    .wr_addr   (table_wr_addr),
-    .wr_lane   (table_wr_lane),
-    .wr_time   (table_wr_time),
-    .rd_valid  (table_rd_valid),
-    .rd_addr   (table_rd_addr),
-    .rd_tag    (table_rd_tag),
-    .out_valid (leg_valid),
-    .out_tag   (leg_tag),
-    .out_data  (leg_data)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .wr_valid   (table_wr_valid),
+    .wr_addr    (table_wr_addr),
+    .wr_lane    (table_wr_lane),
+    .wr_time    (table_wr_time),
+    .rd_valid   (table_rd_valid),
+    .rd_addr    (table_rd_addr),
+    .rd_tag     (table_rd_tag),
+    .next_valid (next_leg_valid),
+    .next_tag   (next_leg_tag),
+    .out_valid  (leg_valid),
+    .out_tag    (leg_tag),
+    .out_data   (leg_data)
   );
 
   // ==========================================================================
@@ -349,9 +353,10 @@ module txseq #(
       .fill_valid (fill_valid),
       .fill_entry (fill_entry),
       .fill_time  (fill_time),
+      .next_valid (next_leg_valid),
+      .next_beat  (next_leg_tag[6:5]),
+      .next_limit (next_leg_tag[4:0]),
       .leg_valid  (leg_valid),
-      .leg_beat   (leg_tag[6:5]),
-      .leg_limit  (leg_tag[4:0]),
       .leg_time   (leg_data[j/4][16*(j%4) +: 16]),
       .sum        (lane_sum[j])
     );

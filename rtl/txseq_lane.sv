@@ -12,9 +12,11 @@ module txseq_lane #(
   input  logic [5:0]  fill_entry,
   input  logic [15:0] fill_time,
 
+  input  logic        next_valid,
+  input  logic [1:0]  next_beat,
+  input  logic [4:0]  next_limit,
+
   input  logic        leg_valid,
-  input  logic [1:0]  leg_beat,
-  input  logic [4:0]  leg_limit,
   input  logic [15:0] leg_time,
 
   output logic [16:0] sum
@@ -55,12 +57,21 @@ module txseq_lane #(
   // ==========================================================================
 
   logic        sum_clk;
+  logic [1:0]  beat;
   logic        candidate_valid;
   logic [16:0] leg_sum;
 
-  // Lanes at or above the limit sit past the stored surface and must lose.
-  assign candidate_valid = 5'(LANE) < leg_limit;
-  assign leg_sum         = {1'b0, leg_time} + {1'b0, part[leg_beat]};
+  // Beat and window are taken a cycle ahead so that the long broadcast from
+  // the table stays off the adder path. Lanes at or above the limit sit past
+  // the stored surface and must lose.
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      beat            <= next_beat;
+      candidate_valid <= 5'(LANE) < next_limit;
+    end
+  end
+
+  assign leg_sum = {1'b0, leg_time} + {1'b0, part[beat]};
 
   txseq_clock_gate u_sum_gate (
     .clk         (clk),

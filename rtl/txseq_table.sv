@@ -18,6 +18,8 @@ module txseq_table #(
   input  logic [7:0]           rd_addr,
   input  logic [TAG_WIDTH-1:0] rd_tag,
 
+  output logic                 next_valid,
+  output logic [TAG_WIDTH-1:0] next_tag,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic [3:0][63:0]     out_data
@@ -43,6 +45,10 @@ module txseq_table #(
       out_valid  <= dout_valid;
     end
   end
+
+  // The tag of the read arriving next cycle, for registers beside the lanes
+  assign next_valid = dout_valid;
+  assign next_tag   = dout_tag;
 
   always_ff @(posedge clk) begin
     if (rd_valid) begin
