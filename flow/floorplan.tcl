@@ -95,15 +95,15 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 # Strips of the table face each other across a horizontal channel north of
 # the core's centre. The channel holds the table's pin and DOUT capture
-# registers (27,000 um2), the 16 lanes with the 1,024-bit row file
-# (86,900 um2) and the compare tree (27,200 um2): 141,100 um2, or 170,600 um2
-# once its 2,037 flops are scan flops. At a density of 0.65 over the 1,802 um
-# that the strips span, that is 146 um of rows, and with a 20 um halo on
-# both sides the channel is 50 rows (189.00 um) high.
+# registers (26,500 um2), the 16 lanes with the 1,024-bit row file
+# (91,100 um2) and the compare tree (27,200 um2): 144,800 um2, or 175,000 um2
+# once its 2,080 flops are scan flops. At a density of 0.65 over the 1,802 um
+# that the strips span, that is 149.4 um of rows, and with a 20 um halo on
+# both sides the channel is 51 rows (192.78 um) high.
 set halo          20.0
 set macro_space   40.0
 set edge_space    40.0
-set channel       [expr {50 * $row_height}]
+set channel       [expr {51 * $row_height}]
 set smp_pitch     2.1
 set smp_count     193
 
