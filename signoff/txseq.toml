@@ -1,0 +1,143 @@
+# -----------------------------------------------------------------------------
+# txseq.toml  Sign-off configuration of the txseq macro
+# -----------------------------------------------------------------------------
+
+include = "signoff/txseq.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/txseq.v"
+def   = "build/flow/final/txseq.def"
+gds   = "build/flow/final/txseq.gds"
+
+# =============================================================================
+# Memories
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
+
+# =============================================================================
+# Ports beyond the specification's function-mode budgets
+# =============================================================================
+
+# Clock and reset pins carry no budget, only the driver that every input has.
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "presetn"
+driver = "sg13g2_buf_4"
+
+# Scan ports get a quarter of the clk period at each end in both modes.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.785]
+output_ns = [0.0, 1.785]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# In shift mode the function ports keep their function-mode budgets.
+[[timing.port]]
+name      = "smp_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "smp_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "srf_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "pul_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "shot_trigger"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "law_ready"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "test_mode"
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_en"
+driver    = "sg13g2_buf_4"
