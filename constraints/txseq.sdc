@@ -89,16 +89,24 @@ set_output_delay {*}$apb_edge -max 9.0 $apb_out
 set_output_delay {*}$apb_edge -min 0.0 $apb_out
 
 # =============================================================================
-# Scan ports (clk)
+# Scan ports (clk and pclk)
 # =============================================================================
 
-# Chains are clocked by clk, and the tester gives a quarter of the period at
-# each end, in both modes.
-set scan_budget [expr {0.25 * $clk_period}]
-set_input_delay  {*}$core_edge -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_edge -min 0.0          [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0.0          [get_ports {scan_out[*]}]
+# Chains 0 to 7 are clocked by clk and chain 8 by pclk. The tester gives a
+# quarter of the chain's clock period at each end, in both modes.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_budget   [expr {0.25 * $clk_period}]
+set_input_delay  {*}$core_edge -max $core_budget $core_scan_in
+set_input_delay  {*}$core_edge -min 0.0          $core_scan_in
+set_output_delay {*}$core_edge -max $core_budget $core_scan_out
+set_output_delay {*}$core_edge -min 0.0          $core_scan_out
+
+set apb_budget [expr {0.25 * $pclk_period}]
+set_input_delay  {*}$apb_edge -max $apb_budget [get_ports {scan_in[8]}]
+set_input_delay  {*}$apb_edge -min 0.0         [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_edge -max $apb_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_edge -min 0.0         [get_ports {scan_out[8]}]
 
 # =============================================================================
 # Asynchronous resets
