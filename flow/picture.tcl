@@ -4,7 +4,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set sram     $::env(SRAM_DIR)
-set stage    [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "6_place_detail"}]
+set stage    [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "7_place_detail"}]
 set image    [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/txseq_placed.png"}]
 
 read_lef $platform/lef/sg13g2_tech.lef

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-read_stage 5_place_global
+read_stage 6_scan_stitch
 read_constraints
 set_layers
 
@@ -35,13 +35,13 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
-    > $report_dir/6_place_detail_paths.rpt
+    > $report_dir/7_place_detail_paths.rpt
 report_checks -path_delay max -path_group clk -group_path_count 100 -format end \
-    > $report_dir/6_place_detail_ends.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/6_place_detail_failing.tsv
+    > $report_dir/7_place_detail_ends.rpt
+report_failing_paths -format tsv -max_count 200 -file $report_dir/7_place_detail_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $report_dir/6_place_detail_electrical.rpt
+    > $report_dir/7_place_detail_electrical.rpt
 
-write_verilog $flow_dir/6_place_detail.v
+write_verilog $flow_dir/7_place_detail.v
 connect_supplies
-save_stage 6_place_detail
+save_stage 7_place_detail

@@ -12,11 +12,32 @@ set macros     {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 # Timing libraries
 # =============================================================================
 
-# Placement is judged at the slow corner alone. Hold and the fast corner
-# belong to the stages after the clock tree.
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+# Placement is judged at the slow corner alone. The stages from the clock
+# tree on set both corners before sourcing this file, and hold is then
+# repaired at the fast corner too. The SRAMs' fast view is the only one at
+# -55 C.
+if {![info exists corners]} {
+    set corners {slow_1p08V_125C}
+}
+set corner_libs [dict create \
+    slow_1p08V_125C [list sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
+    fast_1p32V_m40C [list sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C]]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    lassign [dict get $corner_libs $corner] cells macro_corner
+    set files [list $platform/lib/$cells]
+    foreach macro $macros {
+        lappend files $sram/lib/${macro}_${macro_corner}.lib
+    }
+    foreach file $files {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $file
+        } else {
+            read_liberty $file
+        }
+    }
 }
 
 # Kept out of repairs: the platform's list and the antenna diode. The RTL's
