@@ -20,7 +20,7 @@ export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn place picture ci-flow eqcheck early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn scan place cts picture ci-flow eqcheck early clean FORCE
 all: place
 
 # =============================================================================
@@ -46,6 +46,7 @@ $(eval $(call inputs_rule,4_pdn,$(FLOW_DIR)/3_scan.odb $(FLOW_SETUP) flow/pdn.tc
 $(eval $(call inputs_rule,5_place_global,$(FLOW_DIR)/4_pdn.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_global.tcl))
 $(eval $(call inputs_rule,6_scan_stitch,$(FLOW_DIR)/5_place_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/scan_stitch.tcl))
 $(eval $(call inputs_rule,7_place_detail,$(FLOW_DIR)/6_scan_stitch.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_detail.tcl))
+$(eval $(call inputs_rule,8_cts,$(FLOW_DIR)/7_place_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl))
 
 # =============================================================================
 # Stages
@@ -97,6 +98,12 @@ $(FLOW_DIR)/7_place_detail.odb: $(FLOW_DIR)/7_place_detail.inputs
 	    $(call run_pnr,flow/place_detail.tcl,$(LOG_DIR)/7_place_detail)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/7_place_detail.log
 	$(PYTHON) flow/check_floorplan.py --legal --def $(FLOW_DIR)/7_place_detail.def
+
+cts: $(FLOW_DIR)/8_cts.odb
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.inputs
+	/usr/bin/time -f "cts %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/cts.tcl,$(LOG_DIR)/8_cts)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/8_cts.log
 
 # =============================================================================
 # Picture, checks and sign-off

@@ -1,0 +1,143 @@
+# -----------------------------------------------------------------------------
+# cts.tcl  Clock trees, useful skew and repair at both corners
+# -----------------------------------------------------------------------------
+
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+source flow/setup.tcl
+
+read_stage 7_place_detail
+read_constraints
+set_layers
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+# The kit's fanout limit of 8 binds the tree too, so clusters hold 8 sinks.
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -max_skew 0.15
+
+# =============================================================================
+# Early SRAM clocks
+# =============================================================================
+
+# Port budgets count from the mean arrival at the registers once the tree
+# stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# An SRAM needs about 0.85 ns of hold on its inputs at the slow corner, and
+# its read takes 5.5 ns before the capture register. Each SRAM clock pin is
+# moved off its leaf onto a branch of its own, fed from the first tree net
+# upstream that arrives early enough, so that the SRAM is clocked about
+# 0.6 ns before its registers. The branch starts beside the tap's driver,
+# to keep the tap net short, and gets a buffer every 350 um on its way.
+set sram_lead     0.6
+set stage_delay   0.15
+set stage_reach   350.0
+set block         [ord::get_db_block]
+set dbu           [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc stage_count {driver pin_box} {
+    global dbu stage_reach
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs([$pin_box xMin] - $x) + abs([$pin_box yMin] - $y)) / double($dbu)}]
+    expr {max(1, int(ceil($distance / $stage_reach)))}
+}
+
+set index 0
+foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name   [get_full_name $sram]
+    set clock  [[$block findInst $name] findITerm A_CLK]
+    set target [expr {[arrival $name/A_CLK] - $sram_lead}]
+    set pin_box [$clock getBBox]
+
+    set net [$clock getNet]
+    while 1 {
+        set driver [[$net getFirstOutput] getInst]
+        set input  [$driver findITerm A]
+        if {$input eq "NULL"} {
+            error "cts: no tree net ahead of $name arrives by $target ns"
+        }
+        set stages [stage_count $driver $pin_box]
+        if {[arrival [$driver getName]/X] + $stages * $stage_delay <= $target} break
+        set net [$input getNet]
+    }
+
+    $clock disconnect
+    lassign [$driver getLocation] x0 y0
+    set x1 [$pin_box xMin]
+    set y1 [$pin_box yMin]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $buffer_master sram_clock_buf_${index}_$stage]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block sram_clock_${index}_$stage]
+        [$buffer findITerm X] connect $net
+        set share [expr {double($stage) / $stages}]
+        $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+        $buffer setPlacementStatus PLACED
+    }
+    $clock connect $net
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    puts [format "cts: %-40s clock at %.3f ns" [get_full_name $sram] [arrival [get_full_name $sram]/A_CLK]]
+}
+
+# =============================================================================
+# Repair, function mode
+# =============================================================================
+
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+
+# =============================================================================
+# Repair, shift mode
+# =============================================================================
+
+# Shift paths from Q to the next SCD are short, and only shift mode times
+# them with scan_en at 1.
+read_sdc constraints/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+
+read_constraints
+estimate_parasitics -placement
+
+# =============================================================================
+# Legalization and reports
+# =============================================================================
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_clock_skew
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner $corners {
+    report_checks -corner $corner -path_delay min_max -format end -group_path_count 1
+}
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $report_dir/8_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $report_dir/8_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_cts_electrical.rpt
+
+connect_supplies
+save_stage 8_cts
