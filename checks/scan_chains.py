@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# scan_chains.py  Scan chains traced through the final netlist
+# -----------------------------------------------------------------------------
+
+import argparse
+import json
+import sys
+
+from netlist import Netlist, NetlistError, read_liberty
+
+CHAINS = 9
+CLOCKS = {index: "clk" for index in range(8)} | {8: "pclk"}
+
+
+def trace(netlist, index):
+    """Stages from scan_in[index] to a scan_out port, with the parity."""
+    stages, on_chain = [], set()
+    outputs, parity, where = [(f"scan_in[{index}]", 0)], 0, f"scan_in[{index}]"
+    while True:
+        ends = [(instance, pin, parity ^ flip ^ inverted)
+                for net, flip in outputs for instance, pin, inverted in netlist.through_repeaters(net)
+                if instance == "PORT" and pin.startswith("scan_out[")
+                or instance != "PORT" and (pin == "SCD" and netlist.kind(instance) == "flop"
+                                           or pin == "D" and netlist.kind(instance) == "latch")]
+        if len(ends) != 1:
+            raise NetlistError(f"chain {index} forks or stops after {where}: {len(ends)} scan loads {ends[:3]}")
+        instance, pin, parity = ends[0]
+        if instance == "PORT":
+            return stages, pin, parity, on_chain
+        if instance in on_chain:
+            raise NetlistError(f"chain {index} meets {instance} twice")
+        on_chain.add(instance)
+        if netlist.kind(instance) == "flop":
+            stages.append(instance)
+        pins = netlist.instances[instance][1]
+        outputs = [(pins[name], flip) for name, flip in (("Q", 0), ("Q_N", 1)) if name in pins]
+        where = instance
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--plusargs", required=True)
+    options = parser.parse_args()
+
+    try:
+        netlist = Netlist(options.netlist, read_liberty(options.liberty))
+        chains, stitched = [], set()
+        for index in range(CHAINS):
+            stages, end, parity, on_chain = trace(netlist, index)
+            if end != f"scan_out[{index}]":
+                raise NetlistError(f"chain {index} from scan_in[{index}] ends at {end}")
+            if not stages:
+                raise NetlistError(f"chain {index} holds no flop")
+            clocks = {netlist.clock(stage) for stage in stages}
+            if clocks != {CLOCKS[index]}:
+                raise NetlistError(f"chain {index} is clocked by {sorted(map(str, clocks))}, not {CLOCKS[index]}")
+            chains.append({"chain": index, "length": len(stages), "inverted": parity, "clock": CLOCKS[index],
+                           "first": stages[0], "last": stages[-1], "flops": stages})
+            stitched |= on_chain
+    except (OSError, NetlistError) as error:
+        print(f"scan_chains: FAIL, {error}")
+        return 1
+
+    flops = {name for name in netlist.instances if netlist.kind(name) == "flop"}
+    loose = sorted(flops - stitched)
+    with open(options.json, "w") as report:
+        json.dump({"netlist": options.netlist, "flops": len(flops), "unstitched": loose, "chains": chains},
+                  report, indent=1)
+    with open(options.plusargs, "w") as plusargs:
+        for chain in chains:
+            plusargs.write(f"+chain_length{chain['chain']}={chain['length']} "
+                           f"+chain_inverted{chain['chain']}={chain['inverted']}\n")
+
+    lengths = " ".join(str(chain["length"]) for chain in chains)
+    if loose:
+        print(f"scan_chains: FAIL, {len(loose)} of {len(flops)} flops on no chain, such as {loose[0]}")
+        return 1
+    print(f"scan_chains: PASS, {len(flops)} flops in {CHAINS} chains of {lengths}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
