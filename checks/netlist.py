@@ -26,6 +26,8 @@ def read_liberty(paths):
             for pin, direction in re.findall(
                     r'\b(?:pin|bus)\s*\(\s*"?([\w$]+)(?:\[[\d:]+\])?"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)', chunk):
                 pins[pin] = direction
+            for pin in re.findall(r'\bpg_pin\s*\(\s*"?([\w$!]+)"?\s*\)', chunk):
+                pins[pin] = "supply"
             kind = "comb"
             if re.search(r"\bff\s*\(", chunk):
                 kind = "flop"
@@ -192,7 +194,10 @@ class Netlist:
             self.driver[target] = ("ASSIGN", source)
         for name, (cell, pins) in self.instances.items():
             for pin, net in pins.items():
-                if self.direction(cell, pin) == "output":
+                direction = self.direction(cell, pin)
+                if direction == "supply":
+                    continue
+                if direction == "output":
                     if net in self.driver:
                         raise NetlistError(f"net {net} has two drivers")
                     self.driver[net] = (name, pin)
