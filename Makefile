@@ -20,7 +20,7 @@ export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn scan place cts picture ci-flow eqcheck early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route picture ci-flow eqcheck early clean FORCE
 all: place
 
 # =============================================================================
@@ -47,6 +47,8 @@ $(eval $(call inputs_rule,5_place_global,$(FLOW_DIR)/4_pdn.odb $(SDC_FILES) $(FL
 $(eval $(call inputs_rule,6_scan_stitch,$(FLOW_DIR)/5_place_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/scan_stitch.tcl))
 $(eval $(call inputs_rule,7_place_detail,$(FLOW_DIR)/6_scan_stitch.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_detail.tcl))
 $(eval $(call inputs_rule,8_cts,$(FLOW_DIR)/7_place_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl))
+$(eval $(call inputs_rule,9_route_global,$(FLOW_DIR)/8_cts.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_global.tcl))
+$(eval $(call inputs_rule,10_route_detail,$(FLOW_DIR)/9_route_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_detail.tcl))
 
 # =============================================================================
 # Stages
@@ -104,6 +106,18 @@ $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.inputs
 	/usr/bin/time -f "cts %e s" -a -o $(LOG_DIR)/times.txt \
 	    $(call run_pnr,flow/cts.tcl,$(LOG_DIR)/8_cts)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/8_cts.log
+
+route-global: $(FLOW_DIR)/9_route_global.odb
+$(FLOW_DIR)/9_route_global.odb: $(FLOW_DIR)/9_route_global.inputs
+	/usr/bin/time -f "route_global %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/route_global.tcl,$(LOG_DIR)/9_route_global)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/9_route_global.log
+
+route: $(FLOW_DIR)/10_route_detail.odb
+$(FLOW_DIR)/10_route_detail.odb: $(FLOW_DIR)/10_route_detail.inputs
+	/usr/bin/time -f "route_detail %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/route_detail.tcl,$(LOG_DIR)/10_route_detail)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/10_route_detail.log
 
 # =============================================================================
 # Picture, checks and sign-off

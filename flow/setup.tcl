@@ -21,6 +21,7 @@ if {![info exists corners]} {
 }
 set corner_libs [dict create \
     slow_1p08V_125C [list sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
+    typ_1p20V_25C   [list sg13g2_stdcell_typ_1p20V_25C.lib   typ_1p20V_25C] \
     fast_1p32V_m40C [list sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C]]
 if {[llength $corners] > 1} {
     define_corners {*}$corners
