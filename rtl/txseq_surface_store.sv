@@ -170,9 +170,7 @@ module txseq_surface_store (
     part_pin_tag       <= part_tag;
     part_dout_tag      <= part_pin_tag;
     part_point_tag     <= part_dout_tag;
-    if (couplant_dout || part_dout) begin
-      point <= dout;
-    end
+    point              <= dout;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
