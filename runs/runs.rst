@@ -1,0 +1,59 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst  Table of implementation runs of txseq
+.. ---------------------------------------------------------------------------
+
+========================
+TXSEQ implementation runs
+========================
+
+1. Run table
+============
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (``slow_1p08V_125C``) with 5% OCV and the specification's uncertainty.
+Figures before the clock tree use ideal clocks. A dash marks a figure that the
+stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - 43664d5
+     - synthesis, engine count 1, 2, 3
+     - \+0.13 (estimate, N = 2)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 597,769 (N = 2)
+     - :doc:`001_first_synthesis`
+   * - 002
+     - bed7198
+     - detailed placement
+     - \+0.65
+     - 0
+     - \-0.56 (ideal clocks)
+     - \-
+     - \-
+     - 1,210,748 with macros
+     - :doc:`002_first_placement`
+   * - 003
+     - 229b984
+     - detailed placement
+     - \+0.49
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`002_first_placement`
