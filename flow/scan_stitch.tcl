@@ -126,6 +126,12 @@ proc second_stage_of {first inst} {
 
 set fixed {}
 foreach chain $chains {
+    if {[first_stage [lindex $chain end]]} {
+        set first [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+        set place [expr {[second_stage_of $first [lindex $chain end]] ? "end-2" : "end-1"}]
+        set chain [linsert $chain $place $first]
+    }
     set last [expr {[llength $chain] - 1}]
     for {set index 0} {$index < $last} {incr index} {
         set here [lindex $chain $index]
@@ -134,9 +140,6 @@ foreach chain $chains {
             set chain [lreplace $chain [expr {$index + 1}] [expr {$index + 2}] \
                            [lindex $chain [expr {$index + 2}]] $next]
         }
-    }
-    if {[first_stage [lindex $chain end]]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
     }
     lappend fixed $chain
 }
