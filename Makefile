@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# Makefile  Implementation flow of txseq, synthesis to placement
+# Makefile  Implementation flow of txseq, synthesis to GDS
 # -----------------------------------------------------------------------------
 
 include tools/flow.mk
@@ -10,6 +10,10 @@ FLOW_DIR         ?= build/flow
 REPORT_DIR        = $(FLOW_DIR)/reports
 LOG_DIR           = $(FLOW_DIR)/logs
 SIGNOFF_CONFIG   ?= signoff/txseq.toml
+KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+FINAL_DIR         = $(FLOW_DIR)/final
+VIEWS_DIR        ?= build/views
+CORNERS           = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # The source list and its order are those of design.json.
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -20,8 +24,8 @@ export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route picture ci-flow eqcheck early clean FORCE
-all: place
+.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route finish gds views picture ci-flow eqcheck early clean FORCE
+all: gds
 
 # =============================================================================
 # Input hashes
@@ -49,6 +53,7 @@ $(eval $(call inputs_rule,7_place_detail,$(FLOW_DIR)/6_scan_stitch.odb $(SDC_FIL
 $(eval $(call inputs_rule,8_cts,$(FLOW_DIR)/7_place_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl))
 $(eval $(call inputs_rule,9_route_global,$(FLOW_DIR)/8_cts.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_global.tcl))
 $(eval $(call inputs_rule,10_route_detail,$(FLOW_DIR)/9_route_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_detail.tcl))
+$(eval $(call inputs_rule,11_finish,$(FLOW_DIR)/10_route_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/finish.tcl))
 
 # =============================================================================
 # Stages
@@ -118,6 +123,39 @@ $(FLOW_DIR)/10_route_detail.odb: $(FLOW_DIR)/10_route_detail.inputs
 	/usr/bin/time -f "route_detail %e s" -a -o $(LOG_DIR)/times.txt \
 	    $(call run_pnr,flow/route_detail.tcl,$(LOG_DIR)/10_route_detail)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/10_route_detail.log
+
+# The final database, DEF, netlists and one SPEF for each corner come from
+# one run of the finish stage.
+FINAL_FILES = $(addprefix $(FINAL_DIR)/,txseq.odb txseq.v txseq_physical.v txseq.lef txseq.sdc \
+                $(foreach corner,$(CORNERS),txseq_$(corner).spef))
+
+finish: $(FINAL_DIR)/txseq.def
+$(FINAL_DIR)/txseq.def: $(FLOW_DIR)/11_finish.inputs
+	/usr/bin/time -f "finish %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/finish.tcl,$(LOG_DIR)/11_finish)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/11_finish.log
+$(FINAL_FILES): $(FINAL_DIR)/txseq.def ;
+
+gds: $(FINAL_DIR)/txseq.gds
+$(FINAL_DIR)/txseq.gds: $(FINAL_DIR)/txseq.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $< $@
+
+# =============================================================================
+# Views
+# =============================================================================
+
+# Each corner's Liberty comes from a session of its own.
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,txseq.gds txseq.lef txseq.v txseq.sdc \
+               $(foreach corner,$(CORNERS),txseq_$(corner).lib txseq_$(corner).spef))
+
+views: $(VIEW_FILES)
+$(VIEWS_DIR)/txseq_%.lib: $(FINAL_DIR)/txseq.def flow/views.tcl $(SDC_FILES) $(FLOW_SETUP)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_$*)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/views_$*.log
+$(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # =============================================================================
 # Picture, checks and sign-off
