@@ -24,7 +24,7 @@ export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route finish gds views picture ci-flow eqcheck early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route finish gds ir-sources views picture ci-flow eqcheck early clean FORCE
 all: gds
 
 # =============================================================================
@@ -139,6 +139,11 @@ $(FINAL_FILES): $(FINAL_DIR)/txseq.def ;
 gds: $(FINAL_DIR)/txseq.gds
 $(FINAL_DIR)/txseq.gds: $(FINAL_DIR)/txseq.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $< $@
+
+# Feed points for the drop analysis, as the [power] table of sign-off.
+ir-sources: $(FINAL_DIR)/ir_sources.toml
+$(FINAL_DIR)/ir_sources.toml: $(FINAL_DIR)/txseq.def flow/ir_sources.py
+	$(PYTHON) flow/ir_sources.py $< > $@
 
 # =============================================================================
 # Views
