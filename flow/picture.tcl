@@ -6,6 +6,7 @@ set platform $::env(PLATFORM_DIR)
 set sram     $::env(SRAM_DIR)
 set stage    [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "7_place_detail"}]
 set image    [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/txseq_placed.png"}]
+set width    [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 720}]
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -16,7 +17,7 @@ read_def $::env(FLOW_DIR)/$stage.def
 
 # Cells, macros and pins, without the supply straps. The display controls of
 # the GUI do not work without a window, so the options go to save_image.
-save_image -width 720 \
+save_image -width $width \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
