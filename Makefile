@@ -15,16 +15,23 @@ FINAL_DIR         = $(FLOW_DIR)/final
 VIEWS_DIR        ?= build/views
 CORNERS           = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# ECO=1 puts the ECO stage between routing and the final database. It is
+# meant for the last misses that sign-off reports, with ECO_SPEF_DIR naming
+# the folder of sign-off's own SPEF files.
+ECO          ?= 0
+ECO_SPEF_DIR ?=
+ROUTED_STAGE  = $(if $(filter 1,$(ECO)),10_eco,10_route_detail)
+
 # The source list and its order are those of design.json.
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  = constraints/func.sdc
 SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/txseq.sdc
 
-export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES
+export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE ECO_SPEF_DIR
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route finish gds ir-sources views picture ci-flow eqcheck early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route eco finish gds ir-sources views picture ci-flow eqcheck signoff early clean FORCE
 all: gds
 
 # =============================================================================
@@ -53,7 +60,8 @@ $(eval $(call inputs_rule,7_place_detail,$(FLOW_DIR)/6_scan_stitch.odb $(SDC_FIL
 $(eval $(call inputs_rule,8_cts,$(FLOW_DIR)/7_place_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl))
 $(eval $(call inputs_rule,9_route_global,$(FLOW_DIR)/8_cts.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_global.tcl))
 $(eval $(call inputs_rule,10_route_detail,$(FLOW_DIR)/9_route_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_detail.tcl))
-$(eval $(call inputs_rule,11_finish,$(FLOW_DIR)/10_route_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/finish.tcl))
+$(eval $(call inputs_rule,10_eco,$(FLOW_DIR)/10_route_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/eco.tcl))
+$(eval $(call inputs_rule,11_finish,$(FLOW_DIR)/$(ROUTED_STAGE).odb $(SDC_FILES) $(FLOW_SETUP) flow/finish.tcl))
 
 # =============================================================================
 # Stages
@@ -124,6 +132,12 @@ $(FLOW_DIR)/10_route_detail.odb: $(FLOW_DIR)/10_route_detail.inputs
 	    $(call run_pnr,flow/route_detail.tcl,$(LOG_DIR)/10_route_detail)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/10_route_detail.log
 
+eco: $(FLOW_DIR)/10_eco.odb
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
+	/usr/bin/time -f "eco %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/eco.tcl,$(LOG_DIR)/10_eco)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/10_eco.log
+
 # The final database, DEF, netlists and one SPEF for each corner come from
 # one run of the finish stage.
 FINAL_FILES = $(addprefix $(FINAL_DIR)/,txseq.odb txseq.v txseq_physical.v txseq.lef txseq.sdc \
@@ -184,6 +198,10 @@ ci-flow: $(FLOW_DIR)/5_place_global.odb
 
 eqcheck: $(FLOW_DIR)/7_place_detail.odb
 	$(call run_equiv,$(FLOW_DIR)/eqcheck,$(FLOW_DIR)/7_place_detail.v,$(realpath $(SYNTH_DIR))/stages)
+
+# The whole sign-off, once every file that it reads has been built.
+signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds views
+	signoff run $(SIGNOFF_CONFIG)
 
 early: $(FLOW_DIR)/7_place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place_detail.def

@@ -5,7 +5,7 @@
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 source flow/setup.tcl
 
-read_stage 10_route_detail
+read_stage $::env(ROUTED_STAGE)
 set ::clock_tree_built 1
 read_constraints
 

@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+source flow/setup.tcl
+
+read_stage 10_route_detail
+set ::clock_tree_built 1
+read_constraints
+set_layers
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# Sign-off's own SPEF files are read when ECO_SPEF_DIR names their folder,
+# so that the repair sees the misses that sign-off reported.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/10_eco_before.spef
+    foreach corner $corners {
+        read_spef -corner $corner $flow_dir/10_eco_before.spef
+    }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -few_cells
+repair_timing -hold -hold_margin 0.05 -hold_missed_only
+
+read_sdc constraints/shift.sdc
+repair_timing -hold -hold_margin 0.05 -hold_missed_only
+read_constraints
+
+# Only new and resized cells may move while the rows are legalized.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Every net on a changed cell is routed again.
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts "eco: [dict size $nets] nets routed again"
+
+# =============================================================================
+# Fill and detailed route
+# =============================================================================
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement
+
+detailed_route \
+    -output_drc $report_dir/10_eco_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 \
+    -verbose 1
+
+save_stage 10_eco
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+drt::check_drc -output_file $report_dir/10_eco_check.rpt
+set report [open $report_dir/10_eco_check.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+set antennas [check_antennas -report_file $report_dir/10_eco_antennas.rpt]
+puts "eco: $markers router markers, $antennas antenna nets"
+if {$markers > 0 || $antennas > 0} {
+    error "eco: the route is not clean"
+}
