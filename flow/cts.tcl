@@ -34,9 +34,9 @@ estimate_parasitics -placement
 # An SRAM needs about 0.85 ns of hold on its inputs at the slow corner, and
 # its read takes 5.5 ns before the capture register. Each SRAM clock pin is
 # moved off its leaf onto a branch of its own, fed from the first tree net
-# upstream that arrives early enough, so that the SRAM is clocked about
-# 0.6 ns before its registers. The branch starts beside the tap's driver,
-# to keep the tap net short, and gets a buffer every 350 um on its way.
+# upstream that arrives at least 0.6 ns before the leaf did, buffers of
+# the branch included. The branch starts beside the tap's driver, to keep
+# the tap net short, and gets a buffer every 350 um on its way.
 set sram_lead     0.6
 set stage_delay   0.15
 set stage_reach   350.0
