@@ -8,7 +8,7 @@ FINAL_DIR     ?= $(FLOW_DIR)/final
 FINAL_NETLIST ?= $(FINAL_DIR)/txseq.v
 FINAL_DEF     ?= $(FINAL_DIR)/txseq.def
 FINAL_GDS     ?= $(FINAL_DIR)/txseq.gds
-FINAL_SPEF    ?= $(FINAL_DIR)/txseq.spef
+FINAL_SPEF    ?= $(FINAL_DIR)/txseq_%.spef
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 CHECK_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -88,5 +88,5 @@ if {[llength $faults]} {
     exit 1
 }
 puts [format "clock_tree: PASS at %s, utilization %.3f%s" $corner $utilization \
-          [expr {$corner eq "typ" ? ", register skew within [expr {$skew_limit * 1000}] ps" : ""}]]
+          [expr {$corner eq "typ" ? ", register skew within [format %.0f [expr {$skew_limit * 1000}]] ps" : ""}]]
 exit 0

@@ -10,9 +10,9 @@ set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 # The kit has no -40 C view of the SRAMs, so the fast corner takes their
 # -55 C one.
 set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-    typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 if {![dict exists $views $corner]} {
     error "unknown corner $corner"
@@ -31,7 +31,7 @@ foreach path [list $::env(CHECK_DEF) $::env(CHECK_SDC)] {
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/$cell_view.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
 foreach macro $macros {
     read_lef $sram/lef/$macro.lef
     read_liberty $sram/lib/${macro}_$sram_view.lib
@@ -53,7 +53,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+# A % in the SPEF name stands for the corner, as in txseq_%.spef.
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? [string map [list % $cell_view] $::env(CHECK_SPEF)] : ""}]
 if {$spef ne "" && [file readable $spef]} {
     read_spef $spef
     set parasitics "SPEF $spef"
