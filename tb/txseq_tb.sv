@@ -1,0 +1,1824 @@
+// ----------------------------------------------------------------------------
+// txseq_tb.sv  Self-checking top-level testbench of TXSEQ
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module txseq_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ADDR_CAP         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_LOAD_CYCLES = 12'h00C;
+  localparam logic [11:0] ADDR_MODE        = 12'h010;
+  localparam logic [11:0] ADDR_ELEM_X0     = 12'h014;
+  localparam logic [11:0] ADDR_FOC_X0      = 12'h024;
+  localparam logic [11:0] ADDR_FOC_N       = 12'h034;
+  localparam logic [11:0] ADDR_SLOWNESS    = 12'h038;
+  localparam logic [11:0] ADDR_WINDOW      = 12'h03C;
+
+  localparam logic [1:0] MODE_FOCAL    = 2'd0;
+  localparam logic [1:0] MODE_FMC      = 2'd1;
+  localparam logic [1:0] MODE_HADAMARD = 2'd2;
+
+  localparam int STATUS_BUSY          = 0;
+  localparam int STATUS_LAW_READY     = 1;
+  localparam int STATUS_DRAIN_BUSY    = 2;
+  localparam int STATUS_SRF_VALID     = 3;
+  localparam int STATUS_SRF_LOADING   = 4;
+  localparam int STATUS_TRIGGER_ERROR = 5;
+  localparam int STATUS_SRF_OVERFLOW  = 6;
+
+  localparam logic [31:0] CASE_END_MARKER = 32'hE0F0_E0F0;
+  localparam int          CASE_WORDS      = 1 << 16;
+
+  // Reset edges are kept off every clock edge so that the bench reset models
+  // switch in the same cycle as the design.
+  localparam realtime RESET_SKEW_NS = 1.002;
+  localparam realtime RESET_MIN_NS  = 80.0;
+
+  // Inputs are driven this long after the clock edge, because the simulator
+  // runs non-blocking assignments of initial processes as blocking ones.
+  localparam realtime DRIVE_NS = 1.0;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         test_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+  logic [191:0] smp_in_data;
+  logic         smp_in_valid;
+  logic [191:0] smp_out_data;
+  logic         smp_out_valid;
+  logic [31:0]  srf_data;
+  logic         srf_valid;
+  logic         srf_last;
+  logic         srf_ready;
+  logic [31:0]  pul_data;
+  logic         pul_valid;
+  logic         pul_ready;
+  logic         shot_trigger;
+  logic         law_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [2:0]   apb_pprot;
+  logic [3:0]   apb_pstrb;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  txseq dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .smp_in_data   (smp_in_data),
+    .smp_in_valid  (smp_in_valid),
+    .smp_out_data  (smp_out_data),
+    .smp_out_valid (smp_out_valid),
+    .srf_data      (srf_data),
+    .srf_valid     (srf_valid),
+    .srf_last      (srf_last),
+    .srf_ready     (srf_ready),
+    .pul_data      (pul_data),
+    .pul_valid     (pul_valid),
+    .pul_ready     (pul_ready),
+    .shot_trigger  (shot_trigger),
+    .law_ready     (law_ready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pprot     (apb_pprot),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Run settings and random numbers
+  // ==========================================================================
+
+  string       test_name;
+  logic [63:0] seed;
+  logic [63:0] random_state;
+  realtime     clk_period_ns;
+  realtime     pclk_offset_ns;
+  longint      watchdog_us;
+  int          errors;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state >> 12);
+    random_state = random_state ^ (random_state << 25);
+    random_state = random_state ^ (random_state >> 27);
+    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % 32'(limit));
+  endfunction
+
+  initial begin
+    longint seed_value;
+    real    period_value;
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    seed = 64'(seed_value);
+    random_state = (seed + 64'd1) * 64'h9E37_79B9_7F4A_7C15;
+    period_value = 7.14;
+    void'($value$plusargs("period_ns=%f", period_value));
+    clk_period_ns = period_value;
+    watchdog_us = 0;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // At the nominal period clk edges fall 1 ps past a multiple of 10 ps, pclk
+  // edges 6 ps past and reset edges 3 or 8 ps past, so no two coincide. The
+  // pclk start offset follows the seed, and the ratio of the periods walks the
+  // phase through every relation within a few hundred cycles.
+  initial begin
+    clk = 1'b0;
+    #0.001;
+    forever begin
+      #(clk_period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #0.001;
+    pclk_offset_ns = 0.005 + 0.01 * real'((seed * 64'd7919) % 64'd700);
+    #(pclk_offset_ns);
+    forever begin
+      #10.0 pclk = ~pclk;
+    end
+  end
+
+  longint cycle;
+  longint pclk_cycle;
+
+  initial begin
+    cycle      = 0;
+    pclk_cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge pclk) begin
+    pclk_cycle <= pclk_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Reset models
+  // ==========================================================================
+
+  logic judging;
+  logic core_sync_meta;
+  logic core_rst_model_n;
+  logic apb_sync_meta;
+  logic apb_rst_model_n;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_sync_meta   <= 1'b0;
+      core_rst_model_n <= 1'b0;
+    end else begin
+      core_sync_meta   <= 1'b1;
+      core_rst_model_n <= core_sync_meta;
+    end
+  end
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_sync_meta   <= 1'b0;
+      apb_rst_model_n <= 1'b0;
+    end else begin
+      apb_sync_meta   <= 1'b1;
+      apb_rst_model_n <= apb_sync_meta;
+    end
+  end
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  int sample_errors;
+  int sample_transfers;
+  int sample_dropped;
+
+  txseq_tb_sample_bus u_sample_bus (
+    .clk        (clk),
+    .core_rst_n (core_rst_model_n),
+    .enable     (judging),
+    .seed       (seed),
+    .in_data    (smp_in_data),
+    .in_valid   (smp_in_valid),
+    .out_data   (smp_out_data),
+    .out_valid  (smp_out_valid),
+    .errors     (sample_errors),
+    .transfers  (sample_transfers),
+    .dropped    (sample_dropped)
+  );
+
+  int   law_errors;
+  int   shots;
+  int   law_words;
+  int   triggers_accepted;
+  int   triggers_ignored;
+  int   shots_lost;
+  logic drain_active;
+
+  txseq_tb_law_monitor u_law_monitor (
+    .clk               (clk),
+    .core_rst_n        (core_rst_model_n),
+    .enable            (judging),
+    .pul_data          (pul_data),
+    .pul_valid         (pul_valid),
+    .pul_ready         (pul_ready),
+    .shot_trigger      (shot_trigger),
+    .law_ready         (law_ready),
+    .errors            (law_errors),
+    .shots             (shots),
+    .words             (law_words),
+    .triggers_accepted (triggers_accepted),
+    .triggers_ignored  (triggers_ignored),
+    .shots_lost        (shots_lost),
+    .drain_active      (drain_active)
+  );
+
+  int apb_errors;
+  int apb_accesses;
+  int apb_longest;
+
+  txseq_tb_apb_monitor u_apb_monitor (
+    .pclk        (pclk),
+    .apb_rst_n   (apb_rst_model_n),
+    .enable      (judging),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_prdata  (apb_prdata),
+    .errors      (apb_errors),
+    .accesses    (apb_accesses),
+    .longest     (apb_longest)
+  );
+
+  // Surface port and static pins
+  always @(posedge clk) begin
+    if (judging && !core_rst_model_n && srf_ready !== 1'b0) begin
+      fail($sformatf("srf_ready is %b in core reset", srf_ready));
+    end
+    if (judging && core_rst_model_n && $isunknown(srf_ready)) begin
+      fail("srf_ready unknown");
+    end
+    if (judging && core_rst_model_n && scan_out !== 9'd0) begin
+      fail($sformatf("scan_out is %b", scan_out));
+    end
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0t] ERROR %s, clk cycle %0d: %s", $time, test_name, cycle, message);
+    end
+  endtask
+
+  function automatic int total_errors();
+    return errors + sample_errors + law_errors + apb_errors;
+  endfunction
+
+  task automatic finish_run();
+    $display("summary: %0d law words, %0d shots, %0d triggers accepted, %0d ignored, %0d shots cut by reset",
+             law_words, shots, triggers_accepted, triggers_ignored, shots_lost);
+    $display("summary: %0d sample transfers, %0d dropped by reset, %0d APB accesses, longest %0d pclk cycles",
+             sample_transfers, sample_dropped, apb_accesses, apb_longest);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors (bench %0d, sample bus %0d, pulser stream %0d, APB %0d)",
+               total_errors(), errors, sample_errors, law_errors, apb_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic step(input string text);
+    $display("[%0t] clk cycle %0d: %s", $time, cycle, text);
+  endtask
+
+  // A stuck wait ends the run at once rather than letting the watchdog fire.
+  task automatic abort_run(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  initial begin
+    longint limit_us;
+    #0.002;
+    limit_us = watchdog_us != 0 ? watchdog_us : 3000;
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: run still going after %0d us", limit_us));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Pulser side
+  // ==========================================================================
+
+  typedef enum int {
+    TRIGGER_NONE,
+    TRIGGER_ON_READY,
+    TRIGGER_RANDOM_READY,
+    TRIGGER_EVERY_CYCLE
+  } trigger_policy_t;
+
+  trigger_policy_t trigger_policy;
+  int              ready_percent;
+  int              trigger_percent;
+  logic [63:0]     pulser_random;
+
+  function automatic logic [31:0] pulser_next();
+    pulser_random = pulser_random ^ (pulser_random >> 12);
+    pulser_random = pulser_random ^ (pulser_random << 25);
+    pulser_random = pulser_random ^ (pulser_random >> 27);
+    return 32'((pulser_random * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  initial begin
+    trigger_policy  = TRIGGER_NONE;
+    ready_percent   = 100;
+    trigger_percent = 100;
+    #0.002;
+    pulser_random = seed ^ 64'hC2B2_AE3D_27D4_EB4F;
+  end
+
+  always @(posedge clk) begin
+    pul_ready <= (pulser_next() % 100) < 32'(ready_percent);
+  end
+
+  // The trigger follows law_ready within the same cycle, so it is driven on
+  // the falling edge after law_ready has settled.
+  always @(negedge clk) begin
+    case (trigger_policy)
+      TRIGGER_ON_READY:     shot_trigger = law_ready === 1'b1;
+      TRIGGER_RANDOM_READY: shot_trigger = law_ready === 1'b1 && (pulser_next() % 100) < 32'(trigger_percent);
+      TRIGGER_EVERY_CYCLE:  shot_trigger = 1'b1;
+      default:              shot_trigger = 1'b0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Law collection
+  // ==========================================================================
+
+  logic [31:0] expected_laws[$];
+  int          expected_index;
+  longint      law_end_cycles[$];
+  realtime     law_end_time;
+
+  initial begin
+    expected_index = 0;
+    law_end_time   = 0;
+  end
+
+  // Law completion is the handshake of the word with last set.
+  always @(posedge clk) begin
+    if (judging && core_rst_model_n && pul_valid === 1'b1 && pul_ready === 1'b1) begin
+      if (expected_index >= expected_laws.size()) begin
+        fail($sformatf("law word %h beyond the %0d expected words", pul_data, expected_laws.size()));
+      end else if (pul_data !== expected_laws[expected_index]) begin
+        fail($sformatf("law word %0d (shot %0d, element %0d) is %h, expected %h",
+                       expected_index, expected_index / 64, expected_index % 64,
+                       pul_data, expected_laws[expected_index]));
+      end
+      expected_index++;
+      if (pul_data[24]) begin
+        law_end_cycles.push_back(cycle);
+        law_end_time = $realtime;
+      end
+    end
+  end
+
+  task automatic expect_laws(input logic [31:0] words[$]);
+    expected_laws  = words;
+    expected_index = 0;
+    law_end_time   = 0;
+    law_end_cycles.delete();
+  endtask
+
+  task automatic expect_no_laws();
+    logic [31:0] none[$];
+    expect_laws(none);
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  logic [31:0] apb_read_data;
+  logic        apb_error;
+  logic        apb_aborted;
+  realtime     apb_setup_time;
+  realtime     apb_response_time;
+  logic        rst_n_at_response;
+  longint      apb_response_pclk;
+
+  task automatic apb_idle_bus();
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = next_random() % 2 == 0;
+    apb_paddr   = 12'(next_random());
+    apb_pstrb   = 4'(next_random());
+    apb_pwdata  = next_random();
+    apb_pprot   = 3'(next_random());
+  endtask
+
+  // One process carries out every access, which keeps the compiled bench
+  // small. The master drops its access when presetn falls, as a master
+  // sharing that reset would.
+  logic        apb_request;
+  logic        apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [3:0]  apb_request_strobe;
+  event        apb_done;
+
+  task automatic apb_access(input logic write, input logic [11:0] address,
+                            input logic [31:0] data, input logic [3:0] strobe);
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_data    = data;
+    apb_request_strobe  = strobe;
+    apb_request         = 1'b1;
+    @(apb_done);
+  endtask
+
+  initial begin
+    int waited;
+    apb_request = 1'b0;
+    forever begin
+      wait (apb_request === 1'b1);
+      apb_aborted   = 1'b0;
+      apb_error     = 1'b0;
+      apb_read_data = '0;
+      @(posedge pclk);
+      #(DRIVE_NS);
+      apb_setup_time = $realtime;
+      apb_psel       = 1'b1;
+      apb_penable    = 1'b0;
+      apb_pwrite     = apb_request_write;
+      apb_paddr      = apb_request_address;
+      apb_pwdata     = apb_request_write ? apb_request_data : next_random();
+      apb_pstrb      = apb_request_write ? apb_request_strobe : 4'd0;
+      apb_pprot      = 3'(next_random());
+      @(posedge pclk);
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+      end else begin
+        #(DRIVE_NS);
+        apb_penable = 1'b1;
+        waited = 0;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) begin
+            apb_aborted = 1'b1;
+            break;
+          end
+          if (apb_pready === 1'b1) begin
+            break;
+          end
+          waited++;
+          if (waited > 40) begin
+            abort_run($sformatf("%s of %h never completed", apb_request_write ? "write" : "read",
+                                apb_request_address));
+          end
+        end
+        apb_response_time = $realtime;
+        rst_n_at_response = rst_n;
+        apb_response_pclk = pclk_cycle;
+        apb_read_data     = apb_prdata;
+        apb_error         = apb_pslverr;
+      end
+      #(DRIVE_NS);
+      apb_idle_bus();
+      apb_request = 1'b0;
+      -> apb_done;
+    end
+  end
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic expect_error = 1'b0);
+    apb_access(1'b1, address, data, 4'hF);
+    if (apb_error !== expect_error) begin
+      fail($sformatf("write of %h to %h gave pslverr %b, expected %b",
+                     data, address, apb_error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, '0, 4'h0);
+    if (apb_error !== 1'b0) begin
+      fail($sformatf("read of %h gave pslverr", address));
+    end
+    data = apb_read_data;
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %h is %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  logic [31:0] status;
+
+  task automatic read_status();
+    apb_read(ADDR_STATUS, status);
+  endtask
+
+  // ==========================================================================
+  // Register reference
+  // ==========================================================================
+
+  logic [31:0] register_value[16];
+
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    case (address[11:2])
+      10'h004:                   return 32'h0000_0003;
+      10'h005, 10'h006, 10'h007,
+      10'h008, 10'h009, 10'h00A,
+      10'h00B, 10'h00C:          return 32'h00FF_FFFF;
+      10'h00D:                   return 32'h0000_FFFF;
+      10'h00E, 10'h00F:          return 32'hFFFF_FFFF;
+      default:                   return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic is_config(input logic [11:0] address);
+    return address[11:6] == 6'd0 && address[5:2] >= 4'd4;
+  endfunction
+
+  task automatic clear_register_reference();
+    for (int i = 0; i < 16; i++) begin
+      register_value[i] = '0;
+    end
+  endtask
+
+  task automatic write_config(input logic [11:0] address, input logic [31:0] data);
+    apb_write(address, data);
+    if (!apb_error) begin
+      register_value[address[5:2]] = data & register_mask(address);
+    end
+  endtask
+
+  task automatic check_config_registers();
+    for (int i = 4; i < 16; i++) begin
+      apb_check(12'(4 * i), register_value[i]);
+    end
+  endtask
+
+  function automatic logic [31:0] config_pattern(input int index, input int salt);
+    logic [31:0] value;
+    value = 32'h5A00_0000 ^ (32'(index) * 32'h0013_5795) ^ (32'(salt) * 32'h0F0E_0D0C);
+    if (index == 4) begin
+      value = 32'(1 + (salt + index) % 2);
+    end
+    return value & register_mask(12'(4 * index));
+  endfunction
+
+  task automatic load_config_patterns(input int salt);
+    for (int i = 4; i < 16; i++) begin
+      write_config(12'(4 * i), config_pattern(i, salt));
+    end
+  endtask
+
+  task automatic check_capability();
+    logic [31:0] data;
+    apb_read(ADDR_CAP, data);
+    if (data[31:24] !== 8'h01 || data[23:16] !== 8'd16 || data[15:8] !== 8'd64 || data[7:4] !== 4'd0
+        || data[3:0] < 4'd1 || data[3:0] > 4'd3) begin
+      fail($sformatf("CAP is %h", data));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic wait_core_ready();
+    while (!core_rst_model_n) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic wait_apb_ready();
+    while (!apb_rst_model_n) begin
+      @(posedge pclk);
+    end
+  endtask
+
+  task automatic align_to_pclk();
+    @(posedge pclk);
+    #(RESET_SKEW_NS);
+  endtask
+
+  task automatic pulse_core_reset(input realtime length_ns = RESET_MIN_NS);
+    align_to_pclk();
+    rst_n = 1'b0;
+    expect_no_laws();
+    clear_register_reference();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(input realtime length_ns = RESET_MIN_NS);
+    align_to_pclk();
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets(input realtime core_length_ns, input realtime apb_length_ns);
+    align_to_pclk();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    expect_no_laws();
+    clear_register_reference();
+    fork
+      #(core_length_ns) rst_n = 1'b1;
+      #(apb_length_ns) presetn = 1'b1;
+    join
+  endtask
+
+  task automatic restart_core();
+    pulse_core_reset();
+    wait_core_ready();
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [31:0] case_words[CASE_WORDS];
+  string       case_name;
+  logic [11:0] case_addresses[$];
+  logic [31:0] case_values[$];
+  logic [31:0] case_points[$];
+  logic [31:0] case_laws[$];
+  logic [1:0]  case_mode;
+  int          case_columns;
+  int          case_rows;
+
+  // Case files are read by one process to keep the compiled bench small.
+  string case_request_name;
+  logic  case_request;
+  event  case_loaded;
+
+  task automatic load_case(input string name);
+    case_request_name = name;
+    case_request      = 1'b1;
+    @(case_loaded);
+  endtask
+
+  initial begin
+    int position;
+    int count;
+    case_request = 1'b0;
+    forever begin
+      wait (case_request === 1'b1);
+      case_name = case_request_name;
+      for (int i = 0; i < CASE_WORDS; i++) begin
+        case_words[i] = '0;
+      end
+      $readmemh({"tests/cases/", case_request_name, ".hex"}, case_words);
+      case_addresses.delete();
+      case_values.delete();
+      case_points.delete();
+      case_laws.delete();
+      case_mode    = MODE_FOCAL;
+      case_columns = 1;
+      case_rows    = 1;
+
+      position = 0;
+      if (case_words[position] > 32'd64) begin
+        abort_run($sformatf("case %s: %0d register writes, file missing or malformed", case_request_name,
+                            case_words[position]));
+      end
+      count = int'(case_words[position]);
+      position++;
+      for (int i = 0; i < count; i++) begin
+        case_addresses.push_back(case_words[position][11:0]);
+        case_values.push_back(case_words[position + 1]);
+        if (case_words[position][11:0] == ADDR_MODE) begin
+          case_mode = case_words[position + 1][1:0];
+        end
+        if (case_words[position][11:0] == ADDR_FOC_N) begin
+          case_columns = int'(case_words[position + 1][7:0]) + 1;
+          case_rows    = int'(case_words[position + 1][15:8]) + 1;
+        end
+        position += 2;
+      end
+
+      if (case_words[position] > 32'd4096) begin
+        abort_run($sformatf("case %s: %0d surface points, file malformed", case_request_name, case_words[position]));
+      end
+      count = int'(case_words[position]);
+      position++;
+      for (int i = 0; i < count; i++) begin
+        case_points.push_back(case_words[position]);
+        position++;
+      end
+
+      if (case_words[position] < 32'd64 || case_words[position] % 64 != 0
+          || case_words[position] >= 32'(CASE_WORDS - position - 1)) begin
+        abort_run($sformatf("case %s: %0d law words, file malformed", case_request_name, case_words[position]));
+      end
+      count = int'(case_words[position]);
+      position++;
+      for (int i = 0; i < count; i++) begin
+        case_laws.push_back(case_words[position]);
+        position++;
+      end
+
+      if (case_words[position] !== CASE_END_MARKER) begin
+        abort_run($sformatf("case %s: end marker missing at word %0d", case_request_name, position));
+      end
+      $display("case %s: %0d writes, %0d points, %0d law words, mode %0d, %0d x %0d focal points",
+               case_request_name, case_addresses.size(), case_points.size(), case_laws.size(),
+               case_mode, case_columns, case_rows);
+      case_request = 1'b0;
+      -> case_loaded;
+    end
+  end
+
+  task automatic apply_case_writes();
+    for (int i = 0; i < case_addresses.size(); i++) begin
+      write_config(case_addresses[i], case_values[i]);
+      if (apb_error) begin
+        fail($sformatf("case %s: write %0d refused", case_name, i));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Surface stream
+  // ==========================================================================
+
+  int     surface_gap_percent;
+  longint surface_accept_cycle;
+  logic   surface_aborted;
+
+  initial begin
+    surface_gap_percent = 20;
+  end
+
+  // Points first to last_index - 1 go out, and srf_last marks the final
+  // point of the case when mark_last is set. The stream is dropped when
+  // rst_n falls.
+  int     stream_first;
+  int     stream_last_index;
+  logic   stream_mark_last;
+  longint stream_wait_limit;
+  logic   stream_request;
+  event   stream_done;
+
+  task automatic stream_points(input int first, input int last_index, input logic mark_last,
+                               input longint wait_limit = 20000);
+    stream_first      = first;
+    stream_last_index = last_index;
+    stream_mark_last  = mark_last;
+    stream_wait_limit = wait_limit;
+    stream_request    = 1'b1;
+    @(stream_done);
+  endtask
+
+  initial begin
+    longint waited;
+    stream_request = 1'b0;
+    forever begin
+      wait (stream_request === 1'b1);
+      surface_aborted = 1'b0;
+      @(posedge clk);
+      #(DRIVE_NS);
+      for (int i = stream_first; i < stream_last_index; i++) begin
+        while (random_below(100) < surface_gap_percent && rst_n) begin
+          srf_valid = 1'b0;
+          srf_last  = 1'b0;
+          srf_data  = next_random();
+          @(posedge clk);
+          #(DRIVE_NS);
+        end
+        srf_valid = 1'b1;
+        srf_data  = case_points[i];
+        srf_last  = stream_mark_last && i == case_points.size() - 1;
+        waited = 0;
+        forever begin
+          @(posedge clk);
+          if (!rst_n) begin
+            surface_aborted = 1'b1;
+            break;
+          end
+          if (srf_ready === 1'b1) begin
+            break;
+          end
+          waited++;
+          if (waited > stream_wait_limit) begin
+            abort_run($sformatf("surface point %0d not taken after %0d cycles", i, stream_wait_limit));
+          end
+        end
+        surface_accept_cycle = cycle;
+        #(DRIVE_NS);
+        if (surface_aborted) begin
+          break;
+        end
+      end
+      srf_valid = 1'b0;
+      srf_last  = 1'b0;
+      srf_data  = next_random();
+      stream_request = 1'b0;
+      -> stream_done;
+    end
+  end
+
+  task automatic stream_case_surface();
+    stream_points(0, case_points.size(), 1'b1);
+  endtask
+
+  task automatic check_surface_stored();
+    int points;
+    points = case_points.size() > 256 ? 256 : case_points.size();
+    read_status();
+    if (!status[STATUS_SRF_VALID] || status[STATUS_SRF_LOADING] || status[24:16] !== 9'(points)
+        || status[STATUS_SRF_OVERFLOW] !== (case_points.size() > 256)) begin
+      fail($sformatf("case %s: STATUS %h after %0d points", case_name, status, case_points.size()));
+    end
+  endtask
+
+  // ==========================================================================
+  // Frames
+  // ==========================================================================
+
+  realtime frame_start_time;
+
+  task automatic start_frame(input logic expect_refusal = 1'b0);
+    frame_start_time = $realtime;
+    apb_write(ADDR_CTRL, 32'd1, expect_refusal);
+  endtask
+
+  function automatic longint frame_cycle_limit();
+    if (case_mode == MODE_FOCAL) begin
+      return 6000 + longint'(case_columns) * (6000 + longint'(case_rows) * 1200);
+    end
+    return 4000 + longint'(case_laws.size()) * 8 * 100 / longint'(ready_percent);
+  endfunction
+
+  task automatic wait_laws(input longint limit);
+    longint waited;
+    waited = 0;
+    while (expected_index < expected_laws.size()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        abort_run($sformatf("case %s: %0d of %0d law words after %0d cycles",
+                            case_name, expected_index, expected_laws.size(), limit));
+      end
+    end
+  endtask
+
+  // The block is idle when no frame runs, no law waits and no shot drains;
+  // a further stretch without pul_valid shows that nothing else follows.
+  task automatic wait_idle();
+    int polls;
+    polls = 0;
+    forever begin
+      read_status();
+      if (status[2:0] == 3'b000) begin
+        break;
+      end
+      polls++;
+      if (polls > 400) begin
+        abort_run($sformatf("block not idle, STATUS %h", status));
+      end
+    end
+    repeat (100) begin
+      @(posedge clk);
+      if (pul_valid === 1'b1) begin
+        fail("pul_valid after the frame had ended");
+        break;
+      end
+    end
+  endtask
+
+  // Streams the case surface, starts the frame and checks every law word.
+  task automatic run_case(input string name, input logic fresh_core = 1'b1);
+    load_case(name);
+    if (fresh_core) begin
+      restart_core();
+    end
+    apply_case_writes();
+    if (case_points.size() > 0) begin
+      stream_case_surface();
+      check_surface_stored();
+    end
+    expect_laws(case_laws);
+    start_frame();
+    wait_laws(frame_cycle_limit());
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint      longest;
+    logic [31:0] data;
+    longint      column_cycles;
+    int          engines;
+
+    trigger_policy = TRIGGER_ON_READY;
+    ready_percent  = 100;
+    check_capability();
+    run_case("workload", 1'b0);
+
+    longest = 0;
+    for (int i = 1; i < law_end_cycles.size(); i++) begin
+      if (i % case_rows != 0 && law_end_cycles[i] - law_end_cycles[i - 1] > longest) begin
+        longest = law_end_cycles[i] - law_end_cycles[i - 1];
+      end
+    end
+    if (law_end_cycles.size() != case_laws.size() / 64) begin
+      fail($sformatf("%0d laws completed, expected %0d", law_end_cycles.size(), case_laws.size() / 64));
+    end
+
+    read_status();
+    if (status[STATUS_TRIGGER_ERROR]) begin
+      fail("trigger_error set although every trigger met law_ready");
+    end
+    apb_read(ADDR_LOAD_CYCLES, data);
+    column_cycles = longint'(data[15:0]);
+    if (data[31:16] !== 16'd0) begin
+      fail($sformatf("LOAD_CYCLES is %h", data));
+    end
+    apb_read(ADDR_CAP, data);
+    engines = int'(data[3:0]);
+    if (column_cycles * engines < 4096) begin
+      fail($sformatf("LOAD_CYCLES %0d is below 4096 / %0d engines", column_cycles, engines));
+    end
+
+    $display("FIGURE law_cycles %0d", longest);
+    $display("FIGURE column_cycles %0d", column_cycles);
+    $display("FIGURE couplant_engines %0d", engines);
+    $display("FIGURE workload_start_ns %0d", longint'(frame_start_time));
+    $display("FIGURE workload_end_ns %0d", longint'(law_end_time));
+  endtask
+
+  // ==========================================================================
+  // Test: Hadamard and full-matrix frames
+  // ==========================================================================
+
+  task automatic test_modes();
+    int accepted_before;
+    trigger_policy  = TRIGGER_RANDOM_READY;
+    trigger_percent = 30;
+    ready_percent   = 70;
+    accepted_before = triggers_accepted;
+    run_case("hadamard");
+    if (triggers_accepted - accepted_before != case_laws.size() / 64) begin
+      fail($sformatf("%0d triggers accepted for %0d shots", triggers_accepted - accepted_before,
+                     case_laws.size() / 64));
+    end
+
+    // Next frame without a reset between
+    trigger_policy = TRIGGER_ON_READY;
+    ready_percent  = 100;
+    run_case("fmc", 1'b0);
+    apb_check(ADDR_MODE, MODE_FMC);
+    read_status();
+    if (status[STATUS_TRIGGER_ERROR]) begin
+      fail("trigger_error set although every trigger met law_ready");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: focal edge cases
+  // ==========================================================================
+
+  string focal_cases[$];
+
+  task automatic test_focal();
+    trigger_policy = TRIGGER_ON_READY;
+    ready_percent  = 80;
+
+    // Start with no surface
+    apb_check(ADDR_MODE, MODE_FOCAL);
+    start_frame(1'b1);
+    apb_write(ADDR_CTRL, 32'd0);
+    read_status();
+    if (status[STATUS_BUSY] || status[STATUS_SRF_VALID]) begin
+      fail($sformatf("STATUS %h after a refused start", status));
+    end
+
+    // Start while a surface loads
+    load_case(focal_cases[0]);
+    apply_case_writes();
+    stream_points(0, 3, 1'b0);
+    read_status();
+    if (!status[STATUS_SRF_LOADING] || status[STATUS_SRF_VALID] || status[24:16] !== 9'd3) begin
+      fail($sformatf("STATUS %h with three points loaded", status));
+    end
+    start_frame(1'b1);
+    stream_points(3, case_points.size(), 1'b1);
+    check_surface_stored();
+    expect_laws(case_laws);
+    start_frame();
+    wait_laws(frame_cycle_limit());
+    wait_idle();
+
+    // Each edge case on a fresh core
+    foreach (focal_cases[i]) begin
+      run_case(focal_cases[i]);
+    end
+
+    // 257th point
+    run_case("overflow");
+    read_status();
+    if (!status[STATUS_SRF_OVERFLOW] || status[24:16] !== 9'd256) begin
+      fail($sformatf("STATUS %h after 257 points", status));
+    end
+    apb_write(ADDR_STATUS, 32'h0000_0000);
+    apb_write(ADDR_STATUS, 32'h0000_0020);
+    read_status();
+    if (!status[STATUS_SRF_OVERFLOW]) begin
+      fail("srf_overflow cleared by a write without bit 6");
+    end
+    apb_write(ADDR_STATUS, 32'h0000_0040);
+    read_status();
+    if (status[STATUS_SRF_OVERFLOW] || !status[STATUS_SRF_VALID] || status[24:16] !== 9'd256) begin
+      fail($sformatf("STATUS %h after clearing srf_overflow", status));
+    end
+
+    race_point_and_start(focal_cases[0]);
+  endtask
+
+  // A start and the first point of a new surface are offered with the point
+  // one clk cycle later on every try, until the start wins. At the try where
+  // both meet in one cycle the point must win.
+  task automatic race_point_and_start(input string name);
+    logic   accepted;
+    longint setup_cycle;
+    longint first_point_cycle;
+    int     delay;
+
+    load_case(name);
+    restart_core();
+    apply_case_writes();
+    stream_case_surface();
+    check_surface_stored();
+    surface_gap_percent = 0;
+    accepted = 1'b0;
+    delay = 0;
+    while (!accepted && delay < 60) begin
+      expect_laws(case_laws);
+      fork
+        begin
+          frame_start_time = $realtime;
+          apb_access(1'b1, ADDR_CTRL, 32'd1, 4'hF);
+        end
+        begin
+          @(posedge pclk);
+          setup_cycle = cycle;
+          repeat (delay) @(posedge clk);
+          stream_points(0, 1, 1'b0, 50000);
+          first_point_cycle = surface_accept_cycle;
+        end
+      join
+      accepted = !apb_error;
+      if (!accepted) begin
+        if (expected_index != 0) begin
+          fail("law words after a refused start");
+        end
+        read_status();
+        if (!status[STATUS_SRF_LOADING] || status[24:16] !== 9'd1 || status[STATUS_BUSY]) begin
+          fail($sformatf("delay %0d: start refused but STATUS is %h", delay, status));
+        end
+        stream_points(1, case_points.size(), 1'b1);
+        check_surface_stored();
+      end else begin
+        if (first_point_cycle - setup_cycle < 1000) begin
+          fail($sformatf("delay %0d: start accepted but the point was taken %0d cycles after the setup phase",
+                         delay, first_point_cycle - setup_cycle));
+        end
+        wait_laws(frame_cycle_limit());
+        wait_idle();
+        read_status();
+        if (!status[STATUS_SRF_LOADING] || status[24:16] !== 9'd1) begin
+          fail($sformatf("STATUS %h after the frame that won the race", status));
+        end
+        stream_points(1, case_points.size(), 1'b1);
+        check_surface_stored();
+      end
+      delay++;
+    end
+    if (!accepted) begin
+      fail("the start never won against a later point");
+    end
+    $display("race of point and start: the start first won with the point %0d cycles late", delay - 1);
+    surface_gap_percent = 20;
+  endtask
+
+  // ==========================================================================
+  // Test: offers in the middle of a frame
+  // ==========================================================================
+
+  string midframe_case;
+  string buffered_case;
+
+  task automatic test_midframe();
+    realtime last_busy_setup;
+    realtime ready_rise_time;
+    logic    watching;
+
+    trigger_policy = TRIGGER_ON_READY;
+    ready_percent  = 90;
+    load_case(midframe_case);
+    restart_core();
+    apply_case_writes();
+    stream_case_surface();
+    check_surface_stored();
+    expect_laws(case_laws);
+    start_frame();
+
+    // srf_ready must stay 0 up to the last STATUS read that shows busy
+    watching        = 1'b1;
+    ready_rise_time = 0;
+    last_busy_setup = 0;
+    fork
+      begin
+        while (watching && ready_rise_time == 0) begin
+          @(posedge clk);
+          if (srf_ready === 1'b1) begin
+            ready_rise_time = $realtime;
+          end
+        end
+      end
+    join_none
+
+    fork
+      begin
+        repeat (300) @(posedge clk);
+        stream_points(0, case_points.size(), 1'b1, 200000);
+      end
+      begin
+        repeat (500) @(posedge clk);
+        apb_write(ADDR_FOC_X0, ~register_value[ADDR_FOC_X0[5:2]], 1'b1);
+        apb_write(ADDR_MODE, 32'd2, 1'b1);
+        apb_write(ADDR_CTRL, 32'd1, 1'b1);
+        apb_write(ADDR_STATUS, 32'h0000_0060);
+        forever begin
+          read_status();
+          if (!status[STATUS_BUSY]) begin
+            break;
+          end
+          last_busy_setup = apb_setup_time;
+          if (status[STATUS_SRF_LOADING] || status[24:16] !== 9'(case_points.size())) begin
+            fail($sformatf("STATUS %h: the surface changed while the frame ran", status));
+          end
+        end
+        check_config_registers();
+      end
+    join
+    wait_laws(frame_cycle_limit());
+    watching = 1'b0;
+    if (last_busy_setup == 0) begin
+      fail("no STATUS read saw the frame busy");
+    end
+    if (ready_rise_time != 0 && ready_rise_time < last_busy_setup) begin
+      fail($sformatf("srf_ready rose at %0t while the frame was busy (busy read at %0t)",
+                     ready_rise_time, last_busy_setup));
+    end
+    wait_idle();
+    check_surface_stored();
+    check_config_registers();
+
+    // Same surface again, so the same laws
+    expect_laws(case_laws);
+    start_frame();
+    wait_laws(frame_cycle_limit());
+    wait_idle();
+
+    buffered_law_after_mode_change();
+  endtask
+
+  // Laws left in the buffer after the frame must drain as focal laws even when
+  // MODE changes before their triggers.
+  task automatic buffered_law_after_mode_change();
+    int polls;
+    trigger_policy = TRIGGER_NONE;
+    run_case_without_triggers(buffered_case);
+    apb_write(ADDR_MODE, MODE_HADAMARD);
+    apb_check(ADDR_MODE, MODE_HADAMARD);
+    read_status();
+    if (status[STATUS_BUSY] || !status[STATUS_LAW_READY]) begin
+      fail($sformatf("STATUS %h with laws buffered after the frame", status));
+    end
+    trigger_policy = TRIGGER_ON_READY;
+    wait_laws(20000);
+    wait_idle();
+  endtask
+
+  task automatic run_case_without_triggers(input string name);
+    int polls;
+    load_case(name);
+    if (case_laws.size() > 128) begin
+      abort_run($sformatf("case %s has more laws than the buffer holds", name));
+    end
+    restart_core();
+    apply_case_writes();
+    stream_case_surface();
+    check_surface_stored();
+    expect_laws(case_laws);
+    start_frame();
+    polls = 0;
+    forever begin
+      read_status();
+      if (!status[STATUS_BUSY]) begin
+        break;
+      end
+      polls++;
+      if (polls > 2000) begin
+        abort_run("frame did not end with every law buffered");
+      end
+    end
+    if (expected_index != 0) begin
+      fail("law words with no trigger");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: triggers under back-pressure
+  // ==========================================================================
+
+  task automatic test_trigger();
+    int accepted_before;
+
+    // Idle trigger
+    check_config_registers();
+    read_status();
+    if (status[STATUS_TRIGGER_ERROR]) begin
+      fail("trigger_error set after reset");
+    end
+    @(negedge clk);
+    trigger_policy = TRIGGER_EVERY_CYCLE;
+    repeat (3) @(posedge clk);
+    trigger_policy = TRIGGER_NONE;
+    read_status();
+    if (!status[STATUS_TRIGGER_ERROR]) begin
+      fail("trigger with no law did not set trigger_error");
+    end
+    apb_write(ADDR_STATUS, 32'h0000_0020);
+    read_status();
+    if (status[STATUS_TRIGGER_ERROR]) begin
+      fail("trigger_error not cleared by writing 1");
+    end
+
+    // A trigger in every cycle of every drain
+    trigger_policy  = TRIGGER_EVERY_CYCLE;
+    ready_percent   = 45;
+    accepted_before = triggers_accepted;
+    run_case("fmc", 1'b0);
+    if (triggers_accepted - accepted_before != case_laws.size() / 64) begin
+      fail($sformatf("%0d triggers accepted for %0d shots", triggers_accepted - accepted_before,
+                     case_laws.size() / 64));
+    end
+    trigger_policy = TRIGGER_NONE;
+    read_status();
+    if (!status[STATUS_TRIGGER_ERROR]) begin
+      fail("triggers during drains did not set trigger_error");
+    end
+    apb_write(ADDR_STATUS, 32'h0000_0020);
+    read_status();
+    if (status[STATUS_TRIGGER_ERROR]) begin
+      fail("trigger_error not cleared by writing 1");
+    end
+
+    // Same under a focal frame with random triggers
+    trigger_policy  = TRIGGER_EVERY_CYCLE;
+    ready_percent   = 60;
+    run_case(midframe_case);
+    trigger_policy = TRIGGER_NONE;
+  endtask
+
+  // ==========================================================================
+  // Test: resets in the middle of traffic
+  // ==========================================================================
+
+  task automatic check_all_reset_values();
+    apb_check(ADDR_CTRL, 32'd0);
+    apb_check(ADDR_STATUS, 32'd0);
+    apb_check(ADDR_LOAD_CYCLES, 32'd0);
+    check_config_registers();
+  endtask
+
+  // A read placed in the first pclk cycle after a reset ends. It may be
+  // refused, because the bridge takes the core for held in reset until its
+  // own synchronizer of the core reset has filled.
+  task automatic first_access_after_reset();
+    apb_access(1'b0, ADDR_FOC_X0, '0, 4'h0);
+    if (apb_aborted) begin
+      fail("first access after reset dropped");
+    end else if (!apb_error && apb_read_data !== register_value[ADDR_FOC_X0[5:2]]) begin
+      fail($sformatf("first read after reset returned %h, expected %h",
+                     apb_read_data, register_value[ADDR_FOC_X0[5:2]]));
+    end
+    wait_core_ready();
+  endtask
+
+  task automatic test_reset_traffic();
+    trigger_policy = TRIGGER_ON_READY;
+    ready_percent  = 75;
+
+    step("core reset during a column load");
+    load_case(midframe_case);
+    apply_case_writes();
+    stream_case_surface();
+    expect_laws(case_laws);
+    start_frame();
+    repeat (400) @(posedge clk);
+    pulse_core_reset();
+    first_access_after_reset();
+    check_all_reset_values();
+    run_case(midframe_case, 1'b0);
+
+    step("core reset during a drain");
+    load_case(midframe_case);
+    restart_core();
+    apply_case_writes();
+    stream_case_surface();
+    ready_percent = 30;
+    expect_laws(case_laws);
+    start_frame();
+    while (expected_index < 20) begin
+      @(posedge clk);
+    end
+    if (!drain_active) begin
+      fail("no shot draining at the reset");
+    end
+    pulse_core_reset();
+    wait_core_ready();
+    check_all_reset_values();
+    ready_percent = 75;
+    run_case(midframe_case, 1'b0);
+
+    step("core reset during a surface load");
+    load_case(midframe_case);
+    restart_core();
+    apply_case_writes();
+    fork
+      stream_points(0, case_points.size(), 1'b1);
+      begin
+        repeat (25) @(posedge clk);
+        pulse_core_reset();
+      end
+    join
+    if (!surface_aborted) begin
+      fail("surface stream finished before the reset");
+    end
+    first_access_after_reset();
+    read_status();
+    if (status[STATUS_SRF_VALID] || status[STATUS_SRF_LOADING] || status[24:16] !== 9'd0) begin
+      fail($sformatf("STATUS %h after a reset during a surface load", status));
+    end
+    run_case(midframe_case, 1'b0);
+
+    step("APB reset during an access, with a frame running");
+    load_case(midframe_case);
+    restart_core();
+    apply_case_writes();
+    stream_case_surface();
+    expect_laws(case_laws);
+    start_frame();
+    fork
+      apb_access(1'b0, ADDR_WINDOW, '0, 4'h0);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        pulse_apb_reset();
+      end
+    join
+    if (!apb_aborted) begin
+      fail("read completed across the APB reset");
+    end
+    first_access_after_reset();
+    check_config_registers();
+    read_status();
+    if (!status[STATUS_BUSY] && expected_index < expected_laws.size()) begin
+      fail($sformatf("STATUS %h: frame stopped by an APB reset", status));
+    end
+    wait_laws(frame_cycle_limit());
+    wait_idle();
+
+    step("both resets together, during a frame and an access");
+    load_case(midframe_case);
+    apply_case_writes();
+    expect_laws(case_laws);
+    start_frame();
+    repeat (200) @(posedge clk);
+    fork
+      apb_access(1'b1, ADDR_FOC_X0, 32'h0000_1234, 4'hF);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        pulse_both_resets(RESET_MIN_NS, RESET_MIN_NS + 40.0);
+      end
+    join
+    first_access_after_reset();
+    check_all_reset_values();
+    pulse_both_resets(RESET_MIN_NS + 60.0, RESET_MIN_NS);
+    first_access_after_reset();
+    check_all_reset_values();
+    run_case(midframe_case, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: reset sweeps over one access
+  // ==========================================================================
+
+  localparam logic [11:0] SWEEP_ADDRESS       = 12'h028;
+  localparam logic [11:0] SWEEP_NEIGHBOUR     = 12'h02C;
+  localparam realtime     SWEEP_CORE_RESET_NS = 120.0;
+
+  // Places a reset at step offset of one write or read, counted in pclk or
+  // clk cycles from the setup phase, then checks every register.
+  task automatic sweep_point(input logic core_reset, input logic write,
+                             input logic clk_steps, input int offset, input int salt);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] final_value;
+    logic [31:0] neighbour_value;
+    logic        neighbour_error;
+    logic        access_aborted;
+    logic        access_error;
+    logic [31:0] access_data;
+    longint      reset_pclk;
+    logic        in_deep_reset;
+
+    if (core_reset) begin
+      load_config_patterns(salt);
+    end
+    old_value = register_value[SWEEP_ADDRESS[5:2]];
+    new_value = ~old_value & register_mask(SWEEP_ADDRESS);
+
+    @(posedge pclk);
+    fork
+      apb_access(write, SWEEP_ADDRESS, new_value, 4'hF);
+      begin
+        if (clk_steps) begin
+          @(posedge pclk);
+          repeat (offset) @(posedge clk);
+          #(RESET_SKEW_NS);
+        end else begin
+          repeat (offset + 1) @(posedge pclk);
+          #(RESET_SKEW_NS);
+        end
+        reset_pclk = pclk_cycle;
+        if (core_reset) begin
+          rst_n = 1'b0;
+          #(SWEEP_CORE_RESET_NS);
+          rst_n = 1'b1;
+        end else begin
+          presetn = 1'b0;
+          #(RESET_MIN_NS);
+          presetn = 1'b1;
+        end
+      end
+    join
+
+    // Response against the reset. A response sampled on the fourth pclk edge
+    // of the core reset or later cannot come from an access made before it.
+    access_aborted = apb_aborted;
+    access_error   = apb_error;
+    access_data    = apb_read_data;
+    in_deep_reset  = core_reset && apb_response_pclk - reset_pclk + 1 >= 4 && !rst_n_at_response;
+    if (core_reset) begin
+      if (access_aborted) begin
+        fail("access dropped in a core reset");
+      end
+      if (!write && !access_error && access_data !== old_value && access_data !== 32'd0) begin
+        fail($sformatf("offset %0d: read returned %h without pslverr in a core reset",
+                       offset, access_data));
+      end
+      if (!write && !access_error && in_deep_reset) begin
+        fail($sformatf("offset %0d: read completed without pslverr deep in a core reset", offset));
+      end
+    end else if (!access_aborted) begin
+      if (access_error) begin
+        fail($sformatf("offset %0d: access refused across an APB reset", offset));
+      end
+      if (!write && access_data !== old_value) begin
+        fail($sformatf("offset %0d: read returned %h, expected %h", offset, access_data, old_value));
+      end
+    end
+
+    // A write in the first cycle after the reset, then the contents
+    if (core_reset) begin
+      clear_register_reference();
+    end
+    neighbour_value = ~register_value[SWEEP_NEIGHBOUR[5:2]] & register_mask(SWEEP_NEIGHBOUR);
+    apb_access(1'b1, SWEEP_NEIGHBOUR, neighbour_value, 4'hF);
+    neighbour_error = apb_error;
+    if (apb_aborted) begin
+      fail("first access after reset dropped");
+    end
+    read_until_core_answers(SWEEP_NEIGHBOUR, final_value);
+    if (neighbour_error && final_value === neighbour_value) begin
+      fail($sformatf("offset %0d: first write after the reset refused with pslverr but took effect", offset));
+    end else if (!neighbour_error && final_value !== neighbour_value) begin
+      fail($sformatf("offset %0d: first write after the reset completed but was lost", offset));
+    end
+    register_value[SWEEP_NEIGHBOUR[5:2]] = final_value;
+    read_until_core_answers(SWEEP_ADDRESS, final_value);
+    if (write) begin
+      if (core_reset && access_error && final_value !== 32'd0) begin
+        fail($sformatf("offset %0d: write refused with pslverr but took effect (%h)", offset, final_value));
+      end
+      if (core_reset && final_value !== 32'd0 && final_value !== new_value) begin
+        fail($sformatf("offset %0d: register %h after a core reset", offset, final_value));
+      end
+      if (!core_reset && !access_aborted && final_value !== new_value) begin
+        fail($sformatf("offset %0d: completed write lost (%h)", offset, final_value));
+      end
+      if (!core_reset && final_value !== new_value && final_value !== old_value) begin
+        fail($sformatf("offset %0d: register %h is neither old %h nor new %h",
+                       offset, final_value, old_value, new_value));
+      end
+      register_value[SWEEP_ADDRESS[5:2]] = final_value;
+    end else if (final_value !== register_value[SWEEP_ADDRESS[5:2]]) begin
+      fail($sformatf("offset %0d: read changed the register to %h", offset, final_value));
+    end
+    check_config_registers();
+  endtask
+
+  // Right after a reset the bridge may still refuse accesses for a few pclk
+  // cycles, and later refusals are errors.
+  task automatic read_until_core_answers(input logic [11:0] address, output logic [31:0] data);
+    int tries;
+    tries = 0;
+    forever begin
+      apb_access(1'b0, address, '0, 4'h0);
+      if (!apb_error) begin
+        break;
+      end
+      tries++;
+      if (tries > 4) begin
+        abort_run("reads still refused well after the core reset");
+      end
+    end
+    data = apb_read_data;
+  endtask
+
+  task automatic test_reset_sweep(input logic core_reset);
+    int salt;
+    salt = 1;
+    if (!core_reset) begin
+      load_config_patterns(salt);
+    end
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset < 9; offset++) begin
+        sweep_point(core_reset, write[0], 1'b0, offset, salt);
+        salt++;
+      end
+      for (int offset = 0; offset < 26; offset++) begin
+        sweep_point(core_reset, write[0], 1'b1, offset, salt);
+        salt++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: APB register map
+  // ==========================================================================
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0]  strobe;
+    logic [11:0] address;
+    logic [11:0] unmapped[$];
+
+    // Reset values
+    check_capability();
+    check_all_reset_values();
+
+    // Full writes of every configuration register
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 4; i < 16; i++) begin
+        value = next_random();
+        if (i == 4) begin
+          value = 32'(random_below(3)) | (next_random() & 32'hFFFF_FFFC);
+        end
+        write_config(12'(4 * i), value);
+      end
+      check_config_registers();
+    end
+
+    // Byte strobes
+    for (int k = 0; k < 48; k++) begin
+      address = 12'(4 * (5 + random_below(11)));
+      value   = next_random();
+      strobe  = 4'(next_random());
+      apb_access(1'b1, address, value, strobe);
+      if (apb_error) begin
+        fail($sformatf("strobed write %h to %h refused", strobe, address));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) begin
+          register_value[address[5:2]][8 * b +: 8] = value[8 * b +: 8];
+        end
+      end
+      register_value[address[5:2]] &= register_mask(address);
+      apb_check(address, register_value[address[5:2]]);
+    end
+    check_config_registers();
+
+    // Low address bits ignored
+    write_config(ADDR_FOC_X0 | 12'h003, 32'h00AB_CDEF);
+    register_value[ADDR_FOC_X0[5:2]] = 32'h00AB_CDEF;
+    apb_check(ADDR_FOC_X0 | 12'h001, 32'h00AB_CDEF);
+
+    // Refused writes
+    apb_write(ADDR_CAP, 32'hFFFF_FFFF, 1'b1);
+    check_capability();
+    write_config(ADDR_MODE, MODE_FMC);
+    apb_write(ADDR_MODE, 32'd3, 1'b1);
+    apb_check(ADDR_MODE, MODE_FMC);
+    apb_write(ADDR_MODE, 32'hFFFF_FFFF, 1'b1);
+    apb_check(ADDR_MODE, MODE_FMC);
+    apb_access(1'b1, ADDR_LOAD_CYCLES, 32'hFFFF_FFFF, 4'hF);
+    apb_check(ADDR_LOAD_CYCLES, 32'd0);
+
+    // Unmapped addresses
+    unmapped = '{12'h040, 12'h044, 12'h07C, 12'h080, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
+    for (int k = 0; k < 6; k++) begin
+      unmapped.push_back(12'h040 + 12'(4 * random_below(1008)));
+    end
+    foreach (unmapped[k]) begin
+      apb_access(1'b0, unmapped[k], '0, 4'h0);
+      if (!apb_error || apb_read_data !== 32'd0) begin
+        fail($sformatf("read of unmapped %h gave %h, pslverr %b", unmapped[k], apb_read_data, apb_error));
+      end
+      apb_access(1'b1, unmapped[k], next_random(), 4'hF);
+      if (!apb_error) begin
+        fail($sformatf("write to unmapped %h accepted", unmapped[k]));
+      end
+    end
+    check_config_registers();
+    apb_check(ADDR_STATUS, 32'd0);
+
+    // CTRL reads 0, a write of 0 does nothing, a start needs strb[0]
+    apb_check(ADDR_CTRL, 32'd0);
+    apb_write(ADDR_CTRL, 32'd0);
+    apb_access(1'b1, ADDR_CTRL, 32'h0000_0001, 4'b1110);
+    repeat (20) @(posedge clk);
+    read_status();
+    if (status[STATUS_BUSY] || status[STATUS_LAW_READY] || law_ready) begin
+      fail($sformatf("CTRL write without strb[0] started a frame (STATUS %h)", status));
+    end
+
+    // Sticky flags and write-1-to-clear
+    @(negedge clk);
+    trigger_policy = TRIGGER_EVERY_CYCLE;
+    @(posedge clk);
+    trigger_policy = TRIGGER_NONE;
+    load_case("overflow");
+    surface_gap_percent = 0;
+    stream_case_surface();
+    surface_gap_percent = 20;
+    read_status();
+    if (status !== 32'h0100_0068) begin
+      fail($sformatf("STATUS %h with both flags set and 256 points stored", status));
+    end
+    apb_access(1'b1, ADDR_STATUS, 32'h0000_0060, 4'b1110);
+    apb_check(ADDR_STATUS, 32'h0100_0068);
+    apb_write(ADDR_STATUS, 32'hFFFF_FF9F);
+    apb_check(ADDR_STATUS, 32'h0100_0068);
+    apb_write(ADDR_STATUS, 32'h0000_0020);
+    apb_check(ADDR_STATUS, 32'h0100_0048);
+    apb_write(ADDR_STATUS, 32'h0000_0040);
+    apb_check(ADDR_STATUS, 32'h0100_0008);
+
+    // Partial surface
+    stream_points(0, 10, 1'b0);
+    apb_check(ADDR_STATUS, 32'h000A_0010);
+    check_config_registers();
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    judging      = 1'b0;
+    rst_n        = 1'b0;
+    presetn      = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    srf_data     = '0;
+    srf_valid    = 1'b0;
+    srf_last     = 1'b0;
+    pul_ready    = 1'b0;
+    shot_trigger = 1'b0;
+    apb_psel     = 1'b0;
+    apb_penable  = 1'b0;
+    apb_pwrite   = 1'b0;
+    apb_paddr    = '0;
+    apb_pprot    = '0;
+    apb_pstrb    = '0;
+    apb_pwdata   = '0;
+    clear_register_reference();
+    focal_cases   = '{"focal_short", "focal_full", "focal_clamp", "focal_sat"};
+    midframe_case = "focal_full";
+    buffered_case = "focal_short";
+
+    // The resets are pulsed once before the judged reset. From random start
+    // contents a register with a gated clock is only reset by an edge of the
+    // synchronized reset, and the first pulse fills both synchronizers so
+    // that the second makes one. Nothing is judged before the second pulse.
+    #0.003;
+    repeat (3) @(posedge pclk);
+    #(RESET_SKEW_NS);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    #(RESET_SKEW_NS);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    judging = 1'b1;
+    repeat (5) @(posedge pclk);
+    #(RESET_SKEW_NS);
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    #(RESET_SKEW_NS);
+    rst_n = 1'b1;
+    wait_apb_ready();
+    wait_core_ready();
+    $display("test %s, seed %0d, clk %.3f ns, pclk offset %.3f ns", test_name, seed, clk_period_ns,
+             pclk_offset_ns);
+
+    case (test_name)
+      "workload":         test_workload();
+      "modes":            test_modes();
+      "focal":            test_focal();
+      "midframe":         test_midframe();
+      "trigger":          test_trigger();
+      "reset_traffic":    test_reset_traffic();
+      "reset_sweep_core": test_reset_sweep(1'b1);
+      "reset_sweep_apb":  test_reset_sweep(1'b0);
+      "apb":              test_apb();
+      default:            fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    finish_run();
+  end
+
+endmodule
