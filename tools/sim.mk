@@ -1,0 +1,136 @@
+# -----------------------------------------------------------------------------
+# sim.mk  Testbench runs in Verilator and Poppy
+# -----------------------------------------------------------------------------
+#
+#   make -f tools/sim.mk bench          every run in Verilator
+#   make -f tools/sim.mk run TEST=apb   one run in Verilator
+#   make -f tools/sim.mk poppy          every run in Poppy, four-state
+#   make -f tools/sim.mk poppy-random   every run from a random start state
+#   make -f tools/sim.mk engines        workload with 1, 2 and 3 couplant engines
+
+SHELL     := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BENCH_DIR := build/bench
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TB_FILES  := tb/txseq_tb_sample_bus.sv tb/txseq_tb_law_monitor.sv tb/txseq_tb_apb_monitor.sv tb/txseq_tb.sv
+KIT_FILES := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+             $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+             $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(CELL_DIR)/sg13g2_stdcell.v \
+             $(CELL_DIR)/sg13g2_udp.v
+
+RUNS      := workload modes focal midframe trigger reset_traffic reset_sweep_core reset_sweep_apb apb
+TEST      ?= workload
+SEED      ?= 1
+JOBS      ?= 2
+
+# =============================================================================
+# Verilator
+# =============================================================================
+
+VERILATOR_FLAGS := --binary --timing -j $(JOBS) -DFUNCTIONAL --top-module txseq_tb \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+
+VERILATOR_BIN := $(BENCH_DIR)/verilator/Vtxseq_tb
+
+$(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) design.json
+	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/verilator $(RTL_FILES) $(TB_FILES) $(KIT_FILES) \
+	  > $(BENCH_DIR)/verilator.build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.build.log; exit 1)
+
+.PHONY: bench run poppy poppy-random engines clean
+
+# A run passes only when its last line is BENCH PASS.
+bench: $(VERILATOR_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for test in $(RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(VERILATOR_BIN) +test=$$test +seed=$(SEED) +period_ns=7.14 > $(BENCH_DIR)/logs/$$test.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$test.log | tail -1); \
+	  printf "%-18s %-12s %6.2f s\n" $$test "$$result" $$(echo "$$end - $$start" | bc); \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+run: $(VERILATOR_BIN)
+	$(VERILATOR_BIN) +test=$(TEST) +seed=$(SEED) +period_ns=7.14
+
+# =============================================================================
+# Poppy
+# =============================================================================
+
+POPPY_LIST := $(BENCH_DIR)/poppy/files.f
+
+$(POPPY_LIST): $(RTL_FILES) $(TB_FILES) design.json
+	@mkdir -p $(dir $@)
+	printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(RTL_FILES) $(TB_FILES) $(KIT_FILES) > $@
+
+poppy: $(POPPY_LIST)
+	@mkdir -p $(BENCH_DIR)/poppy/logs
+	@failed=0; \
+	for test in $(RUNS); do \
+	  start=$$(date +%s.%N); \
+	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) +test=$$test +seed=$(SEED) +period_ns=7.14 \
+	    > $(BENCH_DIR)/poppy/logs/$$test.log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  result=$$(tail -1 $(BENCH_DIR)/poppy/logs/$$test.log); \
+	  printf "%-18s %-12s exit %d %7.2f s\n" $$test "$$result" $$status $$(echo "$$end - $$start" | bc); \
+	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# The design starts from random register and memory contents in two states.
+poppy-random: $(POPPY_LIST)
+	@mkdir -p $(BENCH_DIR)/poppy/logs
+	@failed=0; \
+	for test in $(RUNS); do \
+	  log=$(BENCH_DIR)/poppy/logs/random_$$test.log; \
+	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) \
+	    --two-state=random:$(SEED) --two-state-module txseq \
+	    +test=$$test +seed=$(SEED) +period_ns=7.14 > $$log 2>&1; \
+	  status=$$?; \
+	  result=$$(tail -1 $$log); \
+	  printf "random start %-18s %-12s exit %d\n" $$test "$$result" $$status; \
+	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# =============================================================================
+# Couplant engine count
+# =============================================================================
+
+# Each count builds a copy of the top with its own default, so rtl/ stays
+# untouched. The limits are those of the workload goals.
+ENGINE_RTL := $(filter-out rtl/txseq.sv,$(RTL_FILES))
+
+engines:
+	@failed=0; \
+	for count in 1 2 3; do \
+	  dir=$(BENCH_DIR)/engines/$$count; \
+	  mkdir -p $$dir; \
+	  sed -E "s/(parameter int COUPLANT_ENGINES = )[0-9]+/\1$$count/" rtl/txseq.sv > $$dir/txseq.sv; \
+	  grep -q "COUPLANT_ENGINES = $$count" $$dir/txseq.sv || { echo "engines: default not replaced"; exit 1; }; \
+	  verilator $(VERILATOR_FLAGS) -Mdir $$dir/obj $(ENGINE_RTL) $$dir/txseq.sv $(TB_FILES) $(KIT_FILES) \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/obj/Vtxseq_tb +test=workload +seed=$(SEED) +period_ns=7.14 > $$dir/workload.log 2>&1; \
+	  result=$$(grep -v '^- ' $$dir/workload.log | tail -1); \
+	  law=$$(awk '/^FIGURE law_cycles/ {print $$3}' $$dir/workload.log); \
+	  column=$$(awk '/^FIGURE column_cycles/ {print $$3}' $$dir/workload.log); \
+	  reported=$$(awk '/^FIGURE couplant_engines/ {print $$3}' $$dir/workload.log); \
+	  printf "engines %d: law_cycles %s, column_cycles %s, column x engines %s, %s\n" \
+	    $$count "$$law" "$$column" "$$(( $${column:-0} * count ))" "$$result"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	  [ "$$reported" = "$$count" ] || { echo "engines $$count: CAP reports $$reported"; failed=1; }; \
+	  [ -n "$$law" ] && [ $$law -le 360 ] || { echo "engines $$count: law_cycles over 360"; failed=1; }; \
+	  [ -n "$$column" ] && [ $$(( column * count )) -le 4200 ] || { echo "engines $$count: column load over 4200"; failed=1; }; \
+	done; \
+	exit $$failed
+
+clean:
+	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/engines $(BENCH_DIR)/logs
