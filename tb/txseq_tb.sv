@@ -15,10 +15,8 @@ module txseq_tb;
   localparam logic [11:0] ADDR_STATUS      = 12'h008;
   localparam logic [11:0] ADDR_LOAD_CYCLES = 12'h00C;
   localparam logic [11:0] ADDR_MODE        = 12'h010;
-  localparam logic [11:0] ADDR_ELEM_X0     = 12'h014;
   localparam logic [11:0] ADDR_FOC_X0      = 12'h024;
   localparam logic [11:0] ADDR_FOC_N       = 12'h034;
-  localparam logic [11:0] ADDR_SLOWNESS    = 12'h038;
   localparam logic [11:0] ADDR_WINDOW      = 12'h03C;
 
   localparam logic [1:0] MODE_FOCAL    = 2'd0;
@@ -27,7 +25,6 @@ module txseq_tb;
 
   localparam int STATUS_BUSY          = 0;
   localparam int STATUS_LAW_READY     = 1;
-  localparam int STATUS_DRAIN_BUSY    = 2;
   localparam int STATUS_SRF_VALID     = 3;
   localparam int STATUS_SRF_LOADING   = 4;
   localparam int STATUS_TRIGGER_ERROR = 5;
@@ -41,8 +38,8 @@ module txseq_tb;
   localparam realtime RESET_SKEW_NS = 1.002;
   localparam realtime RESET_MIN_NS  = 80.0;
 
-  // Inputs are driven this long after the clock edge, because the simulator
-  // runs non-blocking assignments of initial processes as blocking ones.
+  // Inputs are driven this long after the clock edge, because Verilator runs
+  // non-blocking assignments in initial processes as blocking ones.
   localparam realtime DRIVE_NS = 1.0;
 
   // ==========================================================================
@@ -454,7 +451,6 @@ module txseq_tb;
   logic        apb_error;
   logic        apb_aborted;
   realtime     apb_setup_time;
-  realtime     apb_response_time;
   logic        rst_n_at_response;
   longint      apb_response_pclk;
 
@@ -528,7 +524,6 @@ module txseq_tb;
                                 apb_request_address));
           end
         end
-        apb_response_time = $realtime;
         rst_n_at_response = rst_n;
         apb_response_pclk = pclk_cycle;
         apb_read_data     = apb_prdata;
@@ -1101,7 +1096,9 @@ module txseq_tb;
 
   // A start and the first point of a new surface are offered with the point
   // one clk cycle later on every try, until the start wins. At the try where
-  // both meet in one cycle the point must win.
+  // both meet in one cycle the point must win. The delay counts clk edges
+  // from the pclk edge that samples the setup phase, so that every try keeps
+  // the same relation to the crossing whatever the clock phase.
   task automatic race_point_and_start(input string name);
     logic   accepted;
     longint setup_cycle;
@@ -1124,6 +1121,7 @@ module txseq_tb;
           apb_access(1'b1, ADDR_CTRL, 32'd1, 4'hF);
         end
         begin
+          @(posedge pclk);
           @(posedge pclk);
           setup_cycle = cycle;
           repeat (delay) @(posedge clk);
@@ -1775,7 +1773,7 @@ module txseq_tb;
     apb_pstrb    = '0;
     apb_pwdata   = '0;
     clear_register_reference();
-    focal_cases   = '{"focal_short", "focal_full", "focal_clamp", "focal_sat"};
+    focal_cases   = '{"focal_short", "focal_full", "focal_clamp", "focal_range", "focal_sat", "focal_tie"};
     midframe_case = "focal_full";
     buffered_case = "focal_short";
 
