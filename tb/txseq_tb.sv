@@ -716,6 +716,7 @@ module txseq_tb;
   initial begin
     int position;
     int count;
+    int file;
     case_request = 1'b0;
     forever begin
       wait (case_request === 1'b1);
@@ -723,6 +724,11 @@ module txseq_tb;
       for (int i = 0; i < CASE_WORDS; i++) begin
         case_words[i] = '0;
       end
+      file = $fopen({"tests/cases/", case_request_name, ".hex"}, "r");
+      if (file == 0) begin
+        abort_run($sformatf("case file tests/cases/%s.hex missing", case_request_name));
+      end
+      $fclose(file);
       $readmemh({"tests/cases/", case_request_name, ".hex"}, case_words);
       case_addresses.delete();
       case_values.delete();
@@ -734,8 +740,7 @@ module txseq_tb;
 
       position = 0;
       if (case_words[position] > 32'd64) begin
-        abort_run($sformatf("case %s: %0d register writes, file missing or malformed", case_request_name,
-                            case_words[position]));
+        abort_run($sformatf("case %s: %0d register writes, file malformed", case_name, case_words[position]));
       end
       count = int'(case_words[position]);
       position++;
@@ -753,7 +758,7 @@ module txseq_tb;
       end
 
       if (case_words[position] > 32'd4096) begin
-        abort_run($sformatf("case %s: %0d surface points, file malformed", case_request_name, case_words[position]));
+        abort_run($sformatf("case %s: %0d surface points, file malformed", case_name, case_words[position]));
       end
       count = int'(case_words[position]);
       position++;
@@ -764,7 +769,7 @@ module txseq_tb;
 
       if (case_words[position] < 32'd64 || case_words[position] % 64 != 0
           || case_words[position] >= 32'(CASE_WORDS - position - 1)) begin
-        abort_run($sformatf("case %s: %0d law words, file malformed", case_request_name, case_words[position]));
+        abort_run($sformatf("case %s: %0d law words, file malformed", case_name, case_words[position]));
       end
       count = int'(case_words[position]);
       position++;
@@ -774,10 +779,10 @@ module txseq_tb;
       end
 
       if (case_words[position] !== CASE_END_MARKER) begin
-        abort_run($sformatf("case %s: end marker missing at word %0d", case_request_name, position));
+        abort_run($sformatf("case %s: end marker missing at word %0d", case_name, position));
       end
       $display("case %s: %0d writes, %0d points, %0d law words, mode %0d, %0d x %0d focal points",
-               case_request_name, case_addresses.size(), case_points.size(), case_laws.size(),
+               case_name, case_addresses.size(), case_points.size(), case_laws.size(),
                case_mode, case_columns, case_rows);
       case_request = 1'b0;
       -> case_loaded;
@@ -1338,7 +1343,7 @@ module txseq_tb;
       fail("trigger_error not cleared by writing 1");
     end
 
-    // Same under a focal frame with random triggers
+    // Same on a focal frame
     trigger_policy  = TRIGGER_EVERY_CYCLE;
     ready_percent   = 60;
     run_case(midframe_case);
