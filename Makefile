@@ -199,14 +199,43 @@ ci-flow: $(FLOW_DIR)/5_place_global.odb
 eqcheck: $(FLOW_DIR)/7_place_detail.odb
 	$(call run_equiv,$(FLOW_DIR)/eqcheck,$(FLOW_DIR)/7_place_detail.v,$(realpath $(SYNTH_DIR))/stages)
 
-# The whole sign-off, once every file that it reads has been built.
+# The whole sign-off, once every file that it reads has been built, then the
+# project's own checks; every part runs even when an earlier one fails.
 signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds views
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks engines || status=1; \
+	exit $$status
 
 early: $(FLOW_DIR)/7_place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place_detail.def
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# =============================================================================
+# Model, cases and project checks
+# =============================================================================
+
+include checks/checks.mk
+
+.PHONY: cases model-test engines ci
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# Workload at one, two and three couplant engines, outside sign-off.
+engines:
+	$(MAKE) -f tools/sim.mk engines
+
+# The landing test: model, function checks with mutants and coverage, the
+# flow through placement, equivalence, early sign-off and the floorplan check.
+ci: model-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) ci-flow eqcheck early
 
 FORCE:

@@ -141,3 +141,44 @@ driver    = "sg13g2_buf_4"
 [[timing.port]]
 name      = "scan_en"
 driver    = "sg13g2_buf_4"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside reset pins, released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester holds both resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req*"]
+reason = "APB request level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.apb_ack*"]
+reason = "APB acknowledge level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_rst.held*"]
+reason = "core reset flag into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.addr*", "u_bridge.write*", "u_bridge.strb*", "u_bridge.wdata*"]
+reason = "held while the request is high and copied once on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.apb_rdata*", "u_regs.apb_err*"]
+reason = "held while the acknowledge is high and loaded on the synchronized acknowledge"
