@@ -21,24 +21,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "txseq_tb",
-    "files": ["tb/txseq_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/txseq_tb_apb_monitor.sv",
+      "tb/txseq_tb_law_monitor.sv",
+      "tb/txseq_tb_sample_bus.sv",
+      "tb/txseq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=modes",
+      "+test=focal",
+      "+test=midframe",
+      "+test=trigger",
+      "+test=reset_traffic",
+      "+test=reset_sweep_core",
+      "+test=reset_sweep_apb",
+      "+test=apb"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/txseq_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_law_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Kinsman, unified fixed/floating-point error model, Section 5.1.1"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_law_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Kinsman, unified fixed/floating-point error model, Section 5.1.1"
+    ]
+  }
 }
