@@ -5,7 +5,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -30,6 +30,7 @@ class Case:
     config: model.Config
     stream: list = field(default_factory=list)
     notes:  list = field(default_factory=list)
+    more:   list = field(default_factory=list)
 
 
 def mm(value):
@@ -171,6 +172,56 @@ def focal_range():
                 config, stream)
 
 
+def focal_round():
+    # Every focal position sits one unit below a rounding step of 1/256 mm and
+    # the focal steps are whole, so an error of +1/16384 mm in the focal
+    # accumulators moves a rounded position. The element pitch carries one
+    # unit more, which spreads the elements over every rounding phase.
+    def below_step(value, low):
+        return (value & ~63) + low
+
+    x_mm = -16.0 + 0.5 * np.arange(64)
+    config = model.Config(
+        mode=model.MODE_FOCAL,
+        elem_x0=below_step(mm(-18.9), 31), elem_z0=below_step(mm(0.7), 31),
+        elem_dx=below_step(mm(0.6), 1), elem_dz=below_step(mm(0.02), 1),
+        foc_x0=below_step(mm(-4.0), 31), foc_z0=below_step(mm(28.0), 31),
+        foc_dx=below_step(mm(3.0), 0), foc_dz=below_step(mm(4.0), 0),
+        foc_nx=3, foc_nz=2,
+        slow_couplant=SLOW_WATER, slow_part=SLOW_STEEL,
+        win_base=0, win_step=0)
+    return Case("focal_round",
+                "Element and focal positions one unit below a rounding step, so low-bit errors change the laws.",
+                config, points_mm(x_mm, 20.0 + 0.004 * x_mm ** 2),
+                notes=["Every change of bits 0 to 5 of ELEM_X0, ELEM_Z0, ELEM_DX, ELEM_DZ, FOC_DX or FOC_DZ",
+                       "changes the frame."])
+
+
+# Surface lengths after the decoy surface, in increasing order so that every
+# index at or past the length still holds a decoy. Their residues modulo 16
+# cover every lane and the lengths span all four beats.
+MASKING_LENGTHS = [2, 5, 8, 11, 14, 17, 20, 23, 26, 29, 32, 35, 38, 41, 44, 63]
+
+
+def masking():
+    # Decoys lie 1 mm below the array, far cheaper than any real point at
+    # 20 mm, so an unmasked candidate past the count wins for most elements.
+    decoy_mm = -19.0 + 0.6 * np.arange(64)
+    decoys = points_mm(decoy_mm, np.full(64, 1.0))
+    real_mm = -8.0 + 0.25 * np.arange(64)
+    real = points_mm(real_mm, 20.0 + 0.01 * real_mm ** 2)
+    config = model.Config(
+        mode=model.MODE_FOCAL, **linear_array(0.6),
+        foc_x0=mm(2.0), foc_z0=mm(30.0), foc_nx=1, foc_nz=1,
+        slow_couplant=SLOW_WATER, slow_part=SLOW_STEEL,
+        win_base=0, win_step=0)
+    return Case("masking",
+                "A decoy surface, then shorter surfaces that leave the decoys stored past their counts.",
+                config, decoys,
+                notes=["The first surface is only streamed. Each further surface is streamed and framed in turn."],
+                more=[real[:length] for length in MASKING_LENGTHS])
+
+
 # -----------------------------------------------------------------------------
 # Other modes and the surface store
 # -----------------------------------------------------------------------------
@@ -212,7 +263,7 @@ def overflow():
 
 
 CASES = [workload, focal_short, focal_full, focal_clamp, focal_tie, focal_sat, focal_range,
-         hadamard, fmc, overflow]
+         focal_round, masking, hadamard, fmc, overflow]
 
 
 # -----------------------------------------------------------------------------
@@ -279,6 +330,23 @@ def check_case(case, surface, overflow_flag, laws):
         require(elem_x[0] == -131072 and model.focal_position(case.config, 0, 0)[0] == -131072, case,
                 "the rounding wrap")
         require(legs.max() < model.TIME_MAX, case, "times free of saturation")
+    elif name == "focal_round":
+        words = model.frame(case.config, surface)
+        for register in ("elem_x0", "elem_z0", "elem_dx", "elem_dz", "foc_dx", "foc_dz"):
+            for bit in range(6):
+                value = getattr(case.config, register) ^ (1 << bit)
+                altered = replace(case.config, **{register: value})
+                require(model.frame(altered, surface) != words, case, f"bit {bit} of {register}")
+    elif name == "masking":
+        require(len(surface) == model.CANDIDATES, case, "a full decoy window")
+        lengths = [len(points) for points in case.more]
+        require(sorted({length % 16 for length in lengths}) == list(range(16)), case, "every lane boundary")
+        for points in case.more:
+            length = len(points)
+            unmasked = list(points) + [surface[length]]
+            require((model.focal_law(case.config, unmasked, 0, 0).delay
+                     != model.focal_law(case.config, points, 0, 0).delay).any(), case,
+                    f"a decoy that wins past {length} points")
     elif name == "overflow":
         require(count == 256, case, "a full store")
         require([laws[(c, 0)].base for c in range(3)] == [0, 64, 192], case, "windows at both ends")
@@ -293,7 +361,7 @@ def check_case(case, surface, overflow_flag, laws):
 # File writers
 # -----------------------------------------------------------------------------
 
-def hex_text(case, words):
+def hex_text(case, words, more_words):
     writes = case.config.register_writes()
     lines = [HEADER, f"// {case.name}: {case.title}", "// register writes"]
     lines.append(f"{len(writes):08X}")
@@ -308,6 +376,15 @@ def hex_text(case, words):
     lines.extend(f"{word:08X}" for word in words)
     lines.append("// end marker")
     lines.append(f"{END_MARKER:08X}")
+    for index, (points, laws) in enumerate(zip(case.more, more_words), start=1):
+        lines.append(f"// surface {index}")
+        lines.append(f"{len(points):08X}")
+        lines.extend(f"{word:08X}" for word in points)
+        lines.append("// law words")
+        lines.append(f"{len(laws):08X}")
+        lines.extend(f"{word:08X}" for word in laws)
+        lines.append("// end marker")
+        lines.append(f"{END_MARKER:08X}")
     return "\n".join(lines) + "\n"
 
 
@@ -349,6 +426,10 @@ def summary_text(case, surface, overflow_flag, laws, words):
     lines += [f"{label:<{width}}  {value}" for label, value in rows]
     if case.notes:
         lines += [""] + case.notes
+    if case.more:
+        lines += ["", "Further surfaces, in order:", ""]
+        for index, points in enumerate(case.more, start=1):
+            lines.append(f"  {index:2d}  {len(points):3d} points")
 
     lines += ["", "Register writes, in order:", ""]
     for address, data in config.register_writes():
@@ -360,8 +441,9 @@ def build(case):
     surface, overflow_flag = model.store_surface(case.stream)
     laws = focal_laws(case, surface) if case.config.mode == model.MODE_FOCAL else {}
     words = model.frame(case.config, surface)
+    more_words = [model.frame(case.config, model.store_surface(points)[0]) for points in case.more]
     check_case(case, surface, overflow_flag, laws)
-    return hex_text(case, words), summary_text(case, surface, overflow_flag, laws, words)
+    return hex_text(case, words, more_words), summary_text(case, surface, overflow_flag, laws, words)
 
 
 def main():
