@@ -450,6 +450,7 @@ module txseq_tb;
   logic [31:0] apb_read_data;
   logic        apb_error;
   logic        apb_aborted;
+  int          apb_wait_states;
   realtime     apb_setup_time;
   logic        rst_n_at_response;
   longint      apb_response_pclk;
@@ -526,6 +527,7 @@ module txseq_tb;
         end
         rst_n_at_response = rst_n;
         apb_response_pclk = pclk_cycle;
+        apb_wait_states   = waited;
         apb_read_data     = apb_prdata;
         apb_error         = apb_pslverr;
       end
@@ -701,6 +703,7 @@ module txseq_tb;
   logic [1:0]  case_mode;
   int          case_columns;
   int          case_rows;
+  int          case_sections[$];
 
   // Case files are read by one process to keep the compiled bench small.
   string case_request_name;
@@ -713,8 +716,47 @@ module txseq_tb;
     @(case_loaded);
   endtask
 
+  // Surface points and law words from position up to the end marker
+  task automatic parse_section(inout int position);
+    int count;
+    case_points.delete();
+    case_laws.delete();
+    if (case_words[position] > 32'd4096) begin
+      abort_run($sformatf("case %s: %0d surface points, file malformed", case_name, case_words[position]));
+    end
+    count = int'(case_words[position]);
+    position++;
+    for (int i = 0; i < count; i++) begin
+      case_points.push_back(case_words[position]);
+      position++;
+    end
+
+    if (case_words[position] < 32'd64 || case_words[position] % 64 != 0
+        || case_words[position] >= 32'(CASE_WORDS - position - 1)) begin
+      abort_run($sformatf("case %s: %0d law words, file malformed", case_name, case_words[position]));
+    end
+    count = int'(case_words[position]);
+    position++;
+    for (int i = 0; i < count; i++) begin
+      case_laws.push_back(case_words[position]);
+      position++;
+    end
+
+    if (case_words[position] !== CASE_END_MARKER) begin
+      abort_run($sformatf("case %s: end marker missing at word %0d", case_name, position));
+    end
+    position++;
+  endtask
+
+  task automatic select_section(input int index);
+    int position;
+    position = case_sections[index];
+    parse_section(position);
+  endtask
+
   initial begin
     int position;
+    int first_section;
     int count;
     int file;
     case_request = 1'b0;
@@ -732,8 +774,6 @@ module txseq_tb;
       $readmemh({"tests/cases/", case_request_name, ".hex"}, case_words);
       case_addresses.delete();
       case_values.delete();
-      case_points.delete();
-      case_laws.delete();
       case_mode    = MODE_FOCAL;
       case_columns = 1;
       case_rows    = 1;
@@ -757,33 +797,19 @@ module txseq_tb;
         position += 2;
       end
 
-      if (case_words[position] > 32'd4096) begin
-        abort_run($sformatf("case %s: %0d surface points, file malformed", case_name, case_words[position]));
-      end
-      count = int'(case_words[position]);
-      position++;
-      for (int i = 0; i < count; i++) begin
-        case_points.push_back(case_words[position]);
-        position++;
-      end
+      first_section = position;
+      parse_section(position);
 
-      if (case_words[position] < 32'd64 || case_words[position] % 64 != 0
-          || case_words[position] >= 32'(CASE_WORDS - position - 1)) begin
-        abort_run($sformatf("case %s: %0d law words, file malformed", case_name, case_words[position]));
+      // Further surfaces, each with its own laws, follow the end marker
+      case_sections.delete();
+      while (case_words[position] != 32'd0) begin
+        case_sections.push_back(position);
+        parse_section(position);
       end
-      count = int'(case_words[position]);
-      position++;
-      for (int i = 0; i < count; i++) begin
-        case_laws.push_back(case_words[position]);
-        position++;
-      end
-
-      if (case_words[position] !== CASE_END_MARKER) begin
-        abort_run($sformatf("case %s: end marker missing at word %0d", case_name, position));
-      end
-      $display("case %s: %0d writes, %0d points, %0d law words, mode %0d, %0d x %0d focal points",
+      parse_section(first_section);
+      $display("case %s: %0d writes, %0d points, %0d law words, mode %0d, %0d x %0d focal points, %0d more surfaces",
                case_name, case_addresses.size(), case_points.size(), case_laws.size(),
-               case_mode, case_columns, case_rows);
+               case_mode, case_columns, case_rows, case_sections.size());
       case_request = 1'b0;
       -> case_loaded;
     end
@@ -977,7 +1003,14 @@ module txseq_tb;
     trigger_policy = TRIGGER_ON_READY;
     ready_percent  = 100;
     check_capability();
-    run_case("workload", 1'b0);
+    load_case("workload");
+    apply_case_writes();
+    stream_case_surface();
+    check_surface_stored();
+    expect_laws(case_laws);
+    start_frame();
+    watch_load_cycles(frame_cycle_limit());
+    wait_idle();
 
     longest = 0;
     for (int i = 1; i < law_end_cycles.size(); i++) begin
@@ -1009,6 +1042,39 @@ module txseq_tb;
     $display("FIGURE couplant_engines %0d", engines);
     $display("FIGURE workload_start_ns %0d", longint'(frame_start_time));
     $display("FIGURE workload_end_ns %0d", longint'(law_end_time));
+  endtask
+
+  // LOAD_CYCLES is read through a focal frame until its last law word. It
+  // holds the longest load so far, so it never falls, and it is set once the
+  // first law is out, since every column is loaded before its first compare.
+  task automatic watch_load_cycles(input longint limit);
+    logic [31:0] data;
+    logic [15:0] longest;
+    int          laws_out;
+    longint      start_cycle;
+
+    longest     = 16'd0;
+    start_cycle = cycle;
+    while (expected_index < expected_laws.size()) begin
+      laws_out = law_end_cycles.size();
+      apb_read(ADDR_LOAD_CYCLES, data);
+      if (data[15:0] < longest) begin
+        fail($sformatf("LOAD_CYCLES fell from %0d to %0d within the frame", longest, data[15:0]));
+      end
+      if (laws_out > 0 && data[15:0] == 16'd0) begin
+        fail("LOAD_CYCLES still 0 after the first law");
+      end
+      longest = data[15:0];
+      repeat (150) @(posedge clk);
+      if (cycle - start_cycle > limit) begin
+        abort_run($sformatf("case %s: %0d of %0d law words after %0d cycles",
+                            case_name, expected_index, expected_laws.size(), limit));
+      end
+    end
+    apb_read(ADDR_LOAD_CYCLES, data);
+    if (data[15:0] !== longest) begin
+      fail($sformatf("LOAD_CYCLES %0d after the frame, %0d during it", data[15:0], longest));
+    end
   endtask
 
   // ==========================================================================
@@ -1096,7 +1162,31 @@ module txseq_tb;
       fail($sformatf("STATUS %h after clearing srf_overflow", status));
     end
 
+    masking_boundaries("masking");
     race_point_and_start(focal_cases[0]);
+  endtask
+
+  // The first surface of the case fills the store with decoys. Each later,
+  // shorter surface leaves decoys past its count, and one of them wins if a
+  // lane at the count boundary is not masked.
+  task automatic masking_boundaries(input string name);
+    load_case(name);
+    restart_core();
+    apply_case_writes();
+    stream_case_surface();
+    check_surface_stored();
+    for (int k = 0; k < case_sections.size(); k++) begin
+      select_section(k);
+      stream_case_surface();
+      check_surface_stored();
+      expect_laws(case_laws);
+      start_frame();
+      wait_laws(frame_cycle_limit());
+      wait_idle();
+    end
+    if (case_sections.size() == 0) begin
+      fail($sformatf("case %s holds no further surfaces", name));
+    end
   endtask
 
   // A start and the first point of a new surface are offered with the point
@@ -1212,7 +1302,9 @@ module txseq_tb;
       end
       begin
         repeat (500) @(posedge clk);
-        apb_write(ADDR_FOC_X0, ~register_value[ADDR_FOC_X0[5:2]], 1'b1);
+        for (int i = 5; i < 16; i++) begin
+          apb_write(12'(4 * i), ~register_value[i], 1'b1);
+        end
         apb_write(ADDR_MODE, 32'd2, 1'b1);
         apb_write(ADDR_CTRL, 32'd1, 1'b1);
         apb_write(ADDR_STATUS, 32'h0000_0060);
@@ -1479,6 +1571,39 @@ module txseq_tb;
     first_access_after_reset();
     check_all_reset_values();
     run_case(midframe_case, 1'b0);
+
+    step("accesses while the core is held in reset");
+    accesses_in_core_reset();
+  endtask
+
+  // Once the core-in-reset flag has set, an access completes at once, so
+  // pready must come in its first access-phase cycle with pslverr and no data.
+  task automatic accesses_in_core_reset();
+    logic [11:0] addresses[$];
+
+    load_config_patterns(3);
+    align_to_pclk();
+    rst_n = 1'b0;
+    expect_no_laws();
+    clear_register_reference();
+    repeat (4) @(posedge pclk);
+    addresses = '{ADDR_FOC_X0, ADDR_STATUS, ADDR_CAP, ADDR_CTRL, ADDR_WINDOW, 12'h040};
+    foreach (addresses[k]) begin
+      for (int write = 0; write < 2; write++) begin
+        apb_access(write[0], addresses[k], 32'hFFFF_FFFF, 4'hF);
+        if (apb_aborted || apb_error !== 1'b1 || apb_read_data !== 32'd0) begin
+          fail($sformatf("%s of %h in core reset: pslverr %b, prdata %h",
+                         write ? "write" : "read", addresses[k], apb_error, apb_read_data));
+        end
+        if (apb_wait_states != 0) begin
+          fail($sformatf("%s of %h in core reset took %0d wait states", write ? "write" : "read",
+                         addresses[k], apb_wait_states));
+        end
+      end
+    end
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_all_reset_values();
   endtask
 
   // ==========================================================================
@@ -1698,8 +1823,12 @@ module txseq_tb;
     apb_access(1'b1, ADDR_LOAD_CYCLES, 32'hFFFF_FFFF, 4'hF);
     apb_check(ADDR_LOAD_CYCLES, 32'd0);
 
-    // Unmapped addresses
-    unmapped = '{12'h040, 12'h044, 12'h07C, 12'h080, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
+    // Unmapped addresses. 0x040 to 0x07C repeat the low address bits of
+    // every register, which also select the register clock gates.
+    unmapped = '{12'h080, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
+    for (int k = 0; k < 16; k++) begin
+      unmapped.push_back(12'h040 + 12'(4 * k));
+    end
     for (int k = 0; k < 6; k++) begin
       unmapped.push_back(12'h040 + 12'(4 * random_below(1008)));
     end
@@ -1778,7 +1907,8 @@ module txseq_tb;
     apb_pstrb    = '0;
     apb_pwdata   = '0;
     clear_register_reference();
-    focal_cases   = '{"focal_short", "focal_full", "focal_clamp", "focal_range", "focal_sat", "focal_tie"};
+    focal_cases   = '{"focal_short", "focal_full", "focal_clamp", "focal_range", "focal_sat", "focal_tie",
+                      "focal_round"};
     midframe_case = "focal_full";
     buffered_case = "focal_short";
 
