@@ -181,6 +181,23 @@ if {[dict size $found] != 6} {
 # No rows within the halo of a macro.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The rows beside the south strips lead nowhere, and the top 80 um of the
+# centre gap between them is the one way from the south band into the
+# channel. Filled like the rest, they took engine logic whose nets crowded
+# both at global route (40 gcell edges over the derated capacity), so they
+# are held to 30% density.
+set side_y0 [expr {round(($south_y - $halo) * $dbu)}]
+set side_y1 [expr {round(($south_y + $strip_height + $halo) * $dbu)}]
+set gap_y0  [expr {round(($south_y + $strip_height - 80.0) * $dbu)}]
+foreach {x0 y0 x1 y1} [list \
+        $core_x0 $side_y0 $west_x $side_y1 \
+        [expr {$east_x + $strip_width}] $side_y0 $core_x1 $side_y1 \
+        [expr {$west_x + $strip_width}] $gap_y0 $east_x $side_y1] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1]
+    $blockage setSoft
+    $blockage setMaxDensity 30
+}
+
 # =============================================================================
 # Pins
 # =============================================================================

@@ -183,20 +183,23 @@ proc port_net {name} {
     return $net
 }
 
-# Each scan port gets a buffer of its own 10 um inside its pin.
-proc port_buffer {port from to} {
+# Each scan port gets a cell of its own 10 um inside its pin.
+proc port_cell {port master inputs output} {
     global block dbu
     set box [[$block findBTerm $port] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[$box yMin] - round(10 * $dbu)}]
-    set name [string map {[ _ ] {}} $port]_buf
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-    [$buffer findITerm A] connect $from
-    [$buffer findITerm X] connect $to
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set name [string map {[ _ ] {}} $port]_[string map {sg13g2_ {}} $master]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $inputs {
+        [$cell findITerm $pin] connect $net
+    }
+    [$cell findITerm X] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
 }
 
+set scan_en [[$block findBTerm scan_en] getNet]
 set chain_file [open $flow_dir/scan_chains.txt w]
 puts $chain_file "# chain order instance"
 set chain 0
@@ -205,7 +208,7 @@ foreach flops $chains {
     set scan_out "scan_out\[$chain\]"
 
     set previous [odb::dbNet_create $block scan_in_$chain]
-    port_buffer $scan_in [port_net $scan_in] $previous
+    port_cell $scan_in sg13g2_buf_2 [list A [port_net $scan_in]] $previous
 
     set order 0
     foreach inst $flops {
@@ -217,7 +220,9 @@ foreach flops $chains {
         incr order
     }
 
-    # scan_out is tied low in the RTL, and its tie cell goes.
+    # scan_out is tied low in the RTL, and its tie cell goes. The last Q
+    # reaches the pin through an AND with scan_en, so that the port stays
+    # low in function mode as the RTL has it.
     set out_term [$block findBTerm $scan_out]
     set tie_net  [$out_term getNet]
     if {$tie_net ne "NULL"} {
@@ -237,7 +242,7 @@ foreach flops $chains {
     }
     set out_net [odb::dbNet_create $block $scan_out]
     $out_term connect $out_net
-    port_buffer $scan_out $previous $out_net
+    port_cell $scan_out sg13g2_and2_2 [list A $previous B $scan_en] $out_net
 
     puts [format "scan_stitch: chain %d of %4d flops, %s to %s" $chain [llength $flops] \
               [[lindex $flops 0] getName] [[lindex $flops end] getName]]
