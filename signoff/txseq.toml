@@ -182,3 +182,17 @@ reason = "held while the request is high and copied once on the synchronized req
 scheme = "qualified"
 from   = ["u_regs.apb_rdata*", "u_regs.apb_err*"]
 reason = "held while the acknowledge is high and loaded on the synchronized acknowledge"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["pul_data[25]", "pul_data[26]", "pul_data[27]", "pul_data[28]", "pul_data[29]", "pul_data[30]", "pul_data[31]"]
+reason = "bits 31 to 25 of the law word are reserved and always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "registers are word aligned, the protection attribute is not used, and an access starts at its setup phase so the access phase needs no decoding"
