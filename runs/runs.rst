@@ -2,9 +2,9 @@
 .. runs.rst  Table of implementation runs of txseq
 .. ---------------------------------------------------------------------------
 
-========================
+=========================
 TXSEQ implementation runs
-========================
+=========================
 
 1. Run table
 ============
@@ -57,3 +57,13 @@ stage does not produce.
      - \-
      - \-
      - :doc:`002_first_placement`
+   * - 004
+     - c36990b
+     - whole sign-off
+     - \+0.703
+     - 0
+     - \+0.058
+     - 0
+     - 0
+     - 779,200
+     - :doc:`004_first_signoff`
