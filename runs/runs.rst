@@ -36,7 +36,7 @@ stage does not produce.
      - \-
      - \-
      - 597,769 (N = 2)
-     - :doc:`001_first_synthesis`
+     - ``001_first_synthesis.rst``
    * - 002
      - bed7198
      - detailed placement
@@ -46,7 +46,7 @@ stage does not produce.
      - \-
      - \-
      - 1,210,748 with macros
-     - :doc:`002_first_placement`
+     - ``002_first_placement.rst``
    * - 003
      - 229b984
      - detailed placement
@@ -56,7 +56,7 @@ stage does not produce.
      - \-
      - \-
      - \-
-     - :doc:`002_first_placement`
+     - ``002_first_placement.rst``
    * - 004
      - c36990b
      - whole sign-off
@@ -66,4 +66,4 @@ stage does not produce.
      - 0
      - 0
      - 779,200
-     - :doc:`004_first_signoff`
+     - ``004_first_signoff.rst``
