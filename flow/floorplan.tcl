@@ -194,7 +194,6 @@ foreach {x0 y0 x1 y1} [list \
         [expr {$east_x + $strip_width}] $side_y0 $core_x1 $side_y1 \
         [expr {$west_x + $strip_width}] $gap_y0 $east_x $side_y1] {
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1]
-    $blockage setSoft
     $blockage setMaxDensity 30
 }
 
