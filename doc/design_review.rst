@@ -23,9 +23,9 @@ R1    With four strips and ``COUPLANT_ENGINES`` = 3, fixed              serious 
       strip ownership gives one engine two strips and                             write reaches a strip in a cycle. The rotation first
       2 x 16 x 64 = 2,048 writes. A column then takes about                       used 64-cycle slots, later replaced by phases of
       2,080 cycles against 4,100 / 3 = 1,367.                                     8 cycles (S4).
-R2    A write to 0x010 has reached the core's second                    serious   The held registers have no reset and load only when a    bench runs ``+test=reset_sweep``,
-      synchronizer stage when ``presetn`` falls 0.2 ns before                     request starts. The core copies them once, on the        ``+test=reset_core`` and
-      the core samples the held address. If the held                              synchronized request. The bridge answers with            ``+test=reset_apb``
+R2    A write to 0x010 has reached the core's second                    serious   The held registers have no reset and load only when a    bench runs ``+test=reset_sweep_core``,
+      synchronizer stage when ``presetn`` falls 0.2 ns before                     request starts. The core copies them once, on the        ``+test=reset_sweep_apb`` and
+      the core samples the held address. If the held                              synchronized request. The bridge answers with            ``+test=reset_traffic``
       registers are reset, their bits clear one by one and the                    ``apb_pslverr`` while the core-in-reset flag is set.
       core can write 0x000. In the mirror case a core reset clears the
       read data after the acknowledge has left, and a read
@@ -46,7 +46,7 @@ R5    In Hadamard mode the drain of shot 5 is held by                   minor   
       without ``last``.
 R6    Valid 1 with data A is followed by valid 0 with data B.           minor     ``smp_out_valid`` equals ``smp_in_valid`` two cycles     the sample-bus monitor in every
       The rule that the output equals the input two cycles                        earlier, and ``smp_out_data`` changes only on a valid    bench run, and bench run
-      earlier asks for B, while valid-enabled data registers                      transfer. Valid registers are reset and data registers   ``+test=reset_core``
+      earlier asks for B, while valid-enabled data registers                      transfer. Valid registers are reset and data registers   ``+test=reset_traffic``
       give A. Samples inside the pipe at a core reset were                        are not, and the loss at a core reset is stated.
       dropped with no rule stated.
 R7    The data flow gave strip k lanes 4k to 4k + 3, while the          minor     Strip k feeds lanes 4k to 4k + 3. Strips 0 and 1 are     bench run ``+test=workload``
@@ -61,7 +61,7 @@ S1    An element pitch of 0.6 mm is 38.4 units of 1/64 mm.              serious 
       Held as 38 units with whole-unit steps, element 63 lies                     each position is rounded once to 1/256 mm after the      (0.6 mm pitch), and
       0.39 mm off, about 91 ns of path in water at a steering                     element or focal index has been applied.                 ``model/error_budget.py``
       angle of 20 degrees, against a budget of 12.5 ns.
-S2    A focal start is accepted while a 200-point surface is            serious   A focal start is refused from the acceptance of a        bench run ``+test=edges``
+S2    A focal start is accepted while a 200-point surface is            serious   A focal start is refused from the acceptance of a        bench run ``+test=focal`` 
       streaming in, 30 points after its first. The first                          surface's first point to the acceptance of its
       point has already invalidated the old surface, so the                       ``srf_last`` point. When a first point and a start meet
       frame works on 30 points with most candidates masked,                       in one cycle, the point is accepted and the start
@@ -81,10 +81,19 @@ S4    With three engines the 64 candidates need 22 slots of             serious 
 2 Coverage status
 =================
 
-The engine-count runs build the workload run with ``COUPLANT_ENGINES`` set to
-1, 2 and 3 and hold ``column_cycles`` times the engine count to 4,200 and
-``law_cycles`` to 360, since the sign-off bench runs only the configured
-design. At this revision the RTL is not complete, so none of the bench runs,
-the engine-count runs or the layout checks named above has been made on the
-full design. The error budget script has been run on the workload
-(TXSEQ Specification, Section 9.4).
+Every bench run named above passes on the RTL in the sign-off command's bench
+check (run 004, commit c36990b, and the CI run of the same revision). The
+sample-bus monitor checks the two-cycle latency on every valid transfer in all
+nine runs. The engine-count runs (``make engines``, commit 7249aea) build the
+workload run with ``COUPLANT_ENGINES`` set to 1, 2 and 3 and gave a column load
+of 4,113, 2,065 and 1,385 cycles (4,113, 4,130 and 4,155 engine-cycles) and a
+law period of 320 cycles at each count. The crossings and slack checks of
+run 004 passed in both modes. The floorplan check in CI holds each strip's
+place and orientation. The error budget script gives 4.05 ns of delay error on
+the workload against the 12.5 ns limit (TXSEQ Specification, Section 9.4).
+
+Two checks inside the RTL back R1 and the row-file ordering: an assertion of
+at most one write per strip per cycle, and an assertion that no row-file entry
+is rewritten before element 63 has read it in the current compare. Both run
+in every bench run and were seen to fail on a deliberately broken copy of the
+RTL.
