@@ -21,8 +21,8 @@ Port               Dir  Width  Clock     Edge   Function
 ``presetn``        in   1      async     north  APB reset, active low
 ``test_mode``      in   1      static    north  1 in scan modes, where it bypasses both reset synchronizers, 0 in function
 ``scan_en``        in   1                north  scan shift enable and clock-gate test enable, 0 in function
-``scan_in``        in   9                north  scan chain inputs, unused in the RTL
-``scan_out``       out  9                north  scan chain outputs, 0 in the RTL
+``scan_in``        in   9                north  scan chain inputs, stitched in the layout and unused in the RTL
+``scan_out``       out  9                north  scan chain outputs, gated with ``scan_en``, 0 in function mode
 ``smp_in_data``    in   192    ``clk``   west   receive samples
 ``smp_in_valid``   in   1      ``clk``   west   sample transfer
 ``smp_out_data``   out  192    ``clk``   east   receive samples, two cycles later
@@ -141,9 +141,9 @@ yet sent the frame waits, so a frame advances only as shots are triggered.
 The register file is an APB4 slave on ``pclk``. An access is carried to the
 ``clk`` domain by a four-phase handshake and is completed by ``apb_pready`` = 1
 for one ``pclk`` cycle, with ``apb_prdata`` and ``apb_pslverr``. An access
-takes about 4 to 6 ``pclk`` cycles from its setup phase, and the next access
-can be held for a few more cycles while the handshake returns to idle. The
-block inserts no other wait states. Outside the completing cycle
+takes about 4 to 6 ``pclk`` cycles from its setup phase (plan estimate), and
+the next access can be held for a few more cycles while the handshake returns
+to idle. The block inserts no other wait states. Outside the completing cycle
 ``apb_pready`` is 0.
 
 ``apb_pslverr`` = 1 means that the access had no effect. The cases that set
@@ -192,7 +192,7 @@ while a frame runs). Reads return the stored bits with unused bits at 0, and
 =======  ===============  =======  ===========  ===========================================
 Address  Name             Access   Reset        Function
 =======  ===============  =======  ===========  ===========================================
-0x000    ``CAP``          RO       0x0110_400N  capability, N = ``COUPLANT_ENGINES``
+0x000    ``CAP``          RO       0x0110_4002  capability
 0x004    ``CTRL``         WO                    frame start
 0x008    ``STATUS``       RO, W1C  0x0000_0000  frame, law, surface and error status
 0x00C    ``LOAD_CYCLES``  RO       0x0000_0000  longest column load of the last focal frame
@@ -219,7 +219,7 @@ ignored on a write.
 =========================  =======  =============  ======================================================
 Register                   Bits     Field          Function
 =========================  =======  =============  ======================================================
-``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 1 to 3
+``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 2 (the parameter accepts 1 to 3)
                            [15:8]   elements       64
                            [23:16]  lanes          16
                            [31:24]  version        0x01
@@ -318,9 +318,12 @@ Specification, Section 7.2).
 The bridge learns of a core reset through a core-in-reset flag, synchronized
 into ``pclk`` over two stages. The flag is set within 3 ``pclk`` edges after
 ``rst_n`` falls and clears within 3 ``pclk`` edges after the core leaves
-reset, about 100 ns after ``rst_n`` rises at most. An access pending while
-the flag is set completes at once with ``apb_pslverr`` = 1,
-``apb_prdata`` = 0 and no effect.
+reset, about 100 ns after ``rst_n`` rises at most. An access begun while the
+flag is set completes in the first cycle of its access phase with
+``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. It takes 2 ``pclk``
+cycles including its setup phase, with no wait state (bench run
+``+test=reset_traffic``). An access already waiting for the core when the
+flag sets completes in the next ``pclk`` cycle with the same response.
 
 8.2 Core reset alone
 --------------------

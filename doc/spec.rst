@@ -6,7 +6,9 @@ TXSEQ Specification
 :Process: IHP SG13G2
 :Core clock: 140 MHz (``clk``, 7.14 ns)
 :APB clock: 50 MHz (``pclk``, 20 ns)
-:RTL status: not yet frozen
+:Status: RTL frozen at commit 03cc6c6
+:Outline: die 1,911.84 x 1,375.92 um (2.631 mm2), core 1,882.08 x 1,345.68 um,
+          46% starting utilization
 
 
 1 Design
@@ -33,28 +35,43 @@ The same engines serve two other modes. In Hadamard mode each focal point is
 a virtual source, and its law is fired as 64 shots with encoded polarities.
 In full-matrix mode each element fires alone, one shot per element.
 
-The block contains the units listed below. The cell counts are plan
-estimates and will be replaced by the figures of the first full synthesis.
+The block contains the units listed below. The cell and flop counts come
+from the first synthesis of the full RTL (run 001, commit 229b984, two
+couplant engines), run with the modules kept so that each unit is counted
+apart. They are taken before scan insertion and include buffers and ties.
 
-======================================  =============================================================  ================
-Unit                                    Function                                                       Cells (estimate)
-======================================  =============================================================  ================
-``txseq_dist_engine``                   distance and time, one result a cycle. ``COUPLANT_ENGINES``    6,500 each
-                                        copies load the table and one more fills the row file
-``txseq_table``                         four 256x64 strips, write lane masks, DOUT capture registers   1,500
-``txseq_lane`` (16)                     leg adder and row-file slice                                   3,000 in all
-``txseq_min_tree``                      16 to 1 in four registered levels, then a compare-and-hold     1,500
-                                        over four beats
-``txseq_law_buffer``                    256x32 store in two banks, per-bank state, drain               900
-``txseq_surface_store``                 stream loader and 256x32 store                                 400
-``txseq_seq``                           frame, column and focal-point sequencing                       900
-``txseq_apb_bridge``, ``txseq_regs``    APB front end in ``pclk``, registers in ``clk``                1,800
-``txseq_sample_pipe``                   two registered stages of 193 bits                              450
-======================================  =============================================================  ================
+=====================================  =============================================================  ======  =====
+Unit                                   Function                                                       Cells   Flops
+=====================================  =============================================================  ======  =====
+``txseq_dist_engine``, couplant (2)    distance and time, one result a cycle, loading the table       12,058  2,598
+``txseq_dist_engine``, part            distance and time, one result a cycle, filling the row file    5,719   981
+``txseq_table``                        four 256x64 strips, write lane masks, DOUT capture registers   1,099   421
+``txseq_lane`` (16)                    leg adder and row-file slice                                   3,886   1,344
+``txseq_min_tree``                     16 to 1 in four registered levels, then a compare-and-hold     1,730   315
+                                       over four beats
+``txseq_law_buffer``                   256x32 store in two banks, per-bank state, drain               1,395   263
+``txseq_surface_store``                stream loader and 256x32 store                                 407     119
+``txseq_seq``, rest                    frame, column and focal-point sequencing                       4,378   335
+``txseq_regs``                         registers in ``clk``                                           1,251   360
+``txseq_apb_bridge``                   APB front end in ``pclk``                                      295     88
+``txseq_sample_pipe``                  two registered stages of 193 bits                              388     386
+``txseq`` and reset synchronizers      top level                                                      482     13
+Total                                                                                                 33,088  7,223
+=====================================  =============================================================  ======  =====
 
-With ``COUPLANT_ENGINES = 2`` the estimate is about 30,000 cells and 5,700
-flops. The parameter accepts 1 to 3. It is set after the first synthesis to
-the value that comes nearest 30,000 cells, and the CAP register reports it.
+``COUPLANT_ENGINES`` accepts 1 to 3, and the ``CAP`` register reports it. It
+was set after the first synthesis to the value whose cell count comes nearest
+the planned 30,000 cells. The flat synthesis of run 001 gave the counts below,
+so the parameter stays at 2. The unit total above, from the synthesis with
+the modules kept, is 32 cells below the flat count at two engines.
+
+=========  ======  ====================
+Engines N  Cells   Distance from 30,000
+=========  ======  ====================
+1          25,535  -4,465
+2          33,120  +3,120
+3          40,727  +10,727
+=========  ======  ====================
 
 The ports and registers are specified in the TXSEQ Interface Specification.
 
@@ -202,9 +219,10 @@ The compare reads 16 candidates a cycle, so an element takes 4 cycles and a
 law 256. The part engine may rewrite row-file entry k only after element 63
 has read it in beat k/16. Its own latency is hidden by issuing early, so its
 64 writes start as soon as element 63's first beat has read entries 0 to 15,
-and the next compare starts when all 64 entries are written. The law period
-is built up in the table below. The pipeline and turnaround figures are plan
-estimates.
+and the next compare starts when all 64 entries are written. With the
+compare issuing element e, beat b in cycle C0 + 4e + b, the fill writes entry
+k in cycle C0 + 255 + k, and the next compare issues in cycle C0 + 320. The
+law period is built up in the table below.
 
 ===========================================================  ========
 Step                                                         Cycles
@@ -212,22 +230,24 @@ Step                                                         Cycles
 Compare up to the first beat of element 63                   252
 Table read and lane stage before the row file is read        3
 Row fill, one entry a cycle                                  64
-Sequencer turnaround between rows (estimate)                 6
-Law period                                                   325
+Fill count seen complete and next compare started            1
+Law period                                                   320
 Limit                                                        360
 ===========================================================  ========
 
 The bench's sustained workload run measures the period as ``law_cycles``,
 the longest interval between two law completions within a column after its
-first law.
+first law. It measured 320 cycles (bench run ``+test=workload`` in run 004),
+40 cycles inside the limit.
 
 4.4 Column load
 ---------------
 
 A column load writes 4,096 items, one for each pair of candidate and element.
 Each couplant engine issues one item a cycle, so the load takes about
-4,096 / N cycles for N engines, plus ``DIST_LATENCY`` (at most 28 cycles) from
-the last issue to the last write.
+4,096 / N cycles for N engines. The last write follows the last issue after
+``DIST_LATENCY`` (16 cycles) in the engine and one more cycle in the table's
+write register.
 
 The items form four strip queues of 1,024. Queue k holds the candidates of
 strip k (4k to 4k + 3, 16 + 4k to 16 + 4k + 3, and so on), in candidate-major,
@@ -239,16 +259,19 @@ cycle. Because 64 is a multiple of 8, a phase never spans two candidates, and
 an engine needs one surface point for each phase.
 
 The table below gives the load for each engine count. ``LOAD_CYCLES`` counts
-from the first issue to the last write inclusive, so it includes the engine
-latency, here taken at its bound of 28 cycles.
+from the first issue to the last table write on the strip pins inclusive,
+which is the issue cycles plus 17. The measured column is the
+``LOAD_CYCLES`` read by the workload run at each engine count
+(``make engines``, commit 7249aea), and it equals the derived figure.
 
-=========  ===============  ==================  ==================  =========
-Engines N  Issue cycles     With latency (28)   Engine-cycles       Limit
-=========  ===============  ==================  ==================  =========
-1          4,096            4,124               4,124               4,200
-2          2,048            2,076               4,152               4,200
-3          1,368            1,396               4,188               4,200
-=========  ===============  ==================  ==================  =========
+=========  ============  =============  =============  =============  =====
+Engines N  Issue cycles  LOAD_CYCLES,   LOAD_CYCLES,   Engine-cycles  Limit
+                         derived        measured
+=========  ============  =============  =============  =============  =====
+1          4,096         4,113          4,113          4,113          4,200
+2          2,048         2,065          2,065          4,130          4,200
+3          1,368         1,385          1,385          4,155          4,200
+=========  ============  =============  =============  =============  =====
 
 With three engines each queue is served in three phases out of four, so its
 128 phases of work end within 171 phases, which is 1,368 cycles.
@@ -265,8 +288,9 @@ Later columns start their load during the previous column's last compare,
 which hides the latency from the frame but not from ``LOAD_CYCLES``. The
 bench's workload run reads ``LOAD_CYCLES`` as ``column_cycles`` and
 ``CAP[3:0]`` as ``couplant_engines``, and their product must not exceed
-4,200. Separate runs of the workload at one, two and three engines cover the
-other engine counts.
+4,200. In run 004 it read 2,065 cycles at two engines, or 4,130
+engine-cycles. The engine-count runs of the workload cover one and three
+engines.
 
 
 5 Sample-bus feed-through
@@ -282,7 +306,7 @@ are given in the TXSEQ Interface Specification, Section 5.
 The port budgets (Section 6.3) leave about 3.7 ns from a west pin to the
 first stage and about 3.3 ns from the second stage to an east pin, after
 uncertainty. The first stage is therefore placed near the west pins, the
-second near the east pins, and the crossing of about 1.8 mm falls on the path
+second near the east pins, and the crossing of about 1.9 mm falls on the path
 between the stages, which has a full period.
 
 
@@ -353,7 +377,20 @@ chain ends on the first stage of a synchronizer. ``test_mode`` bypasses both
 reset synchronizers. ``scan_en`` drives the test enable of every clock gate
 (``sg13g2_slgcp_1`` behind ``txseq_clock_gate``) through its own buffer
 tree. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied to 0, as
-the chains are stitched in the layout.
+the chains are stitched in the layout. In the layout each ``scan_out`` is the
+AND of the chain's last flop and ``scan_en``, and it reads 0 in function
+mode as in the RTL.
+
+The chains of the routed netlist are listed below. They hold the 7,223 flops
+of the design.
+
+=======  =========  ==============
+Chains   Clock      Flops a chain
+=======  =========  ==============
+0 to 4   ``clk``    892
+5 to 7   ``clk``    891
+8        ``pclk``   90
+=======  =========  ==============
 
 
 7 Resets
@@ -372,7 +409,8 @@ empties and its laws are lost, the surface store is emptied, the sample pipe
 loses the transfers inside it, and the registers and sticky flags return to
 0. The bridge keeps running. A two-stage synchronizer carries the core's
 reset into ``pclk`` as a core-in-reset flag, and while that flag is set the
-bridge completes any access at once with ``apb_pslverr`` and no effect.
+bridge refuses every access with ``apb_pslverr`` and no effect, without
+waiting for the core (TXSEQ Interface Specification, Section 8.1).
 
 An APB reset alone returns the bridge to idle and leaves the core domain
 running. An access that has already reached the core completes there without
@@ -413,25 +451,33 @@ applies both resets at the minimum length, alone and together.
 -------------
 
 The outline is a rectangle 1.4 wide (east to west) to 1 high. Utilization
-counts standard cells and macros over the core and is 46% with the first
-scan-inserted netlist. The core size is derived below from plan estimates,
-which the figures of that netlist will replace. The outline is fixed at RTL
-freeze.
+counts standard cells and macros over the core and is 46% at the start. The
+core was sized on the first scan-inserted netlist of the full RTL (run 002),
+counting every flop as its scan twin and leaving out the synthesis buffers
+and ties, as derived below. The outline is frozen with the RTL, and later
+netlists are held to it.
 
-===============================================================  ==================
-Item                                                             Value
-===============================================================  ==================
-Standard cells with scan (plan estimate)                         600,000 um2
-Macros, 4 x (784.48 x 118.78) + 2 x (416.64 x 118.78) um         471,700 um2
-Utilization                                                      46%
-Core area, (600,000 + 471,700) / 0.46                            2,329,800 um2
-Core, width 1.4 times height                                     1,806 x 1,290 um
-===============================================================  ==================
+================================================================  ==========================
+Item                                                              Value
+================================================================  ==========================
+Standard cells with scan, first scan netlist (run 002)            692,081 um2
+Macros, 4 x (784.48 x 118.78) + 2 x (416.64 x 118.78) um          471,699 um2
+Utilization                                                       46%
+Core area, (692,081 + 471,699) / 0.46                             2,529,957 um2
+Core, width 1.4 times height, on the site and row grid            1,882.08 x 1,345.68 um
+Sites and rows                                                    3,921 x 356
+Aspect ratio                                                      1.399
+Die, core plus margins of 14.88 um (x) and 15.12 um (y)           1,911.84 x 1,375.92 um
+Die area                                                          2.631 mm2
+================================================================  ==========================
 
-Two strips side by side with the centre gap take 2 x 784.48 + 100 = 1,669 um
-of the 1,806 um width. This leaves about 68 um on each side, which is above
-the 20 um keep-out and carries the north-to-south signals that cannot cross
-the strips.
+The frozen netlist (commit 03cc6c6) fills 46.1% of this core at the
+floorplan of run 004, with 694,632 um2 of cells with scan.
+
+Two strips side by side with the 233 um centre gap take
+2 x 784.48 + 233 = 1,802 um of the 1,882 um core width. This leaves 40 um on
+each side, which is above the 20 um keep-out and carries, with the centre
+gap, the north-to-south signals that cannot cross the strips.
 
 8.2 Macros and channel
 ----------------------
@@ -463,11 +509,18 @@ towards the channel. Lane j of a strip sits under its DOUT bits 16j to
 1,024-bit row file and the sixteen lanes thus meet in the channel, and the
 last levels of the compare tree are short.
 
+The channel is sized for the table's capture registers, the lanes with the
+row file and the compare tree. These take 144,800 um2 in run 001, or about
+175,000 um2 once their 2,080 flops are scan flops. At a density of 0.65 over
+the 1,802 um that the strips span, this needs 149.4 um of rows, and with a
+20 um keep-out on each side the channel is at least 51 rows (192.78 um). With
+the strips on the row grid it is 194.96 um high.
+
 The strips block Metal1 to Metal4, and Metal5 runs horizontally, so no signal
-crosses a strip from north to south. The centre gap, at least 100 um wide,
-and the side margins carry those signals. The table sits north of centre, so
-the engines, the surface store and the law buffer share the larger south
-band. The surface store is placed near the east edge beside the ``srf_*``
+crosses a strip from north to south. The centre gap, 233 um wide against a
+minimum of 100 um, and the side margins carry those signals. The table sits
+north of centre, so the engines, the surface store and the law buffer share
+the larger south band. The surface store is placed near the east edge beside the ``srf_*``
 pins, and the law buffer near the centre of the south edge beside the
 ``pul_*`` pins. Macros are at least 40 um apart and at least 20 um from other
 objects, on the placement grid. The floorplan script finds them by instance
@@ -490,8 +543,8 @@ south      ``pul_*``
 
 The sample-bus pins lie at the same heights on the west and east edges, in
 the north band above the strips, alternating between Metal3 and Metal5 at
-about 2 um pitch. The 193 pins on each side thus take about 390 um of edge,
-and the bus runs straight across the north band without crossing the table.
+2.1 um pitch. The 193 pins on each side thus span 403 um of edge, and the bus
+runs straight across the north band without crossing the table.
 
 8.4 Power grid and clock tree
 -----------------------------
@@ -510,6 +563,33 @@ model gives a clock-to-DOUT delay of 5.15 to 5.4 ns for the 256x64 macro, so
 each DOUT is captured in a register next to its pin with no logic between,
 and the strips' clock pins may be balanced early against the capture
 registers.
+
+8.5 Routed layout
+-----------------
+
+The first whole sign-off run (run 004, commit c36990b) built the routed
+layout of the frozen RTL with scan stitched, clock trees, routing and fill.
+Its figures are given below. Slack is the worst over both timing modes, and
+the worst setup path is in ``func``.
+
+====================================================  =====================
+Figure                                                Run 004
+====================================================  =====================
+Setup slack, ``slow_1p08V_125C``, ``func``            +0.703 ns
+Hold slack, ``fast_1p32V_m40C``                       +0.058 ns
+``clk`` latency, slow corner                          1.69 ns
+Clock skew                                            0.225 ns
+Port skew                                             0.101 ns
+Clock-pin slew, typical corner                        55 ps
+Placed cells, without fill                            41,240
+Cell area                                             779,200 um2
+Utilization after layout                              49.4%
+Wire length                                           2.38 m
+Router violations                                     0
+DRC markers                                           0
+LVS                                                   clean
+Power, static IR drop                                 not yet measured
+====================================================  =====================
 
 
 9 Error budget
@@ -650,16 +730,43 @@ geometry has been measured.
 10 Status
 =========
 
-The RTL is not yet frozen. The following figures are plan estimates and are
-marked as such where they appear: the cell counts (Section 1), the pipeline
-and turnaround cycles of the law period (Section 4.3) and the standard-cell
-area behind the core size (Section 8.1). The column-load figures (Section 4.4) and the
-error bounds (Sections 9.1 to 9.3) are derived by hand from the stated
-formats and schedules. The macro sizes and the clock-to-DOUT delay were read
-from the kit's LEF and slow-corner timing model. The figures of Section 9.4
-come from a run of ``python3 model/error_budget.py``.
+10.1 RTL freeze
+---------------
 
-No simulation, synthesis or layout figure is quoted yet. The measured law
-period, column load and engine count will come from the bench's workload run
-and the engine-count runs, and the cell area from the first scan-inserted
-netlist.
+With the RTL frozen at commit 03cc6c6, the outline is also frozen. The
+last RTL change fed the surface SRAM output straight into its register, after
+the first placement (run 002) showed an enable gate on the worst path. The
+frozen outline is a die of 1,911.84 x 1,375.92 um (2.631 mm2) around a core
+of 1,882.08 x 1,345.68 um, and the frozen netlist starts at 46% utilization
+at the floorplan (Section 8.1). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and its commit message
+names that reason.
+
+10.2 Sources of the figures
+---------------------------
+
+The figures of this specification come from the sources below.
+
+=====================================================  ==========================================================
+Figures                                                Source
+=====================================================  ==========================================================
+Cell and flop counts, engine count (Section 1)         synthesis, run 001, commit 229b984
+Law period (Section 4.3)                               bench run ``+test=workload`` in run 004, commit c36990b
+Column load at 1, 2 and 3 engines (Section 4.4)        ``make engines``, commit 7249aea
+Scan chains (Section 6.4)                              the routed netlist, read by the scan-shift check
+Core and die (Section 8.1)                             first scan netlist, run 002, and floorplan of run 004
+Layout figures (Section 8.5)                           whole sign-off, run 004, commit c36990b
+Error bounds (Sections 9.1 to 9.3)                     derived by hand from the stated formats and schedules
+Measured delay errors (Section 9.4)                    ``python3 model/error_budget.py``
+Macro sizes, clock-to-DOUT delay                       the kit's LEF and slow-corner timing model
+=====================================================  ==========================================================
+
+Run 004 passed 24 checks and failed six. The gate-level bench runs and the
+power and IR runs failed because each ``scan_out`` followed its chain's last
+flop in function mode. The mutation check killed 25 of 30 mutants, one short
+of its bar. The structure check lacked the reasons for the constant and unread
+ports, and the run record did not yet exist. The fixes are in the layout flow,
+the bench and its cases and the sign-off lists, none of them in the RTL, and
+they await the next whole run. Power and static IR drop have not yet been
+measured. The APB access time (TXSEQ Interface Specification, Section 4) is
+still a plan estimate.
