@@ -28,7 +28,7 @@ stage does not produce.
      - Cell area (um2)
      - Record
    * - 001
-     - 43664d5
+     - 229b984
      - synthesis, engine count 1, 2, 3
      - \+0.13 (estimate, N = 2)
      - 0
