@@ -35,8 +35,9 @@ estimate_parasitics -placement
 # its read takes 5.5 ns before the capture register. Each SRAM clock pin is
 # moved off its leaf onto a branch of its own, fed from the first tree net
 # upstream that arrives at least 0.6 ns before the leaf did, buffers of
-# the branch included. The branch starts beside the tap's driver, to keep
-# the tap net short, and gets a buffer every 350 um on its way.
+# the branch included, and that has room for one more load under the
+# fanout limit. The branch starts beside the tap's driver, to keep the tap
+# net short, and gets a buffer every 350 um on its way.
 set sram_lead     0.6
 set stage_delay   0.15
 set stage_reach   350.0
@@ -70,7 +71,8 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
             error "cts: no tree net ahead of $name arrives by $target ns"
         }
         set stages [stage_count $driver $pin_box]
-        if {[arrival [$driver getName]/X] + $stages * $stage_delay <= $target} break
+        set loads  [expr {[llength [$net getITerms]] - 1}]
+        if {$loads < 8 && [arrival [$driver getName]/X] + $stages * $stage_delay <= $target} break
         set net [$input getNet]
     }
 

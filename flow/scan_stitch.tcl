@@ -183,12 +183,12 @@ proc port_net {name} {
     return $net
 }
 
-# Each scan port gets a cell of its own 10 um inside its pin.
-proc port_cell {port master inputs output} {
+# Each scan port gets a cell of its own, placed this far inside its pin.
+proc port_cell {port master inputs output depth} {
     global block dbu
     set box [[$block findBTerm $port] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[$box yMin] - round(10 * $dbu)}]
+    set y [expr {[$box yMin] - round($depth * $dbu)}]
     set name [string map {[ _ ] {}} $port]_[string map {sg13g2_ {}} $master]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     foreach {pin net} $inputs {
@@ -208,7 +208,7 @@ foreach flops $chains {
     set scan_out "scan_out\[$chain\]"
 
     set previous [odb::dbNet_create $block scan_in_$chain]
-    port_cell $scan_in sg13g2_buf_2 [list A [port_net $scan_in]] $previous
+    port_cell $scan_in sg13g2_buf_2 [list A [port_net $scan_in]] $previous 10.0
 
     set order 0
     foreach inst $flops {
@@ -221,8 +221,8 @@ foreach flops $chains {
     }
 
     # scan_out is tied low in the RTL, and its tie cell goes. The last Q
-    # reaches the pin through an AND with scan_en, so that the port stays
-    # low in function mode as the RTL has it.
+    # reaches the pin through an AND with scan_en and a port buffer, so
+    # that the port stays low in function mode as the RTL has it.
     set out_term [$block findBTerm $scan_out]
     set tie_net  [$out_term getNet]
     if {$tie_net ne "NULL"} {
@@ -242,7 +242,9 @@ foreach flops $chains {
     }
     set out_net [odb::dbNet_create $block $scan_out]
     $out_term connect $out_net
-    port_cell $scan_out sg13g2_and2_2 [list A $previous B $scan_en] $out_net
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    port_cell $scan_out sg13g2_and2_2 [list A $previous B $scan_en] $gated 20.0
+    port_cell $scan_out sg13g2_buf_2 [list A $gated] $out_net 10.0
 
     puts [format "scan_stitch: chain %d of %4d flops, %s to %s" $chain [llength $flops] \
               [[lindex $flops 0] getName] [[lindex $flops end] getName]]
