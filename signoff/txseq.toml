@@ -2,7 +2,7 @@
 # txseq.toml  Sign-off configuration of the txseq macro
 # -----------------------------------------------------------------------------
 
-include = "signoff/txseq.limits.toml"
+include = ["signoff/txseq.limits.toml", "signoff/txseq_power.toml"]
 design  = "design.json"
 patience = 3
 
