@@ -13,13 +13,29 @@ CHAINS = 9
 CLOCKS = {index: "clk" for index in range(8)} | {8: "pclk"}
 
 
+def scan_loads(netlist, net):
+    """Loads of a net, passing the AND gate that holds a scan_out port at 0
+    outside shift: its other input must come from the scan_en port."""
+    found = []
+    for instance, pin, inverted in netlist.through_repeaters(net):
+        if instance != "PORT" and netlist.instances[instance][0].startswith("sg13g2_and2_"):
+            pins = netlist.instances[instance][1]
+            other = pins["B" if pin == "A" else "A"]
+            if netlist.source(other)[:2] == ("PORT", "scan_en"):
+                found += [(load, load_pin, inverted ^ more)
+                          for load, load_pin, more in netlist.through_repeaters(pins["X"])]
+                continue
+        found.append((instance, pin, inverted))
+    return found
+
+
 def trace(netlist, index):
     """Stages from scan_in[index] to a scan_out port, with the parity."""
     stages, on_chain = [], set()
     outputs, parity, where = [(f"scan_in[{index}]", 0)], 0, f"scan_in[{index}]"
     while True:
         ends = [(instance, pin, parity ^ flip ^ inverted)
-                for net, flip in outputs for instance, pin, inverted in netlist.through_repeaters(net)
+                for net, flip in outputs for instance, pin, inverted in scan_loads(netlist, net)
                 if instance == "PORT" and pin.startswith("scan_out[")
                 or instance != "PORT" and (pin == "SCD" and netlist.kind(instance) == "flop"
                                            or pin == "D" and netlist.kind(instance) == "latch")]
