@@ -67,3 +67,13 @@ stage does not produce.
      - 0
      - 779,200
      - ``004_first_signoff.rst``
+   * - 005
+     - d83f4a6
+     - whole sign-off, SIGNOFF PASS
+     - \+0.911
+     - 0
+     - \+0.058
+     - 0
+     - 0
+     - 780,457
+     - ``005_signoff_pass.rst``

@@ -1,0 +1,20 @@
+name,figure,value
+txseq,bench_column_cycles,2065
+txseq,bench_couplant_engines,2
+txseq,bench_law_cycles,320
+txseq,bench_workload_end_ns,98279
+txseq,bench_workload_start_ns,4193
+txseq,cell_area_um2,780457
+txseq,column_load_engine_cycles,4130
+txseq,core_area_um2,2.53268e+06
+txseq,die_area_um2,2.63054e+06
+txseq,excepted_endpoints,1464
+txseq,exceptions,14
+txseq,hold_slack_ns,0.058116
+txseq,max_delays_ns,7.14
+txseq,period_ns,7.14
+txseq,power_mw,46.845
+txseq,setup_slack_ns,0.910884
+txseq,synth_cells,33056
+txseq,timed_endpoints,32001
+txseq,wire_length_um,2.40233e+06
