@@ -237,7 +237,7 @@ Limit                                                        360
 
 The bench's sustained workload run measures the period as ``law_cycles``,
 the longest interval between two law completions within a column after its
-first law. It measured 320 cycles (bench run ``+test=workload`` in run 004),
+first law. It measured 320 cycles (bench run ``+test=workload`` in runs 004 and 005),
 40 cycles inside the limit.
 
 4.4 Column load
@@ -567,29 +567,34 @@ registers.
 8.5 Routed layout
 -----------------
 
-The first whole sign-off run (run 004, commit c36990b) built the routed
-layout of the frozen RTL with scan stitched, clock trees, routing and fill.
-Its figures are given below. Slack is the worst over both timing modes, and
-the worst setup path is in ``func``.
+The routed layout of the frozen RTL, with scan stitched, clock trees, routing
+and fill, passed the whole sign-off in run 005 (commit d83f4a6). Its figures
+are given below beside those of the first whole run (run 004, commit
+c36990b). Slack is the worst over both timing modes, and the worst setup path
+is in ``func``.
 
-====================================================  =====================
-Figure                                                Run 004
-====================================================  =====================
-Setup slack, ``slow_1p08V_125C``, ``func``            +0.703 ns
-Hold slack, ``fast_1p32V_m40C``                       +0.058 ns
-``clk`` latency, slow corner                          1.69 ns
-Clock skew                                            0.225 ns
-Port skew                                             0.101 ns
-Clock-pin slew, typical corner                        55 ps
-Placed cells, without fill                            41,240
-Cell area                                             779,200 um2
-Utilization after layout                              49.4%
-Wire length                                           2.38 m
-Router violations                                     0
-DRC markers                                           0
-LVS                                                   clean
-Power, static IR drop                                 not yet measured
-====================================================  =====================
+====================================================  ==============  ==================
+Figure                                                Run 004         Run 005
+====================================================  ==============  ==================
+Setup slack, ``slow_1p08V_125C``, ``func``            +0.703 ns       +0.911 ns
+Hold slack, ``fast_1p32V_m40C``                       +0.058 ns       +0.058 ns
+``clk`` latency, slow corner                          1.69 ns         1.66 ns
+Clock skew                                            0.225 ns        0.182 ns
+Port skew                                             0.101 ns        0.075 ns
+Clock-pin slew, typical corner                        55 ps           55 ps
+Placed cells, without fill                            41,240          40,825
+Cell area                                             779,200 um2     780,457 um2
+Utilization after layout                              49.4%           49.4%
+Wire length                                           2.38 m          2.40 m
+Router violations                                     0               0
+DRC markers                                           0               0
+LVS                                                   clean           clean
+Power of the workload                                 not measured    46.8 mW
+Static IR drop                                        not measured    0.073% (0.87 mV)
+====================================================  ==============  ==================
+
+The drop is computed with the supply fed where the chip's TopMetal2 straps,
+assumed every 120 um, cross the block's TopMetal1 pins.
 
 
 9 Error budget
@@ -755,7 +760,7 @@ Law period (Section 4.3)                               bench run ``+test=workloa
 Column load at 1, 2 and 3 engines (Section 4.4)        ``make engines``, commit 7249aea
 Scan chains (Section 6.4)                              the routed netlist, read by the scan-shift check
 Core and die (Section 8.1)                             first scan netlist, run 002, and floorplan of run 004
-Layout figures (Section 8.5)                           whole sign-off, run 004, commit c36990b
+Layout figures (Section 8.5)                           whole sign-off, runs 004 and 005
 Error bounds (Sections 9.1 to 9.3)                     derived by hand from the stated formats and schedules
 Measured delay errors (Section 9.4)                    ``python3 model/error_budget.py``
 Macro sizes, clock-to-DOUT delay                       the kit's LEF and slow-corner timing model
@@ -765,8 +770,7 @@ Run 004 passed 24 checks and failed six. The gate-level bench runs and the
 power and IR runs failed because each ``scan_out`` followed its chain's last
 flop in function mode. The mutation check killed 25 of 30 mutants, one short
 of its bar. The structure check lacked the reasons for the constant and unread
-ports, and the run record did not yet exist. The fixes are in the layout flow,
-the bench and its cases and the sign-off lists, none of them in the RTL, and
-they await the next whole run. Power and static IR drop have not yet been
-measured. The APB access time (TXSEQ Interface Specification, Section 4) is
-still a plan estimate.
+ports, and the run record did not yet exist. The fixes were made in the layout
+flow, the bench and its cases and the sign-off lists, none of them in the RTL.
+Run 005 then gave SIGNOFF PASS. The APB access time (TXSEQ Interface
+Specification, Section 4) is still a plan estimate.
