@@ -31,7 +31,7 @@ export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE ECO_SPEF_DIR
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route eco finish gds ir-sources views picture ci-flow eqcheck signoff early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route eco finish gds ir-sources views picture ci-flow equiv signoff early clean FORCE
 all: gds
 
 # =============================================================================
@@ -196,8 +196,8 @@ doc/txseq.png: $(FINAL_DIR)/txseq.def flow/picture.tcl
 ci-flow: $(FLOW_DIR)/5_place_global.odb
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/5_place_global.def
 
-eqcheck: $(FLOW_DIR)/7_place_detail.odb
-	$(call run_equiv,$(FLOW_DIR)/eqcheck,$(FLOW_DIR)/7_place_detail.v,$(realpath $(SYNTH_DIR))/stages)
+equiv: $(FLOW_DIR)/7_place_detail.odb
+	$(call run_equiv,$(FLOW_DIR)/equiv,$(FLOW_DIR)/7_place_detail.v,$(realpath $(SYNTH_DIR))/stages)
 
 # The whole sign-off, once every file that it reads has been built, then the
 # project's own checks; every part runs even when an earlier one fails.
@@ -236,7 +236,7 @@ engines:
 # flow through placement, equivalence, early sign-off and the floorplan check.
 ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) ci-flow eqcheck early
+	$(MAKE) ci-flow equiv early
 
 FORCE:
 
