@@ -137,3 +137,12 @@ corners come from one nominal extraction, scaled by sign-off for its own
 corners. The drop figure rests on assumed TopMetal2 straps every 120 um. Hold
 slack at the fast corner is thin (+0.058 ns, on ``scan_in`` into the first
 flop of a chain in function mode).
+
+5. Rebuild from a clean checkout
+================================
+
+``make signoff`` was then run in a fresh clone of commit ff0e15e, which has
+the same flow inputs. It rebuilt the macro from synthesis to GDS in the clone
+and gave SIGNOFF PASS with 30 checks passed, record included (all 21 recorded
+figures within 2% of ``runs/signoff.csv``). The project's own checks and the
+engine-count runs passed in the same call, and make exited 0 after 27 minutes.
