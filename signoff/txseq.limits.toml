@@ -104,3 +104,9 @@ max    = 360
 figure = "column_load_engine_cycles"
 value  = "bench_column_cycles * bench_couplant_engines"
 max    = 4200
+
+# outline frozen with the RTL: 1.4 to 1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 2630000
+max    = 2631000
