@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# xcheck.mk  Simulator runs of the scan and reset checks
+# xcheck.mk  Tool commands of the project checks
 # -----------------------------------------------------------------------------
 
 # poppy runs in four states and exits 1 on $error or $fatal. A run passes only
@@ -7,6 +7,10 @@
 SIM_RUN = poppy sim -DFUNCTIONAL --threads $(CHECK_THREADS) -Ichecks
 
 verdict = status=$$?; tail -n $(3) $(1); test $$status -eq 0 && grep -q '^$(2): PASS' $(1)
+
+# laypnr reads the OpenROAD Tcl of the clock checks as it stands, and the
+# checks rely on its exit 1 after a Tcl error.
+LAYOUT_SHELL = laypnr -exit -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: xcheck-rtl xcheck-synth xcheck-final
 
