@@ -70,18 +70,23 @@ CLOCK_CORNERS = slow typ
 clock-tree:
 	@$(call need,$(FINAL_DEF),clock_tree)
 	@mkdir -p $(CHECK_DIR)/clock
-	@for corner in $(CLOCK_CORNERS); do \
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    log=$(CHECK_DIR)/clock/clock_tree_$$corner.log; \
 	    CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) CHECK_SDC=constraints/func.sdc \
 	    CHECK_SPEF=$(FINAL_SPEF) CHECK_OUT=$(CHECK_DIR)/clock \
-	    openroad -exit -no_splash -threads $(CHECK_THREADS) checks/clock_tree.tcl \
-	        > $(CHECK_DIR)/clock/clock_tree_$$corner.log 2>&1 || failed=1; \
-	    grep -v '^\[\(INFO\|WARNING\)' $(CHECK_DIR)/clock/clock_tree_$$corner.log | tail -n 6; \
-	done; test -z "$$failed"
+	    $(LAYOUT_SHELL) checks/clock_tree.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    tail -n 6 $$log; \
+	    test $$status -eq 0 && grep -q '^clock_tree: PASS' $$log || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # The layout is read only when some SDC sets a clock-path limit.
 clock-slew:
 	@mkdir -p $(CHECK_DIR)/clock
-	@CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC_DIR=constraints CHECK_MODES="func=constraints/func.sdc shift=constraints/shift.sdc" \
+	@CHECK_SHELL="$(LAYOUT_SHELL)" CHECK_SDC_DIR=constraints \
+	    CHECK_MODES="func=constraints/func.sdc shift=constraints/shift.sdc" \
 	    CHECK_CORNERS="slow typ fast" CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    CHECK_OUT=$(CHECK_DIR)/clock tclsh checks/clock_slew.tcl
 

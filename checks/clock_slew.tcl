@@ -2,8 +2,8 @@
 # clock_slew.tcl  Clock-path transition limits at every mode and corner
 # -----------------------------------------------------------------------------
 
-# Runs under tclsh, and starts one timing session for each mode and corner
-# only when some SDC sets a clock-path limit.
+# Runs under tclsh, and starts one CHECK_SHELL session for each mode and
+# corner only when some SDC sets a clock-path limit.
 
 # =============================================================================
 # Clock-path limits in the constraints
@@ -52,7 +52,7 @@ foreach mode_entry $::env(CHECK_MODES) {
         set log [file join $::env(CHECK_OUT) clock_slew_${mode}_$corner.log]
         set ::env(CHECK_SDC) $sdc
         set ::env(CHECK_CORNER) $corner
-        set code [catch {exec openroad -exit -no_splash -threads $::env(CHECK_THREADS) \
+        set code [catch {exec {*}$::env(CHECK_SHELL) \
                              [file join [file dirname [info script]] clock_slew_pins.tcl] >& $log} message]
         set last [lindex [split [string trim [exec cat $log]] "\n"] end]
         if {$code || ![string match "clock_slew_pins: PASS*" $last]} {
