@@ -6,7 +6,7 @@
 #   make -f tools/sim.mk run TEST=apb   one run in Verilator
 #   make -f tools/sim.mk poppy          every run in Poppy, four-state
 #   make -f tools/sim.mk poppy-random   every run from a random start state
-#   make -f tools/sim.mk engines        workload with 1, 2 and 3 couplant engines
+#   make -f tools/sim.mk engines        workload with 1, 2 and 3 engines in Poppy
 
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -105,7 +105,7 @@ poppy-random: $(POPPY_LIST)
 # Couplant engine count
 # =============================================================================
 
-# Each count builds a copy of the top with its own default, so rtl/ stays
+# Each count runs a copy of the top with its own default, so rtl/ stays
 # untouched. The limits are those of the workload goals.
 ENGINE_RTL := $(filter-out rtl/txseq.sv,$(RTL_FILES))
 
@@ -116,16 +116,19 @@ engines:
 	  mkdir -p $$dir; \
 	  sed -E "s/(parameter int COUPLANT_ENGINES = )[0-9]+/\1$$count/" rtl/txseq.sv > $$dir/txseq.sv; \
 	  grep -q "COUPLANT_ENGINES = $$count" $$dir/txseq.sv || { echo "engines: default not replaced"; exit 1; }; \
-	  verilator $(VERILATOR_FLAGS) -Mdir $$dir/obj $(ENGINE_RTL) $$dir/txseq.sv $(TB_FILES) $(KIT_FILES) \
-	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
-	  $$dir/obj/Vtxseq_tb +test=workload +seed=$(SEED) +period_ns=7.14 > $$dir/workload.log 2>&1; \
-	  result=$$(grep -v '^- ' $$dir/workload.log | tail -1); \
+	  printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(ENGINE_RTL) $$dir/txseq.sv $(TB_FILES) $(KIT_FILES) > $$dir/files.f; \
+	  start=$$(date +%s.%N); \
+	  poppy sim -f $$dir/files.f --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) \
+	    +test=workload +seed=$(SEED) +period_ns=7.14 > $$dir/workload.log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  result=$$(tail -1 $$dir/workload.log); \
 	  law=$$(awk '/^FIGURE law_cycles/ {print $$3}' $$dir/workload.log); \
 	  column=$$(awk '/^FIGURE column_cycles/ {print $$3}' $$dir/workload.log); \
 	  reported=$$(awk '/^FIGURE couplant_engines/ {print $$3}' $$dir/workload.log); \
-	  printf "engines %d: law_cycles %s, column_cycles %s, column x engines %s, %s\n" \
-	    $$count "$$law" "$$column" "$$(( $${column:-0} * count ))" "$$result"; \
-	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	  printf "engines %d: law_cycles %s, column_cycles %s, column x engines %s, %s, exit %d, %.2f s\n" \
+	    $$count "$$law" "$$column" "$$(( $${column:-0} * count ))" "$$result" $$status $$(echo "$$end - $$start" | bc); \
+	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	  [ "$$reported" = "$$count" ] || { echo "engines $$count: CAP reports $$reported"; failed=1; }; \
 	  [ -n "$$law" ] && [ $$law -le 360 ] || { echo "engines $$count: law_cycles over 360"; failed=1; }; \
 	  [ -n "$$column" ] && [ $$(( column * count )) -le 4200 ] || { echo "engines $$count: column load over 4200"; failed=1; }; \
