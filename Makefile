@@ -15,23 +15,20 @@ FINAL_DIR         = $(FLOW_DIR)/final
 VIEWS_DIR        ?= build/views
 CORNERS           = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# ECO=1 puts the ECO stage between routing and the final database. It is
-# meant for the last misses that sign-off reports, with ECO_SPEF_DIR naming
-# the folder of sign-off's own SPEF files.
-ECO          ?= 0
-ECO_SPEF_DIR ?=
-ROUTED_STAGE  = $(if $(filter 1,$(ECO)),10_eco,10_route_detail)
+# The ECO stage repairs what the extracted corners show after detailed
+# routing, and the final database is taken from it.
+ROUTED_STAGE = 10_eco
 
 # The source list and its order are those of design.json.
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  = constraints/func.sdc
 SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/txseq.sdc
 
-export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE ECO_SPEF_DIR
+export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route eco finish gds ir-sources views picture ci-flow equiv signoff early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route eco finish gds ir-sources views picture ci-flow equiv signoff early worst-paths clean FORCE
 all: gds
 
 # =============================================================================
@@ -49,6 +46,7 @@ $(FLOW_DIR)/$(1).inputs: FORCE $(2)
 endef
 
 FLOW_SETUP = flow/setup.tcl Makefile tools/flow.mk
+corner_spef = $(foreach corner,$(CORNERS),$(FLOW_DIR)/parasitics/$(1)_$(corner).spef)
 
 $(eval $(call inputs_rule,1_synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl Makefile tools/flow.mk))
 $(eval $(call inputs_rule,2_floorplan,$(SYNTH_DIR)/txseq.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl))
@@ -60,8 +58,10 @@ $(eval $(call inputs_rule,7_place_detail,$(FLOW_DIR)/6_scan_stitch.odb $(SDC_FIL
 $(eval $(call inputs_rule,8_cts,$(FLOW_DIR)/7_place_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl))
 $(eval $(call inputs_rule,9_route_global,$(FLOW_DIR)/8_cts.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_global.tcl))
 $(eval $(call inputs_rule,10_route_detail,$(FLOW_DIR)/9_route_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_detail.tcl))
-$(eval $(call inputs_rule,10_eco,$(FLOW_DIR)/10_route_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/eco.tcl))
-$(eval $(call inputs_rule,11_finish,$(FLOW_DIR)/$(ROUTED_STAGE).odb $(SDC_FILES) $(FLOW_SETUP) flow/finish.tcl))
+$(eval $(call inputs_rule,10_route_detail_rc,$(FLOW_DIR)/10_route_detail.def flow/extract.tcl Makefile))
+$(eval $(call inputs_rule,10_eco,$(FLOW_DIR)/10_route_detail.odb $(call corner_spef,10_route_detail) $(SDC_FILES) $(FLOW_SETUP) flow/eco.tcl))
+$(eval $(call inputs_rule,10_eco_rc,$(FLOW_DIR)/10_eco.def flow/extract.tcl Makefile))
+$(eval $(call inputs_rule,11_finish,$(FLOW_DIR)/$(ROUTED_STAGE).odb $(call corner_spef,$(ROUTED_STAGE)) $(SDC_FILES) $(FLOW_SETUP) flow/finish.tcl))
 
 # =============================================================================
 # Stages
@@ -132,6 +132,18 @@ $(FLOW_DIR)/10_route_detail.odb: $(FLOW_DIR)/10_route_detail.inputs
 	    $(call run_pnr,flow/route_detail.tcl,$(LOG_DIR)/10_route_detail)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/10_route_detail.log
 
+# Parasitics of a routed stage at each corner, extracted as sign-off does.
+# The router's own extraction differs from sign-off's (tools/README.rst), so
+# this step runs in OpenROAD.
+$(call corner_spef,%): $(FLOW_DIR)/%_rc.inputs
+	@mkdir -p $(FLOW_DIR)/parasitics
+	/usr/bin/time -f "extract_$* %e s" -a -o $(LOG_DIR)/times.txt \
+	    env EXTRACT_DEF=$(FLOW_DIR)/$*.def EXTRACT_OUT=$(FLOW_DIR)/parasitics/$* \
+	    openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(LOG_DIR)/extract_$*.log 2>&1
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/extract_$*.log
+
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
 eco: $(FLOW_DIR)/10_eco.odb
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
 	/usr/bin/time -f "eco %e s" -a -o $(LOG_DIR)/times.txt \
@@ -140,7 +152,7 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
 
 # The final database, DEF, netlists and one SPEF for each corner come from
 # one run of the finish stage.
-FINAL_FILES = $(addprefix $(FINAL_DIR)/,txseq.odb txseq.v txseq_physical.v txseq.lef txseq.sdc \
+FINAL_FILES = $(addprefix $(FINAL_DIR)/,txseq.odb txseq.v txseq_physical.v txseq.lef txseq_func.sdc txseq_shift.sdc \
                 $(foreach corner,$(CORNERS),txseq_$(corner).spef))
 
 finish: $(FINAL_DIR)/txseq.def
@@ -154,17 +166,20 @@ gds: $(FINAL_DIR)/txseq.gds
 $(FINAL_DIR)/txseq.gds: $(FINAL_DIR)/txseq.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $< $@
 
-# Feed points for the drop analysis, as the [power] table of sign-off.
-ir-sources: $(FINAL_DIR)/ir_sources.toml
+# Feed points for the drop analysis, as the [power] table of sign-off, at the
+# assumed strap pitch of 120 um and at a coarser 240 um.
+ir-sources: $(FINAL_DIR)/ir_sources.toml $(FINAL_DIR)/ir_sources_240.toml
 $(FINAL_DIR)/ir_sources.toml: $(FINAL_DIR)/txseq.def flow/ir_sources.py
 	$(PYTHON) flow/ir_sources.py $< > $@
+$(FINAL_DIR)/ir_sources_240.toml: $(FINAL_DIR)/txseq.def flow/ir_sources.py
+	$(PYTHON) flow/ir_sources.py --pitch 240 $< > $@
 
 # =============================================================================
 # Views
 # =============================================================================
 
 # Each corner's Liberty comes from a session of its own.
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,txseq.gds txseq.lef txseq.v txseq.sdc \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,txseq.gds txseq.lef txseq.v txseq_physical.v txseq_func.sdc txseq_shift.sdc \
                $(foreach corner,$(CORNERS),txseq_$(corner).lib txseq_$(corner).spef))
 
 views: $(VIEW_FILES)
@@ -210,6 +225,23 @@ signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds views
 early: $(FLOW_DIR)/7_place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place_detail.def
 
+# Worst setup and hold path of each mode at the slow and fast corner, timed
+# again on a sign-off run's layout and parasitics (PATHS_LAYOUT names its
+# output folder) with the wire delays listed.
+PATHS_LAYOUT ?= build/signoff/txseq
+PATHS_DIR    ?= build/paths
+
+worst-paths:
+	@mkdir -p $(PATHS_DIR)
+	@rm -f $(PATHS_DIR)/summary.txt
+	@for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    PATHS_LAYOUT=$(PATHS_LAYOUT) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_DIR)/$${mode}_$$corner \
+	    openroad -exit -no_splash -threads $(THREADS) flow/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	    for side in setup hold; do \
+	        $(PYTHON) flow/path_summary.py "$$mode $$corner" $(PATHS_DIR)/$${mode}_$${corner}_$$side.rpt >> $(PATHS_DIR)/summary.txt || exit 1; \
+	    done; done; done
+	@cat $(PATHS_DIR)/summary.txt
+
 clean:
 	rm -rf $(FLOW_DIR)
 
@@ -241,11 +273,11 @@ ci: model-test
 FORCE:
 
 # Feed points of the drop analysis, kept in the repository for sign-off.
-signoff/txseq_power.toml: $(FINAL_DIR)/ir_sources.toml
+signoff/txseq_power%toml: $(FINAL_DIR)/ir_sources%toml
 	{ echo "# -----------------------------------------------------------------------------"; \
-	  echo "# txseq_power.toml  Supply feed points, generated by flow/ir_sources.py"; \
+	  echo "# $(@F)  Supply feed points, generated by flow/ir_sources.py"; \
 	  echo "# -----------------------------------------------------------------------------"; \
-	  echo "# Generated by 'make ir-sources' from the final DEF; do not edit. The chip's"; \
-	  echo "# TopMetal2 VDD and VSS straps are assumed every 120 um, crossing the block's"; \
-	  echo "# TopMetal1 supply pins."; \
+	  echo "# Generated by 'make $@' from the final DEF; do not edit. The chip's"; \
+	  echo "# TopMetal2 VDD and VSS straps are assumed every $(if $(filter _%,$*),$(patsubst _%.,%,$*),120) um, crossing the"; \
+	  echo "# block's TopMetal1 supply pins."; \
 	  echo; cat $<; } > $@

@@ -2,7 +2,8 @@
 # eco.tcl  Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 
-set corners {slow_1p08V_125C fast_1p32V_m40C}
+set corners   {slow_1p08V_125C fast_1p32V_m40C}
+set corner_rc 1
 source flow/setup.tcl
 
 read_stage 10_route_detail
@@ -16,18 +17,10 @@ set block [ord::get_db_block]
 # Parasitics
 # =============================================================================
 
-# Sign-off's own SPEF files are read when ECO_SPEF_DIR names their folder,
-# so that the repair sees the misses that sign-off reported.
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    foreach corner $corners {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-    }
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $flow_dir/10_eco_before.spef
-    foreach corner $corners {
-        read_spef -corner $corner $flow_dir/10_eco_before.spef
-    }
+# Each corner's SPEF comes from the extraction of the routed DEF, with
+# sign-off's rules and capacitance scaling.
+foreach corner $corners {
+    read_spef -corner $corner $flow_dir/parasitics/10_route_detail_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -44,10 +37,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -few_cells
-repair_timing -hold -hold_margin 0.05 -hold_missed_only
+repair_timing -hold -hold_margin 0.1 -hold_missed_only
 
 read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin 0.05 -hold_missed_only
+repair_timing -hold -hold_margin 0.1 -hold_missed_only
 read_constraints
 
 # Only new and resized cells may move while the rows are legalized.

@@ -2,7 +2,8 @@
 # finish.tcl  Final database, netlists, parasitics and timing
 # -----------------------------------------------------------------------------
 
-set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set corners   {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set corner_rc 1
 source flow/setup.tcl
 
 read_stage $::env(ROUTED_STAGE)
@@ -16,8 +17,6 @@ file mkdir $final_dir
 # Database and netlists
 # =============================================================================
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 write_db  $final_dir/txseq.odb
 write_def $final_dir/txseq.def
 
@@ -31,13 +30,10 @@ write_verilog -include_pwr_gnd $final_dir/txseq_physical.v
 # Parasitics
 # =============================================================================
 
-# The kit's extraction rules hold one process corner, so each corner's SPEF
-# is the same nominal extraction under its own name.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The corner files come from the extraction of the routed DEF, the same
+# layout as the database above.
 foreach corner $corners {
-    write_spef $final_dir/txseq_$corner.spef
-}
-foreach corner $corners {
+    file copy -force $flow_dir/parasitics/$::env(ROUTED_STAGE)_$corner.spef $final_dir/txseq_$corner.spef
     read_spef -corner $corner $final_dir/txseq_$corner.spef
 }
 
@@ -53,6 +49,8 @@ proc timing_reports {mode} {
     foreach corner $corners {
         puts "finish: $mode $corner"
         report_checks -corner $corner -path_delay min_max -format end -group_path_count 1
+        puts [format "finish: slack %-5s %-15s setup %7.3f hold %7.3f" $mode $corner \
+            [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
     }
     report_worst_slack -max
     report_worst_slack -min
@@ -76,7 +74,10 @@ timing_reports shift
 # Abstract, constraints and area
 # =============================================================================
 
+# Each mode's SDC is written from the constraints that sign-off reads, with
+# the helper's reference pins resolved, so that it stands alone.
+write_sdc $final_dir/txseq_shift.sdc
 read_constraints
+write_sdc $final_dir/txseq_func.sdc
 write_abstract_lef -bloat_occupied_layers $final_dir/txseq.lef
-write_sdc $final_dir/txseq.sdc
 report_design_area

@@ -2,7 +2,8 @@
 # route_global.tcl  Global route, antenna and timing repair
 # -----------------------------------------------------------------------------
 
-set corners {slow_1p08V_125C fast_1p32V_m40C}
+set corners   {slow_1p08V_125C fast_1p32V_m40C}
+set corner_rc 1
 source flow/setup.tcl
 
 read_stage 8_cts

@@ -64,9 +64,36 @@ proc read_stage {name} {
 }
 
 proc read_constraints {} {
-    global platform
     read_sdc constraints/func.sdc
+    set_corner_rc
+}
+
+# From global routing on, wire estimates take sign-off's corners, whose
+# capacitance is 1.12 times nominal at the slow corner and 0.88 times at the
+# fast one. Earlier stages keep the platform's values alone.
+set rc_scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
+
+proc set_corner_rc {} {
+    global platform corners rc_scales
     source $platform/setRC.tcl
+    if {![info exists ::corner_rc] || [llength $corners] < 2} {
+        return
+    }
+    set file [open $platform/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach corner $corners {
+        set scale [dict get $rc_scales $corner]
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s.*-capacitance} $line]} {
+                continue
+            }
+            set words [regexp -inline -all {\S+} $line]
+            set at [expr {[lsearch -exact $words -capacitance] + 1}]
+            lset words $at [expr {[lindex $words $at] * $scale}]
+            {*}$words -corner $corner
+        }
+    }
 }
 
 # Cells that repairs add get their supplies from the stored rules, and every
