@@ -6,16 +6,15 @@
 """Print the [power] sources of the sign-off configuration.
 
 The chip's TopMetal2 straps run horizontally across the block. A VDD strap
-and a VSS strap repeat every PITCH um, VDD at FIRST_VDD and VSS half a pitch
-above it, and each feeds the block where it crosses a vertical TopMetal1
-strap of its own net.
+and a VSS strap repeat every pitch (120 um unless given), VDD at FIRST_VDD
+and VSS half a pitch above it, and each feeds the block where it crosses a
+vertical TopMetal1 strap of its own net.
 """
 
 import argparse
 import re
 import sys
 
-PITCH = 120.0
 FIRST_VDD = 30.0
 
 STRIPE = re.compile(
@@ -54,7 +53,7 @@ def read_straps(path):
     return straps
 
 
-def feed_points(straps, first, top):
+def feed_points(straps, first, top, pitch):
     """Crossings of the TopMetal2 straps of one net with its TopMetal1 straps."""
     points = set()
     y = first
@@ -62,13 +61,14 @@ def feed_points(straps, first, top):
         for x, low, high, width in straps:
             if low + width / 2 <= y <= high - width / 2:
                 points.add((round(x, 3), round(y, 3)))
-        y += PITCH
+        y += pitch
     return sorted(points)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_path", help="routed DEF of the block")
+    parser.add_argument("--pitch", type=float, default=120.0, help="strap pitch in um")
     args = parser.parse_args()
 
     straps = read_straps(args.def_path)
@@ -78,8 +78,8 @@ def main():
     top = max(high for net in straps.values() for _, _, high, _ in net)
 
     print("[power]")
-    for net, first in (("VDD", FIRST_VDD), ("VSS", FIRST_VDD + PITCH / 2)):
-        points = feed_points(straps[net], first, top)
+    for net, first in (("VDD", FIRST_VDD), ("VSS", FIRST_VDD + args.pitch / 2)):
+        points = feed_points(straps[net], first, top, args.pitch)
         if not points:
             sys.exit(f"ir_sources: no TopMetal2 strap crosses {net}")
         rows = ",\n".join(f'    ["TopMetal1", {x:.3f}, {y:.3f}]' for x, y in points)

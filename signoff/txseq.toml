@@ -2,14 +2,20 @@
 # txseq.toml  Sign-off configuration of the txseq macro
 # -----------------------------------------------------------------------------
 
-include = ["signoff/txseq.limits.toml", "signoff/txseq_power.toml"]
+include = ["signoff/txseq.limits.toml", "signoff/txseq_power$straps.toml"]
 design  = "design.json"
 patience = 3
 
+# A trial layout is judged with -D flow=FOLDER, and the drop at the coarser
+# TopMetal2 strap pitch with -D straps=_240.
+[vars]
+flow   = "build/flow"
+straps = ""
+
 [files]
-synth = "build/flow/synth/txseq.v"
-def   = "build/flow/final/txseq.def"
-gds   = "build/flow/final/txseq.gds"
+synth = "$flow/synth/txseq.v"
+def   = "$flow/final/txseq.def"
+gds   = "$flow/final/txseq.gds"
 
 # =============================================================================
 # Memories
