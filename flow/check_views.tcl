@@ -1,0 +1,33 @@
+# -----------------------------------------------------------------------------
+# check_views.tcl  View netlist and mode SDC read alone
+# -----------------------------------------------------------------------------
+
+set platform  $::env(PLATFORM_DIR)
+set sram      $::env(SRAM_DIR)
+set views_dir $::env(VIEWS_DIR)
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_verilog $views_dir/txseq.v
+link_design txseq
+
+# Each SDC is read on its own with only the view set loaded. Every end must
+# be timed, apart from the inputs that the logic does not use (apb_penable,
+# apb_pprot, the byte offset of apb_paddr), whose ports are ends of nothing.
+foreach mode {func shift} {
+    read_sdc $views_dir/txseq_$mode.sdc
+    set clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]
+    set untimed {}
+    foreach path [sta::find_timing_paths -path_delay max -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_full_name [$path endpoint]]
+        if {[$path slack] > 1e20 && ![regexp {^apb_(penable|pprot\[\d\]|paddr\[[01]\])$} $end]} {
+            lappend untimed $end
+        }
+    }
+    if {!$clean || [llength $untimed] || [llength [all_clocks]] != 2} {
+        error "check_views: $mode SDC leaves [llength $untimed] ends untimed, such as [lrange $untimed 0 2], or misses a clock"
+    }
+    puts "check_views: $mode read alone, [llength [all_clocks]] clocks, slack [worst_slack -max] ns"
+}
