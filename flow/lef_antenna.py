@@ -258,7 +258,8 @@ def read_abstract(path):
                 if not FIGURE.match(line.strip()):
                     fail(path, number, f"cannot read '{line.strip()}'")
                 layer_name = words[3] if len(words) > 3 else None
-                pin["gate" if key == "ANTENNAGATEAREA" else "diff"].append((float(words[1]), layer_name))
+                kind = "gate" if key == "ANTENNAGATEAREA" else "diff"
+                pin[kind].append((float(words[1]), layer_name))
             elif words == ["END", pin["name"]]:
                 view["pins"].append(pin)
                 state = "macro"
