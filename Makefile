@@ -182,7 +182,24 @@ $(FINAL_DIR)/ir_sources_240.toml: $(FINAL_DIR)/txseq.def flow/ir_sources.py
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,txseq.gds txseq.lef txseq.v txseq_physical.v txseq_func.sdc txseq_shift.sdc \
                $(foreach corner,$(CORNERS),txseq_$(corner).lib txseq_$(corner).spef))
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEWS_DIR)/views.checked
+
+# The abstract gets the antenna figures of its signal pins from the final
+# DEF, and is then held to the pin plan and the obstruction rule.
+VIEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+$(VIEWS_DIR)/txseq.lef: $(FINAL_DIR)/txseq.lef $(FINAL_DIR)/txseq.def flow/lef_antenna.py flow/check_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/lef_antenna.py --def $(FINAL_DIR)/txseq.def $(addprefix --cell-lef ,$(VIEW_LEFS)) $< $@.new
+	$(PYTHON) flow/check_lef.py --def $(FINAL_DIR)/txseq.def $@.new
+	mv $@.new $@
+
+# The netlist and each mode's SDC must be readable with nothing else.
+$(VIEWS_DIR)/views.checked: $(addprefix $(VIEWS_DIR)/,txseq.v txseq_func.sdc txseq_shift.sdc) flow/check_views.tcl
+	VIEWS_DIR=$(VIEWS_DIR) $(call run_pnr,flow/check_views.tcl,$(LOG_DIR)/check_views)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/check_views.log
+	touch $@
+
 $(VIEWS_DIR)/txseq_%.lib: $(FINAL_DIR)/txseq.def flow/views.tcl $(SDC_FILES) $(FLOW_SETUP)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_$*)
