@@ -11,7 +11,7 @@ import sys
 LINE = re.compile(
     r"^\s*(?:(?P<fanout>\d+)\s+(?P<cap>[-\d.]+)\s+)?(?P<slew>[-\d.]+)\s+"
     r"(?P<delay>[-\d.]+)\s+(?P<time>[-\d.]+)\s+(?P<edge>[\^v])\s+(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)\s*$")
-VALUE = re.compile(r"^\s*(?P<delay>[-\d.]+)\s+(?P<time>[-\d.]+)\s+(?P<what>[a-z].*)$")
+VALUE = re.compile(r"^\s*(?P<delay>[-\d.]+)\s+(?P<time>[-\d.]+)\s+(?:[\^v] )?(?P<what>[a-z].*)$")
 
 
 class Path:
@@ -24,6 +24,7 @@ class Path:
         arrival, required = text.split("data arrival time", 1)
         self.arrival = self.parse(arrival)
         self.required = self.parse(required.split("data required time", 1)[0])
+        self.external = None
 
     @staticmethod
     def parse(block):
@@ -46,6 +47,7 @@ class Path:
         rows = self.arrival
         for index, row in enumerate(rows):
             if row.get("what") == "input external delay":
+                self.external = float(row["delay"])
                 return rows[:index + 1], rows[index + 1:], float(row["time"])
             pin = row.get("pin", "")
             if pin.startswith(self.start + "/") or pin == self.start:
@@ -55,12 +57,12 @@ class Path:
 
     def summary(self, title):
         launch, data, start_time = self.split_launch()
-        logic = sum(float(row["delay"]) for row in data if "pin" in row and row["driver"])
-        wires = sum(float(row["delay"]) for row in data if "pin" in row and not row["driver"])
-        cells = [row for row in data if "pin" in row and row["driver"]]
+        cells = [row for row in data if "pin" in row and row["driver"] and row["cell"] not in ("in", "out")]
+        logic = sum(float(row["delay"]) for row in cells)
+        wires = sum(float(row["delay"]) for row in data if "pin" in row and row not in cells)
         capture = [row for row in self.required if "pin" in row]
-        edge = next(float(row["time"]) for row in self.required if row.get("what", "").startswith("clock "))
-        capture_latency = float(capture[-1]["time"]) - edge if capture else 0.0
+        edge = next((float(row["time"]) for row in self.required if row.get("what", "").startswith("clock ")), None)
+        capture_latency = float(capture[-1]["time"]) - edge if capture and edge is not None else 0.0
         extras = {row["what"]: float(row["delay"]) for row in self.required if "what" in row}
         counts = collections.Counter(row["cell"] for row in cells)
         top = sorted(cells, key=lambda row: -float(row["delay"]))[:3]
@@ -69,7 +71,9 @@ class Path:
             f"{title} {kind}: slack {self.slack:+.3f} ns, group {self.group}",
             f"  from {self.start}",
             f"  to   {self.end}",
-            f"  launch clock {start_time:.3f} ns, data {logic + wires:.3f} ns "
+            (f"  input at {start_time:.3f} ns (clock {start_time - self.external:.3f} + external {self.external:.3f})"
+             if self.external is not None else f"  launch clock {start_time:.3f} ns") +
+            f", data {logic + wires:.3f} ns "
             f"(cells {logic:.3f} in {len(cells)} stages, wires {wires:.3f}), "
             f"capture clock {capture_latency:.3f} ns",
             "  " + ", ".join(f"{name} {value:+.3f}" for name, value in extras.items()
