@@ -77,3 +77,13 @@ stage does not produce.
      - 0
      - 780,457
      - ``005_signoff_pass.rst``
+   * - 006
+     - 41d5953
+     - whole sign-off with the outline goal, SIGNOFF PASS
+     - \+0.911
+     - 0
+     - \+0.058
+     - 0
+     - 0
+     - 780,457
+     - ``006_outline_goal.rst``
