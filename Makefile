@@ -28,7 +28,7 @@ export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
-.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route eco finish gds ir-sources views picture ci-flow equiv signoff early worst-paths clean FORCE
+.PHONY: all synth synth-modules floorplan pdn scan place cts route-global route eco finish gds ir-sources views picture ci-flow equiv signoff early worst-paths density clean FORCE
 all: gds
 
 # =============================================================================
@@ -241,6 +241,10 @@ signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds views
 
 early: $(FLOW_DIR)/7_place_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_place_detail.def
+
+# Drawn density of each layer of the final GDS, for the chip's fill.
+density: $(FINAL_DIR)/txseq.gds flow/metal_density.py
+	$(KLAYOUT_PYTHON) flow/metal_density.py $<
 
 # Worst setup and hold path of each mode at the slow and fast corner, timed
 # again on a sign-off run's layout and parasitics (PATHS_LAYOUT names its

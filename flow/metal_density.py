@@ -11,7 +11,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # The limits are the kit's density rules (rule_decks/density.drc, with the
 # values of sg13g2_tech_default.json). M1.j/k and Mn.j/k allow 35 to 60% of
@@ -19,7 +19,10 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 # the top metals. MFil.h/k allow 25 to 75% in every 800 x 800 um window,
 # stepped by half a window, for Metal1 to Metal5. The deck also counts filler
 # (datatype 22), so a block without fill reads low against these limits.
-GLOBAL_LIMITS = {"TopMetal1": (25.0, 70.0), "TopMetal2": (25.0, 70.0)}
+# Activ is held to 35 to 55% (AFil.g/g1) and 25 to 65% in a window
+# (AFil.g2/g3), GatPoly to at least 15% (GFil.g).
+GLOBAL_LIMITS = {"Activ": (35.0, 55.0), "GatPoly": (15.0, 100.0),
+                 "TopMetal1": (25.0, 70.0), "TopMetal2": (25.0, 70.0)}
 GLOBAL_DEFAULT = (35.0, 60.0)
 WINDOW_LIMITS = (25.0, 75.0)
 WINDOW = 800.0
@@ -126,7 +129,9 @@ def main():
         low, high = GLOBAL_LIMITS.get(name, GLOBAL_DEFAULT)
         die_rule = f"{low:.0f}-{high:.0f}"
         window_rule = "-"
-        if name.startswith("Metal"):
+        if name == "Activ":
+            window_rule = "25-65"
+        elif name.startswith("Metal"):
             window_rule = f"{WINDOW_LIMITS[0]:.0f}-{WINDOW_LIMITS[1]:.0f}"
         print(f"{name:<10} {number:>4}/{datatype:<2} {density[0]:>7.2f} {min(density[1:]):>10.2f} "
               f"{max(density[1:]):>10.2f}   {die_rule:>10} {window_rule:>10}")
