@@ -87,3 +87,13 @@ stage does not produce.
      - 0
      - 780,457
      - ``006_outline_goal.rst``
+   * - 007
+     - 1914b50
+     - whole sign-off, sign-off's RC corners in the flow, SIGNOFF PASS
+     - \+0.851
+     - 0
+     - \+0.101
+     - 0
+     - 0
+     - 782,885
+     - ``007_rc_corners.rst``

@@ -4,17 +4,17 @@ txseq,bench_couplant_engines,2
 txseq,bench_law_cycles,320
 txseq,bench_workload_end_ns,98279
 txseq,bench_workload_start_ns,4193
-txseq,cell_area_um2,780457
+txseq,cell_area_um2,782885
 txseq,column_load_engine_cycles,4130
 txseq,core_area_um2,2.53268e+06
 txseq,die_area_um2,2.63054e+06
 txseq,excepted_endpoints,1464
 txseq,exceptions,14
-txseq,hold_slack_ns,0.058116
+txseq,hold_slack_ns,0.100535
 txseq,max_delays_ns,7.14
 txseq,period_ns,7.14
-txseq,power_mw,46.845
-txseq,setup_slack_ns,0.910884
+txseq,power_mw,46.8875
+txseq,setup_slack_ns,0.850735
 txseq,synth_cells,33056
 txseq,timed_endpoints,32001
-txseq,wire_length_um,2.40233e+06
+txseq,wire_length_um,2.40881e+06
