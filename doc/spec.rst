@@ -568,30 +568,31 @@ registers.
 -----------------
 
 The routed layout of the frozen RTL, with scan stitched, clock trees, routing
-and fill, passed the whole sign-off in run 005 (commit d83f4a6). Its figures
-are given below beside those of the first whole run (run 004, commit
-c36990b). Slack is the worst over both timing modes, and the worst setup path
-is in ``func``.
+and fill, passed the whole sign-off in run 005 (commit d83f4a6). From run 007
+(commit 1914b50) the flow times the routed layout with sign-off's parasitic
+corners and repairs hold on them, and the layout passed the whole sign-off
+again. The figures of both runs are given below. Slack is the worst over both
+timing modes.
 
-====================================================  ==============  ==================
-Figure                                                Run 004         Run 005
-====================================================  ==============  ==================
-Setup slack, ``slow_1p08V_125C``, ``func``            +0.703 ns       +0.911 ns
-Hold slack, ``fast_1p32V_m40C``                       +0.058 ns       +0.058 ns
-``clk`` latency, slow corner                          1.69 ns         1.66 ns
-Clock skew                                            0.225 ns        0.182 ns
-Port skew                                             0.101 ns        0.075 ns
-Clock-pin slew, typical corner                        55 ps           55 ps
-Placed cells, without fill                            41,240          40,825
-Cell area                                             779,200 um2     780,457 um2
-Utilization after layout                              49.4%           49.4%
-Wire length                                           2.38 m          2.40 m
-Router violations                                     0               0
-DRC markers                                           0               0
-LVS                                                   clean           clean
-Power of the workload                                 not measured    46.8 mW
-Static IR drop                                        not measured    0.073% (0.87 mV)
-====================================================  ==============  ==================
+====================================================  ==================  ==================
+Figure                                                Run 005             Run 007
+====================================================  ==================  ==================
+Setup slack, ``slow_1p08V_125C``                      +0.911 ns           +0.851 ns
+Hold slack, ``fast_1p32V_m40C``                       +0.058 ns           +0.101 ns
+``clk`` latency, slow corner                          1.66 ns             1.66 ns
+Clock skew                                            0.182 ns            0.167 ns
+Port skew                                             0.075 ns            0.073 ns
+Clock-pin slew, typical corner                        55 ps               56 ps
+Placed cells, without fill                            40,825              41,043
+Cell area                                             780,457 um2         782,885 um2
+Utilization after layout                              49.4%               49.5%
+Wire length                                           2.40 m              2.41 m
+Router violations                                     0                   0
+DRC markers                                           0                   0
+LVS                                                   clean               clean
+Power of the workload                                 46.8 mW             46.9 mW
+Static IR drop                                        0.073% (0.87 mV)    0.071% (0.85 mV)
+====================================================  ==================  ==================
 
 The drop is computed with the supply fed where the chip's TopMetal2 straps,
 assumed every 120 um, cross the block's TopMetal1 pins.
@@ -760,7 +761,7 @@ Law period (Section 4.3)                               bench run ``+test=workloa
 Column load at 1, 2 and 3 engines (Section 4.4)        ``make engines``, commit 7249aea
 Scan chains (Section 6.4)                              the routed netlist, read by the scan-shift check
 Core and die (Section 8.1)                             first scan netlist, run 002, and floorplan of run 004
-Layout figures (Section 8.5)                           whole sign-off, runs 004 and 005
+Layout figures (Section 8.5)                           whole sign-off, runs 005 and 007
 Error bounds (Sections 9.1 to 9.3)                     derived by hand from the stated formats and schedules
 Measured delay errors (Section 9.4)                    ``python3 model/error_budget.py``
 Macro sizes, clock-to-DOUT delay                       the kit's LEF and slow-corner timing model
