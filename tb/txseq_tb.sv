@@ -42,6 +42,8 @@ module txseq_tb;
   // non-blocking assignments in initial processes as blocking ones.
   localparam realtime DRIVE_NS = 1.0;
 
+  localparam realtime PCLK_PERIOD_NS = 20.0;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -175,20 +177,23 @@ module txseq_tb;
     pclk_offset_ns = 0.005 + 0.01 * real'((seed * 64'd7919) % 64'd700);
     #(pclk_offset_ns);
     forever begin
-      #10.0 pclk = ~pclk;
+      #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
     end
   end
 
-  longint cycle;
-  longint pclk_cycle;
+  longint  cycle;
+  longint  pclk_cycle;
+  realtime clk_rise_time;
 
   initial begin
-    cycle      = 0;
-    pclk_cycle = 0;
+    cycle         = 0;
+    pclk_cycle    = 0;
+    clk_rise_time = 0;
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_time = $realtime;
   end
 
   always @(posedge pclk) begin
@@ -223,6 +228,29 @@ module txseq_tb;
       apb_sync_meta   <= 1'b1;
       apb_rst_model_n <= apb_sync_meta;
     end
+  end
+
+  // Reset edges in pclk cycles, for the access time bounds
+  longint core_fall_pclk;
+  longint core_rise_pclk;
+  longint apb_rise_pclk;
+
+  initial begin
+    core_fall_pclk = 0;
+    core_rise_pclk = 0;
+    apb_rise_pclk  = 0;
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_pclk = pclk_cycle;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_pclk = pclk_cycle;
+  end
+
+  always @(posedge presetn) begin
+    apb_rise_pclk = pclk_cycle;
   end
 
   // ==========================================================================
@@ -320,6 +348,7 @@ module txseq_tb;
   endfunction
 
   task automatic finish_run();
+    report_access_times();
     $display("summary: %0d law words, %0d shots, %0d triggers accepted, %0d ignored, %0d shots cut by reset",
              law_words, shots, triggers_accepted, triggers_ignored, shots_lost);
     $display("summary: %0d sample transfers, %0d dropped by reset, %0d APB accesses, longest %0d pclk cycles",
@@ -454,6 +483,11 @@ module txseq_tb;
   realtime     apb_setup_time;
   logic        rst_n_at_response;
   longint      apb_response_pclk;
+  logic        apb_back_to_back;
+  realtime     apb_end_time;
+  longint      apb_setup_pclk;
+  longint      apb_end_pclk;
+  realtime     apb_phase_ns;
 
   task automatic apb_idle_bus();
     apb_psel    = 1'b0;
@@ -485,17 +519,25 @@ module txseq_tb;
     @(apb_done);
   endtask
 
+  // With apb_back_to_back set, a request made as the previous access ends
+  // gets its setup phase in the cycle right after the completing one.
   initial begin
     int waited;
-    apb_request = 1'b0;
+    apb_request      = 1'b0;
+    apb_back_to_back = 1'b0;
+    apb_end_time     = -1.0;
+    apb_end_pclk     = 0;
     forever begin
       wait (apb_request === 1'b1);
       apb_aborted   = 1'b0;
       apb_error     = 1'b0;
       apb_read_data = '0;
-      @(posedge pclk);
-      #(DRIVE_NS);
+      if (!(apb_back_to_back && $realtime == apb_end_time)) begin
+        @(posedge pclk);
+        #(DRIVE_NS);
+      end
       apb_setup_time = $realtime;
+      apb_setup_pclk = pclk_cycle;
       apb_psel       = 1'b1;
       apb_penable    = 1'b0;
       apb_pwrite     = apb_request_write;
@@ -504,6 +546,7 @@ module txseq_tb;
       apb_pstrb      = apb_request_write ? apb_request_strobe : 4'd0;
       apb_pprot      = 3'(next_random());
       @(posedge pclk);
+      apb_phase_ns = clk_rise_time + clk_period_ns - $realtime;
       if (!presetn) begin
         apb_aborted = 1'b1;
       end else begin
@@ -532,6 +575,11 @@ module txseq_tb;
         apb_error         = apb_pslverr;
       end
       #(DRIVE_NS);
+      if (!apb_aborted) begin
+        judge_access_time();
+        apb_end_pclk = pclk_cycle;
+      end
+      apb_end_time = $realtime;
       apb_idle_bus();
       apb_request = 1'b0;
       -> apb_done;
@@ -568,6 +616,170 @@ module txseq_tb;
 
   task automatic read_status();
     apb_read(ADDR_STATUS, status);
+  endtask
+
+  // ==========================================================================
+  // APB access time
+  // ==========================================================================
+
+  typedef enum int {
+    ACCESS_UNTIMED,
+    ACCESS_IDLE,
+    ACCESS_FRAME,
+    ACCESS_IN_CORE_RESET,
+    ACCESS_AFTER_CORE_RESET,
+    ACCESS_AFTER_APB_RESET,
+    ACCESS_AFTER_BOTH_RESETS,
+    ACCESS_SITUATIONS
+  } access_situation_t;
+
+  // Gap classes: setup phase right after the completing cycle, one idle
+  // cycle between, or two and more
+  localparam int GAP_CLASSES = 3;
+  localparam int PHASE_BINS  = 7;
+
+  access_situation_t            timing_situation;
+  int                           timing_count[ACCESS_SITUATIONS][GAP_CLASSES][2];
+  int                           timing_shortest[ACCESS_SITUATIONS][GAP_CLASSES][2];
+  int                           timing_longest[ACCESS_SITUATIONS][GAP_CLASSES][2];
+  logic [PHASE_BINS-1:0]        timing_phases[ACCESS_SITUATIONS][GAP_CLASSES][2];
+
+  // Bounds in pclk edges
+  //
+  // req rises on the edge that ends the setup phase and returns as ack 3 to
+  // 4 clk cycles later (two synchronizer stages, capture, perform), 21.4 to
+  // 28.6 ns at 7.14 ns, so the second pclk edge after req always samples it.
+  // Two synchronizer stages and the pready register add three edges, and an
+  // isolated access completes 6 pclk cycles after its setup phase begins.
+  int answer_edges;
+
+  // ack falls at most 3 clk cycles (21.4 ns) after req falls with pready, so
+  // the bridge sees it low on the second edge after the completing one and
+  // can raise the next req on the third.
+  int hold_edges;
+
+  // The bridge leaves reset on the second pclk edge after presetn rises and
+  // waits two more for its core-in-reset synchronizer, so nothing is taken
+  // before the fifth.
+  localparam int APB_RELEASE_EDGES = 5;
+
+  initial begin
+    timing_situation = ACCESS_UNTIMED;
+    for (int i = 0; i < ACCESS_SITUATIONS; i++) begin
+      for (int gap = 0; gap < GAP_CLASSES; gap++) begin
+        for (int write = 0; write < 2; write++) begin
+          timing_count[i][gap][write]    = 0;
+          timing_shortest[i][gap][write] = 0;
+          timing_longest[i][gap][write]  = 0;
+          timing_phases[i][gap][write]   = '0;
+        end
+      end
+    end
+    #0.002;
+    answer_edges = 3 + int'($ceil(4.0 * clk_period_ns / PCLK_PERIOD_NS));
+    hold_edges   = 1 + int'($ceil(3.0 * clk_period_ns / PCLK_PERIOD_NS));
+  end
+
+  function automatic string situation_name(input access_situation_t situation);
+    case (situation)
+      ACCESS_IDLE:              return "core idle";
+      ACCESS_FRAME:             return "frame running";
+      ACCESS_IN_CORE_RESET:     return "core in reset";
+      ACCESS_AFTER_CORE_RESET:  return "after rst_n";
+      ACCESS_AFTER_APB_RESET:   return "after presetn";
+      ACCESS_AFTER_BOTH_RESETS: return "after both resets";
+      default:                  return "untimed";
+    endcase
+  endfunction
+
+  function automatic string gap_name(input int gap);
+    case (gap)
+      0:       return "back-to-back";
+      1:       return "one idle cycle";
+      default: return "isolated";
+    endcase
+  endfunction
+
+  // Called as an access ends, with pclk_cycle at the completing edge. An
+  // access whose refusal is certain (core-in-reset flag set from a core
+  // reset two edges old) must end on the first edge the bridge may answer.
+  task automatic judge_access_time();
+    int     cycles;
+    longint answer_edge;
+    longint start_edge;
+    longint limit;
+    logic   core_held;
+    int     gap;
+    int     bin;
+    int     write;
+    string  direction;
+
+    direction   = apb_pwrite ? "write" : "read";
+    cycles      = apb_wait_states + 2;
+    answer_edge = apb_setup_pclk + 1;
+    if (apb_rise_pclk + APB_RELEASE_EDGES > answer_edge) begin
+      answer_edge = apb_rise_pclk + APB_RELEASE_EDGES;
+    end
+    start_edge = answer_edge;
+    if (apb_end_pclk + hold_edges > start_edge) begin
+      start_edge = apb_end_pclk + hold_edges;
+    end
+    core_held = core_fall_pclk + 3 <= answer_edge
+                && (core_rise_pclk < core_fall_pclk || core_rise_pclk + 2 >= answer_edge);
+
+    if (core_held) begin
+      limit = answer_edge + 1 - apb_setup_pclk;
+      if (cycles != limit || apb_error !== 1'b1) begin
+        fail($sformatf("%s of %h in core reset took %0d pclk cycles with pslverr %b, expected %0d with pslverr",
+                       direction, apb_paddr, cycles, apb_error, limit));
+      end
+    end else begin
+      limit = start_edge + answer_edges - apb_setup_pclk;
+      if (cycles > limit) begin
+        fail($sformatf("%s of %h took %0d pclk cycles, bound %0d", direction, apb_paddr, cycles, limit));
+      end
+    end
+
+    if (timing_situation != ACCESS_UNTIMED) begin
+      gap   = apb_setup_pclk - apb_end_pclk >= 2 ? 2 : int'(apb_setup_pclk - apb_end_pclk);
+      bin   = $rtoi(apb_phase_ns / clk_period_ns * real'(PHASE_BINS));
+      bin   = bin < 0 ? 0 : bin >= PHASE_BINS ? PHASE_BINS - 1 : bin;
+      write = apb_pwrite ? 1 : 0;
+      if (timing_count[timing_situation][gap][write] == 0 || cycles < timing_shortest[timing_situation][gap][write]) begin
+        timing_shortest[timing_situation][gap][write] = cycles;
+      end
+      if (cycles > timing_longest[timing_situation][gap][write]) begin
+        timing_longest[timing_situation][gap][write] = cycles;
+      end
+      timing_count[timing_situation][gap][write]++;
+      timing_phases[timing_situation][gap][write][bin] = 1'b1;
+    end
+  endtask
+
+  // One loop with a variable bound, so that the report is not unrolled in
+  // each of the many places that end a run.
+  int report_entries;
+
+  initial begin
+    report_entries = (ACCESS_SITUATIONS - 1) * GAP_CLASSES * 2;
+  end
+
+  task automatic report_access_times();
+    int situation;
+    int gap;
+    int write;
+    for (int entry = 0; entry < report_entries; entry++) begin
+      situation = 1 + entry / (GAP_CLASSES * 2);
+      gap       = (entry / 2) % GAP_CLASSES;
+      write     = entry % 2;
+      if (timing_count[situation][gap][write] > 0) begin
+        $display("access time: %-18s %-15s %-5s %2d to %2d pclk cycles, %2d to %2d wait states, %3d accesses, %0d of %0d phases",
+                 situation_name(access_situation_t'(situation)), gap_name(gap), write ? "write" : "read",
+                 timing_shortest[situation][gap][write], timing_longest[situation][gap][write],
+                 timing_shortest[situation][gap][write] - 2, timing_longest[situation][gap][write] - 2,
+                 timing_count[situation][gap][write], $countones(timing_phases[situation][gap][write]), PHASE_BINS);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1574,6 +1786,51 @@ module txseq_tb;
 
     step("accesses while the core is held in reset");
     accesses_in_core_reset();
+
+    // Kinds 2 to 4 release both resets together, rst_n last and presetn last.
+    // The idle cycles before each pulse move the release across the clk phase.
+    step("first accesses after each reset");
+    for (int round = 0; round < 3; round++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        for (int write = 0; write < 2; write++) begin
+          for (int kind = 0; kind < 5; kind++) begin
+            repeat (random_below(5)) @(posedge pclk);
+            case (kind)
+              0:       pulse_core_reset();
+              1:       pulse_apb_reset();
+              default: pulse_both_resets(RESET_MIN_NS + (kind == 3 ? 40.0 : 0.0),
+                                         RESET_MIN_NS + (kind == 4 ? 40.0 : 0.0));
+            endcase
+            access_after_reset(kind == 0 ? ACCESS_AFTER_CORE_RESET
+                               : kind == 1 ? ACCESS_AFTER_APB_RESET : ACCESS_AFTER_BOTH_RESETS,
+                               write[0], delay);
+          end
+        end
+      end
+    end
+  endtask
+
+  // The access is placed delay pclk cycles after the reset ends. Only the
+  // core-in-reset flag may refuse it, and a refused write must leave no trace.
+  task automatic access_after_reset(input access_situation_t situation, input logic write, input int delay);
+    logic [31:0] value;
+    value = next_random() & register_mask(ADDR_FOC_X0);
+    repeat (delay) @(posedge pclk);
+    timing_situation = situation;
+    apb_access(write, ADDR_FOC_X0, value, 4'hF);
+    timing_situation = ACCESS_UNTIMED;
+    if (apb_aborted) begin
+      fail($sformatf("first access %s dropped", situation_name(situation)));
+    end else if (apb_error && situation == ACCESS_AFTER_APB_RESET) begin
+      fail("first access after an APB reset alone refused");
+    end else if (!apb_error && write) begin
+      register_value[ADDR_FOC_X0[5:2]] = value;
+    end else if (!apb_error && apb_read_data !== register_value[ADDR_FOC_X0[5:2]]) begin
+      fail($sformatf("first read %s returned %h, expected %h", situation_name(situation),
+                     apb_read_data, register_value[ADDR_FOC_X0[5:2]]));
+    end
+    wait_core_ready();
+    apb_check(ADDR_FOC_X0, register_value[ADDR_FOC_X0[5:2]]);
   endtask
 
   // Once the core-in-reset flag has set, an access completes at once, so
@@ -1588,6 +1845,7 @@ module txseq_tb;
     clear_register_reference();
     repeat (4) @(posedge pclk);
     addresses = '{ADDR_FOC_X0, ADDR_STATUS, ADDR_CAP, ADDR_CTRL, ADDR_WINDOW, 12'h040};
+    timing_situation = ACCESS_IN_CORE_RESET;
     foreach (addresses[k]) begin
       for (int write = 0; write < 2; write++) begin
         apb_access(write[0], addresses[k], 32'hFFFF_FFFF, 4'hF);
@@ -1595,12 +1853,9 @@ module txseq_tb;
           fail($sformatf("%s of %h in core reset: pslverr %b, prdata %h",
                          write ? "write" : "read", addresses[k], apb_error, apb_read_data));
         end
-        if (apb_wait_states != 0) begin
-          fail($sformatf("%s of %h in core reset took %0d wait states", write ? "write" : "read",
-                         addresses[k], apb_wait_states));
-        end
       end
     end
+    timing_situation = ACCESS_UNTIMED;
     rst_n = 1'b1;
     wait_core_ready();
     check_all_reset_values();
@@ -1881,6 +2136,77 @@ module txseq_tb;
     stream_points(0, 10, 1'b0);
     apb_check(ADDR_STATUS, 32'h000A_0010);
     check_config_registers();
+
+    // Access time with the core idle, then during a Hadamard frame
+    sweep_access_time(ACCESS_IDLE);
+    trigger_policy = TRIGGER_ON_READY;
+    ready_percent  = 100;
+    load_case("hadamard");
+    apply_case_writes();
+    expect_laws(case_laws);
+    start_frame();
+    sweep_access_time(ACCESS_FRAME);
+    wait_laws(frame_cycle_limit());
+    wait_idle();
+    check_config_registers();
+  endtask
+
+  localparam int TIMING_ROUNDS_MIN = 16;
+  localparam int TIMING_ROUNDS_MAX = 200;
+
+  function automatic logic phases_seen(input access_situation_t situation);
+    for (int gap = 0; gap < GAP_CLASSES; gap++) begin
+      for (int write = 0; write < 2; write++) begin
+        if (!(&timing_phases[situation][gap][write])) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A read or write whose setup phase follows the previous completion after
+  // gap idle pclk cycles. Configuration writes would be refused in a frame,
+  // so a neutral STATUS write stands in for them there.
+  task automatic timed_access(input logic write, input int gap);
+    logic [11:0] address;
+    address = 12'(4 * (5 + random_below(11)));
+    if (gap == 0) begin
+      apb_back_to_back = 1'b1;
+    end else begin
+      repeat (gap - 1) @(posedge pclk);
+    end
+    if (write && timing_situation == ACCESS_FRAME) begin
+      apb_write(ADDR_STATUS, 32'd0);
+    end else if (write) begin
+      write_config(address, next_random());
+    end else begin
+      apb_check(address, register_value[address[5:2]]);
+    end
+    apb_back_to_back = 1'b0;
+  endtask
+
+  // Each round sends an isolated access after 2 to 6 idle cycles, which puts
+  // its request edge at a fresh clk phase, and then one at a gap of 0 or 1
+  // behind it. A chain of short gaps would lock the phase to the lengths.
+  task automatic sweep_access_time(input access_situation_t situation);
+    int round;
+    round            = 0;
+    timing_situation = situation;
+    while (round < TIMING_ROUNDS_MIN || !phases_seen(situation)) begin
+      if (round == TIMING_ROUNDS_MAX
+          || (situation == ACCESS_FRAME && expected_index >= expected_laws.size())) begin
+        break;
+      end
+      timed_access(random_below(2) == 1, 2 + random_below(5));
+      timed_access(round % 2 == 1, (round / 2) % 2);
+      round++;
+    end
+    timing_situation = ACCESS_UNTIMED;
+    if (!phases_seen(situation)) begin
+      fail($sformatf("%s: access time not seen in every clk phase after %0d pairs",
+                     situation_name(situation), round));
+    end
   endtask
 
   // ==========================================================================

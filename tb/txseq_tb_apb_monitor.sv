@@ -47,7 +47,8 @@ module txseq_tb_apb_monitor #(
       if (apb_pready !== 1'b0) begin
         report($sformatf("pready is %b in APB reset", apb_pready));
       end
-      length <= 0;
+      // A setup phase may begin while the bridge is still leaving reset
+      length <= apb_psel && !apb_penable ? length + 1 : 0;
     end else begin
       if ($isunknown(apb_pready)) begin
         report("pready unknown");
