@@ -140,11 +140,51 @@ yet sent the frame waits, so a frame advances only as shots are triggered.
 
 The register file is an APB4 slave on ``pclk``. An access is carried to the
 ``clk`` domain by a four-phase handshake and is completed by ``apb_pready`` = 1
-for one ``pclk`` cycle, with ``apb_prdata`` and ``apb_pslverr``. An access
-takes about 4 to 6 ``pclk`` cycles from its setup phase (plan estimate), and
-the next access can be held for a few more cycles while the handshake returns
-to idle. The block inserts no other wait states. Outside the completing cycle
-``apb_pready`` is 0.
+for one ``pclk`` cycle, with ``apb_prdata`` and ``apb_pslverr``. An isolated
+access takes 6 ``pclk`` cycles from the start of its setup phase, 4 of them
+wait states. An access that follows the previous one within two cycles can be
+held for up to 2 more while the handshake returns to idle. The block inserts
+no other wait states. Outside the completing cycle ``apb_pready`` is 0.
+
+The bridge raises its request on the ``pclk`` edge that ends the setup phase.
+The request passes two synchronizer stages in ``clk``, and the core copies the
+access in the next cycle and performs it in the one after. The acknowledge
+therefore rises 3 to 4 ``clk`` cycles (21.4 to 28.6 ns) after the request and
+is always sampled by the second ``pclk`` edge after it. Two synchronizer
+stages and the ``apb_pready`` register add three edges, and the access
+completes 5 edges after the request rises, whatever the phase of ``pclk``
+against ``clk`` and whether a frame runs or not. The acknowledge falls at
+most 3 ``clk`` cycles after the request drops with ``apb_pready``, and the
+bridge can take the next access by the third edge after the completing one
+at the latest. After ``presetn`` rises it takes none before the fifth edge
+(Section 8.3). An access that the core-in-reset flag refuses completes on the
+first edge on which the bridge may answer (Section 8.1).
+
+The measured access times are listed below, in ``pclk`` cycles from the start
+of the setup phase to the completing cycle inclusive, with the wait states in
+parentheses. They were taken over every phase relation of the two clocks in
+bench run ``+test=apb`` (core running, idle and during a Hadamard frame) and
+bench run ``+test=reset_traffic`` (reset cases). The bound follows from the
+rules above and is asserted on every access of every bench run. An access
+refused in core reset must take 2 cycles and return ``apb_pslverr``.
+
+=====================================================  ===============  ===============  =====
+Case                                                   Read             Write            Bound
+=====================================================  ===============  ===============  =====
+Core running, two or more idle cycles before setup     6 (4)            6 (4)            6
+Core running, one idle cycle before setup              6 to 7 (4 to 5)  6 to 7 (4 to 5)  7
+Core running, setup right after the completing cycle   7 to 8 (5 to 6)  7 to 8 (5 to 6)  8
+Core in reset, flag set                                2 (0)            2 (0)            2
+First access after ``rst_n`` rises                     2 to 6 (0 to 4)  2 to 6 (0 to 4)  6
+First access after ``presetn`` rises                   6 to 9 (4 to 7)  6 to 9 (4 to 7)  9
+First access after both resets                         6 to 9 (4 to 7)  6 to 9 (4 to 7)  9
+=====================================================  ===============  ===============  =====
+
+After ``rst_n`` rises, an access whose setup phase starts in the first
+``pclk`` cycle is refused in 2 cycles, because the flag is still set, and one
+starting a cycle later is performed in 6. After ``presetn`` rises, an access
+starting in the first cycle takes 9 cycles and one cycle less for each cycle
+it starts later. After both resets the later release decides.
 
 ``apb_pslverr`` = 1 means that the access had no effect. The cases that set
 it are listed below.
