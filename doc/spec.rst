@@ -774,4 +774,5 @@ of its bar. The structure check lacked the reasons for the constant and unread
 ports, and the run record did not yet exist. The fixes were made in the layout
 flow, the bench and its cases and the sign-off lists, none of them in the RTL.
 Run 005 then gave SIGNOFF PASS. The APB access time (TXSEQ Interface
-Specification, Section 4) is still a plan estimate.
+Specification, Section 4) is measured and bounded in bench runs ``+test=apb``
+and ``+test=reset_traffic``.
