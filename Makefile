@@ -233,9 +233,11 @@ equiv: $(FLOW_DIR)/7_place_detail.odb
 
 # The whole sign-off, once every file that it reads has been built, then the
 # project's own checks; every part runs even when an earlier one fails.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks engines || status=1; \
 	exit $$status
 

@@ -1,0 +1,375 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Integration notes of the txseq hard macro
+.. ---------------------------------------------------------------------------
+
+============================
+TXSEQ Integration Notes
+============================
+
+
+1 Macro
+=======
+
+TXSEQ is delivered as a flat hard macro of 1,911.84 x 1,375.92 um in IHP
+SG13G2, with six single-port SRAMs inside. It runs ``clk`` at 140 MHz
+(7.14 ns) and ``pclk`` at 50 MHz, on one 1.2 V supply pair (VDD, VSS). Its
+signals use Metal1 to Metal5, its supply pins are on TopMetal1, and
+TopMetal2 is left to the chip. The figures in these notes come from the
+layout of run 007 and its sign-off, as Section 13 states.
+
+
+2 Views
+=======
+
+``make views`` builds the hand-off views from a clean checkout into
+``build/views``. None of them is kept in the repository. The files, their
+corners and their contents are listed below.
+
+==============================  ====================  =================================================
+File                            Corner or mode        Contents
+==============================  ====================  =================================================
+``txseq.gds``                   all                   layout, standard cells and SRAMs merged
+``txseq.lef``                   all                   abstract with pins, obstructions and antenna
+                                                      figures
+``txseq_slow_1p08V_125C.lib``   slow, 1.08 V, 125 C   timing model from that corner's SPEF
+``txseq_typ_1p20V_25C.lib``     typical, 1.2 V, 25 C  timing model from that corner's SPEF
+``txseq_fast_1p32V_m40C.lib``   fast, 1.32 V, -40 C   timing model from that corner's SPEF
+``txseq_slow_1p08V_125C.spef``  slow, max RC          parasitics, capacitance 1.12 times nominal
+``txseq_typ_1p20V_25C.spef``    typical, nominal RC   parasitics
+``txseq_fast_1p32V_m40C.spef``  fast, min RC          parasitics, capacitance 0.88 times nominal
+``txseq_func.sdc``              function mode         constraints, standing alone
+``txseq_shift.sdc``             shift mode            constraints, standing alone
+``txseq.v``                     all                   function netlist, fill and antenna diodes left out
+``txseq_physical.v``            all                   netlist with every cell and supply connection
+==============================  ====================  =================================================
+
+The SPEF files are one extraction of the routed layout with the kit's rules,
+scaled as the sign-off command scales them for its corners. Each Liberty view
+is written in a session of its own, with only its corner loaded, and from
+constraints without driving cells, so that no driver delay is counted twice
+at the chip. The SDC files are written from the constraints that sign-off
+reads and name only ports and cells of ``txseq.v``. ``make views`` reads the
+netlist and each SDC alone and fails on an untimed end, and it holds the LEF
+to the pin plan of Section 3 (``flow/check_lef.py``).
+
+The LEF obstructs Metal1 to TopMetal1 over the whole die, apart from the
+supply pins, and draws nothing on TopMetal2. Antenna protection is given by
+figures, not by a diode on every input. Each of the 292 connected inputs
+carries the gate area that its net reaches inside the macro
+(``ANTENNAGATEAREA``, oxide model 1), and the 43 inputs whose net also
+carries an antenna diode of the router's repair carry that diode's area as
+``ANTENNADIFFAREA``. Each of the 271 outputs carries the diffusion area of
+its driver. The figures are those of the abstract, checked against the
+final DEF and the kit's cell LEF by ``flow/lef_antenna.py``. The six unused
+inputs reach no gate and carry no figure.
+
+
+3 Pins
+======
+
+3.1 Pins by edge
+----------------
+
+Every signal pin is a rectangle on the die edge. The pins of each interface
+lie on one edge, at the layer and pitch given below.
+
+=====  =====================================  ===========  ========  =====================
+Edge   Ports                                  Layer        Pitch     Span (um from south
+                                                                     or west corner)
+=====  =====================================  ===========  ========  =====================
+west   ``smp_in_data``, ``smp_in_valid``      Metal3 and   2.1 um    937.4 to 1,340.6
+                                              Metal5,                (y)
+                                              alternating
+east   ``smp_out_data``, ``smp_out_valid``    Metal3 and   2.1 um    937.4 to 1,340.6
+                                              Metal5,                (y)
+                                              alternating
+east   ``srf_data``, ``srf_valid``,           Metal3       2.1 um    174.3 to 245.7 (y)
+       ``srf_last``, ``srf_ready``
+north  ``scan_in``, ``apb_*``, clocks,        Metal4       2.4 um    820.3 to 1,091.5 (x)
+       resets, ``test_mode``, ``scan_en``,
+       ``shot_trigger``, ``law_ready``,
+       ``scan_out``
+south  ``pul_data``, ``pul_valid``,           Metal4       2.4 um    916.3 to 995.5 (x)
+       ``pul_ready``
+=====  =====================================  ===========  ========  =====================
+
+On the north edge the order from west to east is ``scan_in[8:0]``,
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pprot``,
+``apb_pstrb``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+``apb_pslverr``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``test_mode``,
+``scan_en``, ``shot_trigger``, ``law_ready`` and ``scan_out[8:0]``. The LEF
+gives each pin's exact rectangle. ``apb_penable``, ``apb_pprot`` and
+``apb_paddr[1:0]`` reach no cell (TXSEQ Interface Specification, Section 4).
+
+3.2 Sample bus
+--------------
+
+The 192 data bits and ``smp_in_valid`` enter on the west edge and leave on
+the east edge at the same heights, in a band north of the SRAM strips. Each
+bit passes exactly two ``clk`` registers, the first next to the west pins and
+the second next to the east pins, so ``smp_out_valid`` and ``smp_out_data``
+follow the input two cycles later with no logic between. The chip may abut
+the sample source on the west and the receiver on the east, and must meet the
+port budgets of Section 6 on both sides.
+
+
+4 Supplies
+==========
+
+4.1 Pins and straps
+-------------------
+
+The block's supply pins are its vertical TopMetal1 straps. The regular
+straps run over the full core height, from 14.9 to 1,361.0 um, and two
+short columns of segments serve the SRAM grids at the west and east edges.
+The pattern is given below.
+
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+Layer                TopMetal1, vertical
+Width                2.2 um
+Pitch of each net    75.6 um
+VDD straps           25 at x = 66.28 + 75.6 k um (k = 0 to 24), and two
+                     segments at x = 19.7 um (y = 456.8 to 624.3 and 774.3 to
+                     941.9 um)
+VSS straps           25 at x = 28.48 + 75.6 k um (k = 0 to 24), and three
+                     segments at x = 1,887.02 um (y = 14.5 to 182.1, 460.5 to
+                     628.1 and 770.5 to 938.1 um)
+VDD to VSS           37.8 um between the regular straps
+===================  ==========================================================
+
+The chip is expected to run horizontal TopMetal2 straps over the macro, one
+VDD and one VSS strap every 120 um, the first VDD strap 30 um above the die's
+south edge and each VSS strap 60 um above a VDD strap. Each strap joins the
+TopMetal1 straps of its own net where it crosses them, by TopVia2. The block
+draws no TopMetal2, so the straps may be of any width that the chip's grid
+needs. Where a strap is wider than 5 um, its neighbours must keep the kit's
+5 um TopMetal2 spacing, which at this pitch leaves a strap up to 55 um wide.
+
+4.2 Static drop
+---------------
+
+The drop is computed by the sign-off command at the sustained workload, with
+ideal supplies at the points where the chip's straps cross the block's
+straps, for the assumed pitch and for a pitch twice as coarse.
+
+=================  =============  ==================  ============  ===============================
+Strap pitch        Feed points    Worst drop          Share of 3%   Run
+=================  =============  ==================  ============  ===============================
+120 um (assumed)   302 VDD,       0.071% (0.85 mV)    2.4%          run 007, whole sign-off
+                   279 VSS        VDD, 0.062% VSS
+240 um             151 VDD,       0.078% (0.93 mV)    2.6%          ``signoff run signoff/txseq.toml
+                   152 VSS        VDD, 0.066% VSS                   --only ir -D straps=_240``
+=================  =============  ==================  ============  ===============================
+
+The block's limit is 3% of the supply on each rail, of which the macro uses
+the share above. The drop of the chip's own grid up to the crossings adds to
+it. The feed points are generated from the final DEF by
+``flow/ir_sources.py`` into ``signoff/txseq_power.toml`` and
+``signoff/txseq_power_240.toml``.
+
+
+5 Clocks
+========
+
+``clk`` and ``pclk`` are asynchronous to each other. Each has its own tree
+inside the macro, rooted at its north pin. The chip must balance its own
+registers that talk to the macro against the insertion delays below, which
+the Liberty views give as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin.
+
+=========  =================  ===================  ===================
+Clock      Corner             Insertion, min (ns)  Insertion, max (ns)
+=========  =================  ===================  ===================
+``clk``    slow_1p08V_125C    0.716                1.713
+``clk``    typ_1p20V_25C      0.479                1.137
+``clk``    fast_1p32V_m40C    0.335                0.795
+``pclk``   slow_1p08V_125C    0.398                0.419
+``pclk``   typ_1p20V_25C      0.269                0.288
+``pclk``   fast_1p32V_m40C    0.192                0.204
+=========  =================  ===================  ===================
+
+The spread between the minimum and maximum of ``clk`` comes from the SRAM
+clock pins, which are tapped early to favour their read path, and from the
+clock gates. At the sign-off run the mean ``clk`` arrival at the registers
+was 1.661 ns at the slow corner, the register skew 0.167 ns, and the
+registers on port paths lay within 0.073 ns of the mean. The
+constraints assume an uncertainty of 0.21 ns (setup) and 0.05 ns (hold) on
+``clk`` and 0.6 ns and 0.05 ns on ``pclk``, which the chip's own jitter and
+skew budget must cover.
+
+Clock gating is used inside the macro only. There are 111 latch-based gates
+(``sg13g2_slgcp_1``) on ``clk``: one for each lane entry and lane sum of the
+row file, the law buffer's drain, the minimum tree, the configuration and
+result registers, the two sample-bus stages, the couplant and part engines
+and the SRAM capture registers. ``scan_en`` drives the test enable of every
+gate. The chip needs no gate of its own for the macro.
+
+
+6 Port timing
+=============
+
+The chip must meet the specification's port budgets, which count from the
+mean clock arrival at the macro's registers (TXSEQ Specification, Section
+6.3). The Liberty views carry the same limits as arcs from the clock pin.
+The table gives the worst arc of each interface, read by
+``flow/port_timing.py`` at a clock and data slew of 0.1 ns and an output
+load of 20 fF. Setup and hold are required at the macro pin, a negative
+hold meaning that the data may change before the edge. The output delay is
+the clock-to-output time from the clock pin, late at the slow corner and
+early at the fast one.
+
+================  =====  =============  ================  ================  ====================
+Interface         Clock  Budget         Setup (ns)        Hold (ns)         Clock to output (ns)
+                         in / out (ns)  slow / fast       slow / fast       max slow / min fast
+================  =====  =============  ================  ================  ====================
+Sample bus in     clk    3.2 / -        -0.302 / -0.198   1.147 / 0.520     -
+Sample bus out    clk    - / 3.6        -                 -                 3.346 / 1.148
+Surface stream    clk    2.9 / 2.9      1.320 / 0.498     1.113 / 0.520     2.702 / 1.120
+Law stream        clk    3.9 / 3.9      0.459 / 0.114     0.901 / 0.410     2.711 / 1.016
+Trigger           clk    2.5 / 2.5      0.406 / 0.036     1.083 / 0.494     3.463 / 1.310
+APB               pclk   9.0 / 9.0      1.881 / 0.717     -0.072 / -0.013   1.109 / 0.412
+Scan, chains 0-7  clk    1.785 / 1.785  -0.543 / -0.255   1.202 / 0.530     -
+Scan, chain 8     pclk   5.0 / 5.0      0.235 / 0.081     -0.044 / 0.000    -
+================  =====  =============  ================  ================  ====================
+
+The hold figures are large because the data is captured at the end of the
+macro's clock tree. A chip that balances its launching registers to the
+macro's insertion delay (Section 5) sees hold and setup close to the budgets.
+
+
+7 Resets
+========
+
+Each of ``rst_n`` and ``presetn`` asserts asynchronously and is released
+through a two-stage synchronizer inside the macro. Each must stay low for at
+least 80 ns with both clocks running (TXSEQ Specification, Section 7.2). No
+order between the two is required. What each reset alone does at the ports is
+listed below (TXSEQ Interface Specification, Section 8).
+
+==============  ==========================================================================
+Reset           Effect at the ports
+==============  ==========================================================================
+``rst_n``       ``srf_ready``, ``pul_valid``, ``law_ready`` and ``smp_out_valid`` fall to
+                0. Transfers inside the sample pipe, the stored surface and the buffered
+                laws are lost. The APB stays alive and refuses every access with
+                ``apb_pslverr`` = 1 until the core has left reset.
+``presetn``     ``apb_pready`` is 0 while the bridge is in reset. An access in progress
+                gets no response. The core keeps running, and every stream and register
+                keeps its state. The first access after the release takes up to 9
+                ``pclk`` cycles (TXSEQ Interface Specification, Section 4).
+==============  ==========================================================================
+
+
+8 Scan
+======
+
+The macro has full scan in nine chains of mux-D flops, stitched by
+placement. Chains 0 to 4 hold 892 flops each and chains 5 to 7 hold 891, all
+on ``clk``. Chain 8 holds the 90 flops of the APB bridge on ``pclk``. Shift
+runs at 25 MHz on both clocks (40 ns), with ``scan_en`` = 1 and
+``test_mode`` = 1. ``test_mode`` bypasses both reset synchronizers, so the
+tester controls the resets directly, and must be 0 in function mode.
+``scan_en`` is also the test enable of every clock gate. Each ``scan_out``
+is the AND of its chain's last flop and ``scan_en``, so it reads 0 in
+function mode and the chip may leave it unconnected there. No chain ends on
+the first stage of a synchronizer.
+
+
+9 Power
+=======
+
+At the sustained focal workload of the testbench (the ``+test=workload``
+run, 100.7 us at 140 MHz) the macro draws 46.9 mW at the typical
+corner, with the parts below.
+
+=======================  ==========
+Part                     Power (mW)
+=======================  ==========
+Sequential cells         21.52
+SRAMs                    10.59
+Combinational cells      4.48
+Clock tree and gates     10.30
+Total                    46.89
+=======================  ==========
+
+The power is computed by the sign-off command from the activity of the
+workload run on the final netlist, without glitches, and the leakage at the
+typical corner is 10.8 uW. The supply current at 1.2 V is therefore about
+39 mA.
+
+
+10 Fill and density
+===================
+
+The macro carries no metal fill, and its LEF obstructs Metal1 to TopMetal1
+over the whole die, so a fill step that reads the LEF leaves the macro empty.
+Fill over the macro is left to the chip, at GDS level. The drawn density of
+each layer, measured on the GDS by ``flow/metal_density.py``, is given below
+with the kit's density rules.
+
+===========  ==========  ===========  ===========  ===========  ===========
+Layer        Die (%)     Window min   Window max   Kit, die     Kit, window
+                         (%)          (%)          (%)          (%)
+===========  ==========  ===========  ===========  ===========  ===========
+Activ        30.54       29.02        32.70        35 to 55     25 to 65
+GatPoly      22.11       19.89        24.22        15 or more   -
+Metal1       24.64       21.10        28.17        35 to 60     25 to 75
+Metal2       11.44       9.08         15.10        35 to 60     25 to 75
+Metal3       14.32       11.60        18.92        35 to 60     25 to 75
+Metal4       11.16       8.68         15.57        35 to 60     25 to 75
+Metal5       12.43       11.14        16.20        35 to 60     25 to 75
+TopMetal1    5.70        5.67         5.89         25 to 70     -
+TopMetal2    0.00        0.00         0.00         25 to 70     -
+===========  ==========  ===========  ===========  ===========  ===========
+
+Windows are 800 x 800 um, stepped by 400 um, as in the kit's window rules.
+Every metal layer and Activ is below the kit's minimum density over the die,
+so the chip's fill must add Activ and metal on Metal1 to Metal5 and
+TopMetal1 over the macro. TopMetal2 over the macro carries only the chip's
+straps and fill. ``make density`` prints the table from the final GDS.
+
+
+11 Halo and keep-out
+====================
+
+The chip must leave 20 um free of standard cells and other macros around the
+macro on every side. On the west and east edges the sample bus leaves at
+2.1 um pitch on two layers, and this distance lets its 193 wires fan out
+onto the chip's tracks. On the north and south edges it lets the APB, control
+and law-stream wires turn onto their routing layers. Chip wires may cross
+the halo on every layer, and may cross the macro on TopMetal2 only.
+
+
+12 Limitations
+==============
+
+The following are known and not mended in this release.
+
+- The bench does not exercise ``test_mode`` = 1 outside shift, and
+  ``apb_pprot`` is only driven with random values.
+- Mutants 26, 94, 96 and 103 of the sign-off's mutant run survive. A
+  reading of the RTL finds that no port shows them. Mutant 26 makes
+  ``LOAD_CYCLES`` keep the last column load of a frame instead of the
+  longest, and every column load writes 4,096 items on a fixed schedule
+  (TXSEQ Specification, Section 4.4), so all loads of a frame are equal.
+  Mutant 94 takes the reset off a table flag that the idle sequencer clears
+  in its first cycle anyway. Mutant 96 lets the load counter run between
+  loads, but every load restarts it. Mutant 103 loads the compare limit in
+  every cycle but the start of a compare, from a column count that holds
+  still through the compare.
+- The drop figures rest on the assumed TopMetal2 straps of Section 4.1.
+- The block has no metal fill (Section 10), so the kit's density rules are
+  not met by the macro alone.
+
+
+13 Release
+==========
+
+The figures of these notes come from the layout built at commit 1914b50,
+which passed the whole sign-off in run 007 (SIGNOFF PASS, 29 checks), and
+from the views, drop and density runs made on that layout. Later commits
+change the testbench, the scripts and the documents, and leave the layout
+unchanged. The release sign-off, its commit and the tag are given in the
+README and in the run records.
