@@ -367,9 +367,9 @@ The following are known and not mended in this release.
 13 Release
 ==========
 
-The figures of these notes come from the layout built at commit 1914b50,
-which passed the whole sign-off in run 007 (SIGNOFF PASS, 29 checks), and
-from the views, drop and density runs made on that layout. Later commits
-change the testbench, the scripts and the documents, and leave the layout
-unchanged. The release sign-off, its commit and the tag are given in the
-README and in the run records.
+Release 1.0 is commit 9ff8473, tagged ``v1.0``. Its layout is the one built
+at commit 1914b50, which passed the whole sign-off in run 007, and the
+figures of these notes come from that layout and from the views, drop and
+density runs made on it. ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of the release commit rebuilt the same layout and gave SIGNOFF PASS
+under the release bars with nothing open (run 008).

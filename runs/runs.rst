@@ -97,3 +97,13 @@ stage does not produce.
      - 0
      - 782,885
      - ``007_rc_corners.rst``
+   * - 008
+     - 9ff8473
+     - release 1.0, ``make signoff`` with the release bars in a clean clone, SIGNOFF PASS
+     - \+0.851
+     - 0
+     - \+0.101
+     - 0
+     - 0
+     - 782,885
+     - ``008_release.rst``
