@@ -108,6 +108,12 @@ Hadamard     0 to 63  Hadamard delay  popcount(k AND e) mod 2  1
 full-matrix  0 to 63  0               0                        1 if e = k, else 0
 ===========  =======  ==============  =======================  ==================
 
+An element whose bit is 1 in its law's element mask (Section 6.3) has
+enable = 0 in every shot of the law, whatever the mode. Its delay, element,
+polarity and last fields are those that it has without the mask, so a shot
+still sends all 64 words. The shot's maximum is taken over all 64 elements,
+masked ones included, so the elements that fire keep their relative delays.
+
 A focal frame sends its laws in the order of its focal points, columns outer
 and rows inner. A Hadamard frame sends 64 shots for each focal point in the
 same order, and a full-matrix frame sends its 64 shots once.
@@ -192,7 +198,7 @@ it are listed below.
 ================================================  =================  =========
 Case                                              Access             Read data
 ================================================  =================  =========
-Unmapped address (0x040 to 0xFFC)                 read and write     0
+Unmapped address (0x048 to 0xFFC)                 read and write     0
 Write to ``CAP`` or ``LOAD_CYCLES``               write
 Frame start refused (Section 6.2)                 write to ``CTRL``
 Configuration register while ``STATUS.busy`` = 1  write
@@ -229,26 +235,28 @@ types are RO (read only, a write is refused), WO (write only, reads return
 while a frame runs). Reads return the stored bits with unused bits at 0, and
 24-bit fields are not sign-extended.
 
-=======  ===============  =======  ===========  ===========================================
-Address  Name             Access   Reset        Function
-=======  ===============  =======  ===========  ===========================================
-0x000    ``CAP``          RO       0x0110_4002  capability
-0x004    ``CTRL``         WO                    frame start
-0x008    ``STATUS``       RO, W1C  0x0000_0000  frame, law, surface and error status
-0x00C    ``LOAD_CYCLES``  RO       0x0000_0000  longest column load of the last focal frame
-0x010    ``MODE``         cfg      0x0000_0000  frame mode
-0x014    ``ELEM_X0``      cfg      0x0000_0000  x of element 0
-0x018    ``ELEM_Z0``      cfg      0x0000_0000  z of element 0
-0x01C    ``ELEM_DX``      cfg      0x0000_0000  x step from element to element
-0x020    ``ELEM_DZ``      cfg      0x0000_0000  z step from element to element
-0x024    ``FOC_X0``       cfg      0x0000_0000  x of focal column 0
-0x028    ``FOC_Z0``       cfg      0x0000_0000  z of focal row 0
-0x02C    ``FOC_DX``       cfg      0x0000_0000  x step from column to column
-0x030    ``FOC_DZ``       cfg      0x0000_0000  z step from row to row
-0x034    ``FOC_N``        cfg      0x0000_0000  focal grid size
-0x038    ``SLOWNESS``     cfg      0x0000_0000  couplant and part slowness
-0x03C    ``WINDOW``       cfg      0x0000_0000  candidate window
-=======  ===============  =======  ===========  ===========================================
+=======  ================  =======  ===========  ===========================================
+Address  Name              Access   Reset        Function
+=======  ================  =======  ===========  ===========================================
+0x000    ``CAP``           RO       0x0210_4002  capability
+0x004    ``CTRL``          WO                    frame start
+0x008    ``STATUS``        RO, W1C  0x0000_0000  frame, law, surface and error status
+0x00C    ``LOAD_CYCLES``   RO       0x0000_0000  longest column load of the last focal frame
+0x010    ``MODE``          cfg      0x0000_0000  frame mode
+0x014    ``ELEM_X0``       cfg      0x0000_0000  x of element 0
+0x018    ``ELEM_Z0``       cfg      0x0000_0000  z of element 0
+0x01C    ``ELEM_DX``       cfg      0x0000_0000  x step from element to element
+0x020    ``ELEM_DZ``       cfg      0x0000_0000  z step from element to element
+0x024    ``FOC_X0``        cfg      0x0000_0000  x of focal column 0
+0x028    ``FOC_Z0``        cfg      0x0000_0000  z of focal row 0
+0x02C    ``FOC_DX``        cfg      0x0000_0000  x step from column to column
+0x030    ``FOC_DZ``        cfg      0x0000_0000  z step from row to row
+0x034    ``FOC_N``         cfg      0x0000_0000  focal grid size
+0x038    ``SLOWNESS``      cfg      0x0000_0000  couplant and part slowness
+0x03C    ``WINDOW``        cfg      0x0000_0000  candidate window
+0x040    ``ELEM_MASK_LO``  cfg      0x0000_0000  element mask, elements 0 to 31
+0x044    ``ELEM_MASK_HI``  cfg      0x0000_0000  element mask, elements 32 to 63
+=======  ================  =======  ===========  ===========================================
 
 6.2 Fields
 ----------
@@ -262,7 +270,7 @@ Register                   Bits     Field          Function
 ``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 2 (the parameter accepts 1 to 3)
                            [15:8]   elements       64
                            [23:16]  lanes          16
-                           [31:24]  version        0x01
+                           [31:24]  version        0x02
 ``CTRL``                   [0]      start          1 with ``apb_pstrb[0]`` requests a frame start
 ``STATUS``                 [0]      busy           a frame runs
                            [1]      law_ready      the ``law_ready`` port
@@ -281,6 +289,8 @@ Register                   Bits     Field          Function
                            [31:16]  part           unsigned, 6 fraction bits, ns/mm
 ``WINDOW``                 [15:0]   ``WIN_BASE``   two's complement, surface points
                            [31:16]  ``WIN_STEP``   two's complement, 8 fraction bits, points per column
+``ELEM_MASK_LO``           [31:0]   mask           bit i = 1 masks element i
+``ELEM_MASK_HI``           [31:0]   mask           bit i = 1 masks element 32 + i
 =========================  =======  =============  ======================================================
 
 A write to ``CTRL`` with ``apb_pwdata[0]`` = 1 and ``apb_pstrb[0]`` = 1
@@ -302,6 +312,25 @@ starts. Hadamard and full-matrix frames load no table and leave it unchanged.
 A write to ``MODE`` with ``apb_pstrb[0]`` = 1 and ``apb_pwdata[1:0]`` = 3 is
 refused. A configuration write takes effect at the next frame start, since no
 configuration write is accepted while a frame runs.
+
+6.3 Element mask
+----------------
+
+``ELEM_MASK_LO`` and ``ELEM_MASK_HI`` stop a dead or shorted element from
+firing (Section 3.1). Both are cfg registers, so a write while
+``STATUS.busy`` = 1 is refused with ``apb_pslverr`` and has no effect, and
+``apb_pstrb`` selects the bytes that are written.
+
+Every shot of a law is sent with the mask that stood when the law's frame
+started. The law buffer copies both registers into a law's bank when the
+bank is opened for the law, and since no mask write is accepted while the
+frame runs, every law of the frame gets the mask of its frame start. A
+Hadamard law keeps one mask over all its 64 shots. Laws can still wait in the
+law buffer, and a shot can still be sent, after ``STATUS.busy`` falls. A mask
+written then applies to the next frame only.
+
+With both registers at 0 the law stream is bit-exact with that of release
+1.0.
 
 
 7 Concurrent requests
@@ -335,6 +364,12 @@ Law writer and drain on the law buffer              the writer has priority. The
 ``MODE`` change while a law is buffered             the law is sent in the mode recorded in its bank.
 Start while the last frame's laws are buffered      accepted. The new laws follow the buffered ones.
 New surface while laws are buffered                 the buffered laws are unchanged.
+Mask write while laws are buffered or a shot is     accepted when ``STATUS.busy`` is 0. The buffered laws and the
+sent                                                shot keep the mask of their own frame, and the new mask applies
+                                                    from the next frame start.
+Trigger between the writes of ``ELEM_MASK_LO`` and  the shot is sent with its law's mask, which neither write
+``ELEM_MASK_HI``                                    changes. A frame started between the two writes takes the new
+                                                    low and the old high half, so both are written before the start.
 ==================================================  ==================================================================
 
 The APB has one master, so two register accesses never overlap. Each access
@@ -408,3 +443,21 @@ When both resets are asserted, each side behaves as in Sections 8.2 and 8.3.
 While the APB reset holds the flag's synchronizer, the flag reads as set, so
 after both resets end the bridge refuses accesses until the core's release
 has passed through it.
+
+
+9 Changes since release 1.0
+===========================
+
+Release 1.1 adds the element mask and changes nothing else at the ports. The
+differences are listed below.
+
+==================================  ============================================================
+Item                                Release 1.1
+==================================  ============================================================
+``ELEM_MASK_LO``, ``ELEM_MASK_HI``  new cfg registers at 0x040 and 0x044 (Section 6.3)
+Unmapped addresses                  0x048 to 0xFFC, where they were 0x040 to 0xFFC
+``CAP.version``                     0x02, where it was 0x01
+Law word enable                     0 for an element masked in the law's mask (Section 3.1)
+==================================  ============================================================
+
+Every other register, port, access time and timing is that of release 1.0.

@@ -776,3 +776,85 @@ flow, the bench and its cases and the sign-off lists, none of them in the RTL.
 Run 005 then gave SIGNOFF PASS. The APB access time (TXSEQ Interface
 Specification, Section 4) is measured and bounded in bench runs ``+test=apb``
 and ``+test=reset_traffic``.
+
+11 Release 1.1: element mask
+============================
+
+11.1 Function
+-------------
+
+Release 1.1 lets the SoC stop firing a dead or shorted element. Two cfg
+registers, ``ELEM_MASK_LO`` and ``ELEM_MASK_HI``, hold a bit for each
+element, and a masked element is sent with enable = 0 in every mode (TXSEQ
+Interface Specification, Sections 3.1 and 6.3). Delays are formed as in
+release 1.0, over all 64 elements. ``CAP.version`` reads 0x02. With both
+registers at 0 the law stream is bit-exact with release 1.0.
+
+The mask rule is per law, not per shot. A copy taken at each shot would tear
+a Hadamard law across its 64 shots, and a trigger between the two 32-bit
+writes would fire a half-old, half-new mask. Each law bank therefore keeps
+its own copy of the mask beside its mode. The copy is loaded when the bank is
+opened for a law. A bank is opened only while a frame runs, and mask writes
+are refused while a frame runs, so every law of a frame carries the mask that
+stood at the frame's start. The law store keeps no mask bit with each word,
+because a full-matrix law writes no words into it.
+
+11.2 Logic
+----------
+
+The change adds the logic listed below and removes none. Every new register
+is reset to 0 by the core reset and loads through its own clock gates.
+
+=====================  ========================================================================  =====  =====
+Unit                   Added logic                                                               Flops  Gates
+=====================  ========================================================================  =====  =====
+``txseq_regs``         ``ELEM_MASK_LO`` and ``ELEM_MASK_HI``, one clock gate a byte lane,         64     8
+                       opened by an accepted write with that byte's strobe. Decode of the two
+                       addresses, read data, refusal while a frame runs, ``CAP.version``.
+``txseq_law_buffer``   a 64-bit mask copy for each bank, one clock gate a byte, opened when the   128    16
+                       bank is opened. The drain selects the bit of the bank being sent and of
+                       the element being formed, and clears the word's enable with it.
+=====================  ========================================================================  =====  =====
+
+For the addresses 0x040 and 0x044 the release 1.0 read multiplexer already
+returns 0 and the refusal logic already answers 1. The new read data is
+therefore ORed onto the old read data ahead of its register, and the new
+refusal selects between the old one and a mask write while a frame runs. The
+two changed ``CAP.version`` bits are flipped ahead of the same register. All
+of the change sits in front of existing registers or beside them, so that it
+can be made as an ECO without removing a release 1.0 cell.
+
+11.3 ECO on the released layout
+-------------------------------
+
+Release 1.1 is made as a functional ECO on the routed release 1.0 database,
+whose RTL and scripts stay unchanged. The patched RTL, bench and model stand
+as patches in ``eco/`` that the make flow applies to a copy. The added logic
+is synthesized on its own from a netlist-level description of the change
+against release 1.0's nets, and equivalence is then proved between the ECO's
+netlist and the patched RTL.
+
+On the database every release 1.0 instance is fixed and marked not to be
+touched before any repair, so repair can only add buffers and size new
+cells. The steps are place, clock, scan, route, extract, repair, reroute,
+extract and time, then GDS. New cells go into free rows near their
+connections, filler cells making way for them. The new clock gates hang on
+the ``clk`` tree through new leaf buffers, and the new flops are stitched
+into the ``clk`` chains.
+
+11.4 Scan after the ECO
+-----------------------
+
+The 192 new flops are split into eight groups of 24 in placement order, and
+each group is stitched into one ``clk`` chain at the link nearest to it. The
+chains then hold the flops listed below. Every ``clk`` chain grows by the same
+number of flops, so the spread of one flop of release 1.0 is kept, and the
+shift time grows by 2.7%.
+
+=======  =========  ==============
+Chains   Clock      Flops a chain
+=======  =========  ==============
+0 to 4   ``clk``    916
+5 to 7   ``clk``    915
+8        ``pclk``   90
+=======  =========  ==============
