@@ -295,6 +295,25 @@ ci: model-test
 
 FORCE:
 
+# =============================================================================
+# Release 1.1 element mask (ECO)
+# =============================================================================
+
+# The patched RTL, bench and model are a copy of the released files with the
+# patches of eco/ applied in order; release 1.0 itself is never changed.
+ECO_DIR      ?= build/eco
+ECO_SRC       = $(ECO_DIR)/src
+ECO_PATCHES   = $(sort $(wildcard eco/txseq_mask_*.patch))
+ECO_BASE      = $(shell git ls-files rtl tb model tests checks) design.json
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO_BASE) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	tar cf - $(ECO_BASE) | tar xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
 # Feed points of the drop analysis, kept in the repository for sign-off.
 signoff/txseq_power%toml: $(FINAL_DIR)/ir_sources%toml
 	{ echo "# -----------------------------------------------------------------------------"; \
