@@ -71,3 +71,9 @@ EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# =============================================================================
+# Element-mask ECO logic (gatesyn)
+# =============================================================================
+
+run_synth_eco = gatesyn --run-record $(1).run.json tools/synth_eco.tcl > $(1).log 2>&1
