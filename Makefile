@@ -314,6 +314,92 @@ $(ECO_SRC)/applied: $(ECO_BASE) $(ECO_PATCHES)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
+# The patched RTL's synthesis is the reference of the ECO's equivalence check
+# and gives the change's cell count. The ECO logic itself is synthesized from
+# eco/txseq_mask_eco*.sv, which states the change against release 1.0's nets.
+ECO_SYNTH     = $(ECO_DIR)/synth
+ECO_LOGIC_DIR = $(ECO_DIR)/logic
+ECO_FLOW      = $(ECO_DIR)/flow
+ECO_FINAL     = $(ECO_FLOW)/final
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_LOGIC     = rtl/txseq_clock_gate.sv eco/txseq_mask_eco_regs.sv eco/txseq_mask_eco_law.sv eco/txseq_mask_eco.sv
+ECO_ENV       = FLOW_DIR=$(ECO_FLOW) REPORT_DIR=$(ECO_FLOW)/reports
+
+.PHONY: eco-synth eco-logic eco eco-gds
+eco-synth: $(ECO_SYNTH)/txseq.v
+$(ECO_SYNTH)/txseq.v: $(ECO_SRC)/applied tools/synth.tcl $(FUNC_SDC)
+	@mkdir -p $(ECO_SYNTH)
+	rm -rf $(ECO_SYNTH)/stages
+	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)" $(call run_synth,$(ECO_SYNTH)/synth)
+
+eco-logic: $(ECO_LOGIC_DIR)/txseq_mask_eco.tcl
+$(ECO_LOGIC_DIR)/txseq_mask_eco.tcl: $(ECO_LOGIC) tools/synth_eco.tcl flow/eco_netlist.py
+	@mkdir -p $(ECO_LOGIC_DIR)
+	ECO_SYNTH_DIR=$(ECO_LOGIC_DIR) ECO_RTL_FILES="$(ECO_LOGIC)" $(call run_synth_eco,$(ECO_LOGIC_DIR)/synth)
+	$(PYTHON) flow/eco_netlist.py $(ECO_LOGIC_DIR)/txseq_mask_eco.v $@
+
+# Stages on the release 1.0 final database, each saved under $(ECO_FLOW).
+define eco_inputs_rule
+$(ECO_FLOW)/$(1).inputs: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+eco_spef = $(foreach corner,$(CORNERS),$(ECO_FLOW)/parasitics/$(1)_$(corner).spef)
+ECO_SETUP = $(FLOW_SETUP) flow/mask_common.tcl
+
+$(eval $(call eco_inputs_rule,20_mask_place,$(FINAL_DIR)/txseq.odb $(ECO_LOGIC_DIR)/txseq_mask_eco.tcl $(ECO_SETUP) flow/mask_place.tcl))
+$(eval $(call eco_inputs_rule,21_mask_clock,$(ECO_FLOW)/20_mask_place.odb $(ECO_SETUP) flow/mask_clock.tcl))
+$(eval $(call eco_inputs_rule,22_mask_scan,$(ECO_FLOW)/21_mask_clock.odb $(ECO_SETUP) flow/mask_scan.tcl))
+$(eval $(call eco_inputs_rule,23_mask_route,$(ECO_FLOW)/22_mask_scan.odb $(SDC_FILES) $(ECO_SETUP) flow/mask_route.tcl))
+$(eval $(call eco_inputs_rule,23_mask_route_rc,$(ECO_FLOW)/23_mask_route.def flow/extract.tcl Makefile))
+$(eval $(call eco_inputs_rule,24_mask_repair,$(ECO_FLOW)/23_mask_route.odb $(call eco_spef,23_mask_route) $(SDC_FILES) $(ECO_SETUP) flow/mask_repair.tcl))
+$(eval $(call eco_inputs_rule,24_mask_repair_rc,$(ECO_FLOW)/24_mask_repair.def flow/extract.tcl Makefile))
+$(eval $(call eco_inputs_rule,25_finish,$(ECO_FLOW)/24_mask_repair.odb $(call eco_spef,24_mask_repair) $(SDC_FILES) $(FLOW_SETUP) flow/finish.tcl))
+
+$(ECO_FLOW)/20_mask_place.odb: $(ECO_FLOW)/20_mask_place.inputs
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	$(ECO_ENV) ECO_START=$(FINAL_DIR)/txseq.odb ECO_PATCH_TCL=$(ECO_LOGIC_DIR)/txseq_mask_eco.tcl \
+	    $(call run_pnr,flow/mask_place.tcl,$(ECO_FLOW)/logs/20_mask_place)
+	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/20_mask_place.log
+
+$(ECO_FLOW)/21_mask_clock.odb: $(ECO_FLOW)/21_mask_clock.inputs
+	$(ECO_ENV) $(call run_pnr,flow/mask_clock.tcl,$(ECO_FLOW)/logs/21_mask_clock)
+	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/21_mask_clock.log
+
+$(ECO_FLOW)/22_mask_scan.odb: $(ECO_FLOW)/22_mask_scan.inputs
+	$(ECO_ENV) $(call run_pnr,flow/mask_scan.tcl,$(ECO_FLOW)/logs/22_mask_scan)
+	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/22_mask_scan.log
+
+$(ECO_FLOW)/23_mask_route.odb: $(ECO_FLOW)/23_mask_route.inputs
+	$(ECO_ENV) MASK_ROUTE_FROM=22_mask_scan MASK_ROUTE_STAGE=23_mask_route \
+	    $(call run_pnr,flow/mask_route.tcl,$(ECO_FLOW)/logs/23_mask_route)
+	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/23_mask_route.log
+
+$(ECO_FLOW)/24_mask_repair.odb: $(ECO_FLOW)/24_mask_repair.inputs
+	$(ECO_ENV) $(call run_pnr,flow/mask_repair.tcl,$(ECO_FLOW)/logs/24_mask_repair)
+	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/24_mask_repair.log
+
+$(ECO_FLOW)/%.def: $(ECO_FLOW)/%.odb ;
+
+$(call eco_spef,%): $(ECO_FLOW)/%_rc.inputs
+	@mkdir -p $(ECO_FLOW)/parasitics
+	env EXTRACT_DEF=$(ECO_FLOW)/$*.def EXTRACT_OUT=$(ECO_FLOW)/parasitics/$* \
+	    openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(ECO_FLOW)/logs/extract_$*.log 2>&1
+	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/extract_$*.log
+
+eco: $(ECO_FINAL)/txseq.def
+$(ECO_FINAL)/txseq.def: $(ECO_FLOW)/25_finish.inputs
+	$(ECO_ENV) ROUTED_STAGE=24_mask_repair $(call run_pnr,flow/finish.tcl,$(ECO_FLOW)/logs/25_finish)
+	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/25_finish.log
+$(addprefix $(ECO_FINAL)/,txseq.odb txseq.v txseq_physical.v txseq.lef txseq_func.sdc txseq_shift.sdc \
+    $(foreach corner,$(CORNERS),txseq_$(corner).spef)): $(ECO_FINAL)/txseq.def ;
+
+eco-gds: $(ECO_FINAL)/txseq.gds
+$(ECO_FINAL)/txseq.gds: $(ECO_FINAL)/txseq.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $< $@
+
 # Feed points of the drop analysis, kept in the repository for sign-off.
 signoff/txseq_power%toml: $(FINAL_DIR)/ir_sources%toml
 	{ echo "# -----------------------------------------------------------------------------"; \
