@@ -7,16 +7,22 @@
 #   make -f tools/sim.mk poppy          every run in Poppy, four-state
 #   make -f tools/sim.mk poppy-random   every run from a random start state
 #   make -f tools/sim.mk engines        workload with 1, 2 and 3 engines in Poppy
+#
+# With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
+# in build/eco/src, with the runs that eco/design.json lists.
 
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BENCH_DIR := build/bench
+ECO       ?=
+DESIGN    := $(if $(ECO),eco/design.json,design.json)
+SRC_DIR   := $(if $(ECO),build/eco/src/,)
+BENCH_DIR := $(if $(ECO),build/eco/bench,build/bench)
 SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-TB_FILES  := tb/txseq_tb_sample_bus.sv tb/txseq_tb_law_monitor.sv tb/txseq_tb_apb_monitor.sv tb/txseq_tb.sv
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+TB_FILES  := $(addprefix $(SRC_DIR),tb/txseq_tb_sample_bus.sv tb/txseq_tb_law_monitor.sv tb/txseq_tb_apb_monitor.sv tb/txseq_tb.sv)
 KIT_FILES := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
              $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -24,6 +30,9 @@ KIT_FILES := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              $(CELL_DIR)/sg13g2_udp.v
 
 RUNS      := workload modes focal midframe trigger reset_traffic reset_sweep_core reset_sweep_apb apb
+ifneq ($(ECO),)
+RUNS      := $(shell python3 -c "import json; print(' '.join(p.removeprefix('+test=') for p in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
+endif
 TEST      ?= workload
 SEED      ?= 1
 JOBS      ?= 2
@@ -37,7 +46,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) -DFUNCTIONAL --top-module txseq_
 
 VERILATOR_BIN := $(BENCH_DIR)/verilator/Vtxseq_tb
 
-$(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) design.json
+$(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/verilator $(RTL_FILES) $(TB_FILES) $(KIT_FILES) \
 	  > $(BENCH_DIR)/verilator.build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.build.log; exit 1)
 
@@ -66,7 +75,7 @@ run: $(VERILATOR_BIN)
 
 POPPY_LIST := $(BENCH_DIR)/poppy/files.f
 
-$(POPPY_LIST): $(RTL_FILES) $(TB_FILES) design.json
+$(POPPY_LIST): $(RTL_FILES) $(TB_FILES) $(DESIGN)
 	@mkdir -p $(dir $@)
 	printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(RTL_FILES) $(TB_FILES) $(KIT_FILES) > $@
 
@@ -107,14 +116,15 @@ poppy-random: $(POPPY_LIST)
 
 # Each count runs a copy of the top with its own default, so rtl/ stays
 # untouched. The limits are those of the workload goals.
-ENGINE_RTL := $(filter-out rtl/txseq.sv,$(RTL_FILES))
+ENGINE_TOP := $(SRC_DIR)rtl/txseq.sv
+ENGINE_RTL := $(filter-out $(ENGINE_TOP),$(RTL_FILES))
 
 engines:
 	@failed=0; \
 	for count in 1 2 3; do \
 	  dir=$(BENCH_DIR)/engines/$$count; \
 	  mkdir -p $$dir; \
-	  sed -E "s/(parameter int COUPLANT_ENGINES = )[0-9]+/\1$$count/" rtl/txseq.sv > $$dir/txseq.sv; \
+	  sed -E "s/(parameter int COUPLANT_ENGINES = )[0-9]+/\1$$count/" $(ENGINE_TOP) > $$dir/txseq.sv; \
 	  grep -q "COUPLANT_ENGINES = $$count" $$dir/txseq.sv || { echo "engines: default not replaced"; exit 1; }; \
 	  printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(ENGINE_RTL) $$dir/txseq.sv $(TB_FILES) $(KIT_FILES) > $$dir/files.f; \
 	  start=$$(date +%s.%N); \
