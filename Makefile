@@ -301,6 +301,8 @@ FORCE:
 
 # The patched RTL, bench and model are a copy of the released files with the
 # patches of eco/ applied in order; release 1.0 itself is never changed.
+# The copy's model then adds the masked frame cases beside the released
+# ones, and stops if any released case would come out different.
 ECO_DIR      ?= build/eco
 ECO_SRC       = $(ECO_DIR)/src
 ECO_PATCHES   = $(sort $(wildcard eco/txseq_mask_*.patch))
@@ -312,6 +314,7 @@ $(ECO_SRC)/applied: $(ECO_BASE) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	tar cf - $(ECO_BASE) | tar xf - -C $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --add
 	touch $@
 
 # The patched RTL's synthesis is the reference of the ECO's equivalence check
