@@ -68,7 +68,10 @@
       "+test=reset_traffic",
       "+test=reset_sweep_core",
       "+test=reset_sweep_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=mask_frames",
+      "+test=mask_buffer",
+      "+test=mask_registers"
     ]
   },
   "spec": "doc/spec.rst",
