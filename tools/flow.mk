@@ -36,12 +36,13 @@ run_pnr       = laypnr -exit -no_splash -threads $(THREADS) -log $(2).log $(1) >
 # Reference of the RTL with scan_out removed, a netlist copy without it, and
 # a job with both clocks and scan_en held at 0. eqcheck refuses paths through
 # a link and inputs in its working folder, so it runs in the real folder with
-# its inputs one level below.
+# its inputs one level below. The fourth argument names the RTL when it is not
+# the release's.
 define run_equiv
 	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
 	gatesyn ref --top txseq $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	    --remove-port scan_out -G COUPLANT_ENGINES=$(COUPLANT_ENGINES) \
-	    --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	    --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(or $(4),$(RTL_FILES)) > $(1)/ref.log 2>&1
 	$(PYTHON) flow/strip_port.py scan_out $(2) $(1)/net/net.v
 	printf '%s\n' \
 	    "input_paths:" \
