@@ -328,7 +328,7 @@ ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 ECO_LOGIC     = rtl/txseq_clock_gate.sv eco/txseq_mask_eco_regs.sv eco/txseq_mask_eco_law.sv eco/txseq_mask_eco.sv
 ECO_ENV       = FLOW_DIR=$(ECO_FLOW) REPORT_DIR=$(ECO_FLOW)/reports
 
-.PHONY: eco-synth eco-logic eco eco-gds
+.PHONY: eco-synth eco-logic eco eco-gds eco-equiv
 eco-synth: $(ECO_SYNTH)/txseq.v
 $(ECO_SYNTH)/txseq.v: $(ECO_SRC)/applied tools/synth.tcl $(FUNC_SDC)
 	@mkdir -p $(ECO_SYNTH)
@@ -398,6 +398,11 @@ $(ECO_FINAL)/txseq.def: $(ECO_FLOW)/25_finish.inputs
 	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/25_finish.log
 $(addprefix $(ECO_FINAL)/,txseq.odb txseq.v txseq_physical.v txseq.lef txseq_func.sdc txseq_shift.sdc \
     $(foreach corner,$(CORNERS),txseq_$(corner).spef)): $(ECO_FINAL)/txseq.def ;
+
+# The ECO's routed netlist against the patched RTL; the release cells keep
+# the names of release 1.0's synthesis, whose stages give the hints.
+eco-equiv: $(ECO_FINAL)/txseq.def
+	$(call run_equiv,$(ECO_DIR)/equiv,$(ECO_FINAL)/txseq.v,$(realpath $(SYNTH_DIR))/stages,$(ECO_RTL_FILES))
 
 eco-gds: $(ECO_FINAL)/txseq.gds
 $(ECO_FINAL)/txseq.gds: $(ECO_FINAL)/txseq.def flow/gds.py

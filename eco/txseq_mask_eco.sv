@@ -4,7 +4,9 @@
 
 // Each port stands for a release 1.0 net that the ECO taps or feeds. The
 // instance names equal those of the patched RTL, so the new registers and
-// clock gates get the names that its synthesis gives them.
+// clock gates get the names that its synthesis gives them. The release
+// netlist carries the law word's enable inverted into the queue and port
+// registers, so the ECO takes and gives it in that polarity.
 module txseq_mask_eco (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,8 +29,8 @@ module txseq_mask_eco (
   input  logic        fill_bank,
   input  logic        drain_bank,
   input  logic [5:0]  returned_element,
-  input  logic        enable,
-  output logic        enable_next
+  input  logic        enable_n,
+  output logic        enable_n_next
 );
 
   logic [63:0] elem_mask;
@@ -59,8 +61,8 @@ module txseq_mask_eco (
     .fill_bank        (fill_bank),
     .drain_bank       (drain_bank),
     .returned_element (returned_element),
-    .enable           (enable),
-    .enable_next      (enable_next)
+    .enable_n         (enable_n),
+    .enable_n_next    (enable_n_next)
   );
 
 endmodule

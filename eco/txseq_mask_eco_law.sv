@@ -11,8 +11,8 @@ module txseq_mask_eco_law (
   input  logic        fill_bank,
   input  logic        drain_bank,
   input  logic [5:0]  returned_element,
-  input  logic        enable,
-  output logic        enable_next
+  input  logic        enable_n,
+  output logic        enable_n_next
 );
 
   // Bank copies
@@ -41,7 +41,7 @@ module txseq_mask_eco_law (
   // Enable clear
   logic masked;
 
-  assign masked      = bank_mask[drain_bank][returned_element];
-  assign enable_next = enable && !masked;
+  assign masked        = bank_mask[drain_bank][returned_element];
+  assign enable_n_next = enable_n || masked;
 
 endmodule

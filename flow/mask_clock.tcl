@@ -105,6 +105,37 @@ foreach group $groups {
     incr index
 }
 
+# A clock gate's own output is too weak for its eight flops, whose clock
+# slew would reach 320 ps, so each gate drives them through a buffer, as the
+# release tree has below its gates.
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+            lassign [centre [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    set name eco_mask_gclkbuf_$index
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+    set net [odb::dbNet_create $block eco_mask_gclknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+
 foreach gate $gates {
     foreach pin {CLK GCLK} {
         set net [[$gate findITerm $pin] getNet]

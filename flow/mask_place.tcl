@@ -81,7 +81,8 @@ proc fanin {net depth result} {
 
 # The word's enable is the one net that is nearest to the data input of all
 # four registers that take bit 23 of a law word: three queue entries and the
-# port register.
+# port register. The release netlist has it inverted there, as the output of
+# an inverter, which the equivalence check of the ECO confirms.
 proc enable_net {} {
     global block
     set common {}
@@ -119,6 +120,9 @@ proc enable_net {} {
     if {[llength [$net getITerms]] != 5} {
         error "mask_place: enable net [$net getName] has [llength [$net getITerms]] pins, not 5"
     }
+    if {![string match sg13g2_inv_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+        error "mask_place: enable net [$net getName] is not driven by an inverter"
+    }
     return $net
 }
 
@@ -149,7 +153,7 @@ for {set i 0} {$i < 6} {incr i} {
 dict set taps refused [pin_net {u_regs.apb_err$_*} D]
 dict set feeds refused_next [list [release_inst {u_regs.apb_err$_*}] D]
 set enable [enable_net]
-dict set taps enable $enable
+dict set taps enable_n $enable
 set enable_loads {}
 foreach iterm [$enable getITerms] {
     if {[$iterm isInputSignal]} {
@@ -184,6 +188,9 @@ foreach cell $eco_cells {
     if {[dict exists $scan_twin $master]} {
         set master [dict get $scan_twin $master]
     }
+    # Brackets of a flattened name are escaped, as in the release netlist,
+    # so that they are never read as a bus index.
+    set name [string map {[ \\[ ] \\]} $name]
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     if {$inst eq "NULL"} {
         error "mask_place: cannot create $name"
@@ -230,7 +237,7 @@ foreach port $eco_ports {
         lassign [lindex $pins 0] inst pin
         set net [net_named eco_mask_out_$key]
         [$inst findITerm $pin] connect $net
-        if {$name eq "enable_next"} {
+        if {$name eq "enable_n_next"} {
             set loads $enable_loads
         } elseif {[dict exists $feeds $name]} {
             set loads [list [dict get $feeds $name]]
@@ -254,7 +261,7 @@ foreach port $eco_ports {
         dict for {group anchor} $anchors {
             set source [pin_net $anchor $pin]
             set net [net_named eco_mask_${name}_$group]
-            add_buffer eco_mask_${name}_$group sg13g2_buf_2 $source $net
+            add_buffer eco_mask_${name}_${group}_buf sg13g2_buf_2 $source $net
             foreach item $pins {
                 lassign $item inst inst_pin
                 if {[group_of $inst] eq $group} {
@@ -269,7 +276,7 @@ foreach port $eco_ports {
         set net $source
     } else {
         set net [net_named eco_mask_in_$key]
-        add_buffer eco_mask_in_$key sg13g2_buf_2 $source $net
+        add_buffer eco_mask_in_${key}_buf sg13g2_buf_2 $source $net
         incr buffered
     }
     foreach item $pins {

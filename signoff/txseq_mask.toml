@@ -17,6 +17,38 @@ def   = "$eco/flow/final/txseq.def"
 gds   = "$eco/flow/final/txseq.gds"
 
 # =============================================================================
+# Frozen release 1.0 layout
+# =============================================================================
+
+# Ports, pins and outline stay those of release 1.0, and no release cell is
+# moved, resized or removed. Fill is not counted as a cell.
+[frozen]
+start  = "build/flow/final/txseq.def"
+keep   = ["ports", "placement", "pins", "pin_order", "outline"]
+
+# The patched RTL synthesizes to 447 cells more than release 1.0's RTL. The
+# release layout holds 1.24 times its synthesized cells once the clock tree,
+# repair, ties and scan are in, so the ECO may add 1.3 times the change.
+[[goal]]
+figure = "cells_added"
+max    = 581
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# =============================================================================
 # Memories
 # =============================================================================
 
