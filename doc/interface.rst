@@ -111,8 +111,9 @@ full-matrix  0 to 63  0               0                        1 if e = k, else 
 An element whose bit is 1 in its law's element mask (Section 6.3) has
 enable = 0 in every shot of the law, whatever the mode. Its delay, element,
 polarity and last fields are those that it has without the mask, so a shot
-still sends all 64 words. The shot's maximum is taken over all 64 elements,
-masked ones included, so the elements that fire keep their relative delays.
+still sends all 64 words. The law's maximum (focal) and minimum (Hadamard)
+are taken over all 64 elements, masked ones included, so the elements that
+fire keep their relative delays.
 
 A focal frame sends its laws in the order of its focal points, columns outer
 and rows inner. A Hadamard frame sends 64 shots for each focal point in the
@@ -329,8 +330,13 @@ Hadamard law keeps one mask over all its 64 shots. Laws can still wait in the
 law buffer, and a shot can still be sent, after ``STATUS.busy`` falls. A mask
 written then applies to the next frame only.
 
-With both registers at 0 the law stream is bit-exact with that of release
-1.0.
+A law whose frame started with both registers at 0 is sent bit-exactly as in
+release 1.0. A law still buffered from an earlier frame keeps its own mask,
+even after both registers have been written with 0.
+
+A core reset clears both registers, like every other register, so the mask
+must be written again after a core reset and before the next frame start.
+Until then every element fires.
 
 
 7 Concurrent requests
@@ -460,4 +466,5 @@ Unmapped addresses                  0x048 to 0xFFC, where they were 0x040 to 0xF
 Law word enable                     0 for an element masked in the law's mask (Section 3.1)
 ==================================  ============================================================
 
-Every other register, port, access time and timing is that of release 1.0.
+Every other register, port and access time is that of release 1.0. The port
+timing of the release 1.1 layout is given in the TXSEQ Integration Notes.

@@ -92,8 +92,9 @@ the sum of the couplant-leg time from element e to candidate s (couplant
 slowness) and the part-leg time from candidate s to the focal point (part
 slowness). The element time is the least of the 64 sums, and the lowest
 candidate wins a tie. The delay of element e is the largest element time of
-the law less its own element time. Every element is enabled with polarity 0,
-and the law is fired as one shot.
+the law less its own element time. Every element that the law's element mask
+leaves on (Section 11) is enabled, with polarity 0, and the law is fired as
+one shot.
 
 A stored surface holds at least one point, and candidate 0 always lies inside
 it. A law therefore never consists of masked sums alone.
@@ -106,13 +107,16 @@ couplant-leg time from element e to the source, and the delay is the element
 time less the least element time of the law. The surface is not used. The law
 is fired as 64 shots k = 0 to 63. In shot k, element e has polarity
 popcount(k AND e) mod 2 (1 inverts), which is row k of the 64 by 64
-Sylvester Hadamard matrix. All elements are enabled.
+Sylvester Hadamard matrix. Every element that the law's element mask leaves
+on is enabled.
 
 2.3 Full-matrix mode
 --------------------
 
 A full-matrix frame is one law of 64 shots. Shot k enables element k alone,
-with zero delay and polarity 0. The surface and the geometry are not used.
+with zero delay and polarity 0, unless element k is masked, in which case the
+shot is sent with every element disabled. The surface and the geometry are
+not used.
 
 2.4 Laws and shots
 ------------------
@@ -381,8 +385,9 @@ the chains are stitched in the layout. In the layout each ``scan_out`` is the
 AND of the chain's last flop and ``scan_en``, and it reads 0 in function
 mode as in the RTL.
 
-The chains of the routed netlist are listed below. They hold the 7,223 flops
-of the design.
+The chains of the release 1.0 routed netlist are listed below. They hold the
+7,223 flops of the design. Release 1.1 adds 192 flops, and its chains are
+given in Section 11.4.
 
 =======  =========  ==============
 Chains   Clock      Flops a chain
@@ -787,8 +792,9 @@ Release 1.1 lets the SoC stop firing a dead or shorted element. Two cfg
 registers, ``ELEM_MASK_LO`` and ``ELEM_MASK_HI``, hold a bit for each
 element, and a masked element is sent with enable = 0 in every mode (TXSEQ
 Interface Specification, Sections 3.1 and 6.3). Delays are formed as in
-release 1.0, over all 64 elements. ``CAP.version`` reads 0x02. With both
-registers at 0 the law stream is bit-exact with release 1.0.
+release 1.0, with the law's maximum and minimum taken over all 64 elements.
+``CAP.version`` reads 0x02. A law whose frame started with both registers at
+0 is sent bit-exactly as in release 1.0.
 
 The mask rule is per law, not per shot. A copy taken at each shot would tear
 a Hadamard law across its 64 shots, and a trigger between the two 32-bit
@@ -803,18 +809,20 @@ because a full-matrix law writes no words into it.
 ----------
 
 The change adds the logic listed below and removes none. Every new register
-is reset to 0 by the core reset and loads through its own clock gates.
+is reset to 0 by the core reset and loads through its own clock gates. The
+ECO logic synthesizes to 450 cells, of which 192 are flops, 24 are clock
+gates and 234 are combinational.
 
-=====================  ========================================================================  =====  =====
-Unit                   Added logic                                                               Flops  Gates
-=====================  ========================================================================  =====  =====
+=====================  ========================================================================  =====  ===========
+Unit                   Added logic                                                               Flops  Clock gates
+=====================  ========================================================================  =====  ===========
 ``txseq_regs``         ``ELEM_MASK_LO`` and ``ELEM_MASK_HI``, one clock gate a byte lane,         64     8
                        opened by an accepted write with that byte's strobe. Decode of the two
                        addresses, read data, refusal while a frame runs, ``CAP.version``.
 ``txseq_law_buffer``   a 64-bit mask copy for each bank, one clock gate a byte, opened when the   128    16
                        bank is opened. The drain selects the bit of the bank being sent and of
                        the element being formed, and clears the word's enable with it.
-=====================  ========================================================================  =====  =====
+=====================  ========================================================================  =====  ===========
 
 For the addresses 0x040 and 0x044 the release 1.0 read multiplexer already
 returns 0 and the refusal logic already answers 1. The new read data is
@@ -845,11 +853,23 @@ into the ``clk`` chains.
 11.4 Scan after the ECO
 -----------------------
 
-The 192 new flops are split into eight groups of 24 in placement order, and
-each group is stitched into one ``clk`` chain at the link nearest to it. The
-chains then hold the flops listed below. Every ``clk`` chain grows by the same
-number of flops, so the spread of one flop of release 1.0 is kept, and the
-shift time grows by 2.7%.
+The tester's shift time follows the longest chain, so the new flops are
+spread evenly over the eight ``clk`` chains and the spread of one flop of
+release 1.0 is kept. The 192 new flops are sorted from west to east and cut
+into eight groups of 24, and group j goes into chain j, whose release flops
+lie in the j-th slice of the die from the west. Each group enters its chain
+between the two neighbouring flops for which the detour to the group's
+centre is least, and inside the group the next flop is the nearest one. Shift
+time grows by 24 cycles in 892, or 2.7%. Taking each group into the nearest
+chain instead would put all of them into chains 2 to 5 and lengthen one chain
+to about 1,020 flops, 14% more shift time.
+
+The new flops sit in two places, beside the register file and beside the law
+buffer's drain, both in the middle third of the die. The outer chains
+therefore reach them through long scan links, new nets that are routed,
+buffered and repaired like the others and are timed in shift mode. The
+detour of each chain, in the ECO run of Section 11.5, ranges from 0 um
+(chain 3) to 1,040 um (chain 0). The chains after the ECO are listed below.
 
 =======  =========  ==============
 Chains   Clock      Flops a chain
