@@ -145,10 +145,41 @@
  
      read_status();
      if (status[STATUS_TRIGGER_ERROR]) begin
-@@ -1256,6 +1263,20 @@
+@@ -1248,6 +1255,10 @@
+     if (column_cycles * engines < 4096) begin
+       fail($sformatf("LOAD_CYCLES %0d is below 4096 / %0d engines", column_cycles, engines));
+     end
++    if (column_cycles != derived_load_cycles(engines)) begin
++      fail($sformatf("LOAD_CYCLES %0d at %0d engines, derived %0d", column_cycles, engines,
++                     derived_load_cycles(engines)));
++    end
+ 
+     $display("FIGURE law_cycles %0d", longest);
+     $display("FIGURE column_cycles %0d", column_cycles);
+@@ -1256,6 +1267,40 @@
      $display("FIGURE workload_end_ns %0d", longint'(law_end_time));
    endtask
  
++  // A column load is the issue cycles of its phases, then the engine latency
++  // and the table's write register (17 cycles). The phase schedule does not
++  // depend on the data or on when the frame starts, so each focal frame
++  // reads the same figure.
++  function automatic longint derived_load_cycles(input int engines);
++    case (engines)
++      1:       return 4113;
++      2:       return 2065;
++      default: return 1385;
++    endcase
++  endfunction
++
++  task automatic check_load_cycles();
++    logic [31:0] data;
++    int          engines;
++    apb_read(ADDR_CAP, data);
++    engines = int'(data[3:0]);
++    apb_check(ADDR_LOAD_CYCLES, 32'(derived_load_cycles(engines)));
++  endtask
++
 +  // Longest interval between two law completions within a column, after
 +  // the column's first law
 +  task automatic law_period(output longint longest);
@@ -166,7 +197,15 @@
    // LOAD_CYCLES is read through a focal frame until its last law word. It
    // holds the longest load so far, so it never falls, and it is set once the
    // first law is out, since every column is loaded before its first compare.
-@@ -1514,7 +1535,7 @@
+@@ -1354,6 +1399,7 @@
+     // Each edge case on a fresh core
+     foreach (focal_cases[i]) begin
+       run_case(focal_cases[i]);
++      check_load_cycles();
+     end
+ 
+     // 257th point
+@@ -1514,7 +1560,7 @@
        end
        begin
          repeat (500) @(posedge clk);
@@ -175,7 +214,7 @@
            apb_write(12'(4 * i), ~register_value[i], 1'b1);
          end
          apb_write(ADDR_MODE, 32'd2, 1'b1);
-@@ -1812,25 +1833,26 @@
+@@ -1812,25 +1858,26 @@
  
    // The access is placed delay pclk cycles after the reset ends. Only the
    // core-in-reset flag may refuse it, and a refused write must leave no trace.
@@ -211,7 +250,7 @@
    endtask
  
    // Once the core-in-reset flag has set, an access completes at once, so
-@@ -1844,7 +1866,7 @@
+@@ -1844,7 +1891,7 @@
      expect_no_laws();
      clear_register_reference();
      repeat (4) @(posedge pclk);
@@ -220,7 +259,15 @@
      timing_situation = ACCESS_IN_CORE_RESET;
      foreach (addresses[k]) begin
        for (int write = 0; write < 2; write++) begin
-@@ -2078,14 +2100,15 @@
+@@ -2061,6 +2108,7 @@
+       apb_check(address, register_value[address[5:2]]);
+     end
+     check_config_registers();
++    strobe_sweep();
+ 
+     // Low address bits ignored
+     write_config(ADDR_FOC_X0 | 12'h003, 32'h00AB_CDEF);
+@@ -2078,14 +2126,15 @@
      apb_access(1'b1, ADDR_LOAD_CYCLES, 32'hFFFF_FFFF, 4'hF);
      apb_check(ADDR_LOAD_CYCLES, 32'd0);
  
@@ -241,7 +288,42 @@
      end
      foreach (unmapped[k]) begin
        apb_access(1'b0, unmapped[k], '0, 4'h0);
-@@ -2210,6 +2233,328 @@
+@@ -2165,6 +2214,34 @@
+     return 1'b1;
+   endfunction
+ 
++  // All sixteen strobe patterns into each configuration word, first over
++  // zeros and then over ones, so that a kept byte is read back at both values.
++  task automatic strobe_sweep();
++    logic [11:0] address;
++    logic [31:0] value;
++    for (int i = 5; i < REGISTER_WORDS; i++) begin
++      address = 12'(4 * i);
++      for (int ones = 0; ones < 2; ones++) begin
++        for (int strobe = 0; strobe < 16; strobe++) begin
++          value = ones == 1 ? 32'hFFFF_FFFF : 32'h0000_0000;
++          write_config(address, value);
++          apb_access(1'b1, address, ~value, 4'(strobe));
++          if (apb_error) begin
++            fail($sformatf("strobed write %h to %h refused", strobe, address));
++          end
++          for (int b = 0; b < 4; b++) begin
++            if (strobe[b]) begin
++              register_value[i][8 * b +: 8] = ~value[8 * b +: 8];
++            end
++          end
++          register_value[i] &= register_mask(address);
++          apb_check(address, register_value[i]);
++        end
++      end
++    end
++    check_config_registers();
++  endtask
++
+   // A read or write whose setup phase follows the previous completion after
+   // gap idle pclk cycles. Configuration writes would be refused in a frame,
+   // so a neutral STATUS write stands in for them there.
+@@ -2210,6 +2287,328 @@
    endtask
  
    // ==========================================================================
@@ -570,7 +652,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -2273,6 +2618,9 @@
+@@ -2273,6 +2672,9 @@
        "reset_sweep_core": test_reset_sweep(1'b1);
        "reset_sweep_apb":  test_reset_sweep(1'b0);
        "apb":              test_apb();
