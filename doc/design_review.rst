@@ -78,7 +78,61 @@ S4    With three engines the 64 candidates need 22 slots of             serious 
 ====  ================================================================  ========  =======================================================  =================================
 
 
-2 Coverage status
+2 Release 1.1: element mask
+===========================
+
+The change request for the element mask was worked through against the
+released design before its specification was written (items E1 to E3). The
+specification of the change was then read against the rest of the
+specification and the release 1.0 RTL (items M1 to M6). The findings are
+listed below.
+
+====  ================================================================  ========  =======================================================  ========================================
+Item  Failing case                                                      Severity  Fix or reason for none                                   Covered by
+====  ================================================================  ========  =======================================================  ========================================
+E1    A Hadamard frame of four virtual sources ends with laws 2 and 3   major     The rule is per law. Each bank copies both mask          bench runs ``+test=mask_buffer`` and
+      still buffered (128 shots), and a mask write to element 5 is                registers when it is opened, mask writes are refused     ``+test=mask_registers`` (1.1 bench)
+      accepted. With a mask copied at each shot it applies from shot              while a frame runs, and a write after busy falls
+      32 of law 2, so decoding law 2 gives element 5 half its                     applies to the next frame only.
+      amplitude and leaks half into element 37. Moving the mask from
+      element 31 to 32 takes two writes about 17 cycles apart, and a
+      trigger between them fires element 32 with the new low and old
+      high half.
+E2    The release ECO stage resizes cells and legalizes them unlocked   major     Every release cell is locked and not to be touched       ECO sign-off: frozen placement and goals
+      (29 resized in run 007). The mask select adds loads on low                  before any repair. The change is stated against release  on cells added, moved, removed and
+      element-index bits, so repair upsizes and moves release cells.              nets and only adds cells. Steps run as place, clock,     resized
+      Cones taken whole from a fresh synthesis replace release cells,             scan, route, extract, repair, reroute, extract, time.
+      and repair after the final extraction leaves its buffers
+      unrouted.
+E3    Release chains hold 892 and 891 flops. New flops stitched by      minor     Each clk chain takes 24 new flops (916 and 915), as      scan-shift check on the ECO netlist in
+      position would lengthen one or two middle chains by 60 or more,             stated in the specification with the reason. make        make signoff
+      about 7% more shift time. The own checks read only the release              signoff runs the own checks and the engine-count runs
+      layout.                                                                     on both layouts.
+M1    The new flops lie beside the register file and the law drain, in  major     The specification states the group-to-chain rule, the    the ECO's scan stage stops on a spread
+      chains 2 to 5 only. Taken into the nearest chains, one chain                long scan links (detours up to 1,040 um) and the         above one flop, and the scan-shift check
+      grows to about 1,020 flops (14% more shift time). Taken evenly,             lengths, and keeps the balance for shift time.           on the ECO netlist
+      four groups need scan links of 205 to 836 um that the plan did
+      not mention.
+M2    The mask is set to element 0 for a two-law Hadamard frame, then   minor     The rule now reads that a law whose frame started with   bench run ``+test=mask_buffer``
+      written to 0 after busy falls. Both registers read 0, yet all               both registers at 0 is sent as in release 1.0.
+      128 shots still disable element 0, against the sentence that a
+      zero mask gives the 1.0 stream.
+M3    The text took only the shot's maximum over all elements. A        minor     The law's maximum and minimum are both taken over all    bench run ``+test=mask_frames`` (all 64
+      Hadamard delay uses the law's minimum, and a model could take it            64 elements, masked ones included.                       masked in Hadamard mode, bit-exact)
+      over the fired elements alone and shift every delay.
+M4    Specification sections 2.1 to 2.3 still said every element is     minor     Sections 2.1 to 2.3 name the mask. Release 1.0 figures   documents, ECO run record
+      enabled, and the flop, gate and chain figures were those of                 are marked as such, and the release 1.1 figures come
+      release 1.0.                                                                from the ECO layout.
+M5    The SoC masks a shorted element, then a core reset alone clears   minor     The interface specification states that a core reset     bench run ``+test=mask_registers``
+      the registers. The next accepted frame start fires the element.             clears the mask, which must be written again before the  (reset value and first write after each
+                                                                                  next frame start.                                        reset)
+M6    The release bench checks CAP version 0x01 and 0x040 as unmapped,  minor     A patched bench and model stand in ``eco/`` beside the   the twelve runs of the 1.1 bench in the
+      so it fails on the patched RTL, and nothing checks the new                  RTL patch.                                               ECO sign-off
+      registers.
+====  ================================================================  ========  =======================================================  ========================================
+
+
+3 Coverage status
 =================
 
 Every bench run named above passes on the RTL in the sign-off command's bench
