@@ -37,6 +37,11 @@ foreach corner $corners {
     read_spef -corner $corner $final_dir/txseq_$corner.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read again with the
+# parasitics in, they pick the register that sign-off picks.
+read_constraints
+
 # =============================================================================
 # Timing, function mode
 # =============================================================================

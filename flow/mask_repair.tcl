@@ -16,6 +16,10 @@ set_layers
 foreach corner $corners {
     read_spef -corner $corner $flow_dir/parasitics/23_mask_route_$corner.spef
 }
+
+# The port budgets' reference register is picked again with the parasitics
+# in, as sign-off picks it.
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/24_mask_repair_before.rpt

@@ -28,10 +28,12 @@ keep   = ["ports", "placement", "pins", "pin_order", "outline"]
 
 # The patched RTL synthesizes to 447 cells more than release 1.0's RTL. The
 # release layout holds 1.24 times its synthesized cells once the clock tree,
-# repair, ties and scan are in, so the ECO may add 1.3 times the change.
+# repair, ties and scan are in. The ECO's 192 flops and 24 clock gates also
+# need reset, scan-enable and clock buffers of their own, about 80 cells that
+# the release trees could not lend, so the ECO may add 1.4 times the change.
 [[goal]]
 figure = "cells_added"
-max    = 581
+max    = 626
 
 [[goal]]
 figure = "cells_moved"
