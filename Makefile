@@ -264,9 +264,12 @@ density: $(FINAL_DIR)/txseq.gds flow/metal_density.py
 
 # Worst setup and hold path of each mode at the slow and fast corner, timed
 # again on a sign-off run's layout and parasitics (PATHS_LAYOUT names its
-# output folder) with the wire delays listed.
-PATHS_LAYOUT ?= build/signoff/txseq
-PATHS_DIR    ?= build/paths
+# output folder) with the wire delays listed; PATHS_THROUGH keeps only paths
+# through the cells it names.
+PATHS_LAYOUT  ?= build/signoff/txseq
+PATHS_DIR     ?= build/paths
+PATHS_THROUGH ?=
+export PATHS_THROUGH
 
 worst-paths:
 	@mkdir -p $(PATHS_DIR)

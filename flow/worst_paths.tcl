@@ -30,8 +30,13 @@ set_propagated_clock [all_clocks]
 # Reports
 # =============================================================================
 
+# With PATHS_THROUGH (cell name patterns) only paths through those cells.
+set through {}
+if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
+    set through [list -through [get_cells $::env(PATHS_THROUGH)]]
+}
 foreach {side name} {max setup min hold} {
-    report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded \
+    report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded {*}$through \
         -fields {input_pins slew cap fanout} -digits 4 > ${out}_$name.rpt
 }
 puts "worst_paths: $mode $corner written"
