@@ -14,15 +14,19 @@ TXSEQ is delivered as a flat hard macro of 1,911.84 x 1,375.92 um in IHP
 SG13G2, with six single-port SRAMs inside. It runs ``clk`` at 140 MHz
 (7.14 ns) and ``pclk`` at 50 MHz, on one 1.2 V supply pair (VDD, VSS). Its
 signals use Metal1 to Metal5, its supply pins are on TopMetal1, and
-TopMetal2 is left to the chip. The figures in these notes come from the
-layout of run 007 and its sign-off, as Section 13 states.
+TopMetal2 is left to the chip. Release 1.1 adds an element mask to release
+1.0 as an ECO on its layout, with the same outline, pins and placement
+(Section 14). Sections 2 to 13 give release 1.0, with figures from the
+layout of run 007 and its sign-off, and Section 14 gives what release 1.1
+changes, with figures from run 009.
 
 
 2 Views
 =======
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views``. None of them is kept in the repository. The files, their
+``make views`` builds the hand-off views of release 1.0 from a clean checkout
+into ``build/views``, and those of release 1.1 into ``build/views_mask``.
+None of them is kept in the repository. The files, their
 corners and their contents are listed below.
 
 ==============================  ====================  =================================================
@@ -373,3 +377,106 @@ figures of these notes come from that layout and from the views, drop and
 density runs made on it. ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 clone of the release commit rebuilt the same layout and gave SIGNOFF PASS
 under the release bars with nothing open (run 008).
+
+
+14 Release 1.1
+==============
+
+14.1 Function
+-------------
+
+Release 1.1 adds the registers ``ELEM_MASK_LO`` (0x040) and ``ELEM_MASK_HI``
+(0x044), which stop a dead or shorted element from firing, and reads
+``CAP.version`` as 0x02 (TXSEQ Interface Specification, Sections 3.1, 6.3 and
+9). Each law keeps the mask that stood when its frame started. A core reset
+clears the mask, so the SoC must write it again after a core reset and
+before the next frame start. Ports, access times and every other register
+are those of release 1.0.
+
+14.2 Layout and views
+---------------------
+
+Release 1.1 is an ECO on the routed release 1.0 database. No release 1.0
+cell was moved, resized or removed, and the outline, pins and pin order are
+those of release 1.0. ``make views`` holds the release 1.1 LEF to the
+release 1.0 LEF, pin by pin (``flow/compare_lef_pins.py``), so a chip
+floorplan made for release 1.0 takes release 1.1 unchanged. The views are
+those of Section 2, in ``build/views_mask``. The cells that the ECO added
+are listed below (TXSEQ Specification, Section 11.5).
+
+=====================================  =====
+Added cells                            Count
+=====================================  =====
+Flops (``sg13g2_sdfrbpq_1``)           192
+Clock gates (``sg13g2_slgcp_1``)       24
+Combinational cells of the change      235
+Clock buffers                          27
+Tap buffers on release nets            5
+Repair and hold buffers                68
+Antenna diodes                         2
+Total                                  553
+=====================================  =====
+
+The macro carries no spare cells. A later fix that needs new logic therefore
+changes the base layers, as this ECO did, and not the metal layers alone.
+
+14.3 Clocks
+-----------
+
+The macro has 135 clock gates on ``clk``, 24 more than release 1.0. The
+insertion delays of the release 1.1 Liberty views are listed below. Those of
+``pclk`` are unchanged.
+
+=========  =================  ===================  ===================
+Clock      Corner             Insertion, min (ns)  Insertion, max (ns)
+=========  =================  ===================  ===================
+``clk``    slow_1p08V_125C    0.729                1.835
+``clk``    typ_1p20V_25C      0.489                1.187
+``clk``    fast_1p32V_m40C    0.343                0.809
+=========  =================  ===================  ===================
+
+In run 009 the mean ``clk`` arrival at the registers was 1.679 ns at the slow
+corner, the register skew 0.324 ns and the port registers lay within
+0.119 ns of the mean (release 1.0: 1.661, 0.167 and 0.073 ns). The new
+flops hang on the release tree through new buffers, placed where the arrival
+at the new flops comes nearest the mean.
+
+14.4 Port timing
+----------------
+
+The worst arc of each interface in the release 1.1 Liberty views is listed
+below, read as in Section 6. The clock-to-output times of the law stream and
+trigger interfaces grew by up to 0.15 ns, because the law buffer's clock net
+took new loads. Every arc stays within its budget.
+
+================  =====  =============  ================  ================  ====================
+Interface         Clock  Budget         Setup (ns)        Hold (ns)         Clock to output (ns)
+                         in / out (ns)  slow / fast       slow / fast       max slow / min fast
+================  =====  =============  ================  ================  ====================
+Sample bus in     clk    3.2 / -        -0.314 / -0.205   1.160 / 0.528     -
+Sample bus out    clk    - / 3.6        -                 -                 3.362 / 1.156
+Surface stream    clk    2.9 / 2.9      1.316 / 0.493     1.127 / 0.528     2.727 / 1.131
+Law stream        clk    3.9 / 3.9      0.450 / 0.099     0.919 / 0.419     2.860 / 1.045
+Trigger           clk    2.5 / 2.5      0.513 / 0.067     1.116 / 0.518     3.539 / 1.336
+APB               pclk   9.0 / 9.0      1.890 / 0.720     -0.073 / -0.013   1.109 / 0.412
+Scan, chains 0-7  clk    1.785 / 1.785  -0.555 / -0.275   1.211 / 0.535     -
+Scan, chain 8     pclk   5.0 / 5.0      0.235 / 0.081     -0.045 / 0.000    -
+================  =====  =============  ================  ================  ====================
+
+14.5 Scan
+---------
+
+The 192 new flops are stitched into the eight ``clk`` chains, 24 into each.
+Chains 0 to 4 hold 916 flops and chains 5 to 7 hold 915, and chain 8 keeps
+its 90 flops on ``pclk``, so the tester's shift of a ``clk`` pattern takes 24
+cycles more than in release 1.0. Scan ports, modes and the rules of Section 8
+are unchanged.
+
+14.6 Power
+----------
+
+At the sustained workload the macro draws 47.1 mW at the typical corner
+(run 009), 0.2 mW more than release 1.0, with 10.5 mW in the clock tree and
+gates and a leakage of 11.0 uW. The static drop is 0.072% on VDD with the
+straps of Section 4.1.
+

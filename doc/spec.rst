@@ -878,3 +878,35 @@ Chains   Clock      Flops a chain
 5 to 7   ``clk``    915
 8        ``pclk``   90
 =======  =========  ==============
+
+11.5 ECO result
+---------------
+
+The ECO was signed off on its own configuration in run 009, which gave
+SIGNOFF PASS with placement, pins, pin order and outline of release 1.0
+kept. The main figures are listed below against the release 1.0 layout
+(run 008).
+
+=======================================  ================  ================
+Figure                                   Release 1.0       Release 1.1
+=======================================  ================  ================
+Cells added, moved, removed, resized     \-                551, 0, 0, 0
+Nets routed again                        \-                1,077
+Placed cells, without fill               41,043            41,596
+Flops                                    7,223             7,415
+Clock gates                              111               135
+Setup slack, slow corner                 +0.851 ns         +0.840 ns
+Hold slack, fast corner                  +0.101 ns         +0.101 ns
+Register clock skew (sign-off)           0.167 ns          0.324 ns
+Port skew                                0.073 ns          0.119 ns
+Power of the workload                    46.9 mW           47.1 mW
+Static drop, 120 um straps               0.071%            0.072%
+=======================================  ================  ================
+
+The 551 added cells are the 451 cells of the ECO logic, 27 clock buffers
+(one leaf buffer for each eight new gates and one below each gate), five
+buffers that tap the release reset, scan-enable and address nets, 62 repair
+buffers on the new reset, scan-enable and scan-link nets and 6 hold buffers.
+Antenna repair also placed two diodes on new nets, which the frozen check
+counts with fill. The goal on added cells is 1.4 times the synthesis delta of 447 cells, or
+626 (Section 11.2).

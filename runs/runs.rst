@@ -107,3 +107,13 @@ stage does not produce.
      - 0
      - 782,885
      - ``008_release.rst``
+   * - 009
+     - 6ec1a5c
+     - release 1.1 element-mask ECO on the 1.0 database, whole sign-off of ``txseq_mask`` with ``--record``, SIGNOFF PASS
+     - \+0.840
+     - 0
+     - \+0.101
+     - 0
+     - 0
+     - 799,158
+     - ``009_mask_eco.rst``
