@@ -243,7 +243,8 @@ equiv: $(FLOW_DIR)/7_place_detail.odb
 SIGNOFF_FLAGS ?=
 
 # Release 1.0 and its ECO, release 1.1, are signed off one after the other,
-# and the project's own checks and the engine-count runs follow on each.
+# and the project's own checks and the engine-count runs follow on each, with
+# the equivalence of the ECO's netlist and the patched RTL last.
 MASK_CONFIG ?= signoff/txseq_mask.toml
 
 signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_FINAL)/txseq.gds views
@@ -253,6 +254,7 @@ signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_
 	$(MAKE) -k own-checks engines || status=1; \
 	$(MAKE) -k own-checks FINAL_DIR=$(ECO_FINAL) CHECK_DIR=build/checks_mask || status=1; \
 	$(MAKE) -f tools/sim.mk engines ECO=1 || status=1; \
+	$(MAKE) eco-equiv || status=1; \
 	exit $$status
 
 early: $(FLOW_DIR)/7_place_detail.odb
