@@ -411,9 +411,12 @@ $(call eco_spef,%): $(ECO_FLOW)/%_rc.inputs
 	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/extract_$*.log
 
 eco: $(ECO_FINAL)/txseq.def
-$(ECO_FINAL)/txseq.def: $(ECO_FLOW)/25_finish.inputs
+# Every release cell must be kept, and only the inputs that the change moves
+# on purpose may take another driver (report in reports/rewired.txt).
+$(ECO_FINAL)/txseq.def: $(ECO_FLOW)/25_finish.inputs flow/eco_rewired.py
 	$(ECO_ENV) ROUTED_STAGE=24_mask_repair $(call run_pnr,flow/finish.tcl,$(ECO_FLOW)/logs/25_finish)
 	$(PYTHON) flow/check_log.py $(ECO_FLOW)/logs/25_finish.log
+	$(PYTHON) flow/eco_rewired.py $(FINAL_DIR)/txseq.v $(ECO_FINAL)/txseq.v --report $(ECO_FLOW)/reports/rewired.txt
 $(addprefix $(ECO_FINAL)/,txseq.odb txseq.v txseq_physical.v txseq.lef txseq_func.sdc txseq_shift.sdc \
     $(foreach corner,$(CORNERS),txseq_$(corner).spef)): $(ECO_FINAL)/txseq.def ;
 

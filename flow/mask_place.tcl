@@ -222,9 +222,45 @@ proc add_buffer {name master input output} {
     return $inst
 }
 
-# A release net with few new loads takes them directly; with more, through a
-# buffer, so that repair can split the new side without touching the
-# release net.
+# A release net takes the new loads directly while it stays within the
+# library's fanout limit of 8, or after one of its own buffers that has room
+# for them, and through one buffer of its own otherwise, so that repair
+# never splits a release net.
+proc fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc tap_net {net {loads 1}} {
+    if {[fanout $net] + $loads <= 8} {
+        return $net
+    }
+    set room ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {[fanout $out] + $loads <= 8} {
+                return $out
+            }
+            if {$room eq "" && [fanout $out] < 8} {
+                set room $out
+            }
+        }
+    }
+    if {[fanout $net] < 8} {
+        return $net
+    }
+    if {$room ne ""} {
+        return $room
+    }
+    error "mask_place: no tap with room on [$net getName]"
+}
 set buffered 0
 foreach port $eco_ports {
     lassign $port name direction
@@ -259,7 +295,7 @@ foreach port $eco_ports {
     if {$name in {rst_n scan_en}} {
         set pin [expr {$name eq "rst_n" ? "RESET_B" : "SCE"}]
         dict for {group anchor} $anchors {
-            set source [pin_net $anchor $pin]
+            set source [tap_net [pin_net $anchor $pin]]
             set net [net_named eco_mask_${name}_$group]
             add_buffer eco_mask_${name}_${group}_buf sg13g2_buf_2 $source $net
             foreach item $pins {
@@ -271,12 +307,12 @@ foreach port $eco_ports {
         }
         continue
     }
-    set source [dict get $taps $name]
-    if {[llength $pins] <= 4} {
+    set source [tap_net [dict get $taps $name] [llength $pins]]
+    if {[fanout $source] + [llength $pins] <= 8} {
         set net $source
     } else {
         set net [net_named eco_mask_in_$key]
-        add_buffer eco_mask_in_${key}_buf sg13g2_buf_2 $source $net
+        add_buffer eco_mask_in_${key}_buf sg13g2_buf_4 $source $net
         incr buffered
     }
     foreach item $pins {
