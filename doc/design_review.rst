@@ -146,7 +146,7 @@ run 004 passed in both modes. The floorplan check in CI holds each strip's
 place and orientation. The error budget script gives 4.05 ns of delay error on
 the workload against the 12.5 ns limit (TXSEQ Specification, Section 9.4).
 
-The release 1.1 items are covered in run 009 (commit 6ec1a5c). The twelve
+The release 1.1 items are covered in run 010 (commit 39f41b5). The twelve
 runs of the release 1.1 bench pass on the patched RTL and on the gate-level
 netlist in the sign-off command, with 99.9% of lines and 98.8% of branches
 covered and every line and branch of the new logic among them. The three
@@ -154,8 +154,10 @@ mutants drawn in the new logic were caught, and three deliberately broken
 copies of the patched RTL (the live mask in place of the bank's copy, mask
 writes accepted while a frame runs, both banks loaded at every bank open)
 each failed the bench. The frozen check and the goals on added, moved,
-removed and resized cells passed, and the own scan-shift check flushed the
-nine chains of the ECO's netlist at 916, 915 and 90 flops.
+removed and resized cells passed, ``flow/eco_rewired.py`` found only the 45
+release inputs that the change moves on purpose with new drivers, and the
+own scan-shift check flushed the nine chains of the ECO's netlist at 916,
+915 and 90 flops.
 
 Two checks inside the RTL back R1 and the row-file ordering: an assertion of
 at most one write per strip per cycle, and an assertion that no row-file entry

@@ -18,7 +18,7 @@ TopMetal2 is left to the chip. Release 1.1 adds an element mask to release
 1.0 as an ECO on its layout, with the same outline, pins and placement
 (Section 14). Sections 2 to 13 give release 1.0, with figures from the
 layout of run 007 and its sign-off, and Section 14 gives what release 1.1
-changes, with figures from run 009.
+changes, with figures from run 010.
 
 
 2 Views
@@ -411,10 +411,10 @@ Flops (``sg13g2_sdfrbpq_1``)           192
 Clock gates (``sg13g2_slgcp_1``)       24
 Combinational cells of the change      235
 Clock buffers                          27
-Tap buffers on release nets            5
-Repair and hold buffers                68
+Tap buffers on release nets            7
+Repair buffers                         59
 Antenna diodes                         2
-Total                                  553
+Total                                  546
 =====================================  =====
 
 The macro carries no spare cells. A later fix that needs new logic therefore
@@ -430,35 +430,39 @@ insertion delays of the release 1.1 Liberty views are listed below. Those of
 =========  =================  ===================  ===================
 Clock      Corner             Insertion, min (ns)  Insertion, max (ns)
 =========  =================  ===================  ===================
-``clk``    slow_1p08V_125C    0.729                1.835
-``clk``    typ_1p20V_25C      0.489                1.187
-``clk``    fast_1p32V_m40C    0.343                0.809
+``clk``    slow_1p08V_125C    0.729                1.910
+``clk``    typ_1p20V_25C      0.489                1.230
+``clk``    fast_1p32V_m40C    0.343                0.834
 =========  =================  ===================  ===================
 
-In run 009 the mean ``clk`` arrival at the registers was 1.679 ns at the slow
-corner, the register skew 0.324 ns and the port registers lay within
-0.119 ns of the mean (release 1.0: 1.661, 0.167 and 0.073 ns). The new
+In run 010 the mean ``clk`` arrival at the registers was 1.681 ns at the slow
+corner, the register skew 0.343 ns and the port registers lay within
+0.081 ns of the mean (release 1.0: 1.661, 0.167 and 0.073 ns). The new
 flops hang on the release tree through new buffers, placed where the arrival
-at the new flops comes nearest the mean.
+at the new flops comes nearest the mean. The new buffers' inputs load three
+release tree nets, so some release registers, among them the
+``law_ready`` register, are clocked up to 0.2 ns later than in release
+1.0, which the larger maximum insertion delay shows.
 
 14.4 Port timing
 ----------------
 
 The worst arc of each interface in the release 1.1 Liberty views is listed
 below, read as in Section 6. The clock-to-output times of the law stream and
-trigger interfaces grew by up to 0.15 ns, because the law buffer's clock net
-took new loads. Every arc stays within its budget.
+trigger interfaces grew by up to 0.28 ns from the clock pin, because the
+release tree nets that feed them took new loads. Against the mean clock
+arrival every arc stays within its budget (run 010).
 
 ================  =====  =============  ================  ================  ====================
 Interface         Clock  Budget         Setup (ns)        Hold (ns)         Clock to output (ns)
                          in / out (ns)  slow / fast       slow / fast       max slow / min fast
 ================  =====  =============  ================  ================  ====================
-Sample bus in     clk    3.2 / -        -0.314 / -0.205   1.160 / 0.528     -
-Sample bus out    clk    - / 3.6        -                 -                 3.362 / 1.156
-Surface stream    clk    2.9 / 2.9      1.316 / 0.493     1.127 / 0.528     2.727 / 1.131
-Law stream        clk    3.9 / 3.9      0.450 / 0.099     0.919 / 0.419     2.860 / 1.045
-Trigger           clk    2.5 / 2.5      0.513 / 0.067     1.116 / 0.518     3.539 / 1.336
-APB               pclk   9.0 / 9.0      1.890 / 0.720     -0.073 / -0.013   1.109 / 0.412
+Sample bus in     clk    3.2 / -        -0.314 / -0.205   1.160 / 0.529     -
+Sample bus out    clk    - / 3.6        -                 -                 3.360 / 1.158
+Surface stream    clk    2.9 / 2.9      1.315 / 0.493     1.127 / 0.528     2.726 / 1.131
+Law stream        clk    3.9 / 3.9      0.440 / 0.106     0.924 / 0.421     2.782 / 1.024
+Trigger           clk    2.5 / 2.5      0.632 / 0.107     1.118 / 0.516     3.746 / 1.392
+APB               pclk   9.0 / 9.0      1.883 / 0.718     -0.072 / -0.013   1.109 / 0.412
 Scan, chains 0-7  clk    1.785 / 1.785  -0.555 / -0.275   1.211 / 0.535     -
 Scan, chain 8     pclk   5.0 / 5.0      0.235 / 0.081     -0.045 / 0.000    -
 ================  =====  =============  ================  ================  ====================
@@ -476,7 +480,7 @@ are unchanged.
 ----------
 
 At the sustained workload the macro draws 47.1 mW at the typical corner
-(run 009), 0.2 mW more than release 1.0, with 10.5 mW in the clock tree and
+(run 010), 0.2 mW more than release 1.0, with 10.5 mW in the clock tree and
 gates and a leakage of 11.0 uW. The static drop is 0.072% on VDD with the
 straps of Section 4.1.
 

@@ -869,7 +869,7 @@ buffer's drain, both in the middle third of the die. The outer chains
 therefore reach them through long scan links, new nets that are routed,
 buffered and repaired like the others and are timed in shift mode. The
 detour of each chain, in the ECO run of Section 11.5, ranges from 0 um
-(chain 3) to 1,040 um (chain 0). The chains after the ECO are listed below.
+(chain 3) to 1,057 um (chain 0). The chains after the ECO are listed below.
 
 =======  =========  ==============
 Chains   Clock      Flops a chain
@@ -882,7 +882,7 @@ Chains   Clock      Flops a chain
 11.5 ECO result
 ---------------
 
-The ECO was signed off on its own configuration in run 009, which gave
+The ECO was signed off on its own configuration in run 010, which gave
 SIGNOFF PASS with placement, pins, pin order and outline of release 1.0
 kept. The main figures are listed below against the release 1.0 layout
 (run 008).
@@ -890,23 +890,30 @@ kept. The main figures are listed below against the release 1.0 layout
 =======================================  ================  ================
 Figure                                   Release 1.0       Release 1.1
 =======================================  ================  ================
-Cells added, moved, removed, resized     \-                551, 0, 0, 0
-Nets routed again                        \-                1,077
-Placed cells, without fill               41,043            41,596
+Cells added, moved, removed, resized     \-                544, 0, 0, 0
+Release inputs moved to new drivers      \-                45
+Nets routed again                        \-                1,022
+Placed cells, without fill               41,043            41,589
 Flops                                    7,223             7,415
 Clock gates                              111               135
-Setup slack, slow corner                 +0.851 ns         +0.840 ns
+Setup slack, slow corner                 +0.851 ns         +0.579 ns
 Hold slack, fast corner                  +0.101 ns         +0.101 ns
-Register clock skew (sign-off)           0.167 ns          0.324 ns
-Port skew                                0.073 ns          0.119 ns
+Register clock skew (sign-off)           0.167 ns          0.343 ns
+Port skew                                0.073 ns          0.081 ns
 Power of the workload                    46.9 mW           47.1 mW
 Static drop, 120 um straps               0.071%            0.072%
 =======================================  ================  ================
 
-The 551 added cells are the 451 cells of the ECO logic, 27 clock buffers
-(one leaf buffer for each eight new gates and one below each gate), five
-buffers that tap the release reset, scan-enable and address nets, 62 repair
-buffers on the new reset, scan-enable and scan-link nets and 6 hold buffers.
-Antenna repair also placed two diodes on new nets, which the frozen check
-counts with fill. The goal on added cells is 1.4 times the synthesis delta of 447 cells, or
-626 (Section 11.2).
+The 544 added cells are the 451 cells of the ECO logic, 27 clock buffers
+(one leaf buffer for each eight new gates and one below each gate), seven
+buffers that tap release nets which had no room for the new loads, and 59
+repair buffers on the new reset, scan-enable and scan-link nets. Antenna
+repair also placed two diodes on new nets, which the frozen check counts
+with fill. The goal on added cells is 1.4 times the synthesis delta of 447
+cells, or 626 (Section 11.2). No release net was split by repair and no hold
+buffer went into a release path. The 45 release inputs that take a new
+driver are those that the change moves on purpose: the 32 read-data and one
+refusal register inputs, the four loads of the law word's enable and the
+scan inputs of eight chain flops (``flow/eco_rewired.py``). The worst setup
+path runs from the returned element index over the mask select into the law
+word's enable register.

@@ -117,3 +117,13 @@ stage does not produce.
      - 0
      - 799,158
      - ``009_mask_eco.rst``
+   * - 010
+     - 39f41b5
+     - release 1.1 ECO with release nets kept within fanout, whole sign-off of ``txseq_mask`` with ``--record``, SIGNOFF PASS
+     - \+0.579
+     - 0
+     - \+0.101
+     - 0
+     - 0
+     - 799,147
+     - ``010_mask_eco_taps.rst``

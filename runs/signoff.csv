@@ -24,17 +24,17 @@ txseq_mask,bench_law_cycles,320
 txseq_mask,bench_mask_law_cycles,320
 txseq_mask,bench_workload_end_ns,98279
 txseq_mask,bench_workload_start_ns,4193
-txseq_mask,cell_area_um2,799158
+txseq_mask,cell_area_um2,799147
 txseq_mask,column_load_engine_cycles,4130
 txseq_mask,core_area_um2,2.53268e+06
 txseq_mask,die_area_um2,2.63054e+06
 txseq_mask,excepted_endpoints,1848
 txseq_mask,exceptions,14
-txseq_mask,hold_slack_ns,0.100937
+txseq_mask,hold_slack_ns,0.101325
 txseq_mask,max_delays_ns,7.14
 txseq_mask,period_ns,7.14
-txseq_mask,power_mw,47.1143
-txseq_mask,setup_slack_ns,0.839902
+txseq_mask,power_mw,47.1237
+txseq_mask,setup_slack_ns,0.579344
 txseq_mask,synth_cells,33503
 txseq_mask,timed_endpoints,33201
-txseq_mask,wire_length_um,2.5465e+06
+txseq_mask,wire_length_um,2.55007e+06
