@@ -378,6 +378,11 @@ density runs made on it. ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 clone of the release commit rebuilt the same layout and gave SIGNOFF PASS
 under the release bars with nothing open (run 008).
 
+Release 1.1 is commit c83e1a6, tagged ``v1.1``. Its layout is the ECO of run
+010 on the release 1.0 database. ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of that commit rebuilt both releases and gave SIGNOFF PASS for
+each under the release bars with nothing open (run 011).
+
 
 14 Release 1.1
 ==============

@@ -127,3 +127,13 @@ stage does not produce.
      - 0
      - 799,147
      - ``010_mask_eco_taps.rst``
+   * - 011
+     - c83e1a6
+     - release 1.1, ``make signoff`` with the release bars in a clean clone, SIGNOFF PASS for ``txseq`` and ``txseq_mask``
+     - \+0.579 (1.1), +0.851 (1.0)
+     - 0
+     - \+0.101
+     - 0
+     - 0
+     - 799,147 (1.1)
+     - ``011_release_1_1.rst``
