@@ -489,3 +489,22 @@ At the sustained workload the macro draws 47.1 mW at the typical corner
 gates and a leakage of 11.0 uW. The static drop is 0.072% on VDD with the
 straps of Section 4.1.
 
+
+14.7 Changes since release 1.0
+------------------------------
+
+What a chip built around release 1.0 sees change in release 1.1 is listed
+below.
+
+=======================  ================================================================
+Item                     Release 1.1
+=======================  ================================================================
+Registers                ``ELEM_MASK_LO``, ``ELEM_MASK_HI``, ``CAP.version`` 0x02
+Law words                enable 0 for a masked element
+Outline, pins, LEF       unchanged
+Clock insertion, max     ``clk`` 1.910 ns at the slow corner, was 1.713 ns
+Port timing              law stream and trigger outputs up to 0.28 ns later from the pin
+Scan                     24 more flops on each ``clk`` chain (916 and 915)
+Power                    47.1 mW at the workload, was 46.9 mW
+Views                    ``build/views_mask``, from the ECO layout
+=======================  ================================================================

@@ -50,28 +50,31 @@ corner, and the own checks passed on the ECO layout (chains of 916, 915 and
 3. Figures
 ==========
 
-The figures are given below against run 009.
+The figures are given below against release 1.0 (run 008) and run 009.
 
-=========================================  ===============  ===============
-Figure                                     Run 009          Run 010
-=========================================  ===============  ===============
-Cells added, moved, removed, resized       551, 0, 0, 0     544, 0, 0, 0
-Release inputs moved to new drivers        59               45
-Repair buffers, hold buffers               62, 6            59, 0
-Nets routed again                          1,077            1,022
-Setup slack func, slow / typ / fast (ns)   +0.840 / +1.702  +0.579 / +1.702
-                                           / +2.169         / +2.160
-Hold slack func, slow / typ / fast (ns)    +0.251 / +0.162  +0.249 / +0.162
-                                           / +0.101         / +0.101
-Setup slack shift, slow / typ / fast (ns)  +2.043 / +4.001  +2.073 / +4.034
-                                           / +5.131         / +5.165
-Register clock skew, port skew             0.324, 0.119 ns  0.343, 0.081 ns
-Clock-pin slew, typical corner             98 ps            107 ps
-Placed cells, without fill                 41,596           41,589
-Wire length                                2.55 m           2.55 m
-Power of the workload                      47.1 mW          47.1 mW
-Static drop, 120 um straps                 0.072%           0.072%
-=========================================  ===============  ===============
+=========================================  ================  ===============  ===============
+Figure                                     Run 008 (1.0)     Run 009          Run 010
+=========================================  ================  ===============  ===============
+Cells added, moved, removed, resized       \-                551, 0, 0, 0     544, 0, 0, 0
+Release inputs moved to new drivers        \-                59               45
+Repair buffers, hold buffers               \-                62, 6            59, 0
+Nets routed again                          \-                1,077            1,022
+Setup slack func, slow / typ / fast (ns)   +0.851 / +1.708   +0.840 / +1.702  +0.579 / +1.702
+                                           / +2.164          / +2.169         / +2.160
+Hold slack func, slow / typ / fast (ns)    +0.241 / +0.157   +0.251 / +0.162  +0.249 / +0.162
+                                           / +0.101          / +0.101         / +0.101
+Setup slack shift, slow / typ / fast (ns)  +2.195 / +4.099   +2.043 / +4.001  +2.073 / +4.034
+                                           / +5.194          / +5.131         / +5.165
+Hold slack shift, slow / typ / fast (ns)   +0.241 / +0.157   +0.251 / +0.162  +0.249 / +0.162
+                                           / +0.101          / +0.101         / +0.101
+Register clock skew, port skew             0.167, 0.073 ns   0.324, 0.119 ns  0.343, 0.081 ns
+Clock-pin slew, typical corner             56 ps             98 ps            107 ps
+Chains on ``clk``                          892, 891          916, 915         916, 915
+Placed cells, without fill                 41,043            41,596           41,589
+Wire length                                2.41 m            2.55 m           2.55 m
+Power of the workload                      46.9 mW           47.1 mW          47.1 mW
+Static drop, 120 um straps                 0.071%            0.072%           0.072%
+=========================================  ================  ===============  ===============
 
 Setup fell by 0.26 ns. The worst path now runs from
 ``u_law.returned_element[1]`` over the mask select, 15 cells of the ECO
