@@ -2,7 +2,8 @@
 # func.sdc  Function mode of txseq
 # -----------------------------------------------------------------------------
 
-set clk_period  7.14
+set func_period 7.14
+set clk_period  $func_period
 set pclk_period 20.0
 set scan_mode   0
 

@@ -114,7 +114,8 @@ set_output_delay {*}$apb_edge -min 0.0         [get_ports {scan_out[8]}]
 
 # rst_n and presetn assert asynchronously and are released through the reset
 # synchronizers, so they have no clock. The bound keeps their wires short.
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Every bound of this file is one function-mode clk period, in shift mode too.
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # Removal is judged at the synchronizers' own outputs, not at the pins.
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -129,13 +130,13 @@ set core_copy   [get_cells {u_regs.access_*}]
 set req_sync    [get_pins  {u_regs.u_req_sync.meta*/D}]
 
 # req enters a two-flop synchronizer; the bound only keeps its wire short.
-set_max_delay 7.14 -ignore_clock_latency -from $bridge_req -to $req_sync
+set_max_delay $func_period -ignore_clock_latency -from $bridge_req -to $req_sync
 # Hold means nothing between unrelated clocks at a synchronizer input.
 set_false_path -hold -from $bridge_req -to $req_sync
 
 # The held fields are stable from before req rises until ack returns, and the
 # core copies them two clk cycles after req has crossed.
-set_max_delay 7.14 -ignore_clock_latency -from $bridge_held -to $core_copy
+set_max_delay $func_period -ignore_clock_latency -from $bridge_held -to $core_copy
 # The copy is taken long after the fields settle, so hold cannot fail.
 set_false_path -hold -from $bridge_held -to $core_copy
 
@@ -151,18 +152,18 @@ set ack_sync    [get_pins  {u_bridge.u_ack_sync.meta*/D}]
 set reset_sync  [get_pins  {u_bridge.u_core_rst_sync.meta*/D}]
 
 # ack enters a two-flop synchronizer; the bound only keeps its wire short.
-set_max_delay 7.14 -ignore_clock_latency -from $core_ack -to $ack_sync
+set_max_delay $func_period -ignore_clock_latency -from $core_ack -to $ack_sync
 # Hold means nothing between unrelated clocks at a synchronizer input.
 set_false_path -hold -from $core_ack -to $ack_sync
 
 # Read data and error are loaded before ack rises and held until req falls,
 # so the bridge reads them two pclk cycles after ack has crossed.
-set_max_delay 7.14 -ignore_clock_latency -from $core_held -to $bridge_read
+set_max_delay $func_period -ignore_clock_latency -from $core_held -to $bridge_read
 # The bridge loads them long after they settle, so hold cannot fail.
 set_false_path -hold -from $core_held -to $bridge_read
 
 # The core's synchronized reset is sampled by the bridge's own synchronizer
 # for the core-in-reset flag.
-set_max_delay 7.14 -ignore_clock_latency -from $core_reset -to $reset_sync
+set_max_delay $func_period -ignore_clock_latency -from $core_reset -to $reset_sync
 # Hold means nothing between unrelated clocks at a synchronizer input.
 set_false_path -hold -from $core_reset -to $reset_sync
