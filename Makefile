@@ -26,12 +26,14 @@ ECO_FINAL         = $(ECO_FLOW)/final
 # routing, and the final database is taken from it.
 ROUTED_STAGE = 10_eco
 
-# The source list and its order are those of design.json.
-RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC  = constraints/func.sdc
-SDC_FILES = $(FUNC_SDC) constraints/shift.sdc constraints/txseq.sdc
+# The source list and its order are those of the design file.
+DESIGN_JSON ?= design.json
+RTL_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC    ?= constraints/func.sdc
+SHIFT_SDC   ?= constraints/shift.sdc
+SDC_FILES    = $(FUNC_SDC) $(SHIFT_SDC) constraints/txseq.sdc
 
-export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE
+export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE FUNC_SDC SHIFT_SDC
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
@@ -55,7 +57,7 @@ endef
 FLOW_SETUP = flow/setup.tcl Makefile tools/flow.mk
 corner_spef = $(foreach corner,$(CORNERS),$(FLOW_DIR)/parasitics/$(1)_$(corner).spef)
 
-$(eval $(call inputs_rule,1_synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl Makefile tools/flow.mk))
+$(eval $(call inputs_rule,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl Makefile tools/flow.mk))
 $(eval $(call inputs_rule,2_floorplan,$(SYNTH_DIR)/txseq.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl))
 $(eval $(call inputs_rule,3_scan,$(FLOW_DIR)/2_floorplan.odb $(FLOW_SETUP) flow/scan_swap.tcl))
 $(eval $(call inputs_rule,4_pdn,$(FLOW_DIR)/3_scan.odb $(FLOW_SETUP) flow/pdn.tcl))
@@ -308,12 +310,14 @@ engines:
 
 # The landing test: model, function checks with mutants and coverage of
 # release 1.0 and of the patched release 1.1, the flow through placement,
-# equivalence, early sign-off and the floorplan check.
+# equivalence, early sign-off and the floorplan check, and the same flow
+# checks of the 160 MHz grade.
 ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) eco-src
 	signoff run $(MASK_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-mask-function
 	$(MAKE) ci-flow equiv early
+	$(MAKE) g160-ci-flow g160-equiv g160-early
 
 FORCE:
 
@@ -484,3 +488,38 @@ signoff/txseq_mask_power.toml: $(ECO_FINAL)/txseq.def flow/ir_sources.py
 	  echo "# The chip's TopMetal2 VDD and VSS straps are assumed every 120 um,"; \
 	  echo "# crossing the block's TopMetal1 supply pins."; \
 	  echo; $(PYTHON) flow/ir_sources.py $<; } > $@
+
+# =============================================================================
+# Release 1.2 speed grade, 160 MHz
+# =============================================================================
+
+# The release 1.1 function synthesized again with clk at 6.25 ns and laid
+# out by the same scripts under its own folder, as make g160-TARGET (synth,
+# place, cts, route-global, groups, ci-flow, equiv, early).
+G160_DIR  = build/g160
+G160_VARS = FLOW_DIR=$(G160_DIR)/flow DESIGN_JSON=design_160.json \
+            FUNC_SDC=constraints/func_160.sdc SHIFT_SDC=constraints/shift_160.sdc \
+            SIGNOFF_CONFIG=signoff/txseq_160.toml VIEWS_DIR=$(G160_DIR)/views
+
+.PHONY: g160-pins
+g160-%: $(ECO_SRC)/applied FORCE
+	$(MAKE) $* $(G160_VARS)
+
+# The grade's pins and size must be release 1.0's.
+g160-pins: $(VIEWS_DIR)/txseq.lef
+	$(MAKE) place $(G160_VARS)
+	$(PYTHON) flow/compare_lef_pins.py $(VIEWS_DIR)/txseq.lef $(G160_DIR)/flow/7_place_detail.lef
+
+# Worst path of each timing group, total negative slack and failing
+# endpoints of a saved stage (GROUPS_STAGE) in both modes, with setup at the
+# slow and typical corners and hold at all three.
+GROUPS_STAGE      ?= 7_place_detail
+GROUPS_CLOCKS     ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_%,$(GROUPS_STAGE)),ideal,propagated)
+GROUPS_PARASITICS ?= $(if $(filter 9_%,$(GROUPS_STAGE)),global_routing,placement)
+export GROUPS_STAGE GROUPS_CLOCKS GROUPS_PARASITICS
+
+.PHONY: groups
+groups: $(FLOW_DIR)/$(GROUPS_STAGE).odb
+	for mode in func shift; do \
+	    GROUPS_MODE=$$mode $(call run_pnr,flow/path_groups.tcl,$(LOG_DIR)/groups_$(GROUPS_STAGE)_$$mode) || exit 1; \
+	    cat $(REPORT_DIR)/$(GROUPS_STAGE)_$${mode}_groups.txt; done

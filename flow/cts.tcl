@@ -113,7 +113,7 @@ repair_timing -hold -hold_margin 0.1
 
 # Shift paths from Q to the next SCD are short, and only shift mode times
 # them with scan_en at 1.
-read_sdc constraints/shift.sdc
+read_sdc $shift_sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 

@@ -39,7 +39,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -few_cells
 repair_timing -hold -hold_margin 0.1 -hold_missed_only
 
-read_sdc constraints/shift.sdc
+read_sdc $shift_sdc
 repair_timing -hold -hold_margin 0.1 -hold_missed_only
 read_constraints
 

@@ -72,7 +72,7 @@ report_clock_skew -hold
 # Timing, shift mode
 # =============================================================================
 
-read_sdc constraints/shift.sdc
+read_sdc $shift_sdc
 timing_reports shift
 
 # =============================================================================

@@ -43,5 +43,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/7_place_detail_electrical.rpt
 
 write_verilog $flow_dir/7_place_detail.v
+write_abstract_lef -bloat_occupied_layers $flow_dir/7_place_detail.lef
 connect_supplies
 save_stage 7_place_detail

@@ -32,7 +32,7 @@ repair_design -case_ports
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 
-read_sdc constraints/shift.sdc
+read_sdc $shift_sdc
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.1
 read_constraints

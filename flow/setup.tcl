@@ -63,8 +63,12 @@ proc read_stage {name} {
     read_db $flow_dir/$name.odb
 }
 
+# The speed grade names its own mode files.
+set func_sdc  [expr {[info exists ::env(FUNC_SDC)]  ? $::env(FUNC_SDC)  : "constraints/func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+
 proc read_constraints {} {
-    read_sdc constraints/func.sdc
+    read_sdc $::func_sdc
     set_corner_rc
 }
 

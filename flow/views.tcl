@@ -20,10 +20,10 @@ read_spef $flow_dir/final/txseq_$corner.spef
 
 # The driving cells would add their delay to every arc of the view, so the
 # function-mode SDC is read here without them.
-set func [open constraints/func.sdc]
+set func [open $func_sdc]
 set lines [split [read $func] "\n"]
 close $func
-set source [open constraints/txseq.sdc]
+set source [open [file join [file dirname $func_sdc] txseq.sdc]]
 set shared [read $source]
 close $source
 regsub -all -line {^set_driving_cell .*$} $shared {} shared

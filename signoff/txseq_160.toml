@@ -1,0 +1,204 @@
+# -----------------------------------------------------------------------------
+# txseq_160.toml  Sign-off of the 160 MHz speed grade
+# -----------------------------------------------------------------------------
+
+# The grade keeps release 1.0's outline, supply grid and pins, so its feed
+# points are release 1.0's until its own routed layout gives them.
+include  = ["signoff/txseq_160.limits.toml", "signoff/txseq_power.toml"]
+design   = "design_160.json"
+patience = 3
+
+[vars]
+flow = "build/g160/flow"
+
+[files]
+synth = "$flow/synth/txseq.v"
+def   = "$flow/final/txseq.def"
+gds   = "$flow/final/txseq.gds"
+
+# =============================================================================
+# Memories
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_160.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_160.sdc"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
+
+# =============================================================================
+# Ports beyond the specification's function-mode budgets
+# =============================================================================
+
+# Clock and reset pins carry no budget, only the driver that every input has.
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "presetn"
+driver = "sg13g2_buf_4"
+
+# Scan ports get a quarter of the clk period at each end in both modes,
+# 1.5625 ns at 6.25 ns.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.5625]
+output_ns = [0.0, 1.5625]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# In shift mode the function ports keep their function-mode budgets.
+[[timing.port]]
+name      = "smp_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "smp_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "srf_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "pul_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "shot_trigger"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "law_ready"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "test_mode"
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_en"
+driver    = "sg13g2_buf_4"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside reset pins, released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester holds both resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req*"]
+reason = "APB request level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.apb_ack*"]
+reason = "APB acknowledge level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_rst.held*"]
+reason = "core reset flag into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.addr*", "u_bridge.write*", "u_bridge.strb*", "u_bridge.wdata*"]
+reason = "held while the request is high and copied once on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.apb_rdata*", "u_regs.apb_err*"]
+reason = "held while the acknowledge is high and loaded on the synchronized acknowledge"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["pul_data[25]", "pul_data[26]", "pul_data[27]", "pul_data[28]", "pul_data[29]", "pul_data[30]", "pul_data[31]"]
+reason = "bits 31 to 25 of the law word are reserved and always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "registers are word aligned, the protection attribute is not used, and an access starts at its setup phase so the access phase needs no decoding"
