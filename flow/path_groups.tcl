@@ -63,19 +63,24 @@ set name ${stage}_$::env(GROUPS_MODE)_groups
 set out [open $report_dir/$name.txt w]
 puts $out [format "%-16s %9s  %s" group "slack ns" "worst path"]
 set rpt [open $report_dir/$name.rpt w]
-close $rpt
-foreach {name arguments} $groups {
+foreach {group arguments} $groups {
     set paths [find_timing_paths -path_delay max -corner slow_1p08V_125C {*}$arguments -group_path_count 1]
     if {[llength $paths] == 0} {
-        puts $out [format "%-16s %9s  %s" $name - "no path"]
+        puts $out [format "%-16s %9s  %s" $group - "no path"]
         continue
     }
     set path [lindex $paths 0]
-    puts $out [format "%-16s %9.3f  %s -> %s" $name [get_property $path slack] \
+    puts $out [format "%-16s %9.3f  %s -> %s" $group [get_property $path slack] \
                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     report_checks -path_delay max -corner slow_1p08V_125C {*}$arguments -fields {slew cap fanout} \
-        -format full_clock_expanded >> $report_dir/$name.rpt
+        -format full_clock_expanded > $report_dir/$name.part
+    set part [open $report_dir/$name.part]
+    puts -nonewline $rpt "Group $group\n[read $part]"
+    close $part
 }
+
+close $rpt
+file delete $report_dir/$name.part
 
 # =============================================================================
 # Totals
