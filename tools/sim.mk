@@ -7,9 +7,11 @@
 #   make -f tools/sim.mk poppy          every run in Poppy, four-state
 #   make -f tools/sim.mk poppy-random   every run from a random start state
 #   make -f tools/sim.mk engines        workload with 1, 2 and 3 engines in Poppy
+#   make -f tools/sim.mk periods        every run at each of PERIODS and SEEDS
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
-# in build/eco/src, with the runs that eco/design.json lists.
+# in build/eco/src, with the runs that eco/design.json lists. PERIOD sets the
+# clk period of the other targets, by default the design's.
 
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -36,6 +38,7 @@ endif
 TEST      ?= workload
 SEED      ?= 1
 JOBS      ?= 2
+PERIOD    ?= $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
 
 # =============================================================================
 # Verilator
@@ -50,7 +53,7 @@ $(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/verilator $(RTL_FILES) $(TB_FILES) $(KIT_FILES) \
 	  > $(BENCH_DIR)/verilator.build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.build.log; exit 1)
 
-.PHONY: bench run poppy poppy-random engines clean
+.PHONY: bench run periods poppy poppy-random engines clean
 
 # A run passes only when its last line is BENCH PASS.
 bench: $(VERILATOR_BIN)
@@ -58,7 +61,7 @@ bench: $(VERILATOR_BIN)
 	@failed=0; \
 	for test in $(RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(VERILATOR_BIN) +test=$$test +seed=$(SEED) +period_ns=7.14 > $(BENCH_DIR)/logs/$$test.log 2>&1; \
+	  $(VERILATOR_BIN) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $(BENCH_DIR)/logs/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$test.log | tail -1); \
 	  printf "%-18s %-12s %6.2f s\n" $$test "$$result" $$(echo "$$end - $$start" | bc); \
@@ -67,7 +70,50 @@ bench: $(VERILATOR_BIN)
 	exit $$failed
 
 run: $(VERILATOR_BIN)
-	$(VERILATOR_BIN) +test=$(TEST) +seed=$(SEED) +period_ns=7.14
+	$(VERILATOR_BIN) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD)
+
+# =============================================================================
+# Period sweep
+# =============================================================================
+
+# Runs go PARALLEL at a time. The table gives, for each run and period, the
+# seeds whose last line is BENCH PASS, and each failing log follows it.
+PERIODS   ?= 6.0 6.25 6.6 7.14 7.2
+SEEDS     ?= 1 2 3 4 5
+PARALLEL  ?= 4
+SWEEP_DIR := $(BENCH_DIR)/periods
+
+periods: $(VERILATOR_BIN)
+	@rm -rf $(SWEEP_DIR) && mkdir -p $(SWEEP_DIR)
+	@start=$$(date +%s.%N); \
+	for period in $(PERIODS); do for seed in $(SEEDS); do for test in $(RUNS); do \
+	  echo $$period $$seed $$test; \
+	done; done; done \
+	  | xargs -P $(PARALLEL) -n 3 sh -c '$(VERILATOR_BIN) +test=$$2 +seed=$$1 +period_ns=$$0 > $(SWEEP_DIR)/$$2_$$0_$$1.log 2>&1' \
+	  || true; \
+	end=$$(date +%s.%N); \
+	failed=0; \
+	printf "%-18s" run; \
+	for period in $(PERIODS); do printf " %7s" $$period; done; \
+	printf "\n"; \
+	for test in $(RUNS); do \
+	  printf "%-18s" $$test; \
+	  for period in $(PERIODS); do \
+	    passed=0; \
+	    for seed in $(SEEDS); do \
+	      result=$$(grep -v '^- ' $(SWEEP_DIR)/$${test}_$${period}_$$seed.log | tail -1); \
+	      [ "$$result" = "BENCH PASS" ] && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+	    done; \
+	    printf " %7s" $$passed/$(words $(SEEDS)); \
+	  done; \
+	  printf "\n"; \
+	done; \
+	for log in $(SWEEP_DIR)/*.log; do \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || echo "$$log: $$(grep -m1 ERROR $$log)"; \
+	done; \
+	printf "%d runs, %d failed, %.0f s\n" $$(( $(words $(PERIODS)) * $(words $(SEEDS)) * $(words $(RUNS)) )) \
+	  $$failed $$(echo "$$end - $$start" | bc); \
+	[ $$failed -eq 0 ]
 
 # =============================================================================
 # Poppy
@@ -84,7 +130,7 @@ poppy: $(POPPY_LIST)
 	@failed=0; \
 	for test in $(RUNS); do \
 	  start=$$(date +%s.%N); \
-	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) +test=$$test +seed=$(SEED) +period_ns=7.14 \
+	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) \
 	    > $(BENCH_DIR)/poppy/logs/$$test.log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
@@ -102,7 +148,7 @@ poppy-random: $(POPPY_LIST)
 	  log=$(BENCH_DIR)/poppy/logs/random_$$test.log; \
 	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) \
 	    --two-state=random:$(SEED) --two-state-module txseq \
-	    +test=$$test +seed=$(SEED) +period_ns=7.14 > $$log 2>&1; \
+	    +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  result=$$(tail -1 $$log); \
 	  printf "random start %-18s %-12s exit %d\n" $$test "$$result" $$status; \
@@ -129,7 +175,7 @@ engines:
 	  printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(ENGINE_RTL) $$dir/txseq.sv $(TB_FILES) $(KIT_FILES) > $$dir/files.f; \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $$dir/files.f --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) \
-	    +test=workload +seed=$(SEED) +period_ns=7.14 > $$dir/workload.log 2>&1; \
+	    +test=workload +seed=$(SEED) +period_ns=$(PERIOD) > $$dir/workload.log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  result=$$(tail -1 $$dir/workload.log); \
@@ -146,4 +192,4 @@ engines:
 	exit $$failed
 
 clean:
-	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/engines $(BENCH_DIR)/logs
+	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/engines $(BENCH_DIR)/logs $(SWEEP_DIR)
