@@ -137,3 +137,13 @@ stage does not produce.
      - 0
      - 799,147 (1.1)
      - ``011_release_1_1.rst``
+   * - 012
+     - 6237d06
+     - 160 MHz grade (``txseq_160``) through clock tree and global route at 6.25 ns; trial detailed route and layout checks
+     - \+0.008 at global route (+0.212 on the trial route)
+     - 0
+     - \+0.087 (+0.099 on the trial route)
+     - 0 (138 edges over the derated capacity)
+     - 0 (trial route)
+     - 806,793 at global route
+     - ``012_g160_trial.rst``
