@@ -73,7 +73,7 @@ clock-tree:
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    log=$(CHECK_DIR)/clock/clock_tree_$$corner.log; \
-	    CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) CHECK_SDC=constraints/func.sdc \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_SDC) \
 	    CHECK_SPEF=$(FINAL_SPEF) CHECK_OUT=$(CHECK_DIR)/clock \
 	    $(LAYOUT_SHELL) checks/clock_tree.tcl > $$log 2>&1; \
 	    status=$$?; \
@@ -86,7 +86,7 @@ clock-tree:
 clock-slew:
 	@mkdir -p $(CHECK_DIR)/clock
 	@CHECK_SHELL="$(LAYOUT_SHELL)" CHECK_SDC_DIR=constraints \
-	    CHECK_MODES="func=constraints/func.sdc shift=constraints/shift.sdc" \
+	    CHECK_MODES="func=$(FUNC_SDC) shift=$(SHIFT_SDC)" \
 	    CHECK_CORNERS="slow typ fast" CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    CHECK_OUT=$(CHECK_DIR)/clock tclsh checks/clock_slew.tcl
 

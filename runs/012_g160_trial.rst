@@ -173,6 +173,14 @@ Static drop, 120 um straps                  0.072%              0.114% (1.36 mV)
 DRC with the extra rules, LVS               0, clean            0, clean
 ==========================================  ==================  ==================
 
+The project's own checks passed on the trial route as well
+(``make -k g160-own-checks``)::
+
+    scan_chains: PASS, 7415 flops in 9 chains of 916 916 916 916 916 915 915 915 90
+    scan_shift: PASS, 9 chains of up to 916 flops, 2876 shifts, 18478 samples
+    clock_tree: PASS at typ, utilization 0.505, register skew within 300 ps
+    sample_path: PASS, 193 bits through 386 clk flops, two per bit
+
 The drop is above the plan's estimate of 0.08%. Its worst point on VDD lies
 in the north half of the table channel (721, 941 um), on a clock buffer, and
 it stays far below the 3% limit. The worst setup path is ``pul_ready`` into
@@ -196,6 +204,5 @@ the fast corner.
 - No RTL change was found necessary.
 - Detailed routing and sign-off are expected to need the grade's own feed
   points file (equal to release 1.0's), its views with the LEF pin
-  comparison, the own checks on its layout (scan shift through chains of
-  916, 915 and 90 flops, clock tree, sample path) and the engine-count runs
-  at 6.25 ns.
+  comparison, and the engine-count runs at 6.25 ns. The own checks already
+  pass on the trial route.
