@@ -23,7 +23,7 @@
    // Reset edges are kept off every clock edge so that the bench reset models
    // switch in the same cycle as the design.
    localparam realtime RESET_SKEW_NS = 1.002;
-@@ -390,7 +395,8 @@
+@@ -573,7 +578,8 @@
      TRIGGER_NONE,
      TRIGGER_ON_READY,
      TRIGGER_RANDOM_READY,
@@ -33,7 +33,7 @@
    } trigger_policy_t;
  
    trigger_policy_t trigger_policy;
-@@ -424,6 +430,12 @@
+@@ -607,6 +613,12 @@
        TRIGGER_ON_READY:     shot_trigger = law_ready === 1'b1;
        TRIGGER_RANDOM_READY: shot_trigger = law_ready === 1'b1 && (pulser_next() % 100) < 32'(trigger_percent);
        TRIGGER_EVERY_CYCLE:  shot_trigger = 1'b1;
@@ -46,7 +46,7 @@
        default:              shot_trigger = 1'b0;
      endcase
    end
-@@ -786,7 +798,10 @@
+@@ -975,7 +987,10 @@
    // Register reference
    // ==========================================================================
  
@@ -58,7 +58,7 @@
  
    function automatic logic [31:0] register_mask(input logic [11:0] address);
      case (address[11:2])
-@@ -796,16 +811,17 @@
+@@ -985,16 +1000,17 @@
        10'h00B, 10'h00C:          return 32'h00FF_FFFF;
        10'h00D:                   return 32'h0000_FFFF;
        10'h00E, 10'h00F:          return 32'hFFFF_FFFF;
@@ -78,7 +78,7 @@
        register_value[i] = '0;
      end
    endtask
-@@ -813,12 +829,12 @@
+@@ -1002,12 +1018,12 @@
    task automatic write_config(input logic [11:0] address, input logic [31:0] data);
      apb_write(address, data);
      if (!apb_error) begin
@@ -93,7 +93,7 @@
        apb_check(12'(4 * i), register_value[i]);
      end
    endtask
-@@ -833,7 +849,7 @@
+@@ -1022,7 +1038,7 @@
    endfunction
  
    task automatic load_config_patterns(input int salt);
@@ -102,7 +102,7 @@
        write_config(12'(4 * i), config_pattern(i, salt));
      end
    endtask
-@@ -841,7 +857,7 @@
+@@ -1030,7 +1046,7 @@
    task automatic check_capability();
      logic [31:0] data;
      apb_read(ADDR_CAP, data);
@@ -111,7 +111,7 @@
          || data[3:0] < 4'd1 || data[3:0] > 4'd3) begin
        fail($sformatf("CAP is %h", data));
      end
-@@ -978,12 +994,12 @@
+@@ -1173,12 +1189,12 @@
        for (int i = 0; i < CASE_WORDS; i++) begin
          case_words[i] = '0;
        end
@@ -127,7 +127,7 @@
        case_addresses.delete();
        case_values.delete();
        case_mode    = MODE_FOCAL;
-@@ -1223,16 +1239,7 @@
+@@ -1418,16 +1434,7 @@
      start_frame();
      watch_load_cycles(frame_cycle_limit());
      wait_idle();
@@ -145,7 +145,7 @@
  
      read_status();
      if (status[STATUS_TRIGGER_ERROR]) begin
-@@ -1248,6 +1255,10 @@
+@@ -1443,6 +1450,10 @@
      if (column_cycles * engines < 4096) begin
        fail($sformatf("LOAD_CYCLES %0d is below 4096 / %0d engines", column_cycles, engines));
      end
@@ -156,7 +156,7 @@
  
      $display("FIGURE law_cycles %0d", longest);
      $display("FIGURE column_cycles %0d", column_cycles);
-@@ -1256,6 +1267,40 @@
+@@ -1451,6 +1462,40 @@
      $display("FIGURE workload_end_ns %0d", longint'(law_end_time));
    endtask
  
@@ -197,7 +197,7 @@
    // LOAD_CYCLES is read through a focal frame until its last law word. It
    // holds the longest load so far, so it never falls, and it is set once the
    // first law is out, since every column is loaded before its first compare.
-@@ -1354,6 +1399,7 @@
+@@ -1549,6 +1594,7 @@
      // Each edge case on a fresh core
      foreach (focal_cases[i]) begin
        run_case(focal_cases[i]);
@@ -205,7 +205,7 @@
      end
  
      // 257th point
-@@ -1514,7 +1560,7 @@
+@@ -1709,7 +1755,7 @@
        end
        begin
          repeat (500) @(posedge clk);
@@ -214,7 +214,7 @@
            apb_write(12'(4 * i), ~register_value[i], 1'b1);
          end
          apb_write(ADDR_MODE, 32'd2, 1'b1);
-@@ -1812,25 +1858,26 @@
+@@ -2007,25 +2053,26 @@
  
    // The access is placed delay pclk cycles after the reset ends. Only the
    // core-in-reset flag may refuse it, and a refused write must leave no trace.
@@ -250,7 +250,7 @@
    endtask
  
    // Once the core-in-reset flag has set, an access completes at once, so
-@@ -1844,7 +1891,7 @@
+@@ -2039,7 +2086,7 @@
      expect_no_laws();
      clear_register_reference();
      repeat (4) @(posedge pclk);
@@ -259,7 +259,7 @@
      timing_situation = ACCESS_IN_CORE_RESET;
      foreach (addresses[k]) begin
        for (int write = 0; write < 2; write++) begin
-@@ -2061,6 +2108,7 @@
+@@ -2257,6 +2304,7 @@
        apb_check(address, register_value[address[5:2]]);
      end
      check_config_registers();
@@ -267,7 +267,7 @@
  
      // Low address bits ignored
      write_config(ADDR_FOC_X0 | 12'h003, 32'h00AB_CDEF);
-@@ -2078,14 +2126,15 @@
+@@ -2274,14 +2322,15 @@
      apb_access(1'b1, ADDR_LOAD_CYCLES, 32'hFFFF_FFFF, 4'hF);
      apb_check(ADDR_LOAD_CYCLES, 32'd0);
  
@@ -288,7 +288,7 @@
      end
      foreach (unmapped[k]) begin
        apb_access(1'b0, unmapped[k], '0, 4'h0);
-@@ -2165,6 +2214,34 @@
+@@ -2361,6 +2410,34 @@
      return 1'b1;
    endfunction
  
@@ -323,7 +323,7 @@
    // A read or write whose setup phase follows the previous completion after
    // gap idle pclk cycles. Configuration writes would be refused in a frame,
    // so a neutral STATUS write stands in for them there.
-@@ -2210,6 +2287,328 @@
+@@ -2474,6 +2551,328 @@
    endtask
  
    // ==========================================================================
@@ -652,7 +652,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -2273,6 +2672,9 @@
+@@ -2537,6 +2936,9 @@
        "reset_sweep_core": test_reset_sweep(1'b1);
        "reset_sweep_apb":  test_reset_sweep(1'b0);
        "apb":              test_apb();

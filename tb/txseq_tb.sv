@@ -36,13 +36,16 @@ module txseq_tb;
   // Reset edges are kept off every clock edge so that the bench reset models
   // switch in the same cycle as the design.
   localparam realtime RESET_SKEW_NS = 1.002;
-  localparam realtime RESET_MIN_NS  = 80.0;
 
   // Inputs are driven this long after the clock edge, because Verilator runs
   // non-blocking assignments in initial processes as blocking ones.
   localparam realtime DRIVE_NS = 1.0;
 
-  localparam realtime PCLK_PERIOD_NS = 20.0;
+  // pclk never runs faster than its constraint, and a reset lasts four of
+  // its longest periods.
+  localparam realtime PCLK_PERIOD_NS  = 20.0;
+  localparam realtime PCLK_LONGEST_NS = 20.4;
+  localparam realtime RESET_MIN_NS    = 4.0 * PCLK_LONGEST_NS;
 
   // ==========================================================================
   // Ports
@@ -150,7 +153,8 @@ module txseq_tb;
     random_state = (seed + 64'd1) * 64'h9E37_79B9_7F4A_7C15;
     period_value = 7.14;
     void'($value$plusargs("period_ns=%f", period_value));
-    clk_period_ns = period_value;
+    clk_half_ps   = longint'(period_value * 500.0);
+    clk_period_ns = real'(2 * clk_half_ps) / 1000.0;
     watchdog_us = 0;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
   end
@@ -159,41 +163,220 @@ module txseq_tb;
   // Clocks
   // ==========================================================================
 
-  // At the nominal period clk edges fall 1 ps past a multiple of 10 ps, pclk
-  // edges 6 ps past and reset edges 3 or 8 ps past, so no two coincide. The
-  // pclk start offset follows the seed, and the ratio of the periods walks the
-  // phase through every relation within a few hundred cycles.
+  // The pclk period is swept as a triangle from PCLK_PERIOD_NS to
+  // PCLK_LONGEST_NS and back, PCLK_STEP_PS a cycle, as a spread-spectrum
+  // source would sweep it. With a fixed period an access that follows a
+  // completion starts a fixed number of pclk periods after the previous
+  // request, and below a clk period of about 6.46 ns some clk phases are then
+  // never reached back-to-back. The sweep also walks the phase where the
+  // periods are commensurate (16 clk periods are 5 pclk periods at 6.25 ns).
+  // The seed sets the pclk start offset and the start point of the sweep.
+  localparam longint CLK_START_PS   = 1;
+  localparam longint PCLK_PERIOD_PS = longint'(PCLK_PERIOD_NS * 1000.0);
+  localparam longint PCLK_SPREAD_PS = longint'((PCLK_LONGEST_NS - PCLK_PERIOD_NS) * 1000.0);
+  localparam longint PCLK_STEP_PS   = 4;
+
+  // Edges of clk, pclk, rst_n and presetn are kept this far apart
+  localparam longint EDGE_GUARD_PS = 3;
+
+  longint clk_half_ps;
+  longint pclk_nominal_ps;
+  longint pclk_spread_ps;
+  longint pclk_step_ps;
+  longint pclk_last_edge_ps;
+  longint pclk_next_edge_ps;
+
+  // $realtime is copied before the cast, which Verilator would read as $time
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint clk_edge_distance(input longint time_ps);
+    longint since;
+    if (time_ps < CLK_START_PS) begin
+      return CLK_START_PS - time_ps;
+    end
+    since = (time_ps - CLK_START_PS) % clk_half_ps;
+    return since < clk_half_ps - since ? since : clk_half_ps - since;
+  endfunction
+
+  // Time from time_ps to the next rising edge of clk
+  function automatic longint clk_phase_ps(input longint time_ps);
+    return 2 * clk_half_ps - (time_ps - CLK_START_PS) % (2 * clk_half_ps);
+  endfunction
+
+  function automatic longint pclk_edge_distance(input longint time_ps);
+    longint last;
+    longint next;
+    last = time_ps - pclk_last_edge_ps;
+    next = pclk_next_edge_ps - time_ps;
+    last = last < 0 ? -last : last;
+    next = next < 0 ? -next : next;
+    return last < next ? last : next;
+  endfunction
+
+  // A pclk edge is pushed clear of clk. The pushes never add up, because
+  // each edge is taken from the unmoved schedule.
+  function automatic longint pclk_clear_of_clk(input longint nominal_ps);
+    longint time_ps;
+    time_ps = nominal_ps;
+    while (clk_edge_distance(time_ps) < EDGE_GUARD_PS) begin
+      time_ps++;
+    end
+    return time_ps;
+  endfunction
+
+  // Schedule after an edge that leaves pclk at level. The generator and the
+  // access planner both step the schedule with it.
+  function automatic void pclk_step(inout longint nominal_ps, inout longint spread_ps, inout longint step_ps,
+                                    input logic level);
+    longint period_ps;
+    period_ps   = PCLK_PERIOD_PS + spread_ps;
+    nominal_ps += level ? period_ps / 2 : period_ps - period_ps / 2;
+    if (!level) begin
+      if (spread_ps + step_ps > PCLK_SPREAD_PS || spread_ps + step_ps < 0) begin
+        step_ps = -step_ps;
+      end
+      spread_ps += step_ps;
+    end
+  endfunction
+
   initial begin
-    clk = 1'b0;
-    #0.001;
+    longint edge_ps;
+    clk     = 1'b0;
+    edge_ps = CLK_START_PS;
     forever begin
-      #(clk_period_ns / 2.0) clk = ~clk;
+      #(real'(edge_ps - now_ps()) / 1000.0);
+      clk      = ~clk;
+      edge_ps += clk_half_ps;
     end
   end
 
   initial begin
+    longint start;
     pclk = 1'b0;
     #0.001;
-    pclk_offset_ns = 0.005 + 0.01 * real'((seed * 64'd7919) % 64'd700);
-    #(pclk_offset_ns);
+    pclk_offset_ns    = 0.005 + 0.01 * real'((seed * 64'd7919) % 64'd700);
+    start             = longint'((seed * 64'd104729) % 64'(2 * PCLK_SPREAD_PS / PCLK_STEP_PS));
+    pclk_spread_ps    = start <= PCLK_SPREAD_PS / PCLK_STEP_PS ? start * PCLK_STEP_PS
+                        : 2 * PCLK_SPREAD_PS - start * PCLK_STEP_PS;
+    pclk_step_ps      = start < PCLK_SPREAD_PS / PCLK_STEP_PS ? PCLK_STEP_PS : -PCLK_STEP_PS;
+    pclk_nominal_ps   = CLK_START_PS + longint'(pclk_offset_ns * 1000.0) + PCLK_PERIOD_PS / 2;
+    pclk_last_edge_ps = -PCLK_PERIOD_PS;
+    pclk_next_edge_ps = pclk_clear_of_clk(pclk_nominal_ps);
     forever begin
-      #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+      #(real'(pclk_next_edge_ps - now_ps()) / 1000.0);
+      pclk              = ~pclk;
+      pclk_last_edge_ps = pclk_next_edge_ps;
+      pclk_step(pclk_nominal_ps, pclk_spread_ps, pclk_step_ps, pclk);
+      pclk_next_edge_ps = pclk_clear_of_clk(pclk_nominal_ps);
     end
   end
 
-  longint  cycle;
-  longint  pclk_cycle;
-  realtime clk_rise_time;
+  // Times of the next rising pclk edges, from a copy of the schedule
+  localparam int PLAN_EDGES = 20;
+
+  function automatic void pclk_rises_ahead(output longint rises[PLAN_EDGES]);
+    longint nominal_ps;
+    longint spread_ps;
+    longint step_ps;
+    logic   level;
+    int     count;
+    nominal_ps = pclk_nominal_ps;
+    spread_ps  = pclk_spread_ps;
+    step_ps    = pclk_step_ps;
+    level      = pclk;
+    count      = 0;
+    while (count < PLAN_EDGES) begin
+      level = ~level;
+      if (level) begin
+        rises[count] = pclk_clear_of_clk(nominal_ps);
+        count++;
+      end
+      pclk_step(nominal_ps, spread_ps, step_ps, level);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Edge separation
+  // ==========================================================================
+
+  longint reset_edge_ps;
+  longint last_edge_ps[4];
+  string  edge_names[4];
 
   initial begin
-    cycle         = 0;
-    pclk_cycle    = 0;
-    clk_rise_time = 0;
+    reset_edge_ps = -PCLK_PERIOD_PS;
+    edge_names    = '{"clk", "pclk", "rst_n", "presetn"};
+    for (int i = 0; i < 4; i++) begin
+      last_edge_ps[i] = -PCLK_PERIOD_PS;
+    end
+  end
+
+  // A reset edge waits until it is clear of both clocks and of the last
+  // edge of either reset.
+  task automatic clear_of_edges();
+    while (clk_edge_distance(now_ps()) < EDGE_GUARD_PS || pclk_edge_distance(now_ps()) < EDGE_GUARD_PS
+           || now_ps() - reset_edge_ps < EDGE_GUARD_PS) begin
+      #0.001;
+    end
+    reset_edge_ps = now_ps();
+  endtask
+
+  task automatic drive_rst_n(input logic value);
+    clear_of_edges();
+    rst_n = value;
+  endtask
+
+  task automatic drive_presetn(input logic value);
+    clear_of_edges();
+    presetn = value;
+  endtask
+
+  // Values set at time 0 are not edges
+  task automatic note_edge(input int source);
+    longint time_ps;
+    time_ps = now_ps();
+    if (time_ps == 0) begin
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (i != source && time_ps - last_edge_ps[i] < EDGE_GUARD_PS) begin
+        fail($sformatf("%s edge %0d ps after a %s edge", edge_names[source], time_ps - last_edge_ps[i],
+                       edge_names[i]));
+      end
+    end
+    last_edge_ps[source] = time_ps;
+  endtask
+
+  always @(clk) begin
+    note_edge(0);
+  end
+
+  always @(pclk) begin
+    note_edge(1);
+  end
+
+  always @(rst_n) begin
+    note_edge(2);
+  end
+
+  always @(presetn) begin
+    note_edge(3);
+  end
+
+  longint cycle;
+  longint pclk_cycle;
+
+  initial begin
+    cycle      = 0;
+    pclk_cycle = 0;
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    clk_rise_time = $realtime;
   end
 
   always @(posedge pclk) begin
@@ -487,7 +670,7 @@ module txseq_tb;
   realtime     apb_end_time;
   longint      apb_setup_pclk;
   longint      apb_end_pclk;
-  realtime     apb_phase_ns;
+  longint      apb_phase_ps;
 
   task automatic apb_idle_bus();
     apb_psel    = 1'b0;
@@ -546,7 +729,7 @@ module txseq_tb;
       apb_pstrb      = apb_request_write ? apb_request_strobe : 4'd0;
       apb_pprot      = 3'(next_random());
       @(posedge pclk);
-      apb_phase_ns = clk_rise_time + clk_period_ns - $realtime;
+      apb_phase_ps = clk_phase_ps(now_ps());
       if (!presetn) begin
         apb_aborted = 1'b1;
       end else begin
@@ -638,6 +821,12 @@ module txseq_tb;
   localparam int GAP_CLASSES = 3;
   localparam int PHASE_BINS  = 7;
 
+  function automatic int phase_bin(input longint phase_ps);
+    int bin;
+    bin = int'(phase_ps * PHASE_BINS / (2 * clk_half_ps));
+    return bin >= PHASE_BINS ? PHASE_BINS - 1 : bin;
+  endfunction
+
   access_situation_t            timing_situation;
   int                           timing_count[ACCESS_SITUATIONS][GAP_CLASSES][2];
   int                           timing_shortest[ACCESS_SITUATIONS][GAP_CLASSES][2];
@@ -676,6 +865,7 @@ module txseq_tb;
       end
     end
     #0.002;
+    // At the shortest pclk period a delay spans the most edges
     answer_edges = 3 + int'($ceil(4.0 * clk_period_ns / PCLK_PERIOD_NS));
     hold_edges   = 1 + int'($ceil(3.0 * clk_period_ns / PCLK_PERIOD_NS));
   end
@@ -742,8 +932,7 @@ module txseq_tb;
 
     if (timing_situation != ACCESS_UNTIMED) begin
       gap   = apb_setup_pclk - apb_end_pclk >= 2 ? 2 : int'(apb_setup_pclk - apb_end_pclk);
-      bin   = $rtoi(apb_phase_ns / clk_period_ns * real'(PHASE_BINS));
-      bin   = bin < 0 ? 0 : bin >= PHASE_BINS ? PHASE_BINS - 1 : bin;
+      bin   = phase_bin(apb_phase_ps);
       write = apb_pwrite ? 1 : 0;
       if (timing_count[timing_situation][gap][write] == 0 || cycles < timing_shortest[timing_situation][gap][write]) begin
         timing_shortest[timing_situation][gap][write] = cycles;
@@ -871,29 +1060,35 @@ module txseq_tb;
 
   task automatic pulse_core_reset(input realtime length_ns = RESET_MIN_NS);
     align_to_pclk();
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     expect_no_laws();
     clear_register_reference();
     #(length_ns);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
   endtask
 
   task automatic pulse_apb_reset(input realtime length_ns = RESET_MIN_NS);
     align_to_pclk();
-    presetn = 1'b0;
+    drive_presetn(1'b0);
     #(length_ns);
-    presetn = 1'b1;
+    drive_presetn(1'b1);
   endtask
 
   task automatic pulse_both_resets(input realtime core_length_ns, input realtime apb_length_ns);
     align_to_pclk();
-    rst_n   = 1'b0;
-    presetn = 1'b0;
+    drive_rst_n(1'b0);
+    drive_presetn(1'b0);
     expect_no_laws();
     clear_register_reference();
     fork
-      #(core_length_ns) rst_n = 1'b1;
-      #(apb_length_ns) presetn = 1'b1;
+      begin
+        #(core_length_ns);
+        drive_rst_n(1'b1);
+      end
+      begin
+        #(apb_length_ns);
+        drive_presetn(1'b1);
+      end
     join
   endtask
 
@@ -1840,7 +2035,7 @@ module txseq_tb;
 
     load_config_patterns(3);
     align_to_pclk();
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     expect_no_laws();
     clear_register_reference();
     repeat (4) @(posedge pclk);
@@ -1856,7 +2051,7 @@ module txseq_tb;
       end
     end
     timing_situation = ACCESS_UNTIMED;
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     wait_core_ready();
     check_all_reset_values();
   endtask
@@ -1902,15 +2097,16 @@ module txseq_tb;
           repeat (offset + 1) @(posedge pclk);
           #(RESET_SKEW_NS);
         end
-        reset_pclk = pclk_cycle;
         if (core_reset) begin
-          rst_n = 1'b0;
+          drive_rst_n(1'b0);
+          reset_pclk = pclk_cycle;
           #(SWEEP_CORE_RESET_NS);
-          rst_n = 1'b1;
+          drive_rst_n(1'b1);
         end else begin
-          presetn = 1'b0;
+          drive_presetn(1'b0);
+          reset_pclk = pclk_cycle;
           #(RESET_MIN_NS);
-          presetn = 1'b1;
+          drive_presetn(1'b1);
         end
       end
     join
@@ -2186,11 +2382,77 @@ module txseq_tb;
     apb_back_to_back = 1'b0;
   endtask
 
-  // Each round sends an isolated access after 2 to 6 idle cycles, which puts
-  // its request edge at a fresh clk phase, and then one at a gap of 0 or 1
-  // behind it. A chain of short gaps would lock the phase to the lengths.
+  // Bins of an isolated access after gap idle cycles and of the access that
+  // follows it after follow_gap, predicted from the pclk schedule and the
+  // handshake. ack rises three clk cycles after the first clk edge that
+  // samples req, and the master sees pready on the fourth pclk edge after.
+  task automatic predict_pair(input longint rises[PLAN_EDGES], input int gap, input int follow_gap,
+                              output int bin, output int follow_bin);
+    longint ack_ps;
+    int     index;
+    bin    = phase_bin(clk_phase_ps(rises[gap]));
+    ack_ps = rises[gap] + clk_phase_ps(rises[gap]) + 6 * clk_half_ps;
+    index  = gap + 1;
+    while (index < PLAN_EDGES - 6 && rises[index] < ack_ps) begin
+      index++;
+    end
+    follow_bin = phase_bin(clk_phase_ps(rises[index + 4 + follow_gap]));
+  endtask
+
+  // Five gaps, two follow-on gaps, two directions
+  localparam int PLAN_CHOICES = 20;
+
+  // The idle cycles before the isolated access (2 to 6) and the class of the
+  // access behind it are chosen so that the second access, else the first,
+  // lands in a bin not yet seen. With no such choice they follow the seed.
+  task automatic plan_pair(input access_situation_t situation, input logic write, input int round,
+                           output int gap, output int follow_gap, output logic follow_write);
+    longint rises[PLAN_EDGES];
+    int     first;
+    int     choice;
+    int     try_gap;
+    int     try_follow_gap;
+    int     try_follow_write;
+    int     bin;
+    int     follow_bin;
+    int     own_gap;
+
+    pclk_rises_ahead(rises);
+    gap          = 2 + random_below(5);
+    follow_gap   = (round / 2) % 2;
+    follow_write = round % 2 == 1;
+    own_gap      = 0;
+    first        = random_below(PLAN_CHOICES);
+    for (int k = 0; k < PLAN_CHOICES; k++) begin
+      choice           = (first + k) % PLAN_CHOICES;
+      try_gap          = 2 + choice % 5;
+      try_follow_gap   = (choice / 5) % 2;
+      try_follow_write = choice / 10;
+      predict_pair(rises, try_gap, try_follow_gap, bin, follow_bin);
+      if (!timing_phases[situation][try_follow_gap][try_follow_write][follow_bin]) begin
+        gap          = try_gap;
+        follow_gap   = try_follow_gap;
+        follow_write = try_follow_write == 1;
+        return;
+      end
+      if (own_gap == 0 && !timing_phases[situation][2][write][bin]) begin
+        own_gap = try_gap;
+      end
+    end
+    if (own_gap != 0) begin
+      gap = own_gap;
+    end
+  endtask
+
+  // Each round sends an isolated access, whose request edge can take any clk
+  // phase, and then one at a gap of 0 or 1 behind it. A chain of short gaps
+  // would lock the phase to the lengths.
   task automatic sweep_access_time(input access_situation_t situation);
-    int round;
+    int   round;
+    logic write;
+    int   gap;
+    int   follow_gap;
+    logic follow_write;
     round            = 0;
     timing_situation = situation;
     while (round < TIMING_ROUNDS_MIN || !phases_seen(situation)) begin
@@ -2198,8 +2460,10 @@ module txseq_tb;
           || (situation == ACCESS_FRAME && expected_index >= expected_laws.size())) begin
         break;
       end
-      timed_access(random_below(2) == 1, 2 + random_below(5));
-      timed_access(round % 2 == 1, (round / 2) % 2);
+      write = random_below(2) == 1;
+      plan_pair(situation, write, round, gap, follow_gap, follow_write);
+      timed_access(write, gap);
+      timed_access(follow_write, follow_gap);
       round++;
     end
     timing_situation = ACCESS_UNTIMED;
@@ -2245,19 +2509,19 @@ module txseq_tb;
     #0.003;
     repeat (3) @(posedge pclk);
     #(RESET_SKEW_NS);
-    rst_n   = 1'b1;
-    presetn = 1'b1;
+    drive_rst_n(1'b1);
+    drive_presetn(1'b1);
     repeat (3) @(posedge pclk);
     #(RESET_SKEW_NS);
-    rst_n   = 1'b0;
-    presetn = 1'b0;
+    drive_rst_n(1'b0);
+    drive_presetn(1'b0);
     judging = 1'b1;
     repeat (5) @(posedge pclk);
     #(RESET_SKEW_NS);
-    presetn = 1'b1;
+    drive_presetn(1'b1);
     repeat (2) @(posedge pclk);
     #(RESET_SKEW_NS);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     wait_apb_ready();
     wait_core_ready();
     $display("test %s, seed %0d, clk %.3f ns, pclk offset %.3f ns", test_name, seed, clk_period_ns,
