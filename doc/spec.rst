@@ -782,6 +782,47 @@ Run 005 then gave SIGNOFF PASS. The APB access time (TXSEQ Interface
 Specification, Section 4) is measured and bounded in bench runs ``+test=apb``
 and ``+test=reset_traffic``.
 
+10.3 Testbench clocks
+---------------------
+
+The testbench treats ``clk`` and ``pclk`` as asynchronous and takes the
+``clk`` period from its ``+period_ns`` argument. It is run at every ``clk``
+period from 6.0 to 7.2 ns, and ``make -f tools/sim.mk periods`` runs every
+bench run at a list of periods and seeds. The clock and reset model is
+summarized below.
+
+===================  =====================================================================
+Item                 Model
+===================  =====================================================================
+``clk``              fixed period, first edge at 1 ps
+``pclk``             period swept as a triangle from 20.0 to 20.4 ns and back, 4 ps a cycle
+``pclk`` start       first edge and start point of the sweep set by the seed
+Edge separation      3 ps or more between any two edges of ``clk``, ``pclk``, ``rst_n``
+                     and ``presetn``
+Reset length         81.6 ns or more, four of the longest ``pclk`` periods
+===================  =====================================================================
+
+``pclk`` is never faster than its constraint (Section 6.1), so the bench's
+access-time bounds keep the constrained period. The sweep stands for an APB
+clock from a spread-spectrum or drifting source. With a fixed ``pclk`` period
+an access that follows a completion starts a fixed number of ``pclk`` periods
+after the previous request, and below a ``clk`` period of about 6.46 ns some
+``clk`` phases could then never be reached back-to-back. Where the periods are
+commensurate the sweep also moves the phase that the ratio would hold, as at
+6.25 ns, where 16 ``clk`` periods equal 5 ``pclk`` periods.
+
+The APB run (``+test=apb``) sorts the accesses of each situation by the
+``clk`` phase of the edge that ends their setup phase, in seven bins, and must
+see every bin for each gap class and direction within 200 pairs of accesses.
+The idle cycles before each isolated access are chosen from the ``pclk``
+schedule so that it or the access behind it lands in a bin not yet seen. The
+bench moves a reset edge or a ``pclk`` edge that would come closer to another
+edge than the separation, and it fails a run in which two edges come closer.
+
+The runs of releases 1.0 and 1.1 passed at seeds 1 to 5 at every 0.05 ns
+step from 6.0 to 7.2 ns, and at 6.248, 6.0606, 6.1538, 6.3158, 6.6667, 6.875,
+6.9565, 7.1429 and 7.14 ns.
+
 11 Release 1.1: element mask
 ============================
 
