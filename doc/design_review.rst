@@ -129,6 +129,14 @@ M5    The SoC masks a shorted element, then a core reset alone clears   minor   
 M6    The release bench checks CAP version 0x01 and 0x040 as unmapped,  minor     A patched bench and model stand in ``eco/`` beside the   the twelve runs of the 1.1 bench in the
       so it fails on the patched RTL, and nothing checks the new                  RTL patch.                                               ECO sign-off
       registers.
+G1    At a ``clk`` period of 6.25 ns, 16 ``clk`` periods equal 5        major     The bench sweeps the ``pclk`` period up from its         ``make -f tools/sim.mk periods`` on both
+      ``pclk`` periods, so ``pclk`` edges fall at five ``clk`` phases             constraint and back, chooses the idle cycles before      benches, 6.0 to 7.2 ns, seeds 1 to 5,
+      only, and for some seeds on ``clk`` edges. ``+test=apb`` failed             each isolated access so that it or the access behind it  and 6.25 ns in CI
+      at seeds 1 to 5 with back-to-back and one-idle accesses in 4 of             lands in a bin not yet seen, and keeps the edges of
+      7 phase bins. At 6.248, 6.23 and 6.2 ns these accesses still                both clocks and resets apart, with a check that fails a
+      missed a bin, because with a fixed ``pclk`` period an access                run when two come closer (TXSEQ Specification, Section
+      after a completion starts a fixed number of ``pclk`` periods                10.3). No check was loosened, and the RTL is unchanged.
+      after the previous request.
 ====  ================================================================  ========  =======================================================  ========================================
 
 
