@@ -50,6 +50,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) -DFUNCTIONAL --top-module txseq_
 VERILATOR_BIN := $(BENCH_DIR)/verilator/Vtxseq_tb
 
 $(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN)
+	@mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/verilator $(RTL_FILES) $(TB_FILES) $(KIT_FILES) \
 	  > $(BENCH_DIR)/verilator.build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.build.log; exit 1)
 
