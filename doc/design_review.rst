@@ -172,3 +172,13 @@ at most one write per strip per cycle, and an assertion that no row-file entry
 is rewritten before element 63 has read it in the current compare. Both run
 in every bench run and were seen to fail on a deliberately broken copy of the
 RTL.
+
+Item G1 is covered by ``make -f tools/sim.mk periods``. The release benches
+failed ``+test=apb`` at a ``clk`` period of 6.25 ns at seeds 1 to 5, and the
+changed benches of both releases passed every run over the periods and seeds
+listed in the TXSEQ Specification, Section 10.3. The sign-off command's bench,
+coverage and mutation checks on the changed benches gave the figures of runs
+008 and 010, with 99.9% of lines and 98.7% (release 1.0) and 98.8%
+(release 1.1) of branches covered, 97% of all mutants and 85% of control
+mutants caught, and the same four survivors. The gate-level runs were not
+repeated with the changed bench.
