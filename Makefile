@@ -295,7 +295,7 @@ clean:
 
 include checks/checks.mk
 
-.PHONY: cases model-test engines ci
+.PHONY: cases model-test engines ci bench-periods
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -308,14 +308,23 @@ model-test:
 engines:
 	$(MAKE) -f tools/sim.mk engines
 
+# Every bench run of both releases at each clk period and seed of the
+# lists (defaults in tools/sim.mk), failing on any run that does not pass.
+bench-periods:
+	$(MAKE) -f tools/sim.mk periods
+	$(MAKE) eco-src
+	$(MAKE) -f tools/sim.mk periods ECO=1
+
 # The landing test: model, function checks with mutants and coverage of
-# release 1.0 and of the patched release 1.1, the flow through placement,
-# equivalence, early sign-off and the floorplan check, and the same flow
-# checks of the 160 MHz grade.
+# release 1.0 and of the patched release 1.1 at 7.14 ns, both benches at the
+# grade's 6.25 ns, the flow through placement, equivalence, early sign-off
+# and the floorplan check, and the same flow checks of the 160 MHz grade.
 ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) eco-src
 	signoff run $(MASK_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-mask-function
+	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=4
+	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=4 ECO=1
 	$(MAKE) ci-flow equiv early
 	$(MAKE) g160-ci-flow g160-equiv g160-early
 
