@@ -129,6 +129,18 @@ M5    The SoC masks a shorted element, then a core reset alone clears   minor   
 M6    The release bench checks CAP version 0x01 and 0x040 as unmapped,  minor     A patched bench and model stand in ``eco/`` beside the   the twelve runs of the 1.1 bench in the
       so it fails on the patched RTL, and nothing checks the new                  RTL patch.                                               ECO sign-off
       registers.
+====  ================================================================  ========  =======================================================  ========================================
+
+
+3 Release 1.2: 160 MHz speed grade
+==================================
+
+The findings below concern the plan of the 160 MHz grade, read against the
+release 1.0 and 1.1 figures.
+
+====  ================================================================  ========  =======================================================  ========================================
+Item  Failing case                                                      Severity  Fix or reason for none                                   Covered by
+====  ================================================================  ========  =======================================================  ========================================
 G1    At a ``clk`` period of 6.25 ns, 16 ``clk`` periods equal 5        major     The bench sweeps the ``pclk`` period up from its         ``make -f tools/sim.mk periods`` on both
       ``pclk`` periods, so ``pclk`` edges fall at five ``clk`` phases             constraint and back, chooses the idle cycles before      benches, 6.0 to 7.2 ns, seeds 1 to 5,
       only, and for some seeds on ``clk`` edges. ``+test=apb`` failed             each isolated access so that it or the access behind it  and 6.25 ns in CI
@@ -137,10 +149,23 @@ G1    At a ``clk`` period of 6.25 ns, 16 ``clk`` periods equal 5        major   
       missed a bin, because with a fixed ``pclk`` period an access                run when two come closer (TXSEQ Specification, Section
       after a completion starts a fixed number of ``pclk`` periods                10.3). No check was loosened, and the RTL is unchanged.
       after the previous request.
+G2    The plan gave ``pul_ready`` about 2.1 ns inside the block, the    major     The plan's table gives each group's slack at 6.25 ns     groups of run 012 after placement, clock
+      period less 3.9 ns and 0.21 ns. Taken from release 1.0's path               before changes, with targets for ``pul_ready`` (1.48 ns  tree and global route (``make
+      (3.9 ns from a late mean clock of 1.744 ns, 1.617 ns inside,                inside the block) and the surface stream. The            g160-groups``), and sign-off timing of
+      capture clock early at 1.525 ns, 0.343 ns of setup and                      specification gives the room of each port group (TXSEQ   the trial route
+      pessimism), the room is 1.578 ns and the slack -0.039 ns. Every             Specification, Section 12.3). Synthesis at 6.25 ns
+      setup path loses 0.89 ns, which puts the surface stream at                  sizes the cones.
+      +0.076 ns and the 1.1 mask select at -0.311 ns before any
+      change.
+G3    The constraints give the scan ports a quarter of the ``clk``      minor     ``signoff/txseq_160.toml`` states 1.5625 ns, which the   sdc check of the grade's early sign-off
+      period, 1.5625 ns at 6.25 ns, while the release configurations              constraints compute as a quarter of the period. The      (run 012) and of the trial route's
+      state 1.785 ns. Copied into the grade's configuration, that                 integration notes' port table follows with the grade's   timing check
+      entry fails the SDC check on ``scan_in[7:0]`` and                           views.
+      ``scan_out[7:0]``.
 ====  ================================================================  ========  =======================================================  ========================================
 
 
-3 Coverage status
+4 Coverage status
 =================
 
 Every bench run named above passes on the RTL in the sign-off command's bench

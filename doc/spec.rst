@@ -958,3 +958,111 @@ refusal register inputs, the four loads of the law word's enable and the
 scan inputs of eight chain flops (``flow/eco_rewired.py``). The worst setup
 path runs from the returned element index over the mask select into the law
 word's enable register.
+
+
+12 Release 1.2: 160 MHz speed grade
+===================================
+
+12.1 Grade
+----------
+
+Release 1.2 is the release 1.1 function, element mask included, implemented
+again from synthesis with ``clk`` at 6.25 ns (160 MHz). It keeps the release
+1.0 outline, pins and pin order, so that the chip can take either grade in
+the same place. At the same 320 cycles a law is sent every 2.00 us instead
+of every 2.29 us. The grade is not an ECO. It has its own synthesis,
+placement, clock tree and routing, run by the release 1.0 scripts on the
+patched release 1.1 RTL, and its own sign-off configuration
+(``signoff/txseq_160.toml``, level ``txseq_160``). No RTL change is planned
+for it.
+
+12.2 Clocks and constraints
+---------------------------
+
+The grade changes only the function-mode period of ``clk``. The table below
+lists what follows from it. Every other figure of Section 6 stays, including
+the uncertainties, the 5% on-chip variation, the corners and the shift mode
+at 40 ns on both clocks.
+
+=====================================  ==============  ===============
+Figure                                 Release 1.1     Release 1.2
+=====================================  ==============  ===============
+``clk`` period in ``func``             7.14 ns         6.25 ns
+Crossing and reset bounds, both modes  7.14 ns         6.25 ns
+Scan port budget in ``func``           1.785 ns        1.5625 ns
+Law period at 320 cycles               2.29 us         2.00 us
+=====================================  ==============  ===============
+
+The crossing and reset bounds are one function-mode ``clk`` period, and the
+scan ports get a quarter of the chain's clock period at each end. Both are
+computed from the period in ``constraints/txseq.sdc``, and the grade's mode
+files (``constraints/func_160.sdc`` and ``constraints/shift_160.sdc``) set
+only the period.
+
+12.3 Port budgets
+-----------------
+
+The port budgets of Section 6.3 are set by the neighbouring blocks and the
+chip's wires, not by the period, so they keep their values in nanoseconds.
+The time left inside the block therefore shrinks by the full 0.89 ns. For an
+input, the path from the pin to the capture register has
+
+    T - budget - 0.21 ns - setup - (mean arrival - capture arrival)
+
+where T is 6.25 ns, 0.21 ns is the setup uncertainty, setup is the capture
+register's setup time (0.30 to 0.35 ns for the scan flops at the slow
+corner), and the last term is how much earlier the capture register is
+clocked than the mean arrival that the budget counts from, with 5% on-chip
+variation on both clock paths. An output has the same room less the launch
+register's clock-to-output time. The first column of the table below gives
+T - budget - 0.21 ns, before the register terms.
+
+====================  ===========  =========================  ================================
+Ports                 Budget (ns)  Room before setup (ns)     Slack at global route, run 012
+====================  ===========  =========================  ================================
+``pul_ready``         3.9          2.14                       \+0.084 (law queue)
+``srf_*`` in          2.9          3.14                       \+0.266
+``smp_in_*``          3.2          2.84                       \+1.270
+``shot_trigger``      2.5          3.54                       \+1.311
+``pul_*`` out         3.9          2.14                       \+0.937
+``smp_out_*``         3.6          2.44                       \+0.785
+``scan_*``            1.5625       4.48                       met
+====================  ===========  =========================  ================================
+
+``pul_ready`` is the tightest port. Its cone into the law buffer's queue and
+held flags must fit in about 1.5 ns, against the 1.62 ns that release 1.0's
+cells took. Synthesis at 6.25 ns restructures it: in run 012 the path to the
+held flag takes 1.22 ns inside the block and the worst one, to the queue,
+1.41 ns.
+
+12.4 Bench clocks
+-----------------
+
+The bench of releases 1.0 and 1.1 runs at the grade's period without change.
+What it assumes of the two clocks, and the periods it passes at, are given
+in Section 10.3. ``pclk`` is never faster than 20 ns there, so the grade's
+APB access-time bounds are those of the interface specification with the
+``clk`` period set to 6.25 ns.
+
+12.5 Implementation and status
+------------------------------
+
+The grade runs the floorplan, placement, scan, clock tree and routing
+scripts of release 1.0 with no setting changed, under ``build/g160``
+(``make g160-route-global``). The table below compares the grade's trial
+(run 012) with release 1.1.
+
+=========================================  ==============  ================
+Figure                                     Release 1.1     Grade, run 012
+=========================================  ==============  ================
+Synthesized cells                          33,509          34,093
+Registers, clock gates                     7,415, 135      7,415, 135
+Chains on ``clk``, flops a chain           916, 915        916, 915
+Placed setup slack, ideal clocks           \-              \-0.065 ns
+Setup slack at global route, slow          \-              \+0.008 ns
+Hold slack at global route, fast           \-              \+0.087 ns
+=========================================  ==============  ================
+
+The grade has been built through the clock tree and global route, with
+timing met in both modes at every corner. Detailed routing, sign-off and
+the release follow, with the bench held unchanged for the grade.
