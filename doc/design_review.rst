@@ -205,5 +205,18 @@ listed in the TXSEQ Specification, Section 10.3. The sign-off command's bench,
 coverage and mutation checks on the changed benches gave the figures of runs
 008 and 010, with 99.9% of lines and 98.7% (release 1.0) and 98.8%
 (release 1.1) of branches covered, 97% of all mutants and 85% of control
-mutants caught, and the same four survivors. The gate-level runs were not
-repeated with the changed bench.
+mutants caught, and the same four survivors. The same checks with the
+gate-level runs, ``signoff run ... --only bench,gatesim,coverage,mutants
+--record`` on both configurations at commit 22ddbf8, passed 18 of 18
+gate-level items on release 1.0's routed netlist and 24 of 24 on release
+1.1's, and renewed the two figures that moved in ``runs/signoff.csv``: the
+workload starts at 4,175 ns and ends at 98,261 ns (4,193 and 98,279 ns
+before), as the resets now last four of the longest ``pclk`` periods.
+
+Items G2 and G3 are covered in run 012 (commit 6237d06). The group reports
+after placement, the clock tree and global route read every group of the
+plan's table, and the law queue behind ``pul_ready`` stays the binding path
+(+0.084 ns at global route, +0.212 ns in sign-off timing of a trial route),
+with the held flag at 1.22 ns inside the block against the 1.48 ns target.
+The early sign-off of ``signoff/txseq_160.toml`` passed its sdc check with
+the 1.5625 ns scan budget, as did the timing checks of the trial route.

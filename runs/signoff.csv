@@ -2,8 +2,8 @@ name,figure,value
 txseq,bench_column_cycles,2065
 txseq,bench_couplant_engines,2
 txseq,bench_law_cycles,320
-txseq,bench_workload_end_ns,98279
-txseq,bench_workload_start_ns,4193
+txseq,bench_workload_end_ns,98261
+txseq,bench_workload_start_ns,4175
 txseq,cell_area_um2,782885
 txseq,column_load_engine_cycles,4130
 txseq,core_area_um2,2.53268e+06
@@ -22,8 +22,8 @@ txseq_mask,bench_column_cycles,2065
 txseq_mask,bench_couplant_engines,2
 txseq_mask,bench_law_cycles,320
 txseq_mask,bench_mask_law_cycles,320
-txseq_mask,bench_workload_end_ns,98279
-txseq_mask,bench_workload_start_ns,4193
+txseq_mask,bench_workload_end_ns,98261
+txseq_mask,bench_workload_start_ns,4175
 txseq_mask,cell_area_um2,799147
 txseq_mask,column_load_engine_cycles,4130
 txseq_mask,core_area_um2,2.53268e+06
