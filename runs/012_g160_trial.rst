@@ -181,6 +181,21 @@ The project's own checks passed on the trial route as well
     clock_tree: PASS at typ, utilization 0.505, register skew within 300 ps
     sample_path: PASS, 193 bits through 386 clk flops, two per bit
 
+Once the bench passed at every period (commit 102df0f), the grade's
+function checks were run on the patched RTL and on the trial route's
+netlist at 6.25 ns::
+
+    signoff run signoff/txseq_160.toml --only bench,gatesim,coverage,mutants --out build/signoff/g160-function
+    PASS  bench        16 of 16 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 100 s
+    PASS  mutants      2 of 2 items passed, 173 s
+    PASS  gatesim      24 of 24 items passed, 180 s
+    figures: bench_law_cycles=320 ... bench_workload_end_ns=86169 bench_mask_law_cycles=320
+
+Coverage (99.9% of lines, 98.8% of branches) and mutants (97% of all, 85%
+of control, survivors 26, 94, 97 and 104) equal release 1.1's. The law
+period stays 320 cycles, now 2.00 us.
+
 The drop is above the plan's estimate of 0.08%. Its worst point on VDD lies
 in the north half of the table channel (721, 941 um), on a clock buffer, and
 it stays far below the 3% limit. The worst setup path is ``pul_ready`` into
@@ -192,10 +207,10 @@ the fast corner.
 6. Still open
 =============
 
-- The bench fails ``+test=apb`` at 6.25 ns until its phase sweep is changed
-  (review finding G1), so no function check of the grade has been run at
-  its period, and the grade's bench, gate-level, coverage and mutant checks
-  wait for that change.
+- At commit 6237d06 the bench still failed ``+test=apb`` at 6.25 ns (review
+  finding G1). With the changed bench the grade's function checks pass at
+  6.25 ns (above), but they ran on the trial route, not on a signed-off
+  layout.
 - The derated overflow beside strip 3 stays. Detailed routing of the trial
   cleared it without a violation, so it is watched, not fixed.
 - Setup after routing is +0.21 ns on ``pul_ready``, the tightest group, and
