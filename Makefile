@@ -521,7 +521,7 @@ g160-pins: $(VIEWS_DIR)/txseq.lef
 
 # Worst path of each timing group, total negative slack and failing
 # endpoints of a saved stage (GROUPS_STAGE) in both modes, with setup at the
-# slow and typical corners and hold at all three.
+# three corners and hold at all three.
 GROUPS_STAGE      ?= 7_place_detail
 GROUPS_CLOCKS     ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_%,$(GROUPS_STAGE)),ideal,propagated)
 GROUPS_PARASITICS ?= $(if $(filter 9_%,$(GROUPS_STAGE)),global_routing,placement)

@@ -88,7 +88,7 @@ file delete $report_dir/$name.part
 
 # Every failing endpoint once, with its worst path.
 puts $out ""
-foreach {side corner} {max slow_1p08V_125C max typ_1p20V_25C min slow_1p08V_125C min typ_1p20V_25C min fast_1p32V_m40C} {
+foreach {side corner} {max slow_1p08V_125C max typ_1p20V_25C max fast_1p32V_m40C min slow_1p08V_125C min typ_1p20V_25C min fast_1p32V_m40C} {
     set worst ""
     set total 0.0
     set count 0

@@ -78,10 +78,12 @@ Figure                      Placed       Clock tree   Global route
 Setup WNS, slow             \-0.065      \+0.165      \+0.008 (stage log +0.09)
 Setup TNS, failing ends     \-0.188, 4   0, 0         0, 0
 Setup WNS, typical          \+0.856      \+0.898      \+0.864
+Setup WNS, fast             \+1.295      \+1.285      \+1.315
+Setup WNS shift, slow       \+1.384      \+1.096      \+1.064
 Hold WNS, slow / fast       ideal        \+0.251 /    \+0.320 / +0.087
                                          \+0.091      (stage log +0.10)
-Hold WNS shift, fast        ideal        \+0.091      \+0.075 (stage log +0.10)
-Cell area (um2)             1,232,261    1,271,940    1,278,492
+Hold WNS shift, fast        ideal        \+0.091      \+0.075
+Area with macros (um2)      1,232,261    1,271,940    1,278,492
 ==========================  ===========  ===========  =========================
 
 The plan's figures were release 1.0 and 1.1 slacks less 0.89 ns, with the
