@@ -113,14 +113,16 @@ edges in release 1.0::
 
     [INFO GRT-9010] 138 gcell edges exceed the adjusted capacity by 238 tracks; all have free tracks.
 
-All of them lie in the 54 um gap between strip 3's east end and the die
-edge, from 475 to 605 um up, where no row stands. Taking each net across
-the south strip row to its nearest gap, 167 nets pass there, against 135 in
-release 1.0. Of the 131 nets on the
-crowded edges, 87 carry a scan link, and most of the rest join cells placed
-just north and south of strip 3 near its east end, which the placer's wire
-length treats as neighbours. A region adjustment of Metal2 in the gap was
-tried, since the gap has no pins to reach. The router applies a region
+Of the 137 edges listed in the congestion report, 120 (218 tracks over) lie in the 54 um gap
+between strip 3's east end and the die edge, from 475 to 605 um up, where
+no row stands, and the other 17 in the centre gap between the south strips.
+Taking each net across the south strip row to its nearest gap, 167 nets
+pass the east gap, against 135 in release 1.0. Of the 131 nets on its
+crowded edges, 82 join cells on both sides of the strip row even without
+their scan links, mostly cells placed just north and south of strip 3's
+east end, which the placer's wire length treats as neighbours. A region
+adjustment of Metal2 in the gap was tried, since the gap has no pins to
+reach. The router applies a region
 adjustment on top of the layer's, so capacity fell (27 to 20 tracks an edge
 in the die margin) and the overflow grew to 161 edges by 461 tracks. It was
 dropped. No setting of the grade differs from release 1.0.
