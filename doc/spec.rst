@@ -1014,11 +1014,12 @@ register's setup time (0.30 to 0.35 ns for the scan flops at the slow
 corner), and the last term is how much earlier the capture register is
 clocked than the mean arrival that the budget counts from, with 5% on-chip
 variation on both clock paths. An output has the same room less the launch
-register's clock-to-output time. The first column of the table below gives
-T - budget - 0.21 ns, before the register terms.
+register's clock-to-output time, moved by how late the launch register is
+clocked. The table below gives T - budget - 0.21 ns for each port group,
+before the register terms, with the slack measured at global route.
 
 ====================  ===========  =========================  ================================
-Ports                 Budget (ns)  Room before setup (ns)     Slack at global route, run 012
+Ports                 Budget (ns)  T - budget - 0.21 (ns)     Slack at global route, run 012
 ====================  ===========  =========================  ================================
 ``pul_ready``         3.9          2.14                       \+0.084 (law queue)
 ``srf_*`` in          2.9          3.14                       \+0.266
