@@ -33,7 +33,10 @@ FUNC_SDC    ?= constraints/func.sdc
 SHIFT_SDC   ?= constraints/shift.sdc
 SDC_FILES    = $(FUNC_SDC) $(SHIFT_SDC) constraints/txseq.sdc
 
-export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE FUNC_SDC SHIFT_SDC
+# Spare cells go into the speed grade's placement only.
+SPARE_CELLS ?= 0
+
+export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE FUNC_SDC SHIFT_SDC SPARE_CELLS
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
 
@@ -63,7 +66,7 @@ $(eval $(call inputs_rule,3_scan,$(FLOW_DIR)/2_floorplan.odb $(FLOW_SETUP) flow/
 $(eval $(call inputs_rule,4_pdn,$(FLOW_DIR)/3_scan.odb $(FLOW_SETUP) flow/pdn.tcl))
 $(eval $(call inputs_rule,5_place_global,$(FLOW_DIR)/4_pdn.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_global.tcl))
 $(eval $(call inputs_rule,6_scan_stitch,$(FLOW_DIR)/5_place_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/scan_stitch.tcl))
-$(eval $(call inputs_rule,7_place_detail,$(FLOW_DIR)/6_scan_stitch.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_detail.tcl))
+$(eval $(call inputs_rule,7_place_detail,$(FLOW_DIR)/6_scan_stitch.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_detail.tcl $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl)))
 $(eval $(call inputs_rule,8_cts,$(FLOW_DIR)/7_place_detail.odb $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl))
 $(eval $(call inputs_rule,9_route_global,$(FLOW_DIR)/8_cts.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_global.tcl))
 $(eval $(call inputs_rule,10_route_detail,$(FLOW_DIR)/9_route_global.odb $(SDC_FILES) $(FLOW_SETUP) flow/route_detail.tcl))
@@ -505,10 +508,11 @@ signoff/txseq_mask_power.toml: $(ECO_FINAL)/txseq.def flow/ir_sources.py
 # The release 1.1 function synthesized again with clk at 6.25 ns and laid
 # out by the same scripts under its own folder, as make g160-TARGET (synth,
 # place, cts, route-global, groups, ci-flow, equiv, early).
-G160_DIR  = build/g160
+G160_DIR ?= build/g160
 G160_VARS = FLOW_DIR=$(G160_DIR)/flow DESIGN_JSON=design_160.json \
             FUNC_SDC=constraints/func_160.sdc SHIFT_SDC=constraints/shift_160.sdc \
-            SIGNOFF_CONFIG=signoff/txseq_160.toml VIEWS_DIR=$(G160_DIR)/views CHECK_DIR=$(G160_DIR)/checks
+            SIGNOFF_CONFIG=signoff/txseq_160.toml VIEWS_DIR=$(G160_DIR)/views CHECK_DIR=$(G160_DIR)/checks \
+            SPARE_CELLS=1
 
 .PHONY: g160-pins
 g160-%: $(ECO_SRC)/applied FORCE
