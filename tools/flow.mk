@@ -19,7 +19,8 @@ export THREADS PLATFORM_DIR SRAM_DIR
 # the environment; --run-record makes the exit code tell a refused input.
 run_synth     = gatesyn --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1
 SYNTH_MODULES ?= 0
-export SYNTH_MODULES
+SYNTH_EFFORT  ?= medium
+export SYNTH_MODULES SYNTH_EFFORT
 
 # =============================================================================
 # Place and route (laypnr, OpenROAD command set)

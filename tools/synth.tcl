@@ -62,11 +62,15 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 # The constraints name flat cells, so the pass with kept modules times every
 # clock at the core period instead of reading them.
+# The speed grade is built at high effort: at medium, the couplant engines'
+# adders came out as ripple chains of single-drive gates that took 5.2 ns of
+# the 6.25 ns period after global routing.
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
 if {$modules} {
     synthesize -period 7.14 -stages $out/stages
 } else {
     read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-    synthesize -stages $out/stages
+    synthesize -effort $effort -stages $out/stages
 }
 
 # =============================================================================
