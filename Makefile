@@ -512,7 +512,7 @@ G160_DIR ?= build/g160
 G160_VARS = FLOW_DIR=$(G160_DIR)/flow DESIGN_JSON=design_160.json \
             FUNC_SDC=constraints/func_160.sdc SHIFT_SDC=constraints/shift_160.sdc \
             SIGNOFF_CONFIG=signoff/txseq_160.toml VIEWS_DIR=$(G160_DIR)/views CHECK_DIR=$(G160_DIR)/checks \
-            SPARE_CELLS=1
+            SPARE_CELLS=1 SYNTH_EFFORT=high
 
 .PHONY: g160-pins
 g160-%: $(ECO_SRC)/applied FORCE
