@@ -524,15 +524,16 @@ g160-pins: $(VIEWS_DIR)/txseq.lef
 	$(PYTHON) flow/compare_lef_pins.py $(VIEWS_DIR)/txseq.lef $(G160_DIR)/flow/7_place_detail.lef
 
 # Worst path of each timing group, total negative slack and failing
-# endpoints of a saved stage (GROUPS_STAGE) in both modes, with setup at the
-# three corners and hold at all three.
+# endpoints of a saved stage (GROUPS_STAGE, final/txseq for the final
+# layout with its extracted parasitics) in both modes, with setup and hold
+# at the three corners, and the ten worst setup endpoints.
 GROUPS_STAGE      ?= 7_place_detail
 GROUPS_CLOCKS     ?= $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_%,$(GROUPS_STAGE)),ideal,propagated)
-GROUPS_PARASITICS ?= $(if $(filter 9_%,$(GROUPS_STAGE)),global_routing,placement)
+GROUPS_PARASITICS ?= $(if $(filter 9_%,$(GROUPS_STAGE)),global_routing,$(if $(filter final/%,$(GROUPS_STAGE)),extracted,placement))
 export GROUPS_STAGE GROUPS_CLOCKS GROUPS_PARASITICS
 
 .PHONY: groups
 groups: $(FLOW_DIR)/$(GROUPS_STAGE).odb
 	for mode in func shift; do \
-	    GROUPS_MODE=$$mode $(call run_pnr,flow/path_groups.tcl,$(LOG_DIR)/groups_$(GROUPS_STAGE)_$$mode) || exit 1; \
-	    cat $(REPORT_DIR)/$(GROUPS_STAGE)_$${mode}_groups.txt; done
+	    GROUPS_MODE=$$mode $(call run_pnr,flow/path_groups.tcl,$(LOG_DIR)/groups_$(subst /,_,$(GROUPS_STAGE))_$$mode) || exit 1; \
+	    cat $(REPORT_DIR)/$(subst /,_,$(GROUPS_STAGE))_$${mode}_groups.txt; done

@@ -20,10 +20,21 @@ if {$::env(GROUPS_MODE) eq "shift"} {
 set_layers
 # The stage's routes are not kept in the database, so a routed stage is
 # routed again here; slack may differ from the stage's own by some 0.1 ns.
-if {$::env(GROUPS_PARASITICS) eq "global_routing"} {
-    global_route
+# The final layout is timed with its extracted parasitics.
+switch -- $::env(GROUPS_PARASITICS) {
+    global_routing {
+        global_route
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        foreach corner $corners {
+            read_spef -corner $corner $flow_dir/final/txseq_$corner.spef
+        }
+    }
+    default {
+        estimate_parasitics -$::env(GROUPS_PARASITICS)
+    }
 }
-estimate_parasitics -$::env(GROUPS_PARASITICS)
 
 # =============================================================================
 # Groups
@@ -59,7 +70,7 @@ set groups [list \
     sram_inputs      [list -to [sram_inputs]] \
     apb              [list -from [get_clocks pclk] -to [get_clocks pclk]]]
 
-set name ${stage}_$::env(GROUPS_MODE)_groups
+set name [string map {/ _} $stage]_$::env(GROUPS_MODE)_groups
 set out [open $report_dir/$name.txt w]
 puts $out [format "%-16s %9s  %s" group "slack ns" "worst path"]
 set rpt [open $report_dir/$name.rpt w]
@@ -81,6 +92,18 @@ foreach {group arguments} $groups {
 
 close $rpt
 file delete $report_dir/$name.part
+
+# =============================================================================
+# Worst endpoints
+# =============================================================================
+
+puts $out ""
+puts $out "ten worst setup endpoints at slow_1p08V_125C"
+foreach path [lrange [find_timing_paths -path_delay max -corner slow_1p08V_125C -group_path_count 10 \
+                         -endpoint_path_count 1 -sort_by_slack] 0 9] {
+    puts $out [format "  %7.3f  %s -> %s" [get_property $path slack] \
+                   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 
 # =============================================================================
 # Totals
