@@ -11,7 +11,8 @@
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists. PERIOD sets the
-# clk period of the other targets, by default the design's.
+# clk period of the other targets, by default the design's, and ENGINE_DIR
+# the folder of the engine-count runs.
 
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -165,11 +166,12 @@ poppy-random: $(POPPY_LIST)
 # untouched. The limits are those of the workload goals.
 ENGINE_TOP := $(SRC_DIR)rtl/txseq.sv
 ENGINE_RTL := $(filter-out $(ENGINE_TOP),$(RTL_FILES))
+ENGINE_DIR ?= $(BENCH_DIR)/engines
 
 engines:
 	@failed=0; \
 	for count in 1 2 3; do \
-	  dir=$(BENCH_DIR)/engines/$$count; \
+	  dir=$(ENGINE_DIR)/$$count; \
 	  mkdir -p $$dir; \
 	  sed -E "s/(parameter int COUPLANT_ENGINES = )[0-9]+/\1$$count/" $(ENGINE_TOP) > $$dir/txseq.sv; \
 	  grep -q "COUPLANT_ENGINES = $$count" $$dir/txseq.sv || { echo "engines: default not replaced"; exit 1; }; \
@@ -183,8 +185,9 @@ engines:
 	  law=$$(awk '/^FIGURE law_cycles/ {print $$3}' $$dir/workload.log); \
 	  column=$$(awk '/^FIGURE column_cycles/ {print $$3}' $$dir/workload.log); \
 	  reported=$$(awk '/^FIGURE couplant_engines/ {print $$3}' $$dir/workload.log); \
-	  printf "engines %d: law_cycles %s, column_cycles %s, column x engines %s, %s, exit %d, %.2f s\n" \
-	    $$count "$$law" "$$column" "$$(( $${column:-0} * count ))" "$$result" $$status $$(echo "$$end - $$start" | bc); \
+	  printf "engines %d at %s ns: law_cycles %s (%.3f us), column_cycles %s, column x engines %s, %s, exit %d, %.2f s\n" \
+	    $$count $(PERIOD) "$$law" $$(echo "$${law:-0} * $(PERIOD) / 1000" | bc -l) "$$column" "$$(( $${column:-0} * count ))" \
+	    "$$result" $$status $$(echo "$$end - $$start" | bc); \
 	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	  [ "$$reported" = "$$count" ] || { echo "engines $$count: CAP reports $$reported"; failed=1; }; \
 	  [ -n "$$law" ] && [ $$law -le 360 ] || { echo "engines $$count: law_cycles over 360"; failed=1; }; \
