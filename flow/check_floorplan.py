@@ -426,12 +426,18 @@ def check_scan(layout, found):
             for pattern, (data_in, data_out, inverts) in REPEATERS.items():
                 if pattern.match(component["master"]) and pin == data_in and (inst, data_out) in driven_by:
                     frontier.append((driven_by[(inst, data_out)], parity ^ inverts))
-    enable_pins = {(inst, "SCE") for inst, c in components.items() if c["master"] in SCAN_FLOPS | {CLOCK_GATE}}
-    on_tree = {(inst, pin) for net, parity in reached.items() if parity == 0
-               for inst, pin in nets[net] if pin == "SCE"}
-    missing = enable_pins - on_tree
+
+    # Spare flops have SCE tied low like their other inputs and stay out of
+    # the chains, so they are counted apart and must not reach scan_en.
+    spares = {inst for inst, c in components.items() if c["master"] in SCAN_FLOPS and inst.startswith("spare")}
+    enable_pins = {(inst, "SCE") for inst, c in components.items()
+                   if c["master"] in SCAN_FLOPS | {CLOCK_GATE} and inst not in spares}
+    reached_pins = {(inst, pin): parity for net, parity in reached.items() for inst, pin in nets[net] if pin == "SCE"}
+    missing = {pin for pin in enable_pins if reached_pins.get(pin) != 0}
     found.check(bool(reached) and not missing,
                 f"every scan and gate enable hangs on scan_en through buffers ({len(missing)} do not)")
+    hung = sorted(inst for inst in spares if (inst, "SCE") in reached_pins)
+    found.check(not hung, f"{len(spares)} spare flops, {len(hung)} with SCE on scan_en")
 
 
 def check_settings(setup, found):
