@@ -71,6 +71,9 @@ def main():
                 raise NetlistError(f"chain {index} from scan_in[{index}] ends at {end}")
             if not stages:
                 raise NetlistError(f"chain {index} holds no flop")
+            spares_on = [stage for stage in stages if stage.startswith("spare")]
+            if spares_on:
+                raise NetlistError(f"chain {index} passes spare flop {spares_on[0]}")
             clocks = {netlist.clock(stage) for stage in stages}
             if clocks != {CLOCKS[index]}:
                 raise NetlistError(f"chain {index} is clocked by {sorted(map(str, clocks))}, not {CLOCKS[index]}")
@@ -81,11 +84,14 @@ def main():
         print(f"scan_chains: FAIL, {error}")
         return 1
 
+    # Spare flops are placed after stitching with every input tied, so they
+    # are counted apart from the chains.
     flops = {name for name in netlist.instances if netlist.kind(name) == "flop"}
-    loose = sorted(flops - stitched)
+    spares = {name for name in flops if name.startswith("spare")}
+    loose = sorted(flops - spares - stitched)
     with open(options.json, "w") as report:
-        json.dump({"netlist": options.netlist, "flops": len(flops), "unstitched": loose, "chains": chains},
-                  report, indent=1)
+        json.dump({"netlist": options.netlist, "flops": len(flops), "spares": sorted(spares),
+                   "unstitched": loose, "chains": chains}, report, indent=1)
     with open(options.plusargs, "w") as plusargs:
         for chain in chains:
             plusargs.write(f"+chain_length{chain['chain']}={chain['length']} "
@@ -93,9 +99,10 @@ def main():
 
     lengths = " ".join(str(chain["length"]) for chain in chains)
     if loose:
-        print(f"scan_chains: FAIL, {len(loose)} of {len(flops)} flops on no chain, such as {loose[0]}")
+        print(f"scan_chains: FAIL, {len(loose)} of {len(flops) - len(spares)} flops on no chain, such as {loose[0]}")
         return 1
-    print(f"scan_chains: PASS, {len(flops)} flops in {CHAINS} chains of {lengths}")
+    print(f"scan_chains: PASS, {len(flops) - len(spares)} flops in {CHAINS} chains of {lengths}, "
+          f"{len(spares)} spare flops on none")
     return 0
 
 
