@@ -16,9 +16,29 @@ link_design txseq
 # Each SDC is read on its own with only the view set loaded. Every end must
 # be timed, apart from the inputs that the logic does not use (apb_penable,
 # apb_pprot, the byte offset of apb_paddr), whose ports are ends of nothing.
+# Every register must be clocked, apart from the spare flops, whose clock
+# pins are tied low until a later change wires them.
 foreach mode {func shift} {
     read_sdc $views_dir/txseq_$mode.sdc
-    set clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]
+    set clean [check_setup -verbose -no_output_delay -multiple_clock -loops -generated_clocks]
+
+    # Unclocked registers
+    set clocked [dict create]
+    foreach pin [all_registers -clock [all_clocks] -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {![dict exists $clocked $name] && ![string match spare* $name]} {
+            lappend unclocked $name
+        }
+    }
+    if {[llength $unclocked]} {
+        error "check_views: $mode SDC leaves [llength $unclocked] register clock pins unclocked, such as [lrange $unclocked 0 2]"
+    }
+
+    # Untimed ends
     set untimed {}
     foreach path [sta::find_timing_paths -path_delay max -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
         set end [get_full_name [$path endpoint]]
