@@ -292,9 +292,9 @@ foreach spot $spots {
 # =============================================================================
 
 # Repairs leave the logic and tie cells and the tie nets alone. The flops
-# are left without dont_touch, because the clock tree builder can stop on a
-# dont_touch flop (ODB-0370). Their clock pins are tied and no chain passes
-# them, so no repair has a path through them to work on.
+# are left without dont_touch, so that the clock tree builder never meets a
+# dont_touch register. Their clock pins are tied and no chain passes them,
+# so no repair has a path through them to work on.
 set logic {}
 set nets  {}
 set area  0.0
