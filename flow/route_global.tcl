@@ -15,6 +15,9 @@ set_layers
 # Global route
 # =============================================================================
 
+# The router writes no report when nothing is congested, so an old one is
+# removed first.
+file delete -force $report_dir/9_route_global_congestion.rpt
 global_route -congestion_report_file $report_dir/9_route_global_congestion.rpt
 estimate_parasitics -global_routing
 
