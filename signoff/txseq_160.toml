@@ -2,9 +2,9 @@
 # txseq_160.toml  Sign-off of the 160 MHz speed grade
 # -----------------------------------------------------------------------------
 
-# The grade keeps release 1.0's outline, supply grid and pins, so its feed
-# points are release 1.0's until its own routed layout gives them.
-include  = ["signoff/txseq_160.limits.toml", "signoff/txseq_power.toml"]
+# Feed points of the grade's own routed layout. The grade keeps release
+# 1.0's outline, supply grid and pins, and the points come out the same.
+include  = ["signoff/txseq_160.limits.toml", "signoff/txseq_160_power.toml"]
 design   = "design_160.json"
 patience = 3
 
