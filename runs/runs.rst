@@ -147,3 +147,13 @@ stage does not produce.
      - 0 (trial route)
      - 806,793 at global route
      - ``012_g160_trial.rst``
+   * - 013
+     - d1d5100
+     - 160 MHz grade with spare cells, synthesized at high effort, routed with the ECO repair stage, whole sign-off (``signoff/txseq_160.toml --record``) SIGNOFF PASS
+     - \+0.336
+     - 0
+     - \+0.095
+     - 0 (no edge over the derated capacity)
+     - 0
+     - 809,504
+     - ``013_g160_signoff.rst``

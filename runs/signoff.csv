@@ -18,6 +18,26 @@ txseq,setup_slack_ns,0.850735
 txseq,synth_cells,33056
 txseq,timed_endpoints,32001
 txseq,wire_length_um,2.40881e+06
+txseq_160,bench_column_cycles,2065
+txseq_160,bench_couplant_engines,2
+txseq_160,bench_law_cycles,320
+txseq_160,bench_mask_law_cycles,320
+txseq_160,bench_workload_end_ns,86169
+txseq_160,bench_workload_start_ns,3809
+txseq_160,cell_area_um2,809504
+txseq_160,column_load_engine_cycles,4130
+txseq_160,core_area_um2,2.53268e+06
+txseq_160,die_area_um2,2.63054e+06
+txseq_160,excepted_endpoints,1848
+txseq_160,exceptions,14
+txseq_160,hold_slack_ns,0.095238
+txseq_160,max_delays_ns,6.25
+txseq_160,period_ns,6.25
+txseq_160,power_mw,53.6652
+txseq_160,setup_slack_ns,0.335594
+txseq_160,synth_cells,32956
+txseq_160,timed_endpoints,33201
+txseq_160,wire_length_um,2.48767e+06
 txseq_mask,bench_column_cycles,2065
 txseq_mask,bench_couplant_engines,2
 txseq_mask,bench_law_cycles,320
