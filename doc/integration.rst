@@ -16,16 +16,20 @@ SG13G2, with six single-port SRAMs inside. It runs ``clk`` at 140 MHz
 signals use Metal1 to Metal5, its supply pins are on TopMetal1, and
 TopMetal2 is left to the chip. Release 1.1 adds an element mask to release
 1.0 as an ECO on its layout, with the same outline, pins and placement
-(Section 14). Sections 2 to 13 give release 1.0, with figures from the
-layout of run 007 and its sign-off, and Section 14 gives what release 1.1
-changes, with figures from run 010.
+(Section 14). Release 1.2 is a 160 MHz speed grade of the release 1.1
+function (``clk`` at 6.25 ns), laid out anew in the same outline and with
+the same pins (Section 15). Sections 2 to 13 give release 1.0, with figures
+from the layout of run 007 and its sign-off, Section 14 gives what release
+1.1 changes, with figures from run 010, and Section 15 gives the grade, with
+figures from run 013.
 
 
 2 Views
 =======
 
 ``make views`` builds the hand-off views of release 1.0 from a clean checkout
-into ``build/views``, and those of release 1.1 into ``build/views_mask``.
+into ``build/views``, those of release 1.1 into ``build/views_mask``, and
+those of the 160 MHz grade into ``build/g160/views``.
 None of them is kept in the repository. The files, their
 corners and their contents are listed below.
 
@@ -508,3 +512,142 @@ Scan                     24 more flops on each ``clk`` chain (916 and 915)
 Power                    47.1 mW at the workload, was 46.9 mW
 Views                    ``build/views_mask``, from the ECO layout
 =======================  ================================================================
+
+
+15 Release 1.2, 160 MHz grade
+=============================
+
+15.1 Choice of grade
+--------------------
+
+The grade carries the release 1.1 function, element mask included, with
+``clk`` at 6.25 ns. A focal law still takes 320 cycles, so the law period
+falls from 2.285 us to 2.000 us, and a chip that needs 500,000 laws a second
+takes this grade. Ports, registers, access times in ``pclk`` cycles and the
+bench are those of release 1.1. The outline, pins, pin order and LEF size
+are those of release 1.0 (``make g160-pins``), so a chip floorplan made for
+release 1.0 or 1.1 takes the grade in the same place. It was synthesized,
+placed, clocked and routed anew by the release 1.0 scripts, so its cells,
+tree and port timing differ from both earlier releases. Its views are those
+of Section 2, in ``build/g160/views``, and its configuration is
+``signoff/txseq_160.toml``.
+
+15.2 Clocks
+-----------
+
+``clk`` runs at 6.25 ns in function mode. ``pclk`` stays at 20 ns, shift
+runs both clocks at 40 ns, and the uncertainties and the 5% OCV are those of
+Section 5. Each crossing between the clocks, and each reset path, is bounded
+by one ``clk`` period, 6.25 ns. The macro has 135 clock gates on ``clk``, as
+release 1.1. The insertion delays of the grade's Liberty views are listed
+below.
+
+=========  =================  ===================  ===================
+Clock      Corner             Insertion, min (ns)  Insertion, max (ns)
+=========  =================  ===================  ===================
+``clk``    slow_1p08V_125C    1.018                1.900
+``clk``    typ_1p20V_25C      0.665                1.231
+``clk``    fast_1p32V_m40C    0.461                0.842
+``pclk``   slow_1p08V_125C    0.408                0.427
+``pclk``   typ_1p20V_25C      0.277                0.296
+``pclk``   fast_1p32V_m40C    0.199                0.212
+=========  =================  ===================  ===================
+
+In run 013 the mean ``clk`` arrival at the port registers was 1.802 ns at
+the slow corner, 1.156 ns at the typical and 0.786 ns at the fast one, and
+the port registers lay within 0.076 ns of the mean. The clock-pin slew was
+56 ps at the typical corner.
+
+15.3 Port timing
+----------------
+
+The port budgets in nanoseconds are those of release 1.0, since they are set
+by the neighbouring blocks and the chip's wires. The scan ports keep a
+quarter of the ``clk`` period at each end in function mode, which is
+1.5625 ns at 6.25 ns (TXSEQ Specification, Section 12.3). The worst arc of
+each interface in the grade's Liberty views is listed below, read as in
+Section 6.
+
+================  =====  ===============  ================  ================  ====================
+Interface         Clock  Budget           Setup (ns)        Hold (ns)         Clock to output (ns)
+                         in / out (ns)    slow / fast       slow / fast       max slow / min fast
+================  =====  ===============  ================  ================  ====================
+Sample bus in     clk    3.2 / -          -0.449 / -0.274   1.279 / 0.582     -
+Sample bus out    clk    - / 3.6          -                 -                 3.295 / 1.157
+Surface stream    clk    2.9 / 2.9        0.549 / 0.187     1.334 / 0.588     3.477 / 1.344
+Law stream        clk    3.9 / 3.9        -0.070 / -0.068   0.985 / 0.439     2.917 / 1.130
+Trigger           clk    2.5 / 2.5        0.287 / 0.013     1.308 / 0.588     3.457 / 1.324
+APB               pclk   9.0 / 9.0        2.054 / 0.805     -0.073 / -0.009   1.109 / 0.418
+Scan, chains 0-7  clk    1.5625 / 1.5625  -0.688 / -0.334   1.364 / 0.606     -
+Scan, chain 8     pclk   5.0 / 5.0        0.234 / 0.076     -0.041 / 0.005    -
+================  =====  ===============  ================  ================  ====================
+
+Against the mean clock arrival every arc stays within its budget, and the
+sign-off command's port timing passed at every corner (run 013). The
+surface stream's clock-to-output time from the pin is 0.75 ns longer than in
+release 1.1, which is 1.68 ns from the mean arrival against its 2.9 ns
+budget.
+
+15.4 Power and drop
+-------------------
+
+At the sustained workload at 6.25 ns the macro draws 53.7 mW at the typical
+corner (run 013), about 44.7 mA at 1.2 V, against 47.1 mW for release 1.1.
+Each law takes the same energy, 107.3 nJ against 107.6 nJ, so the power
+rises with the law rate. The supply pins and straps are those of Section
+4.1, and the grade's feed points, generated from its own final DEF into
+``signoff/txseq_160_power.toml``, equal release 1.0's: 302 on VDD and 279 on
+VSS at the assumed 120 um TopMetal2 pitch. The static drop is 0.117%
+(1.41 mV) on VDD and 0.096% on VSS, 3.9% of the 3% limit. The drop at the
+240 um pitch was not computed for the grade.
+
+The drawn density of the grade's GDS is within 0.4 points of release 1.0's
+on every layer of Section 10 (Activ 30.7%, Metal1 24.9%, Metal2 to Metal5
+11.3 to 14.5%, TopMetal1 5.7%), so the chip's fill is the same.
+
+15.5 Spare cells
+----------------
+
+The grade carries 31 groups of spare cells for later changes in metal alone:
+403 cells, 6,693 um2, about 1% of the standard cells. Each group holds two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one
+``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and two scan flops
+``sg13g2_sdfrbpq_1``, with three ``sg13g2_tielo`` cells that hold every
+input low. The flops are held in reset with their clock pins tied, so the
+clock tree and the scan chains do not reach them. Every output is open.
+Nineteen groups stand on a 336 um grid over the core, and four beside each
+of the register file, the sequencer and the law buffer. Their instance names
+start with ``spare``, and ``flow/spare_picture.py`` lists their places from
+the final DEF.
+
+15.6 Scan
+---------
+
+The chains are those of release 1.1: chains 0 to 4 hold 916 flops, chains 5
+to 7 hold 915 and chain 8 holds 90 on ``pclk``. The 62 spare flops are on no
+chain. Shift, modes and the rules of Section 8 are unchanged.
+
+15.7 Differences from releases 1.0 and 1.1
+------------------------------------------
+
+What a chip built around release 1.0 or 1.1 sees change in release 1.2 is
+listed below.
+
+=======================  ==============================================  ==============================================
+Item                     Against release 1.0                             Against release 1.1
+=======================  ==============================================  ==============================================
+``clk`` period           6.25 ns, was 7.14 ns                            6.25 ns, was 7.14 ns
+Law period               2.000 us, was 2.285 us                          2.000 us, was 2.285 us
+Registers                ``ELEM_MASK_LO``, ``ELEM_MASK_HI``,             unchanged
+                         ``CAP.version`` 0x02
+Outline, pins, LEF size  unchanged                                       unchanged
+Crossing bounds          6.25 ns, were 7.14 ns                           6.25 ns, were 7.14 ns
+Scan port budgets        1.5625 ns in function mode, were 1.785 ns       1.5625 ns in function mode, were 1.785 ns
+Clock insertion, max     ``clk`` 1.900 ns at slow, was 1.713 ns          ``clk`` 1.900 ns at slow, was 1.910 ns
+Port timing              table of Section 15.3                           table of Section 15.3
+Scan                     916 and 915 flops a chain, were 892 and 891     unchanged
+Spare cells              31 groups, 403 cells                            31 groups, 403 cells (none before)
+Power                    53.7 mW at the workload, was 46.9 mW            53.7 mW at the workload, was 47.1 mW
+Drop, 120 um straps      0.117% on VDD, was 0.071%                       0.117% on VDD, was 0.072%
+Views                    ``build/g160/views``                            ``build/g160/views``
+=======================  ==============================================  ==============================================

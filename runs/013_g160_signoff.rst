@@ -34,16 +34,16 @@ met the 6.25 ns clock with 0.11 ns to spare. Placement and repair can only
 size such a chain, not restructure it. Two synthesis runs were compared on
 the same scripts through global route:
 
-========================================  ===============  ===============  ===============
-Figure                                    Medium (012)     Setup margin     High effort
-                                                           0.25 ns more
-========================================  ===============  ===============  ===============
-Cells, area with macros (um2)             34,093,          33,828,          32,962,
-                                          1,085,923        1,084,461        1,077,779
-Setup WNS at global route, slow (ns)      \+0.008          \+0.014          \+0.135
-Couplant / ``pul_ready`` group (ns)       \+0.008 / +0.084 \+0.014 / +0.128 \+0.135 / +0.204
-Edges over the derated capacity           138              4                3
-========================================  ===============  ===============  ===============
+========================================  ==================  ==================  ==================
+Figure                                    Medium (012)        Setup margin        High effort
+                                                              0.25 ns more
+========================================  ==================  ==================  ==================
+Cells, area with macros (um2)             34,093,             33,828,             32,962,
+                                          1,085,923           1,084,461           1,077,779
+Setup WNS at global route, slow (ns)      \+0.008             \+0.014             \+0.135
+Couplant / ``pul_ready`` group (ns)       \+0.008 / +0.084    \+0.014 / +0.128    \+0.135 / +0.204
+Edges over the derated capacity           138                 4                   3
+========================================  ==================  ==================  ==================
 
 The grade is now synthesized at high effort (``SYNTH_EFFORT=high``, 25 s),
 with 3.3% fewer cells. Releases 1.0 and 1.1 keep medium effort, and their
