@@ -143,24 +143,24 @@ Item  Failing case                                                      Severity
 ====  ================================================================  ========  =======================================================  ========================================
 G1    At a ``clk`` period of 6.25 ns, 16 ``clk`` periods equal 5        major     The bench sweeps the ``pclk`` period up from its         ``make -f tools/sim.mk periods`` on both
       ``pclk`` periods, so ``pclk`` edges fall at five ``clk`` phases             constraint and back, chooses the idle cycles before      benches, 6.0 to 7.2 ns, seeds 1 to 5,
-      only, and for some seeds on ``clk`` edges. ``+test=apb`` failed             each isolated access so that it or the access behind it  and 6.25 ns in CI
-      at seeds 1 to 5 with back-to-back and one-idle accesses in 4 of             lands in a bin not yet seen, and keeps the edges of
-      7 phase bins. At 6.248, 6.23 and 6.2 ns these accesses still                both clocks and resets apart, with a check that fails a
-      missed a bin, because with a fixed ``pclk`` period an access                run when two come closer (TXSEQ Specification, Section
+      only, and for some seeds on ``clk`` edges. ``+test=apb`` failed             each isolated access so that it or the access behind it  and 6.25 ns in CI; the locked bench
+      at seeds 1 to 5 with back-to-back and one-idle accesses in 4 of             lands in a bin not yet seen, and keeps the edges of      passed 16 of 16 runs at 6.25 ns in the
+      7 phase bins. At 6.248, 6.23 and 6.2 ns these accesses still                both clocks and resets apart, with a check that fails a  grade's sign-off (run 013) and in the
+      missed a bin, because with a fixed ``pclk`` period an access                run when two come closer (TXSEQ Specification, Section   release run (run 014)
       after a completion starts a fixed number of ``pclk`` periods                10.3). No check was loosened, and the RTL is unchanged.
       after the previous request.
-G2    The plan gave ``pul_ready`` about 2.1 ns inside the block, the    major     The plan's table gives each group's slack at 6.25 ns     groups of run 012 after placement, clock
-      period less 3.9 ns and 0.21 ns. Taken from release 1.0's path               before changes, with targets for ``pul_ready`` (1.48 ns  tree and global route (``make
-      (3.9 ns from a late mean clock of 1.744 ns, 1.617 ns inside,                inside the block) and the surface stream. The            g160-groups``), and sign-off timing of
-      capture clock early at 1.525 ns, 0.343 ns of setup and                      specification gives the room of each port group (TXSEQ   the trial route
-      pessimism), the room is 1.578 ns and the slack -0.039 ns. Every             Specification, Section 12.3). Synthesis at 6.25 ns
+G2    The plan gave ``pul_ready`` about 2.1 ns inside the block, the    major     The plan's table gives each group's slack at 6.25 ns     groups of run 013 at each stage and on
+      period less 3.9 ns and 0.21 ns. Taken from release 1.0's path               before changes, with targets for ``pul_ready`` (1.48 ns  the final layout (``make g160-groups``),
+      (3.9 ns from a late mean clock of 1.744 ns, 1.617 ns inside,                inside the block) and the surface stream. The            every group above +0.31 ns after finish,
+      capture clock early at 1.525 ns, 0.343 ns of setup and                      specification gives the room of each port group (TXSEQ   and the grade's sign-off timing, setup
+      pessimism), the room is 1.578 ns and the slack -0.039 ns. Every             Specification, Section 12.3). Synthesis at 6.25 ns       +0.336 ns (run 013)
       setup path loses 0.89 ns, which puts the surface stream at                  sizes the cones.
       +0.076 ns and the 1.1 mask select at -0.311 ns before any
       change.
-G3    The constraints give the scan ports a quarter of the ``clk``      minor     ``signoff/txseq_160.toml`` states 1.5625 ns, which the   sdc check of the grade's early sign-off
-      period, 1.5625 ns at 6.25 ns, while the release configurations              constraints compute as a quarter of the period. The      (run 012) and of the trial route's
-      state 1.785 ns. Copied into the grade's configuration, that                 integration notes' port table follows with the grade's   timing check
-      entry fails the SDC check on ``scan_in[7:0]`` and                           views.
+G3    The constraints give the scan ports a quarter of the ``clk``      minor     ``signoff/txseq_160.toml`` states 1.5625 ns, which the   sdc and slack checks of the grade's
+      period, 1.5625 ns at 6.25 ns, while the release configurations              constraints compute as a quarter of the period. The      whole sign-off (run 013) and the port
+      state 1.785 ns. Copied into the grade's configuration, that                 integration notes' port table follows with the grade's   table of the integration notes, Section
+      entry fails the SDC check on ``scan_in[7:0]`` and                           views.                                                   15.3
       ``scan_out[7:0]``.
 ====  ================================================================  ========  =======================================================  ========================================
 
@@ -220,3 +220,11 @@ plan's table, and the law queue behind ``pul_ready`` stays the binding path
 with the held flag at 1.22 ns inside the block against the 1.48 ns target.
 The early sign-off of ``signoff/txseq_160.toml`` passed its sdc check with
 the 1.5625 ns scan budget, as did the timing checks of the trial route.
+
+Items G2 and G3 are covered by run 013 (commit d1d5100). The worst path of
+each group of the plan's table was read after placement, the clock tree,
+global route and finish, and every group ended above +0.31 ns on the final
+layout, with ``pul_ready`` into the law queue binding. The grade's whole
+sign-off passed with the locked bench at 6.25 ns, 16 of 16 bench runs and 24
+of 24 gate-level runs, and its sdc check passed with the scan ports at
+1.5625 ns.

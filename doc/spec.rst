@@ -1048,22 +1048,38 @@ APB access-time bounds are those of the interface specification with the
 12.5 Implementation and status
 ------------------------------
 
-The grade runs the floorplan, placement, scan, clock tree and routing
-scripts of release 1.0 with no setting changed, under ``build/g160``
-(``make g160-route-global``). The table below compares the grade's trial
-(run 012) with release 1.1.
+The grade is built under ``build/g160`` by the floorplan, placement, scan,
+clock tree, routing and repair scripts of release 1.0 (``make g160-gds``).
+Two settings differ. Synthesis runs at high effort, because at medium effort
+the couplant engines' adders came out as ripple chains that left the grade
+8 ps of setup at global route. Placement adds the spare cells of Section
+12.6. The table below compares the signed-off grade (run 013) with release
+1.1.
 
 =========================================  ==============  ================
-Figure                                     Release 1.1     Grade, run 012
+Figure                                     Release 1.1     Grade, run 013
 =========================================  ==============  ================
-Synthesized cells                          33,509          34,093
+Synthesized cells                          33,509          32,962
 Registers, clock gates                     7,415, 135      7,415, 135
 Chains on ``clk``, flops a chain           916, 915        916, 915
-Placed setup slack, ideal clocks           \-              \-0.065 ns
-Setup slack at global route, slow          \-              \+0.008 ns
-Hold slack at global route, fast           \-              \+0.087 ns
+Setup slack, slow corner                   \+0.579 ns      \+0.336 ns
+Hold slack, fast corner                    \+0.101 ns      \+0.095 ns
+Power at the workload, typical             47.1 mW         53.7 mW
+Law period                                 2.285 us        2.000 us
 =========================================  ==============  ================
 
-The grade has been built through the clock tree and global route, with
-timing met in both modes at every corner. Detailed routing, sign-off and
-the release follow, with the bench held unchanged for the grade.
+The grade passed the whole sign-off of ``signoff/txseq_160.toml`` with the
+unchanged bench at 6.25 ns (run 013), and its LEF keeps release 1.0's pins,
+pin order and size.
+
+12.6 Spare cells
+----------------
+
+The grade carries 31 groups of 13 cells (two NAND2, two NOR2, two inverters,
+a MUX2, a buffer, two scan flops and three tie-low cells), 403 cells or
+about 1% of the standard cells, for later changes in metal alone. Every
+input is tied low, the flops are held in reset with their clock pins tied,
+and every output is open, so the groups change neither the function nor any
+pin. Nineteen groups stand on a 336 um grid over the core rows, and four
+beside each of the register file, the sequencer and the law buffer. Their
+names start with ``spare``. The spare flops are on no scan chain.
