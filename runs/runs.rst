@@ -157,3 +157,13 @@ stage does not produce.
      - 0
      - 809,504
      - ``013_g160_signoff.rst``
+   * - 014
+     - 0e58da0
+     - release 1.2, ``make signoff`` with the release bars in a clean clone, SIGNOFF PASS for ``txseq``, ``txseq_mask`` and ``txseq_160``
+     - \+0.336 (1.2), +0.579 (1.1), +0.851 (1.0)
+     - 0
+     - \+0.095 (1.2), +0.101 (1.0, 1.1)
+     - 0
+     - 0
+     - 809,504 (1.2)
+     - ``014_release_1_2.rst``
