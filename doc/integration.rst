@@ -651,3 +651,13 @@ Power                    53.7 mW at the workload, was 46.9 mW            53.7 mW
 Drop, 120 um straps      0.117% on VDD, was 0.071%                       0.117% on VDD, was 0.072%
 Views                    ``build/g160/views``                            ``build/g160/views``
 =======================  ==============================================  ==============================================
+
+15.8 Release
+------------
+
+Release 1.2 is commit 0e58da0, tagged ``v1.2``. Its grade layout is the one
+that passed the whole sign-off in run 013. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of that commit rebuilt the same
+layout, with the same DEF checksum, beside releases 1.0 and 1.1, and gave
+SIGNOFF PASS for all three under the release bars with nothing open (run
+014).
