@@ -24,8 +24,8 @@ the final layout with the grade's own feed points.
 ===========================
 
 After run 012's global route the couplant group ended at +0.008 ns and
-``pul_ready`` into the law queue at +0.084 ns. The couplant path, read again
-on a copy of that database placed with the strip-3 experiment of Section 3,
+``pul_ready`` into the law queue at +0.084 ns. In the trial placement with
+the smaller region of Section 3, on the same netlist, the couplant group
 ended at -0.076 ns in ``u_seq.couplant[0].u_engine``, from ``product_high``
 to ``scaled``: 5.2 ns of logic in a ripple carry chain of twelve
 ``nand2_1``/``nor2_1`` pairs, with 0.02 ns of wire. Synthesis at medium
@@ -82,8 +82,9 @@ Same region on the high effort netlist             0             \-0.017     no
 High effort netlist, no region                     3, 3          \+0.135     yes
 =================================================  ============  ==========  ============
 
-The global placer places a region's cells apart from the rest and keeps the
-others out of it, so the first region emptied the south-east band of its
+The regions were made in trial copies of the placement stage, which are not
+kept. The global placer places a region's cells apart from the rest and
+keeps the others out of it, so the first region emptied the south-east band of its
 lanes and the surface logic. The smaller region cleared the overflow but
 moved the couplant engines and the lanes, and cost 0.08 to 0.15 ns of setup
 in the engines' own paths. Both were dropped. With the high effort netlist
@@ -96,10 +97,11 @@ edges by 238 tracks in run 012::
     run 013  (no edge over the adjusted capacity; no congestion report written)
 
 The cause, a pipeline split by the strip row, is not removed by any script:
-the split falls where the placer puts the squares' adder. Detailed routing
-took no detour on a critical path. The binding paths after finish
-(Section 5) end at the law queue and the couplant inputs, far from strip 3,
-and the worst path through the part engine keeps +0.68 ns.
+the split falls where the placer puts the squares' adder. No critical path
+runs through the gap beside strip 3. The binding paths after finish
+(Section 5) run from the ``pul_ready`` pin on the south edge into the law
+queue west of the surface store, and the worst path through the part engine
+keeps +0.68 ns.
 
 4. Spare cells
 ==============
