@@ -576,3 +576,23 @@ groups: $(FLOW_DIR)/$(GROUPS_STAGE).odb
 	for mode in func shift; do \
 	    GROUPS_MODE=$$mode $(call run_pnr,flow/path_groups.tcl,$(LOG_DIR)/groups_$(subst /,_,$(GROUPS_STAGE))_$$mode) || exit 1; \
 	    cat $(REPORT_DIR)/$(subst /,_,$(GROUPS_STAGE))_$${mode}_groups.txt; done
+
+# =============================================================================
+# Release 1.3 shot index (metal-only ECO on the grade)
+# =============================================================================
+
+# The patched RTL, bench and model of release 1.3 are a copy of release 1.1's
+# patched files (make eco-src) with the patches eco/txseq_shot_*.patch applied
+# in order; the copy's model then adds its cases beside the released ones.
+SHOT_DIR     ?= build/shot
+SHOT_SRC      = $(SHOT_DIR)/src
+SHOT_PATCHES  = $(sort $(wildcard eco/txseq_shot_*.patch))
+
+.PHONY: shot-src
+shot-src: $(SHOT_SRC)/applied
+$(SHOT_SRC)/applied: $(ECO_SRC)/applied $(SHOT_PATCHES)
+	rm -rf $(SHOT_SRC) && mkdir -p $(SHOT_SRC)
+	tar cf - -C $(ECO_SRC) --exclude applied . | tar xf - -C $(SHOT_SRC)
+	for patch in $(SHOT_PATCHES); do patch -s -p1 -d $(SHOT_SRC) < $$patch || exit 1; done
+	$(PYTHON) $(SHOT_SRC)/model/gen_cases.py --add
+	touch $@
