@@ -10,7 +10,9 @@
 #   make -f tools/sim.mk periods        every run at each of PERIODS and SEEDS
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
-# in build/eco/src, with the runs that eco/design.json lists. PERIOD sets the
+# in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
+# the release 1.3 copy that make shot-src leaves in build/shot/src, with the
+# runs of eco/design_shot.json. PERIOD sets the
 # clk period of the other targets, by default the design's, and ENGINE_DIR
 # the folder of the engine-count runs.
 
@@ -18,9 +20,17 @@ SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 ECO       ?=
+SHOT      ?=
+ifneq ($(SHOT),)
+ECO       := 1
+DESIGN    := eco/design_shot.json
+SRC_DIR   := build/shot/src/
+BENCH_DIR := build/shot/bench
+else
 DESIGN    := $(if $(ECO),eco/design.json,design.json)
 SRC_DIR   := $(if $(ECO),build/eco/src/,)
 BENCH_DIR := $(if $(ECO),build/eco/bench,build/bench)
+endif
 SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
