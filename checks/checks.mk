@@ -82,10 +82,26 @@ clock-tree:
 	done; \
 	test $$failed -eq 0
 
-# The layout is read only when some SDC sets a clock-path limit.
+# =============================================================================
+# Clock-pin slew
+# =============================================================================
+
+# Bars in ns at the pins that a clock reaches on flops, clock gates and SRAMs,
+# the same for every release. The typical bar is the sign-off bar for clock
+# pins at typical, 150 ps. The kit's tree buffers (sg13g2_buf_2 to _16) have
+# an output transition 1.54 to 1.63 times the typical one at slow and 0.65 to
+# 0.69 times at fast, so the other bars are 150 ps scaled by 1.53 and 0.67,
+# rounded to 10 ps. The kit's own limits at these pins (2.5 ns on flops, 0.38
+# to 0.60 ns on SRAM clocks) are far looser and never bind. An SDC
+# clock-path limit can only tighten a bar.
+CLOCK_SLEW_BARS   = slow=0.230 typ=0.150 fast=0.100
+CLOCK_SLEW_SOURCE = sign-off clock-pin bar at typical (150 ps), scaled to slow and fast by the transition ratios of the kit tree buffers
+
 clock-slew:
+	@$(call need,$(FINAL_DEF),clock_slew)
 	@mkdir -p $(CHECK_DIR)/clock
-	@CHECK_SHELL="$(LAYOUT_SHELL)" CHECK_SDC_DIR=constraints \
+	@CHECK_SHELL="$(LAYOUT_SHELL)" \
+	    CHECK_SLEW_BARS="$(CLOCK_SLEW_BARS)" CHECK_SLEW_SOURCE="$(CLOCK_SLEW_SOURCE)" \
 	    CHECK_MODES="func=$(FUNC_SDC) shift=$(SHIFT_SDC)" \
 	    CHECK_CORNERS="slow typ fast" CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    CHECK_OUT=$(CHECK_DIR)/clock tclsh checks/clock_slew.tcl
