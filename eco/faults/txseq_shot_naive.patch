@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# txseq_shot_naive.patch  Fault: law word takes the read-side shot counter
+# -----------------------------------------------------------------------------
+
+--- a/rtl/txseq_law_buffer.sv
++++ b/rtl/txseq_law_buffer.sv
+@@ -380,7 +380,7 @@
+     end
+   end
+ 
+-  assign pul_data = {1'b0, port_shot, port_word};
++  assign pul_data = {1'b0, shot, port_word};
+ 
+   // ==========================================================================
+   // Status
