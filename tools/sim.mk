@@ -8,6 +8,7 @@
 #   make -f tools/sim.mk poppy-random   every run from a random start state
 #   make -f tools/sim.mk engines        workload with 1, 2 and 3 engines in Poppy
 #   make -f tools/sim.mk periods        every run at each of PERIODS and SEEDS
+#   make -f tools/sim.mk shot-fault     release 1.3 runs on a faulty shot index
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
@@ -65,7 +66,7 @@ $(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/verilator $(RTL_FILES) $(TB_FILES) $(KIT_FILES) \
 	  > $(BENCH_DIR)/verilator.build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.build.log; exit 1)
 
-.PHONY: bench run periods poppy poppy-random engines clean
+.PHONY: bench run periods poppy poppy-random engines shot-fault clean
 
 # A run passes only when its last line is BENCH PASS.
 bench: $(VERILATOR_BIN)
@@ -205,5 +206,51 @@ engines:
 	done; \
 	exit $$failed
 
+# =============================================================================
+# Release 1.3 fault run
+# =============================================================================
+
+# The release 1.3 bench runs in Verilator on a copy of the patched RTL with
+# FAULT_PATCH on top, which puts the law buffer's read-side shot counter on
+# the port. FAULT_RUNS are the new stalled-shot and reset checks on their
+# own, and the target passes only when each of them ends in BENCH FAIL with
+# a shot index error. The design's own assertions are left out of the build,
+# so that the bench alone has to find the fault. Every run's first error is
+# printed.
+FAULT_PATCH := eco/faults/txseq_shot_naive.patch
+FAULT_RUNS  ?= shot_stalls reset_in_shot
+FAULT_DIR   := $(BENCH_DIR)/fault
+FAULT_RTL   := $(patsubst $(SRC_DIR)%,$(FAULT_DIR)/src/%,$(RTL_FILES))
+FAULT_BIN   := $(FAULT_DIR)/verilator/Vtxseq_tb
+
+ifeq ($(SHOT),)
+shot-fault:
+	$(MAKE) -f tools/sim.mk shot-fault SHOT=1
+else
+$(FAULT_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN) $(FAULT_PATCH)
+	rm -rf $(FAULT_DIR)/src && mkdir -p $(FAULT_DIR)/src
+	cp -r $(SRC_DIR)rtl $(FAULT_DIR)/src/rtl
+	patch -s -p1 -d $(FAULT_DIR)/src < $(FAULT_PATCH)
+	verilator $(VERILATOR_FLAGS) --no-assert -Mdir $(FAULT_DIR)/verilator $(FAULT_RTL) $(TB_FILES) $(KIT_FILES) \
+	  > $(FAULT_DIR)/verilator.build.log 2>&1 || (tail -40 $(FAULT_DIR)/verilator.build.log; exit 1)
+
+shot-fault: $(FAULT_BIN)
+	@mkdir -p $(FAULT_DIR)/logs
+	@for test in $(RUNS) $(FAULT_RUNS); do \
+	  $(FAULT_BIN) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $(FAULT_DIR)/logs/$$test.log 2>&1; \
+	  result=$$(grep -v '^- ' $(FAULT_DIR)/logs/$$test.log | tail -1); \
+	  printf "%-18s %-12s %s\n" $$test "$$result" "$$(grep -m1 ERROR $(FAULT_DIR)/logs/$$test.log)"; \
+	done
+	@caught=1; \
+	for test in $(FAULT_RUNS); do \
+	  log=$(FAULT_DIR)/logs/$$test.log; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH FAIL" ] || ! grep -q 'ERROR.*shot index' $$log; then \
+	    echo "shot-fault: $$test did not fail on the shot index"; caught=0; \
+	  fi; \
+	done; \
+	[ $$caught -eq 1 ] && echo "shot-fault: the fault is caught by $(FAULT_RUNS)"; \
+	[ $$caught -eq 1 ]
+endif
+
 clean:
-	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/engines $(BENCH_DIR)/logs $(SWEEP_DIR)
+	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/engines $(BENCH_DIR)/logs $(SWEEP_DIR) $(FAULT_DIR)
