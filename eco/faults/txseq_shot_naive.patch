@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# txseq_shot_naive.patch  Fault: law word takes the read-side shot counter
+# txseq_shot_naive.patch  Deliberate test bug: read-side shot counter on the port
 # -----------------------------------------------------------------------------
 
 --- a/rtl/txseq_law_buffer.sv
