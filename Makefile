@@ -596,3 +596,38 @@ $(SHOT_SRC)/applied: $(ECO_SRC)/applied $(SHOT_PATCHES)
 	for patch in $(SHOT_PATCHES); do patch -s -p1 -d $(SHOT_SRC) < $$patch || exit 1; done
 	$(PYTHON) $(SHOT_SRC)/model/gen_cases.py --add
 	touch $@
+
+# The ECO's flow runs the release scripts under its own folder as make
+# shot-TARGET (synth of the patched RTL, finish, gds, own-checks, own-views,
+# final-equiv), from the grade's final database.
+SHOT_VARS = FLOW_DIR=$(SHOT_DIR)/flow DESIGN_JSON=eco/design_shot.json \
+            FUNC_SDC=constraints/func_160.sdc SHIFT_SDC=constraints/shift_160.sdc \
+            SIGNOFF_CONFIG=signoff/txseq_160_shot.toml VIEWS_DIR=$(SHOT_DIR)/views CHECK_DIR=$(SHOT_DIR)/checks \
+            SPARE_CELLS=1 SYNTH_EFFORT=high ROUTED_STAGE=31_shot_route
+
+.PHONY: shot-pins shot-changes
+shot-%: $(SHOT_SRC)/applied FORCE
+	$(MAKE) g160-finish
+	$(MAKE) $* $(SHOT_VARS)
+
+# One stage connects the spare cells, routes the touched nets and checks the
+# route; no cell is added, moved or resized.
+SHOT_START = $(G160_DIR)/flow/final/txseq.odb
+SHOT_MAP   = eco/txseq_shot_eco.tcl
+
+$(eval $(call inputs_rule,31_shot_route,$(SHOT_START) $(SHOT_MAP) $(SDC_FILES) $(FLOW_SETUP) flow/shot_eco.tcl))
+$(eval $(call inputs_rule,31_shot_route_rc,$(FLOW_DIR)/31_shot_route.def flow/extract.tcl Makefile))
+
+$(FLOW_DIR)/31_shot_route.odb: $(FLOW_DIR)/31_shot_route.inputs
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	SHOT_START=$(SHOT_START) SHOT_MAP=$(SHOT_MAP) $(call run_pnr,flow/shot_eco.tcl,$(LOG_DIR)/31_shot_route)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/31_shot_route.log
+
+# The ECO's routed netlist against the patched RTL. Its cells keep the names
+# of the grade's synthesis, whose stages give the hints.
+SHOT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design_shot.json"))["files"]))')
+
+.PHONY: shot-equiv
+shot-equiv: $(SHOT_SRC)/applied
+	$(MAKE) shot-finish
+	$(call run_equiv,$(SHOT_DIR)/equiv,$(SHOT_DIR)/flow/final/txseq.v,$(realpath $(G160_DIR)/flow/synth)/stages,$(SHOT_RTL_FILES))

@@ -85,16 +85,17 @@ first point of the next surface is accepted.
 Every shot sends 64 words for elements 0 to 63 in order. The word layout is
 given below.
 
-=======  ========  ====================
+=======  ========  ==================================================
 Bits     Field     Function
-=======  ========  ====================
+=======  ========  ==================================================
 [15:0]   delay     transmit delay in ns
 [21:16]  element   element index e
 [22]     polarity  1 inverts the pulse
 [23]     enable    1 fires the element
 [24]     last      1 on element 63 only
-[31:25]            0
-=======  ========  ====================
+[30:25]  shot      shot index k (release 1.3; 0 in releases 1.0 to 1.2)
+[31]               0
+=======  ========  ==================================================
 
 The fields of element e in shot k of a law depend on the mode recorded in the
 law's bank, as listed below. The delays are defined bit-exactly in the TXSEQ
@@ -114,6 +115,15 @@ polarity and last fields are those that it has without the mask, so a shot
 still sends all 64 words. The law's maximum (focal) and minimum (Hadamard)
 are taken over all 64 elements, masked ones included, so the elements that
 fire keep their relative delays.
+
+From release 1.3 every word carries the index k of its shot in the shot
+field, the same k that sets its polarity and enable in the table above: 0 in
+every word of a focal law and 0 to 63 in the shots of a Hadamard or
+full-matrix law, masked elements included. All 64 words of a shot carry the
+same k, however long the pulser holds ``pul_ready`` low, and k returns to 0
+with the first shot of the next law and after a core reset. The pulser can
+therefore check that the shots of a law arrive as 0, 1, 2 and so on with none
+lost or repeated.
 
 A focal frame sends its laws in the order of its focal points, columns outer
 and rows inner. A Hadamard frame sends 64 shots for each focal point in the
@@ -239,7 +249,7 @@ while a frame runs). Reads return the stored bits with unused bits at 0, and
 =======  ================  =======  ===========  ===========================================
 Address  Name              Access   Reset        Function
 =======  ================  =======  ===========  ===========================================
-0x000    ``CAP``           RO       0x0210_4002  capability
+0x000    ``CAP``           RO       0x0310_4002  capability (0x0210_4002 in releases 1.1 and 1.2)
 0x004    ``CTRL``          WO                    frame start
 0x008    ``STATUS``        RO, W1C  0x0000_0000  frame, law, surface and error status
 0x00C    ``LOAD_CYCLES``   RO       0x0000_0000  longest column load of the last focal frame
@@ -271,7 +281,7 @@ Register                   Bits     Field          Function
 ``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 2 (the parameter accepts 1 to 3)
                            [15:8]   elements       64
                            [23:16]  lanes          16
-                           [31:24]  version        0x02
+                           [31:24]  version        0x03 (0x02 in releases 1.1 and 1.2, 0x01 in release 1.0)
 ``CTRL``                   [0]      start          1 with ``apb_pstrb[0]`` requests a frame start
 ``STATUS``                 [0]      busy           a frame runs
                            [1]      law_ready      the ``law_ready`` port
@@ -468,3 +478,22 @@ Law word enable                     0 for an element masked in the law's mask (S
 
 Every other register, port and access time is that of release 1.0. The port
 timing of the release 1.1 layout is given in the TXSEQ Integration Notes.
+
+10 Changes in release 1.3
+=========================
+
+Release 1.3 adds the shot index to the law word and changes nothing else at
+the ports. It is made in metal on the release 1.2 layout, so its timing is
+that of the 160 MHz grade. The differences from releases 1.1 and 1.2 are
+listed below.
+
+==================  ===============================================================
+Item                Release 1.3
+==================  ===============================================================
+Law word [30:25]    shot index k of the word's shot (Section 3.1), where it was 0
+``CAP.version``     0x03, so ``CAP`` reads 0x0310_4002
+==================  ===============================================================
+
+Every other field of the law word, the word order and timing, ``pul_valid``,
+``law_ready``, ``trigger_error``, every other register, the law rate and the
+sample bus are those of releases 1.1 and 1.2, cycle for cycle.

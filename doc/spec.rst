@@ -1083,3 +1083,57 @@ and every output is open, so the groups change neither the function nor any
 pin. Nineteen groups stand on a 336 um grid over the core rows, and four
 beside each of the register file, the sequencer and the law buffer. Their
 names start with ``spare``. The spare flops are on no scan chain.
+
+13 Release 1.3: shot index
+==========================
+
+13.1 Function
+-------------
+
+Release 1.3 puts the index k of the shot into bits [30:25] of every law
+word, so that the pulser front end can tell that no shot of a Hadamard or
+full-matrix law was lost or sent twice. k is 0 in every word of a focal law
+and 0 to 63 in a Hadamard or full-matrix law, masked elements included. It
+is the k that sets the word's polarity and enable. Bit 31 stays 0, and
+``CAP.version`` reads 0x03 (``CAP`` = 0x0310_4002). Every other field, word,
+cycle and register is that of release 1.2, including the law rate at
+6.25 ns.
+
+13.2 Shot index copy
+--------------------
+
+The law buffer's shot counter moves on when the last word of a shot is read
+from the law store, while up to four words of that shot still wait in the
+output queue and the port register, and it returns to 0 at the end of each
+law. Wired to the port, it would give the last words of a shot the next
+shot's index whenever the pulser stalls. A trigger is taken only with the
+drain idle, after the last word of the previous shot was accepted, so the
+queue never holds words of two shots. A six-bit copy of the counter
+(``u_law.port_shot``) therefore loads while the drain is idle and holds
+while it is busy, and drives bits [30:25]. It runs on the free ``clk``,
+since the drain's gated clock has no edge while the drain is idle, and it is
+reset by the core reset. Counting at the port instead would need the law's
+mode after the drain has moved to the next bank, and would add logic to the
+``pul_ready`` input path, the grade's thinnest.
+
+The change is a patch of the release 1.1 RTL (``eco/txseq_shot_rtl.patch``,
+applied after the release 1.1 patches by ``make shot-src``), with bench and
+model patches of its own, so that the locked bench of releases 1.0 to 1.2
+stays as it is.
+
+13.3 Metal-only change
+----------------------
+
+Release 1.3 is made in metal and vias alone on the grade's final database
+(release 1.2, final DEF MD5 6b06185e805c4613d2d401b15e1a1e79). No cell is
+added, removed, moved or resized, fill included, and the ports, pins, pin
+order, outline and supply grid stay. The patch is mapped by hand onto named
+spare cells (``eco/txseq_shot_eco.tcl``), and one scripted stage connects
+them, routes the touched nets incrementally and checks the route, with no
+repair, legalization or filler step. Extraction, timing and the GDS follow
+as for the grade. The copy's six flops and their select logic use spare
+groups 09, 20 and 11 beside the law buffer, their outputs leave through
+spare buffers, the flops hang on a spare buffer as a new leaf of the free
+``clk`` tree, and they are stitched into the six shortest ``clk`` chains.
+The ``CAP`` bit takes two NOR gates and an inverter of a group beside the
+register file.

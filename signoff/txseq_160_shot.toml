@@ -14,7 +14,7 @@ shot = "build/shot"
 # The synthesized patched RTL is the reference of the equivalence check; the
 # layout is the ECO on the grade's final database.
 [files]
-synth = "$shot/synth/txseq.v"
+synth = "$shot/flow/synth/txseq.v"
 def   = "$shot/flow/final/txseq.def"
 gds   = "$shot/flow/final/txseq.gds"
 
