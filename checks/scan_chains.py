@@ -29,6 +29,18 @@ def scan_loads(netlist, net):
     return found
 
 
+def idle_spares(netlist, flops):
+    """Spare flops that no change has taken: clock held by a tie cell."""
+    idle = set()
+    for name in flops:
+        if not name.startswith("spare"):
+            continue
+        driver = netlist.driver.get(netlist.instances[name][1].get("CLK"), (None, None))[0]
+        if driver not in (None, "PORT", "ASSIGN") and netlist.instances[driver][0].startswith("sg13g2_tie"):
+            idle.add(name)
+    return idle
+
+
 def trace(netlist, index):
     """Stages from scan_in[index] to a scan_out port, with the parity."""
     stages, on_chain = [], set()
@@ -64,6 +76,8 @@ def main():
 
     try:
         netlist = Netlist(options.netlist, read_liberty(options.liberty))
+        flops = {name for name in netlist.instances if netlist.kind(name) == "flop"}
+        spares = idle_spares(netlist, flops)
         chains, stitched = [], set()
         for index in range(CHAINS):
             stages, end, parity, on_chain = trace(netlist, index)
@@ -71,9 +85,9 @@ def main():
                 raise NetlistError(f"chain {index} from scan_in[{index}] ends at {end}")
             if not stages:
                 raise NetlistError(f"chain {index} holds no flop")
-            spares_on = [stage for stage in stages if stage.startswith("spare")]
+            spares_on = [stage for stage in stages if stage in spares]
             if spares_on:
-                raise NetlistError(f"chain {index} passes spare flop {spares_on[0]}")
+                raise NetlistError(f"chain {index} passes idle spare flop {spares_on[0]}")
             clocks = {netlist.clock(stage) for stage in stages}
             if clocks != {CLOCKS[index]}:
                 raise NetlistError(f"chain {index} is clocked by {sorted(map(str, clocks))}, not {CLOCKS[index]}")
@@ -84,11 +98,10 @@ def main():
         print(f"scan_chains: FAIL, {error}")
         return 1
 
-    # Spare flops are placed after stitching with every input tied, so they
-    # are counted apart from the chains.
-    flops = {name for name in netlist.instances if netlist.kind(name) == "flop"}
-    spares = {name for name in flops if name.startswith("spare")}
+    # Idle spare flops have every input tied, so they are counted apart from
+    # the chains. A spare flop that a change clocks is an ordinary register.
     loose = sorted(flops - spares - stitched)
+    core_lengths = [chain["length"] for chain in chains if chain["clock"] == "clk"]
     with open(options.json, "w") as report:
         json.dump({"netlist": options.netlist, "flops": len(flops), "spares": sorted(spares),
                    "unstitched": loose, "chains": chains}, report, indent=1)
@@ -101,8 +114,12 @@ def main():
     if loose:
         print(f"scan_chains: FAIL, {len(loose)} of {len(flops) - len(spares)} flops on no chain, such as {loose[0]}")
         return 1
+    if max(core_lengths) - min(core_lengths) > 1:
+        print(f"scan_chains: FAIL, the clk chains differ by more than one flop ({lengths})")
+        return 1
+    used = len([name for name in flops if name.startswith("spare")]) - len(spares)
     print(f"scan_chains: PASS, {len(flops) - len(spares)} flops in {CHAINS} chains of {lengths}, "
-          f"{len(spares)} spare flops on none")
+          f"{used} spare flops in use, {len(spares)} idle on none")
     return 0
 
 

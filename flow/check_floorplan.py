@@ -14,6 +14,7 @@ import sys
 
 ASPECT = 1.4
 UTILIZATION = (0.43, 0.52)
+FILL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MACRO_SPACE = 40.0
@@ -176,7 +177,7 @@ def on_grid(value, origin, step):
 # Checks
 # =============================================================================
 
-def check_core(layout, sizes, found):
+def check_core(layout, sizes, routed, found):
     rows = layout["rows"]
     found.check(bool(rows), "the layout has placement rows")
     if not rows:
@@ -192,6 +193,8 @@ def check_core(layout, sizes, found):
     area = 0.0
     for component in layout["components"].values():
         master = component["master"]
+        if routed and FILL.match(master):
+            continue
         if master not in sizes:
             found.check(False, f"master {master} is in no LEF read")
             continue
@@ -427,9 +430,15 @@ def check_scan(layout, found):
                 if pattern.match(component["master"]) and pin == data_in and (inst, data_out) in driven_by:
                     frontier.append((driven_by[(inst, data_out)], parity ^ inverts))
 
-    # Spare flops have SCE tied low like their other inputs and stay out of
-    # the chains, so they are counted apart and must not reach scan_en.
-    spares = {inst for inst, c in components.items() if c["master"] in SCAN_FLOPS and inst.startswith("spare")}
+    # Idle spare flops have SCE tied low like their other inputs and stay out
+    # of the chains, so they are counted apart and must not reach scan_en. A
+    # spare flop whose clock a change has connected is an ordinary register.
+    def tied(inst, pin):
+        net = driven_by.get((inst, pin))
+        return net is not None and any(components.get(other, {}).get("master", "").startswith("sg13g2_tie")
+                                       for other, _ in nets[net])
+    spares = {inst for inst, c in components.items()
+              if c["master"] in SCAN_FLOPS and inst.startswith("spare") and tied(inst, "CLK")}
     enable_pins = {(inst, "SCE") for inst, c in components.items()
                    if c["master"] in SCAN_FLOPS | {CLOCK_GATE} and inst not in spares}
     reached_pins = {(inst, pin): parity for net, parity in reached.items() for inst, pin in nets[net] if pin == "SCE"}
@@ -464,6 +473,8 @@ def main():
         f"{sram}/lef/{STRIP_MASTER}.lef",
         f"{sram}/lef/{STORE_MASTER}.lef"])
     parser.add_argument("--legal", action="store_true", help="the placement is legalized")
+    parser.add_argument("--routed", action="store_true",
+                        help="a final layout, whose fill and decap cells are left out of the utilization")
     parser.add_argument("-v", "--verbose", action="store_true")
     options = parser.parse_args()
 
@@ -475,7 +486,7 @@ def main():
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
 
-    core = check_core(layout, sizes, found)
+    core = check_core(layout, sizes, options.routed, found)
     boxes = check_macros(layout, sizes, sram_pins, core, options.legal, found)
     check_pins(layout, boxes, core, found)
     check_sram_grid(layout, boxes, found)

@@ -16,8 +16,17 @@ link_design txseq
 # Each SDC is read on its own with only the view set loaded. Every end must
 # be timed, apart from the inputs that the logic does not use (apb_penable,
 # apb_pprot, the byte offset of apb_paddr), whose ports are ends of nothing.
-# Every register must be clocked, apart from the spare flops, whose clock
-# pins are tied low until a later change wires them.
+# Every register must be clocked, apart from the idle spare flops, whose
+# clock pins stay on their tie cells until a change wires them.
+proc tied {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach mode {func shift} {
     read_sdc $views_dir/txseq_$mode.sdc
     set clean [check_setup -verbose -no_output_delay -multiple_clock -loops -generated_clocks]
@@ -30,7 +39,7 @@ foreach mode {func shift} {
     set unclocked {}
     foreach pin [all_registers -clock_pins] {
         set name [get_full_name $pin]
-        if {![dict exists $clocked $name] && ![string match spare* $name]} {
+        if {![dict exists $clocked $name] && !([string match spare* $name] && [tied $pin])} {
             lappend unclocked $name
         }
     }
