@@ -44,11 +44,25 @@ def entries(body):
 
 
 def net_parts(statement):
+    """Pins of a net, its routing text and its routing pieces, each piece a
+    layer with one path, patch or via."""
     head, _, routing = statement.partition("+ ROUTED")
     pins = set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
-    layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", "+ ROUTED" + routing)) if routing else set()
-    vias = set(re.findall(r"\)\s+(\S*[Vv]ia\S*)", routing))
-    return pins, routing.strip(), layers, vias
+    pieces = set()
+    for piece in re.split(r"\bNEW\b", routing):
+        words = piece.split()
+        if words:
+            pieces.add((words[0], " ".join(words[1:])))
+    return pins, routing.strip(), pieces
+
+
+def changed_layers(old, new):
+    """Metal layers and via masters whose shapes differ between two nets."""
+    layers, vias = set(), set()
+    for layer, text in old[2] ^ new[2]:
+        layers.add(layer)
+        vias |= set(re.findall(r"\)\s+(\S*[Vv]ia\S*)", text))
+    return layers, vias
 
 
 def main():
@@ -129,15 +143,17 @@ def main():
             continue
         pins_changed = old[0] != new[0]
         rerouted.append((name, pins_changed))
-        for layer in old[2] | new[2]:
+        metals, vias = changed_layers(old, new)
+        for layer in metals:
             layers[layer] += 1
-        for via in old[3] | new[3]:
+        for via in vias:
             cuts[via] += 1
     outside = [name for name, pins_changed in rerouted if not pins_changed]
     lines.append("")
     lines.append("nets rerouted: %d, of which %d without a pin change" % (len(rerouted), len(outside)))
     for name in outside:
-        lines.append("  outside the change: %s" % name)
+        metals, vias = changed_layers(net_parts(before[name]), net_parts(after[name]))
+        lines.append("  outside the change: %s, shapes changed on %s" % (name, " ".join(sorted(metals | vias))))
     lines.append("layers with changed wires: " + ", ".join(
         "%s (%d nets)" % (layer, count) for layer, count in sorted(layers.items())))
     lines.append("vias of changed wires: " + ", ".join(

@@ -105,8 +105,12 @@ foreach port $shot_released {
     set tie [lindex $ties 0]
     [$tie getInst] setDoNotTouch 0
     $net setDoNotTouch 0
-    lappend moved [list "[[$tie getInst] getName]/L_LO" $port - "released, the port takes the shot index"]
+    # The released tie cell keeps a net of its own with no load, as the idle
+    # spare ties do, so that netlists written from the layout still hold it.
+    set open [odb::dbNet_create $block "[regsub -all {[][]} $port _]tie"]
+    lappend moved [list "[[$tie getInst] getName]/L_LO" $port [$open getName] "released, the port takes the shot index"]
     $tie disconnect
+    $tie connect $open
     dict set touched $port $net
 }
 
