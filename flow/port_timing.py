@@ -112,6 +112,7 @@ def interface(pin):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty", nargs="+", help="one Liberty view for each corner")
+    parser.add_argument("--pins", help="a regular expression: report only the ports it matches, as one row")
     args = parser.parse_args()
     rows = {}
     insertion = {}
@@ -135,6 +136,8 @@ def main():
                 insertion[slot] = pick(insertion.get(slot, value), value)
                 continue
             name = interface(pin)
+            if args.pins:
+                name = args.pins if re.fullmatch(args.pins, pin) else None
             if name is None:
                 continue
             if kind.startswith("setup"):
