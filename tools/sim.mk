@@ -219,7 +219,7 @@ engines:
 # printed.
 FAULT_PATCH := eco/faults/txseq_shot_naive.patch
 FAULT_RUNS  ?= shot_stalls reset_in_shot
-FAULT_DIR   := $(BENCH_DIR)/fault
+FAULT_DIR   := $(BENCH_DIR)/fault/$(basename $(notdir $(FAULT_PATCH)))
 FAULT_RTL   := $(patsubst $(SRC_DIR)%,$(FAULT_DIR)/src/%,$(RTL_FILES))
 FAULT_BIN   := $(FAULT_DIR)/verilator/Vtxseq_tb
 
@@ -253,4 +253,4 @@ shot-fault: $(FAULT_BIN)
 endif
 
 clean:
-	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/engines $(BENCH_DIR)/logs $(SWEEP_DIR) $(FAULT_DIR)
+	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/engines $(BENCH_DIR)/logs $(SWEEP_DIR) $(BENCH_DIR)/fault
