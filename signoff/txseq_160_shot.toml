@@ -48,6 +48,18 @@ max    = 0
 figure = "nets_rerouted"
 
 # =============================================================================
+# Planted fault
+# =============================================================================
+
+# The law buffer's own shot counter wired to the port, which gives the last
+# words of a shot the next index when the pulser stalls. The patch applies
+# to the patched copy that make shot-src builds.
+[[fault]]
+name  = "naive_shot_index"
+build = "patch -s -p1 -d build/shot/src < eco/faults/txseq_shot_naive.patch"
+fails = "bench"
+
+# =============================================================================
 # Memories
 # =============================================================================
 
