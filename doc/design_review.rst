@@ -165,7 +165,50 @@ G3    The constraints give the scan ports a quarter of the ``clk``      minor   
 ====  ================================================================  ========  =======================================================  ========================================
 
 
-4 Coverage status
+4 Release 1.3: shot index
+=========================
+
+The findings below concern the plan of release 1.3, the shot index as a
+change in metal on the grade, read against the grade's RTL, spare cells,
+clock tree, the release 1.1 ECO stages and the locked bench.
+
+====  ================================================================  ========  =======================================================  ========================================
+Item  Failing case                                                      Severity  Fix or reason for none                                   Covered by
+====  ================================================================  ========  =======================================================  ========================================
+M1    The plan named two forms for the index. Carrying it with each     major     A trigger is taken only with the drain idle, so the      release 1.3 bench (modes: stalls at
+      word needs 24 flops and about 40 multiplexers against about 8               queue never holds words of two shots. A six-bit copy of  every shot end of a Hadamard and a full-
+      spare flops and 4 multiplexers beside the law buffer. Counting              the shot counter loads while the drain is idle and       matrix frame and from focal laws into a
+      at the port must clear at the end of a law, when the drain's                holds through the shot (TXSEQ Specification, Section     Hadamard frame; reset_traffic: core
+      bank has already moved on, so after a focal law the Hadamard                13.2).                                                   reset in shot 37), every word compared
+      shots come out one too high, and it adds logic to the pul_ready                                                                      with k; the naive wiring fails 6 of the
+                                                                                                                                           12 runs and the two runs of the new
+                                                                                                                                           parts alone (make -f tools/sim.mk
+                                                                                                                                           shot-fault, and the sign-off fault
+                                                                                                                                           naive_shot_index, run 015)
+M2    The spare flops were to take the clock net of the registers       major     The flops hang on a spare buffer as a new leaf of the    own clock-tree and clock-slew checks
+      beside them, the drain's gated clock, which has no edge while               free clk tree, tapped from the level-9 net               (new leaf 162 ps slow, 104 ps typical,
+      the drain is idle, when the copy must load. The tree's leaves               clknet_9_5__f_clk (7 loads before, 8 after); reset and   66 ps fast), sign-off electrical, clocks
+      drive eight sinks, so six more sinks on one leaf break the                  scan enable come from nearby tree nets with room.        and slack at every corner, hold +0.095
+      fanout limit.                                                                                                                        ns (run 015)
+M3    The release 1.1 ECO stages remove fillers, repair design and      major     One stage (flow/shot_eco.tcl) connects the spares,       frozen check with ports, pins, pin
+      hold, legalize and refill, which adds, resizes and moves cells              routes the touched nets incrementally and checks the     order, outline, placement and base
+      and breaks base layers.                                                     route, with no repair, legalization or filler step; a    layers kept, goals of 0 cells added,
+                                                                                  miss would be fixed by choosing other spares.            removed, moved and resized (run 015);
+                                                                                                                                           flow/shot_changes.py in the stage
+M4    The locked bench reports any word with bits [31:25] set and the   major     Release 1.3 has its own bench and model patches after    bench, gatesim, coverage and mutants of
+      release 1.1 bench patch expects CAP = 0x0210_4002. The plan also            the release 1.1 ones (eco/txseq_shot_tb.patch,           txseq_160_shot (run 015); all runs at
+      said the registers do not change while changing CAP.                        eco/txseq_shot_model.patch), written from the            6.0 to 7.2 ns (make bench-periods)
+                                                                                  specification apart from the RTL patch; the interface
+                                                                                  specification gains the field and names the other
+                                                                                  registers.
+M5    CAP bit 24 has no select of its own in the read path, and a flop  minor     Named pins of existing cells move to new nets, each      run 015 list of moved pins, own scan-
+      stitched into a chain moves an existing scan input, so only                 listed with its reason in the run record; the CAP term   chain check (chains of 916 and 917,
+      spare cells gaining connections was not enough; six flops in one            is the NOR of two existing decode nets; one new flop     within one flop, seen to fail at 918)
+      chain would break the spread of one flop.                                   goes into each of chains 2 to 7.                         and scan shift through the nine chains
+====  ================================================================  ========  =======================================================  ========================================
+
+
+5 Coverage status
 =================
 
 Every bench run named above passes on the RTL in the sign-off command's bench
