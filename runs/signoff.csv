@@ -38,6 +38,26 @@ txseq_160,setup_slack_ns,0.335594
 txseq_160,synth_cells,32956
 txseq_160,timed_endpoints,33201
 txseq_160,wire_length_um,2.48767e+06
+txseq_160_shot,bench_column_cycles,2065
+txseq_160_shot,bench_couplant_engines,2
+txseq_160_shot,bench_law_cycles,320
+txseq_160_shot,bench_mask_law_cycles,320
+txseq_160_shot,bench_workload_end_ns,86169
+txseq_160_shot,bench_workload_start_ns,3809
+txseq_160_shot,cell_area_um2,809504
+txseq_160_shot,column_load_engine_cycles,4130
+txseq_160_shot,core_area_um2,2.53268e+06
+txseq_160_shot,die_area_um2,2.63054e+06
+txseq_160_shot,excepted_endpoints,1860
+txseq_160_shot,exceptions,14
+txseq_160_shot,hold_slack_ns,0.095297
+txseq_160_shot,max_delays_ns,6.25
+txseq_160_shot,period_ns,6.25
+txseq_160_shot,power_mw,53.723
+txseq_160_shot,setup_slack_ns,0.34088
+txseq_160_shot,synth_cells,33409
+txseq_160_shot,timed_endpoints,33249
+txseq_160_shot,wire_length_um,2.49653e+06
 txseq_mask,bench_column_cycles,2065
 txseq_mask,bench_couplant_engines,2
 txseq_mask,bench_law_cycles,320
