@@ -661,3 +661,107 @@ SIGNOFF_FLAGS=--release`` in a clean clone of that commit rebuilt the same
 layout, with the same DEF checksum, beside releases 1.0 and 1.1, and gave
 SIGNOFF PASS for all three under the release bars with nothing open (run
 014).
+
+16 Release 1.3, shot index
+==========================
+
+16.1 Function
+-------------
+
+Release 1.3 carries the index k of each shot in bits [30:25] of every law
+word, and ``CAP`` reads 0x0310_4002 (TXSEQ Interface Specification, Sections
+3.1 and 10). Every other field, word, cycle, register and the law rate are
+those of release 1.2, so the chip's pulser interface gains a field and loses
+nothing. The pulser front end can check each shot as it arrives: in a
+Hadamard or full-matrix law the first shot carries 0 and each later shot one
+more than the last, all 64 words of a shot carry the same k, and a shot whose
+k repeats or skips a value marks a shot lost or sent twice. A focal law
+carries 0 throughout, and a core reset returns k to 0. Bit 31 stays 0.
+
+16.2 Layout and masks
+---------------------
+
+Release 1.3 is a change in metal and vias alone on the release 1.2 grade.
+Every cell, fill and tap cell of the grade keeps its master and place, and
+the ports, pins, pin order, outline, supply grid and LEF are those of release
+1.2 and so of release 1.0 (``make shot-pins``). The change uses 37 of the
+grade's 403 spare cells and reroutes 81 nets, on Metal1 to Metal5 and Via1
+to Via4. The chip therefore needs new masks for those nine layers and none
+for the base layers, TopVia1, TopMetal1, TopVia2 or TopMetal2. Its views are
+those of Section 2, in ``build/shot/views``, and its configuration is
+``signoff/txseq_160_shot.toml``.
+
+16.3 Clocks and scan
+--------------------
+
+The clocks, uncertainties and insertion delays are those of release 1.2
+(Section 15.2). The six new flops hang on a spare buffer as a new leaf of the
+free ``clk`` tree, and arrive 1.958 ns after the clock pin at the slow
+corner, against 1.868 ns for the shot counter beside them. One new flop is
+stitched into each of chains 2 to 7, so chains 2, 3 and 4 hold 917 flops,
+chains 0, 1 and 5 to 7 hold 916, and chain 8 holds 90 on ``pclk``.
+
+16.4 Port timing
+----------------
+
+The new bits leave through spare buffers. Their clock-to-output times from
+the views' Liberty, read as in Section 6, are listed below beside the other
+law-stream outputs.
+
+===================  ===================  ===================
+Outputs              Max, slow (ns)       Min, fast (ns)
+===================  ===================  ===================
+``pul_data[30:25]``  2.868                1.047
+``pul_data[24:0]``   2.905                1.130
+===================  ===================  ===================
+
+The shot field so changes no later than the other bits, and up to 83 ps
+earlier at the fast corner, which the 0 ns hold budget of the law stream
+covers. Every other arc is that of Section 15.3.
+
+16.5 Power and drop
+-------------------
+
+At the sustained workload at 6.25 ns the macro draws 53.7 mW at the typical
+corner (run 015), as release 1.2, and a law takes 107.4 nJ. The supply pins,
+straps and feed points are those of release 1.2 (Section 15.4), and the
+static drop is 0.117% (1.41 mV) on VDD and 0.096% on VSS.
+
+16.6 Spare cells left
+---------------------
+
+After the change 366 spare cells are left. Groups 09, 20 and 11 beside the
+law buffer lost their flops, multiplexers, gates and buffers, group 02 beside
+the register file two NOR gates and an inverter, and groups 08, 10, 21 and
+23 their buffers. The 56 spare flops left sit in the other 28 groups, with
+their clock pins still tied.
+
+16.7 Differences from release 1.2
+---------------------------------
+
+What a chip built around release 1.2 sees change in release 1.3 is listed
+below.
+
+=========================  ==================================================
+Item                       Release 1.3 against release 1.2
+=========================  ==================================================
+Law word [30:25]           shot index k, was 0
+``CAP.version``            0x03, was 0x02
+Masks                      Metal1 to Metal5 and Via1 to Via4 new
+Cells, pins, outline, LEF  unchanged
+Shot field timing          clock to output 2.868 ns max slow, 1.047 ns min
+                           fast (was a constant 0)
+Scan                       chains 2 to 4 hold 917 flops, were 916; chains 5
+                           to 7 hold 916, were 915
+Spare cells                366 left, were 403
+Power                      53.7 mW at the workload, unchanged
+Views                      ``build/shot/views``
+=========================  ==================================================
+
+16.8 Release
+------------
+
+Release 1.3 is the layout that passed the whole sign-off of
+``signoff/txseq_160_shot.toml`` in run 015, with the kit's extra DRC rules,
+and that ``make signoff SIGNOFF_FLAGS=--release`` rebuilt from a clean clone
+beside releases 1.0, 1.1 and 1.2 (run 016).

@@ -1137,3 +1137,34 @@ spare buffers, the flops hang on a spare buffer as a new leaf of the free
 ``clk`` tree, and they are stitched into the six shortest ``clk`` chains.
 The ``CAP`` bit takes two NOR gates and an inverter of a group beside the
 register file.
+
+13.4 Status
+-----------
+
+The change uses 37 of the grade's 403 spare cells, moves 13 pins of
+existing cells to new nets, reroutes 81 nets and changes Metal1 to Metal5
+and Via1 to Via4 alone. The layout passed the whole sign-off of
+``signoff/txseq_160_shot.toml`` (run 015), and the table below compares it
+with the grade.
+
+=========================================  ==============  ================
+Figure                                     Grade, run 013  Release 1.3
+=========================================  ==============  ================
+Cells added, removed, moved, resized       \-              0, 0, 0, 0
+Setup slack, slow corner                   \+0.336 ns      \+0.341 ns
+Hold slack, fast corner                    \+0.095 ns      \+0.095 ns
+Clock-pin slew, typical corner             56 ps           104 ps
+Chains on ``clk``, flops a chain           916, 915        917, 916
+Power at the workload, typical             53.7 mW         53.7 mW
+Law period                                 2.000 us        2.000 us
+=========================================  ==============  ================
+
+The project's clock-slew check holds every clock pin that a clock reaches,
+on flops, clock gates and SRAMs, to a bar at each corner: 150 ps at the
+typical corner, which is sign-off's clock-pin bar, and 230 ps and 100 ps at
+the slow and fast corners, which scale it by how much slower or faster the
+kit's clock-tree buffers switch there. The bars are the check's own
+settings (``checks/checks.mk``), so the constraints and the signed-off
+layouts of releases 1.0 to 1.2 are unchanged, and the check fails when a
+bar is missing. The new clock leaf of release 1.3 sets the worst pin at the
+slow corner (162 ps).

@@ -167,3 +167,13 @@ stage does not produce.
      - 0
      - 809,504 (1.2)
      - ``014_release_1_2.rst``
+   * - 015
+     - 92ba810
+     - release 1.3 shot index as a metal-only ECO on the grade (37 spare cells, 81 nets rerouted, Metal1 to Metal5 and Via1 to Via4), whole sign-off of ``txseq_160_shot``
+     - \+0.341
+     - 0
+     - \+0.095
+     - \-
+     - 0
+     - 809,504
+     - ``015_shot_eco.rst``
