@@ -271,3 +271,22 @@ layout, with ``pul_ready`` into the law queue binding. The grade's whole
 sign-off passed with the locked bench at 6.25 ns, 16 of 16 bench runs and 24
 of 24 gate-level runs, and its sdc check passed with the scan ports at
 1.5625 ns.
+
+Items M1 to M5 are covered by run 015 (commit 92ba810). The release 1.3
+bench compares every accepted word in full with the model, k included, and
+its ``modes`` run stalls the pulser after one of elements 58 to 62 of every
+shot of a Hadamard frame (128 shots), a full-matrix frame (64 shots) and two
+buffered focal laws followed by a Hadamard frame (130 shots), while
+``reset_traffic`` resets the core in Hadamard shot 37 and then runs a
+stalled Hadamard frame from shot 0. Its twelve runs pass on the patched RTL
+at every period from 6.0 to 7.2 ns (seeds 1 to 5), in the four-state
+simulator from a known and from a random start, and on the synthesized and
+routed netlists (24 of 24 gate-level items). With the law buffer's own
+counter on the port, six of the twelve runs fail on the shot index, and so
+does the sign-off fault ``naive_shot_index``. Lines 99.9% and branches
+98.8% are covered, and the mutant draw leaves the four release 1.1
+survivors. The frozen check kept ports, pins, pin order, outline, placement
+and base layers with 0 cells added, removed, moved and resized, the new
+flops' clock leaf passed the clock-tree, clock-slew, fanout and hold checks
+at every corner, and the run record lists the 13 moved pins with their
+reasons.
