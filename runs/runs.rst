@@ -177,3 +177,13 @@ stage does not produce.
      - 0
      - 809,504
      - ``015_shot_eco.rst``
+   * - 016
+     - adb76ab
+     - release 1.3, ``make signoff`` with the release bars in a clean clone, SIGNOFF PASS for ``txseq``, ``txseq_mask``, ``txseq_160`` and ``txseq_160_shot``
+     - \+0.341 (1.3), +0.336 (1.2), +0.579 (1.1), +0.851 (1.0)
+     - 0
+     - \+0.095 (1.2, 1.3), +0.101 (1.0, 1.1)
+     - \-
+     - 0
+     - 809,504 (1.2, 1.3)
+     - ``016_release_1_3.rst``
