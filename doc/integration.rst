@@ -375,14 +375,14 @@ The following are known and not mended in this release.
 13 Release
 ==========
 
-Release 1.0 is commit 9ff8473, tagged ``v1.0``. Its layout is the one built
+Release 1.0 is commit 9ff8473. Its layout is the one built
 at commit 1914b50, which passed the whole sign-off in run 007, and the
 figures of these notes come from that layout and from the views, drop and
 density runs made on it. ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 clone of the release commit rebuilt the same layout and gave SIGNOFF PASS
 under the release bars with nothing open (run 008).
 
-Release 1.1 is commit c83e1a6, tagged ``v1.1``. Its layout is the ECO of run
+Release 1.1 is commit c83e1a6. Its layout is the ECO of run
 010 on the release 1.0 database. ``make signoff SIGNOFF_FLAGS=--release`` in a
 clean clone of that commit rebuilt both releases and gave SIGNOFF PASS for
 each under the release bars with nothing open (run 011).
@@ -655,7 +655,7 @@ Views                    ``build/g160/views``                            ``build
 15.8 Release
 ------------
 
-Release 1.2 is commit 0e58da0, tagged ``v1.2``. Its grade layout is the one
+Release 1.2 is commit 0e58da0. Its grade layout is the one
 that passed the whole sign-off in run 013. ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean clone of that commit rebuilt the same
 layout, with the same DEF checksum, beside releases 1.0 and 1.1, and gave
@@ -761,7 +761,10 @@ Views                      ``build/shot/views``
 16.8 Release
 ------------
 
-Release 1.3 is the layout that passed the whole sign-off of
-``signoff/txseq_160_shot.toml`` in run 015, with the kit's extra DRC rules,
-and that ``make signoff SIGNOFF_FLAGS=--release`` rebuilt from a clean clone
-beside releases 1.0, 1.1 and 1.2 (run 016).
+Release 1.3 is commit adb76ab. Its layout is the one that passed the whole
+sign-off of ``signoff/txseq_160_shot.toml`` in run 015, with the kit's extra
+DRC rules. ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of that
+commit rebuilt the same layout, with the same DEF checksum, beside releases
+1.0, 1.1 and 1.2, and gave SIGNOFF PASS for all four under the release bars
+with nothing open (run 016). A clone holds no tags; the README gives the
+commands that make them.
