@@ -1134,7 +1134,8 @@ repair, legalization or filler step. Extraction, timing and the GDS follow
 as for the grade. The copy's six flops and their select logic use spare
 groups 09, 20 and 11 beside the law buffer, their outputs leave through
 spare buffers, the flops hang on a spare buffer as a new leaf of the free
-``clk`` tree, and they are stitched into the six shortest ``clk`` chains.
+``clk`` tree, and one is stitched into each of ``clk`` chains 2 to 7,
+which takes the three chains of 915 flops to 916 and three of 916 to 917.
 The ``CAP`` bit takes two NOR gates and an inverter of a group beside the
 register file.
 
