@@ -13,7 +13,9 @@
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
 # the release 1.3 copy that make shot-src leaves in build/shot/src, with the
-# runs of eco/design_shot.json. PERIOD sets the
+# runs of eco/design_shot.json; with LP=1 the release 1.4 copy that make
+# lp-src leaves in build/lp/src, with the runs of eco/design_lp.json, whose
+# clk period is 7.14 ns. PERIOD sets the
 # clk period of the other targets, by default the design's, and ENGINE_DIR
 # the folder of the engine-count runs.
 
@@ -22,7 +24,13 @@ SHELL     := /bin/bash
 
 ECO       ?=
 SHOT      ?=
-ifneq ($(SHOT),)
+LP        ?=
+ifneq ($(LP),)
+ECO       := 1
+DESIGN    := eco/design_lp.json
+SRC_DIR   := build/lp/src/
+BENCH_DIR := build/lp/bench
+else ifneq ($(SHOT),)
 ECO       := 1
 DESIGN    := eco/design_shot.json
 SRC_DIR   := build/shot/src/
