@@ -669,3 +669,40 @@ doc/txseq_160_shot.png: $(SHOT_DIR)/flow/final/txseq.def flow/shot_picture.py fl
 .PHONY: shot-floorplan-check
 shot-floorplan-check:
 	$(PYTHON) flow/check_floorplan.py --legal --routed --def $(SHOT_DIR)/flow/final/txseq.def
+
+# =============================================================================
+# Release 1.4 low-power 140 MHz part
+# =============================================================================
+
+# The like-for-like baseline is release 1.3's RTL (make shot-src) synthesized
+# at 7.14 ns and laid out by the release 1.4 scripts with spare cells, as make
+# lpbase-TARGET under build/lpbase. Release 1.4 itself is release 1.3's
+# patched copy with the patches eco/txseq_lp_*.patch applied in order, laid
+# out by the same scripts as make lp-TARGET under build/lp.
+LP_DIR       ?= build/lp
+LP_SRC        = $(LP_DIR)/src
+LP_PATCHES    = $(sort $(wildcard eco/txseq_lp_*.patch))
+LPBASE_DIR   ?= build/lpbase
+LP_CONFIG    ?= signoff/txseq_lp.toml
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/applied
+$(LP_SRC)/applied: $(SHOT_SRC)/applied $(LP_PATCHES)
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	tar cf - -C $(SHOT_SRC) --exclude applied . | tar xf - -C $(LP_SRC)
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
+	touch $@
+
+LP_COMMON  = FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+             SIGNOFF_CONFIG=$(LP_CONFIG) SPARE_CELLS=1 SYNTH_EFFORT=high
+LP_VARS     = FLOW_DIR=$(LP_DIR)/flow DESIGN_JSON=eco/design_lp.json $(LP_COMMON) \
+              VIEWS_DIR=$(LP_DIR)/views CHECK_DIR=$(LP_DIR)/checks
+LPBASE_VARS = FLOW_DIR=$(LPBASE_DIR)/flow DESIGN_JSON=eco/design_lpbase.json $(LP_COMMON) \
+              VIEWS_DIR=$(LPBASE_DIR)/views CHECK_DIR=$(LPBASE_DIR)/checks
+
+.PHONY: lp-pins
+lp-%: $(LP_SRC)/applied FORCE
+	$(MAKE) $* $(LP_VARS)
+
+lpbase-%: $(SHOT_SRC)/applied FORCE
+	$(MAKE) $* $(LPBASE_VARS)

@@ -139,6 +139,10 @@ foreach chain $chains {
         if {[first_stage $here] && [second_stage_of $here $next] && $index + 2 <= $last} {
             set chain [lreplace $chain [expr {$index + 1}] [expr {$index + 2}] \
                            [lindex $chain [expr {$index + 2}]] $next]
+        } elseif {[first_stage $here] && [second_stage_of $here $next] && $index >= 1} {
+            # The pair closes the chain: the first stage moves one place up.
+            set chain [lreplace $chain [expr {$index - 1}] $index \
+                           $here [lindex $chain [expr {$index - 1}]]]
         }
     }
     lappend fixed $chain
