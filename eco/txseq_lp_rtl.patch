@@ -2,6 +2,89 @@
 # txseq_lp_rtl.patch  Release 1.4 clock gates and register enables
 # -----------------------------------------------------------------------------
 
+--- a/rtl/txseq.sv
++++ b/rtl/txseq.sv
+@@ -343,6 +343,33 @@
+   // Lanes
+   // ==========================================================================
+ 
++  // Common gates of the lane families: the 64 row-file entries, the lane
++  // beat registers and the 16 sums with their sideband.
++  logic row_file_clk;
++  logic beat_clk;
++  logic leg_clk;
++
++  txseq_clock_gate u_row_file_gate (
++    .clk         (clk),
++    .enable      (fill_valid),
++    .test_enable (scan_en),
++    .gclk        (row_file_clk)
++  );
++
++  txseq_clock_gate u_beat_gate (
++    .clk         (clk),
++    .enable      (next_leg_valid),
++    .test_enable (scan_en),
++    .gclk        (beat_clk)
++  );
++
++  txseq_clock_gate u_leg_gate (
++    .clk         (clk),
++    .enable      (leg_valid),
++    .test_enable (scan_en),
++    .gclk        (leg_clk)
++  );
++
+   // Tag from the table: element [12:7], beat [6:5], lanes in the window [4:0]
+   logic [15:0][16:0] lane_sum;
+ 
+@@ -350,17 +377,20 @@
+     txseq_lane #(
+       .LANE (j)
+     ) u_lane (
+-      .clk        (clk),
+-      .scan_en    (scan_en),
+-      .fill_valid (fill_valid),
+-      .fill_entry (fill_entry),
+-      .fill_time  (fill_time),
+-      .next_valid (next_leg_valid),
+-      .next_beat  (next_leg_tag[6:5]),
+-      .next_limit (next_leg_tag[4:0]),
+-      .leg_valid  (leg_valid),
+-      .leg_time   (leg_data[j/4][16*(j%4) +: 16]),
+-      .sum        (lane_sum[j])
++      .clk          (clk),
++      .rst_n        (core_rst_n),
++      .scan_en      (scan_en),
++      .row_file_clk (row_file_clk),
++      .beat_clk     (beat_clk),
++      .leg_clk      (leg_clk),
++      .fill_valid   (fill_valid),
++      .fill_entry   (fill_entry),
++      .fill_time    (fill_time),
++      .next_beat    (next_leg_tag[6:5]),
++      .next_limit   (next_leg_tag[4:0]),
++      .leg_valid    (leg_valid),
++      .leg_time     (leg_data[j/4][16*(j%4) +: 16]),
++      .sum          (lane_sum[j])
+     );
+   end
+ 
+@@ -377,11 +407,9 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (leg_valid) begin
+-      sum_beat    <= leg_tag[6:5];
+-      sum_element <= leg_tag[12:7];
+-    end
++  always_ff @(posedge leg_clk) begin
++    sum_beat    <= leg_tag[6:5];
++    sum_element <= leg_tag[12:7];
+   end
+ 
+   // A row-file write must come no earlier than the lane-stage read of the
 --- a/rtl/txseq_dist_engine.sv
 +++ b/rtl/txseq_dist_engine.sv
 @@ -49,7 +49,20 @@
@@ -223,5 +306,137 @@
 +
 +  square_z_held : assert property (@(posedge clk) disable iff (!rst_n)
 +    !z_pending[2] |-> (square_z_next === square_z));
++
+ endmodule
+--- a/rtl/txseq_lane.sv
++++ b/rtl/txseq_lane.sv
+@@ -6,13 +6,16 @@
+   parameter int LANE = 0
+ ) (
+   input  logic        clk,
++  input  logic        rst_n,
+   input  logic        scan_en,
++  input  logic        row_file_clk,
++  input  logic        beat_clk,
++  input  logic        leg_clk,
+ 
+   input  logic        fill_valid,
+   input  logic [5:0]  fill_entry,
+   input  logic [15:0] fill_time,
+ 
+-  input  logic        next_valid,
+   input  logic [1:0]  next_beat,
+   input  logic [4:0]  next_limit,
+ 
+@@ -38,7 +41,7 @@
+     assign write = fill_valid && (fill_entry == 6'(16 * slot + LANE));
+ 
+     txseq_clock_gate u_gate (
+-      .clk         (clk),
++      .clk         (row_file_clk),
+       .enable      (write),
+       .test_enable (scan_en),
+       .gclk        (entry_clk)
+@@ -50,6 +53,10 @@
+ 
+     assign part[slot] = part_q;
+ 
++    // The common row-file gate opens on fill_valid.
++    entry_gate_covered : assert property (@(posedge clk) disable iff (!rst_n)
++      !fill_valid |-> !write);
++
+   end
+ 
+   // ==========================================================================
+@@ -63,18 +70,16 @@
+ 
+   // Beat and window are taken a cycle ahead so that the long broadcast from
+   // the table stays off the adder path. Lanes at or above the limit sit past
+-  // the stored surface and must lose.
+-  always_ff @(posedge clk) begin
+-    if (next_valid) begin
+-      beat            <= next_beat;
+-      candidate_valid <= 5'(LANE) < next_limit;
+-    end
++  // the stored surface and must lose. beat_clk runs only with next_valid.
++  always_ff @(posedge beat_clk) begin
++    beat            <= next_beat;
++    candidate_valid <= 5'(LANE) < next_limit;
+   end
+ 
+   assign leg_sum = {1'b0, leg_time} + {1'b0, part[beat]};
+ 
+   txseq_clock_gate u_sum_gate (
+-    .clk         (clk),
++    .clk         (leg_clk),
+     .enable      (leg_valid),
+     .test_enable (scan_en),
+     .gclk        (sum_clk)
+--- a/rtl/txseq_regs.sv
++++ b/rtl/txseq_regs.sv
+@@ -96,6 +96,20 @@
+     end
+   end
+ 
++  // Common gate of the register file gates, open in the two cycles of an
++  // access.
++  logic access_open;
++  logic access_clk;
++
++  assign access_open = capture || perform;
++
++  txseq_clock_gate u_access_gate (
++    .clk         (clk),
++    .enable      (access_open),
++    .test_enable (scan_en),
++    .gclk        (access_clk)
++  );
++
+   // Copied request
+   logic        capture_clk;
+   logic [9:0]  access_addr;
+@@ -104,7 +118,7 @@
+   logic [31:0] access_wdata;
+ 
+   txseq_clock_gate u_capture_gate (
+-    .clk         (clk),
++    .clk         (access_clk),
+     .enable      (capture),
+     .test_enable (scan_en),
+     .gclk        (capture_clk)
+@@ -184,7 +198,7 @@
+ 
+   for (genvar i = 4; i < 16; i++) begin : cfg_gate
+     txseq_clock_gate u_gate (
+-      .clk         (clk),
++      .clk         (access_clk),
+       .enable      (cfg_write && (index == 4'(i))),
+       .test_enable (scan_en),
+       .gclk        (reg_clk[i])
+@@ -277,7 +291,7 @@
+   // One clock gate a byte lane, opened by a write with that byte's strobe
+   for (genvar i = 0; i < 8; i++) begin : mask_gate
+     txseq_clock_gate u_gate (
+-      .clk         (clk),
++      .clk         (access_clk),
+       .enable      (mask_write && (access_addr[0] == 1'(i / 4)) && access_strb[i % 4]),
+       .test_enable (scan_en),
+       .gclk        (mask_clk[i])
+@@ -349,7 +363,7 @@
+   logic result_clk;
+ 
+   txseq_clock_gate u_result_gate (
+-    .clk         (clk),
++    .clk         (access_clk),
+     .enable      (perform),
+     .test_enable (scan_en),
+     .gclk        (result_clk)
+@@ -360,4 +374,8 @@
+     apb_err   <= mask_selected ? mask_refused : refused;
+   end
+ 
++  // No gate below the common gate opens while it is shut.
++  access_gates_covered : assert property (@(posedge clk) disable iff (!rst_n)
++    !access_open |-> !(capture || perform || cfg_write || mask_write));
 +
  endmodule
