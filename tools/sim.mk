@@ -9,6 +9,7 @@
 #   make -f tools/sim.mk engines        workload with 1, 2 and 3 engines in Poppy
 #   make -f tools/sim.mk periods        every run at each of PERIODS and SEEDS
 #   make -f tools/sim.mk shot-fault     release 1.3 runs on a faulty shot index
+#   make -f tools/sim.mk lp-fault       release 1.4 runs on a late column wake
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
@@ -257,6 +258,54 @@ shot-fault: $(FAULT_BIN)
 	  fi; \
 	done; \
 	[ $$caught -eq 1 ] && echo "shot-fault: the fault is caught by $(FAULT_RUNS)"; \
+	[ $$caught -eq 1 ]
+endif
+
+# =============================================================================
+# Release 1.4 fault run
+# =============================================================================
+
+# The release 1.4 bench runs in Verilator on a copy of the patched RTL with
+# LP_FAULT_PATCH on top, in which the next column's load wakes one cycle late
+# during the last compare of a column. The laws and LOAD_CYCLES stay right,
+# so only the frame schedule shows it. The target passes only when each of
+# LP_FAULT_RUNS ends in BENCH FAIL with a schedule error. The design's own
+# assertions are left out of the build, and every run's first error is
+# printed.
+LP_FAULT_PATCH := eco/faults/txseq_lp_late_wake.patch
+LP_FAULT_RUNS  ?= focal reset_traffic
+LP_FAULT_DIR   := $(BENCH_DIR)/fault/$(basename $(notdir $(LP_FAULT_PATCH)))
+LP_FAULT_RTL   := $(patsubst $(SRC_DIR)%,$(LP_FAULT_DIR)/src/%,$(RTL_FILES))
+LP_FAULT_BIN   := $(LP_FAULT_DIR)/verilator/Vtxseq_tb
+
+.PHONY: lp-fault
+
+ifeq ($(LP),)
+lp-fault:
+	$(MAKE) -f tools/sim.mk lp-fault LP=1
+else
+$(LP_FAULT_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN) $(LP_FAULT_PATCH)
+	rm -rf $(LP_FAULT_DIR)/src && mkdir -p $(LP_FAULT_DIR)/src
+	cp -r $(SRC_DIR)rtl $(LP_FAULT_DIR)/src/rtl
+	patch -s -p1 -d $(LP_FAULT_DIR)/src < $(LP_FAULT_PATCH)
+	verilator $(VERILATOR_FLAGS) --no-assert -Mdir $(LP_FAULT_DIR)/verilator $(LP_FAULT_RTL) $(TB_FILES) $(KIT_FILES) \
+	  > $(LP_FAULT_DIR)/verilator.build.log 2>&1 || (tail -40 $(LP_FAULT_DIR)/verilator.build.log; exit 1)
+
+lp-fault: $(LP_FAULT_BIN)
+	@mkdir -p $(LP_FAULT_DIR)/logs
+	@for test in $(RUNS); do \
+	  $(LP_FAULT_BIN) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $(LP_FAULT_DIR)/logs/$$test.log 2>&1; \
+	  result=$$(grep -v '^- ' $(LP_FAULT_DIR)/logs/$$test.log | tail -1); \
+	  printf "%-18s %-12s %s\n" $$test "$$result" "$$(grep -m1 ERROR $(LP_FAULT_DIR)/logs/$$test.log)"; \
+	done
+	@caught=1; \
+	for test in $(LP_FAULT_RUNS); do \
+	  log=$(LP_FAULT_DIR)/logs/$$test.log; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH FAIL" ] || ! grep -q 'ERROR.*release 1.3 takes' $$log; then \
+	    echo "lp-fault: $$test did not fail on the frame schedule"; caught=0; \
+	  fi; \
+	done; \
+	[ $$caught -eq 1 ] && echo "lp-fault: the fault is caught by $(LP_FAULT_RUNS)"; \
 	[ $$caught -eq 1 ]
 endif
 
