@@ -36,6 +36,12 @@ SDC_FILES    = $(FUNC_SDC) $(SHIFT_SDC) constraints/txseq.sdc
 # Spare cells go into the speed grade's placement only.
 SPARE_CELLS ?= 0
 
+# Clock tree settings: release 1.0's, which the low-power part changes.
+CTS_CLUSTER_SPAN ?= 60
+CTS_BUF_LIST     ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_GATES_AT_SINKS ?= 0
+export CTS_CLUSTER_SPAN CTS_BUF_LIST CTS_GATES_AT_SINKS
+
 export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE FUNC_SDC SHIFT_SDC SPARE_CELLS
 export SYNTH_DIR = $(FLOW_DIR)/synth
 export SYNTH_SDC = $(FUNC_SDC)
@@ -73,6 +79,8 @@ $(eval $(call inputs_rule,10_route_detail,$(FLOW_DIR)/9_route_global.odb $(SDC_F
 $(eval $(call inputs_rule,10_route_detail_rc,$(FLOW_DIR)/10_route_detail.def flow/extract.tcl Makefile))
 $(eval $(call inputs_rule,10_eco,$(FLOW_DIR)/10_route_detail.odb $(call corner_spef,10_route_detail) $(SDC_FILES) $(FLOW_SETUP) flow/eco.tcl))
 $(eval $(call inputs_rule,10_eco_rc,$(FLOW_DIR)/10_eco.def flow/extract.tcl Makefile))
+$(eval $(call inputs_rule,10_power,$(FLOW_DIR)/10_eco.odb $(call corner_spef,10_eco) $(SDC_FILES) $(FLOW_SETUP) flow/power_recover.tcl))
+$(eval $(call inputs_rule,10_power_rc,$(FLOW_DIR)/10_power.def flow/extract.tcl Makefile))
 $(eval $(call inputs_rule,11_finish,$(FLOW_DIR)/$(ROUTED_STAGE).odb $(call corner_spef,$(ROUTED_STAGE)) $(SDC_FILES) $(FLOW_SETUP) flow/finish.tcl))
 
 # =============================================================================
@@ -161,6 +169,12 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
 	/usr/bin/time -f "eco %e s" -a -o $(LOG_DIR)/times.txt \
 	    $(call run_pnr,flow/eco.tcl,$(LOG_DIR)/10_eco)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/10_eco.log
+
+# Downsizing on the routed database, for the low-power part.
+$(FLOW_DIR)/10_power.odb: $(FLOW_DIR)/10_power.inputs
+	/usr/bin/time -f "power_recover %e s" -a -o $(LOG_DIR)/times.txt \
+	    $(call run_pnr,flow/power_recover.tcl,$(LOG_DIR)/10_power)
+	$(PYTHON) flow/check_log.py $(LOG_DIR)/10_power.log
 
 # The final database, DEF, netlists and one SPEF for each corner come from
 # one run of the finish stage.
@@ -695,7 +709,10 @@ $(LP_SRC)/applied: $(SHOT_SRC)/applied $(LP_PATCHES)
 
 LP_COMMON  = FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
              SIGNOFF_CONFIG=$(LP_CONFIG) SPARE_CELLS=1 SYNTH_EFFORT=high
-LP_VARS     = FLOW_DIR=$(LP_DIR)/flow DESIGN_JSON=eco/design_lp.json $(LP_COMMON) \
+# The implementation's own levers: leaf clusters up to 120 um across, tree
+# cells no larger than buf_8 below the root, and downsizing after routing.
+LP_LAYOUT  = CTS_CLUSTER_SPAN=120 'CTS_BUF_LIST=sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8' ROUTED_STAGE=10_power
+LP_VARS     = FLOW_DIR=$(LP_DIR)/flow DESIGN_JSON=eco/design_lp.json $(LP_COMMON) $(LP_LAYOUT) \
               VIEWS_DIR=$(LP_DIR)/views CHECK_DIR=$(LP_DIR)/checks
 LPBASE_VARS = FLOW_DIR=$(LPBASE_DIR)/flow DESIGN_JSON=eco/design_lpbase.json $(LP_COMMON) \
               VIEWS_DIR=$(LPBASE_DIR)/views CHECK_DIR=$(LPBASE_DIR)/checks
@@ -706,3 +723,12 @@ lp-%: $(LP_SRC)/applied FORCE
 
 lpbase-%: $(SHOT_SRC)/applied FORCE
 	$(MAKE) $* $(LPBASE_VARS)
+
+# Each lever measured alone against the baseline: the implementation's
+# levers on release 1.3's RTL, and the RTL patch with the baseline's layout
+# settings.
+lpimpl-%: $(SHOT_SRC)/applied FORCE
+	$(MAKE) $* FLOW_DIR=build/lpimpl/flow DESIGN_JSON=eco/design_lpbase.json $(LP_COMMON) $(LP_LAYOUT)
+
+lprtl-%: $(LP_SRC)/applied FORCE
+	$(MAKE) $* FLOW_DIR=build/lprtl/flow DESIGN_JSON=eco/design_lp.json $(LP_COMMON)

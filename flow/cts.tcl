@@ -10,15 +10,48 @@ read_constraints
 set_layers
 
 # =============================================================================
+# Clock gates among their registers
+# =============================================================================
+
+# The low-power part moves each clock gate to the middle of the pins that
+# its gated clock reaches, so that the tree below the gate starts there and
+# the wires that run while the gate is closed stay short.
+if {$::env(CTS_GATES_AT_SINKS)} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {![llength $xs]} continue
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    detailed_placement
+    puts "cts: $moved clock gates moved among their registers"
+}
+
+# =============================================================================
 # Clock trees
 # =============================================================================
 
 # The kit's fanout limit of 8 binds the tree too, so clusters hold 8 sinks.
+# The low-power part sets its own cluster span and cell list.
 clock_tree_synthesis \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list $::env(CTS_BUF_LIST) \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) \
     -max_skew 0.15
 
 # =============================================================================

@@ -6,14 +6,16 @@
 # 1.0's outline with its pins. The same file signs off the like-for-like
 # baseline, release 1.3's RTL laid out by the same scripts:
 #   signoff run signoff/txseq_lp.toml -D flow=build/lpbase/flow \
-#       -D design=eco/design_lpbase.json --out build/signoff/txseq_lpbase
+#       -D design=eco/design_lpbase.json -D variant=-base
 include  = ["signoff/txseq_lp.limits.toml", "signoff/txseq_lp_power.toml"]
+name     = "txseq_lp$variant"
 design   = "$design"
 patience = 3
 
 [vars]
-flow   = "build/lp/flow"
-design = "eco/design_lp.json"
+flow    = "build/lp/flow"
+design  = "eco/design_lp.json"
+variant = ""
 
 [files]
 synth = "$flow/synth/txseq.v"

@@ -6,7 +6,6 @@
 # (Hadamard and full-matrix laws) prints no time marks, so its power is one
 # figure over the whole run. Run with --only power and an --out of its own.
 include = ["signoff/txseq_lp.toml"]
-name    = "txseq_lp_modes"
 
 [power]
 workload = "test=modes"
