@@ -9,6 +9,7 @@
 #   make -f tools/sim.mk engines        workload with 1, 2 and 3 engines in Poppy
 #   make -f tools/sim.mk periods        every run at each of PERIODS and SEEDS
 #   make -f tools/sim.mk shot-fault     release 1.3 runs on a faulty shot index
+#   make -f tools/sim.mk lockstep       every run beside release 1.3's RTL (LP=1)
 #   make -f tools/sim.mk lp-fault       release 1.4 runs on a late column wake
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
@@ -306,6 +307,81 @@ lp-fault: $(LP_FAULT_BIN)
 	  fi; \
 	done; \
 	[ $$caught -eq 1 ] && echo "lp-fault: the fault is caught by $(LP_FAULT_RUNS)"; \
+	[ $$caught -eq 1 ]
+endif
+
+# =============================================================================
+# Lock-step against release 1.3
+# =============================================================================
+
+# Every run drives the low-power copy (LP=1) through checks/txseq_lockstep.sv,
+# which feeds release 1.3's RTL the same inputs and stops at the first
+# difference at an output port or SRAM macro input. Both trees are copied
+# with prefixed module names so that they can share one build. A run passes
+# only with BENCH PASS, exit 0 and the wrapper's closing count.
+# lockstep-fault puts FAULT on a copy of release 1.3's tree, which the
+# low-power tree equalled before its RTL patch, and passes only when each of
+# LOCKSTEP_FAULT_RUNS stops at a lock-step difference.
+LOCKSTEP_DIR        := build/lp-lockstep
+LOCKSTEP_BASE       := build/shot/src/rtl
+LOCKSTEP_BASE_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_lpbase.json'))['files']))")
+LOCKSTEP_FAULT      := eco/faults/txseq_lp_sram_hold.patch
+LOCKSTEP_FAULT_RUNS ?= workload focal
+
+# Arguments: folder, low-power RTL files
+define lockstep_build
+	rm -rf $(1) && mkdir -p $(1)
+	python3 checks/prefix_modules.py --prefix lp_ --out $(1)/lp --list $(1)/lp.f $(2)
+	python3 checks/prefix_modules.py --prefix ref_ --out $(1)/ref --list $(1)/ref.f $(LOCKSTEP_BASE_FILES)
+	verilator $(VERILATOR_FLAGS) -Mdir $(1)/verilator -f $(1)/lp.f -f $(1)/ref.f checks/txseq_lockstep.sv \
+	  $(TB_FILES) $(KIT_FILES) > $(1)/verilator.build.log 2>&1 || (tail -40 $(1)/verilator.build.log; exit 1)
+endef
+
+# Arguments: folder; leaves one log per run and the list of failed runs
+define lockstep_runs
+	@mkdir -p $(1)/logs
+	@rm -f $(1)/failed; touch $(1)/failed; \
+	for test in $(RUNS); do \
+	  log=$(1)/logs/$$test.log; \
+	  start=$$(date +%s.%N); \
+	  $(1)/verilator/Vtxseq_tb +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && grep -q '^lockstep: .* no difference' $$log \
+	     && ! grep -q 'LOCKSTEP ERROR' $$log; then result="PASS"; else result="FAIL"; echo $$test >> $(1)/failed; fi; \
+	  printf "%-18s %-5s exit %d %7.2f s  %s\n" $$test $$result $$status $$(echo "$$end - $$start" | bc) \
+	    "$$(grep -m1 -h 'LOCKSTEP ERROR\|^lockstep: ' $$log)"; \
+	done
+endef
+
+.PHONY: lockstep lockstep-fault
+ifeq ($(LP),)
+lockstep lockstep-fault:
+	$(MAKE) -f tools/sim.mk $@ LP=1
+else
+$(LOCKSTEP_DIR)/lp/verilator/Vtxseq_tb: $(RTL_FILES) $(LOCKSTEP_BASE_FILES) $(TB_FILES) checks/txseq_lockstep.sv checks/prefix_modules.py
+	$(call lockstep_build,$(LOCKSTEP_DIR)/lp,$(RTL_FILES))
+
+lockstep: $(LOCKSTEP_DIR)/lp/verilator/Vtxseq_tb
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/lp)
+	@if [ -s $(LOCKSTEP_DIR)/lp/failed ]; then echo "lockstep: FAIL in $$(tr '\n' ' ' < $(LOCKSTEP_DIR)/lp/failed)"; exit 1; fi
+	@echo "lockstep: PASS, $(words $(RUNS)) runs"
+
+LOCKSTEP_FAULT_FILES = $(patsubst $(LOCKSTEP_BASE)/%,$(LOCKSTEP_DIR)/fault/src/rtl/%,$(LOCKSTEP_BASE_FILES))
+
+$(LOCKSTEP_DIR)/fault/run/verilator/Vtxseq_tb: $(LOCKSTEP_BASE_FILES) $(TB_FILES) $(LOCKSTEP_FAULT) checks/txseq_lockstep.sv checks/prefix_modules.py
+	rm -rf $(LOCKSTEP_DIR)/fault/src && mkdir -p $(LOCKSTEP_DIR)/fault/src
+	cp -r $(LOCKSTEP_BASE) $(LOCKSTEP_DIR)/fault/src/rtl
+	patch -s -p1 -d $(LOCKSTEP_DIR)/fault/src < $(LOCKSTEP_FAULT)
+	$(call lockstep_build,$(LOCKSTEP_DIR)/fault/run,$(LOCKSTEP_FAULT_FILES))
+
+lockstep-fault: $(LOCKSTEP_DIR)/fault/run/verilator/Vtxseq_tb
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/fault/run)
+	@caught=1; \
+	for test in $(LOCKSTEP_FAULT_RUNS); do \
+	  grep -q 'LOCKSTEP ERROR' $(LOCKSTEP_DIR)/fault/run/logs/$$test.log || { echo "lockstep-fault: $$test did not stop"; caught=0; }; \
+	done; \
+	[ $$caught -eq 1 ] && echo "lockstep-fault: the fault is caught by $(LOCKSTEP_FAULT_RUNS)"; \
 	[ $$caught -eq 1 ]
 endif
 
