@@ -438,48 +438,36 @@
          .test_enable (scan_en),
          .gclk        (bank_mask_clk[b][i])
        );
-@@ -111,14 +133,33 @@
+@@ -111,14 +133,23 @@
      end
    end
  
 -  always_ff @(posedge clk) begin
--    if (open_q) begin
--      bank_mode[fill_bank] <= mode_q;
--    end
++  // Bank records load only while a bank opens or fills. One gate serves
++  // both banks, so that each record stays one array on one clock.
++  logic record_clk;
++
++  txseq_clock_gate u_record_gate (
++    .clk         (clk),
++    .enable      (open_q || write_q),
++    .test_enable (scan_en),
++    .gclk        (record_clk)
++  );
++
++  always_ff @(posedge record_clk) begin
+     if (open_q) begin
+       bank_mode[fill_bank] <= mode_q;
+     end
 -    if (open_q || write_q) begin
 -      bank_max[fill_bank] <= (write_q && time_q > base_max) ? time_q : base_max;
 -      bank_min[fill_bank] <= (write_q && time_q < base_min) ? time_q : base_min;
-+  // Bank records load only while their bank fills.
-+  logic [16:0] max_next;
-+  logic [16:0] min_next;
-+  logic [1:0]  record_open;
-+  logic [1:0]  record_clk;
-+
-+  assign max_next = (write_q && time_q > base_max) ? time_q : base_max;
-+  assign min_next = (write_q && time_q < base_min) ? time_q : base_min;
-+
-+  for (genvar b = 0; b < 2; b++) begin : bank_record
-+    assign record_open[b] = (open_q || write_q) && (fill_bank == 1'(b));
-+
-+    txseq_clock_gate u_gate (
-+      .clk         (clk),
-+      .enable      (record_open[b]),
-+      .test_enable (scan_en),
-+      .gclk        (record_clk[b])
-+    );
-+
-+    always_ff @(posedge record_clk[b]) begin
-+      if (open_q) begin
-+        bank_mode[b] <= mode_q;
-+      end
-+      bank_max[b] <= max_next;
-+      bank_min[b] <= min_next;
-     end
-+
+-    end
++    bank_max[fill_bank] <= (write_q && time_q > base_max) ? time_q : base_max;
++    bank_min[fill_bank] <= (write_q && time_q < base_min) ? time_q : base_min;
    end
  
    // Bank states and pointers
-@@ -183,29 +224,54 @@
+@@ -183,29 +214,54 @@
    // The writer owns the port whenever it has a word.
    assign issue = drain_busy && !issue_element[6] && (held < 3'(HELD_LIMIT)) && !write_q;
  
@@ -547,7 +535,7 @@
      end
    end
  
-@@ -404,6 +470,11 @@
+@@ -404,6 +460,11 @@
  
    valid_held_under_backpressure : assert property (@(posedge clk) disable iff (!rst_n)
      pul_valid && !pul_ready |=> pul_valid && $stable(pul_data));
