@@ -23,6 +23,18 @@ def   = "$flow/final/txseq.def"
 gds   = "$flow/final/txseq.gds"
 
 # =============================================================================
+# Planted fault
+# =============================================================================
+
+# The column load starts one compare later than release 1.3's, so the
+# engines wake a cycle after the previous column's last compare. The patch
+# applies to the patched copy that make lp-src builds.
+[[fault]]
+name  = "late_column_wake"
+build = "patch -s -p1 -d build/lp/src < eco/faults/txseq_lp_late_wake.patch"
+fails = "bench"
+
+# =============================================================================
 # Memories
 # =============================================================================
 
