@@ -104,8 +104,9 @@ module txseq #(
   // ==========================================================================
 
   // Every edge of clk and pclk is followed by one comparison 1 ps later,
-  // when the zero-delay RTL has settled and before the testbench drives its
-  // next inputs. Sampling after both edges also catches a gated SRAM clock.
+  // when the zero-delay RTL has settled. The testbench drives its inputs
+  // about 1 ns after an edge, and both designs see them at once. Sampling
+  // after both edges also catches a gated SRAM clock.
   `define LOCKSTEP_SAME(name, low_power, reference) \
     if ((low_power) !== (reference)) begin \
       $display("LOCKSTEP ERROR at %0.3f ns after %s: %s is %h, release 1.3 has %h", \
