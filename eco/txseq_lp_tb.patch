@@ -222,7 +222,7 @@
      read_status();
      if (!status[STATUS_SRF_OVERFLOW] || status[24:16] !== 9'd256) begin
        fail($sformatf("STATUS %h after 257 points", status));
-@@ -2995,6 +3157,369 @@
+@@ -2995,6 +3157,384 @@
    endtask
  
    // ==========================================================================
@@ -324,11 +324,25 @@
 +    end
 +  endtask
 +
++  // LOAD_CYCLES read just after a start, long before the first column is
++  // loaded. A focal start clears it and the other modes leave the last focal
++  // frame's figure.
++  task automatic check_load_cycles_at_start(input logic [15:0] kept);
++    logic [31:0] data;
++    apb_read(ADDR_LOAD_CYCLES, data);
++    if (data !== (case_mode == MODE_FOCAL ? 32'd0 : 32'(kept))) begin
++      fail($sformatf("case %s: LOAD_CYCLES %0d just after the start", case_name, data));
++    end
++  endtask
++
 +  // The next frame is started as soon as STATUS shows the last one ended.
 +  task automatic start_on_frame_end(input logic [63:0] mask);
++    logic [31:0] data;
 +    wait_frame_end();
 +    write_case_changes(mask);
++    apb_read(ADDR_LOAD_CYCLES, data);
 +    start_frame();
++    check_load_cycles_at_start(data[15:0]);
 +    mask_laws(case_laws, mask);
 +    foreach (derived_laws[i]) begin
 +      expected_laws.push_back(derived_laws[i]);
@@ -464,6 +478,7 @@
 +        default: write_grid(1, 1, 2, 1, '0);
 +      endcase
 +      start_frame();
++      check_load_cycles_at_start(16'd0);
 +      foreach (derived_laws[i]) begin
 +        expected_laws.push_back(derived_laws[i]);
 +      end
@@ -592,7 +607,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -3051,15 +3576,28 @@
+@@ -3051,15 +3591,28 @@
      case (test_name)
        "workload":         test_workload();
        "modes": begin
