@@ -32,14 +32,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Cells on paths with slack take smaller sizes while setup keeps 0.1 ns in
-# hand at the slow corner, and hold is then mended to the flow's margin in
-# both modes.
+# Hold is mended first in both modes to 0.12 ns, since the extraction after
+# this stage's route took up to 5 ps off the flow's 0.1 ns margin at the
+# fast corner. Cells on paths with slack then take smaller sizes while setup
+# keeps 0.1 ns in hand at the slow corner, and any end that this left under
+# the margin is mended again. Mending hold after the downsizing instead left
+# 28 ps of setup.
 remove_fillers
 global_route -start_incremental
+repair_timing -hold -hold_margin 0.12 -hold_missed_only
+read_sdc $shift_sdc
+repair_timing -hold -hold_margin 0.12 -hold_missed_only
+read_constraints
+
 repair_timing -recover_power 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1 -hold_missed_only
-
 read_sdc $shift_sdc
 repair_timing -hold -hold_margin 0.1 -hold_missed_only
 read_constraints
