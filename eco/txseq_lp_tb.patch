@@ -222,7 +222,7 @@
      read_status();
      if (!status[STATUS_SRF_OVERFLOW] || status[24:16] !== 9'd256) begin
        fail($sformatf("STATUS %h after 257 points", status));
-@@ -2995,6 +3157,384 @@
+@@ -2995,6 +3157,442 @@
    endtask
  
    // ==========================================================================
@@ -604,10 +604,68 @@
 +  endtask
 +
 +  // ==========================================================================
++  // Test: slowness changes between frames
++  // ==========================================================================
++
++  localparam logic [11:0] ADDR_SLOWNESS = 12'h038;
++
++  // With both slownesses at 0 every time is 0, so each delay is 0 and the
++  // rest of each word stays the case's own.
++  task automatic zero_delay_laws(input logic [31:0] laws[$]);
++    derived_laws.delete();
++    foreach (laws[i]) begin
++      derived_laws.push_back({laws[i][31:16], 16'd0});
++    end
++  endtask
++
++  // The engines' slowness lines shift only while a new value passes
++  // through, so every frame must use the SLOWNESS written before its start.
++  // The first change goes in as soon as STATUS shows the frame before
++  // ended, and the second after a long idle.
++  task automatic slowness_changes(input string name);
++    logic [31:0] slowness;
++
++    step($sformatf("case %s, then SLOWNESS 0 written as it ends, then its own SLOWNESS after an idle", name));
++    trigger_policy = TRIGGER_ON_READY;
++    ready_percent  = 90;
++    load_case(name);
++    restart_core();
++    apply_case_writes();
++    if (case_points.size() > 0) begin
++      stream_case_surface();
++      check_surface_stored();
++    end
++    slowness = case_value(ADDR_SLOWNESS);
++    if (slowness[31:16] == 16'd0 || slowness[15:0] == 16'd0) begin
++      abort_run($sformatf("case %s: SLOWNESS %h has a zero half", name, slowness));
++    end
++    expect_laws(case_laws);
++    start_frame();
++
++    wait_frame_end();
++    write_config(ADDR_SLOWNESS, 32'd0);
++    start_frame();
++    zero_delay_laws(case_laws);
++    foreach (derived_laws[i]) begin
++      expected_laws.push_back(derived_laws[i]);
++    end
++    wait_laws(3 * frame_cycle_limit());
++    wait_idle();
++
++    repeat (3000) @(posedge clk);
++    write_config(ADDR_SLOWNESS, slowness);
++    start_frame();
++    append_case_laws();
++    wait_laws(frame_cycle_limit());
++    wait_idle();
++    check_config_registers();
++  endtask
++
++  // ==========================================================================
    // Sequence
    // ==========================================================================
  
-@@ -3051,15 +3591,28 @@
+@@ -3051,15 +3649,30 @@
      case (test_name)
        "workload":         test_workload();
        "modes": begin
@@ -617,6 +675,8 @@
          test_shot_stalls();
 +        hadamard_into_focal();
 +        mode_chain();
++        slowness_changes("hadamard");
++        slowness_changes("focal_round");
        end
        "shot_stalls":      test_shot_stalls();
        "reset_in_shot":    reset_in_shot();
