@@ -47,16 +47,16 @@
   "bench": {
     "top": "txseq_tb",
     "files": [
-      "build/shot/src/tb/txseq_tb_apb_monitor.sv",
-      "build/shot/src/tb/txseq_tb_law_monitor.sv",
-      "build/shot/src/tb/txseq_tb_sample_bus.sv",
-      "build/shot/src/tb/txseq_tb.sv"
+      "build/lp/src/tb/txseq_tb_apb_monitor.sv",
+      "build/lp/src/tb/txseq_tb_law_monitor.sv",
+      "build/lp/src/tb/txseq_tb_sample_bus.sv",
+      "build/lp/src/tb/txseq_tb.sv"
     ],
     "inc": [
-      "build/shot/src/tb"
+      "build/lp/src/tb"
     ],
     "data": [
-      "build/shot/src/tests/cases"
+      "build/lp/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/shot/src/model/txseq_model.py",
+  "model": "build/lp/src/model/txseq_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"

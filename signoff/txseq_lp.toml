@@ -6,7 +6,7 @@
 # 1.0's outline with its pins. The same file signs off the like-for-like
 # baseline, release 1.3's RTL laid out by the same scripts:
 #   signoff run signoff/txseq_lp.toml -D flow=build/lpbase/flow \
-#       -D design=eco/design_lpbase.json -D variant=-base
+#       -D design=eco/design_lpbase.json -D src=build/shot/src -D variant=-base
 include  = ["signoff/txseq_lp.limits.toml", "signoff/txseq_lp_power.toml"]
 name     = "txseq_lp$variant"
 design   = "$design"
@@ -15,6 +15,7 @@ patience = 3
 [vars]
 flow    = "build/lp/flow"
 design  = "eco/design_lp.json"
+src     = "build/lp/src"
 variant = ""
 
 [files]
@@ -28,10 +29,11 @@ gds   = "$flow/final/txseq.gds"
 
 # The column load starts one compare later than release 1.3's, so the
 # engines wake a cycle after the previous column's last compare. The patch
-# applies to the patched copy that make lp-src builds.
+# applies to the patched copy that make lp-src builds, and to release 1.3's
+# for the baseline.
 [[fault]]
 name  = "late_column_wake"
-build = "patch -s -p1 -d build/lp/src < eco/faults/txseq_lp_late_wake.patch"
+build = "patch -s -p1 -d $src < eco/faults/txseq_lp_late_wake.patch"
 fails = "bench"
 
 # =============================================================================
