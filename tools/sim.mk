@@ -11,6 +11,7 @@
 #   make -f tools/sim.mk shot-fault     release 1.3 runs on a faulty shot index
 #   make -f tools/sim.mk lockstep       every run beside release 1.3's RTL (LP=1)
 #   make -f tools/sim.mk lp-fault       release 1.4 runs on a late column wake
+#   make -f tools/sim.mk lp-slow-fault  release 1.4 runs on a stale slowness line
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
@@ -307,6 +308,54 @@ lp-fault: $(LP_FAULT_BIN)
 	  fi; \
 	done; \
 	[ $$caught -eq 1 ] && echo "lp-fault: the fault is caught by $(LP_FAULT_RUNS)"; \
+	[ $$caught -eq 1 ]
+endif
+
+# =============================================================================
+# Release 1.4 stale slowness run
+# =============================================================================
+
+# The release 1.4 bench runs in Verilator on a copy of the patched RTL with
+# SLOW_FAULT_PATCH on top, in which each engine's slowness line shifts only
+# for the first frame after a core reset, so that a later SLOWNESS write
+# never reaches the time scaling. Only a frame with a new SLOWNESS shows it.
+# The target passes only when each of SLOW_FAULT_RUNS ends in BENCH FAIL
+# with a law word error. The design's own assertions are left out of the
+# build, and every run's first error is printed.
+SLOW_FAULT_PATCH := eco/faults/txseq_lp_stale_slowness.patch
+SLOW_FAULT_RUNS  ?= modes
+SLOW_FAULT_DIR   := $(BENCH_DIR)/fault/$(basename $(notdir $(SLOW_FAULT_PATCH)))
+SLOW_FAULT_RTL   := $(patsubst $(SRC_DIR)%,$(SLOW_FAULT_DIR)/src/%,$(RTL_FILES))
+SLOW_FAULT_BIN   := $(SLOW_FAULT_DIR)/verilator/Vtxseq_tb
+
+.PHONY: lp-slow-fault
+
+ifeq ($(LP),)
+lp-slow-fault:
+	$(MAKE) -f tools/sim.mk lp-slow-fault LP=1
+else
+$(SLOW_FAULT_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN) $(SLOW_FAULT_PATCH)
+	rm -rf $(SLOW_FAULT_DIR)/src && mkdir -p $(SLOW_FAULT_DIR)/src
+	cp -r $(SRC_DIR)rtl $(SLOW_FAULT_DIR)/src/rtl
+	patch -s -p1 -d $(SLOW_FAULT_DIR)/src < $(SLOW_FAULT_PATCH)
+	verilator $(VERILATOR_FLAGS) --no-assert -Mdir $(SLOW_FAULT_DIR)/verilator $(SLOW_FAULT_RTL) $(TB_FILES) $(KIT_FILES) \
+	  > $(SLOW_FAULT_DIR)/verilator.build.log 2>&1 || (tail -40 $(SLOW_FAULT_DIR)/verilator.build.log; exit 1)
+
+lp-slow-fault: $(SLOW_FAULT_BIN)
+	@mkdir -p $(SLOW_FAULT_DIR)/logs
+	@for test in $(RUNS); do \
+	  $(SLOW_FAULT_BIN) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $(SLOW_FAULT_DIR)/logs/$$test.log 2>&1; \
+	  result=$$(grep -v '^- ' $(SLOW_FAULT_DIR)/logs/$$test.log | tail -1); \
+	  printf "%-18s %-12s %s\n" $$test "$$result" "$$(grep -m1 ERROR $(SLOW_FAULT_DIR)/logs/$$test.log)"; \
+	done
+	@caught=1; \
+	for test in $(SLOW_FAULT_RUNS); do \
+	  log=$(SLOW_FAULT_DIR)/logs/$$test.log; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH FAIL" ] || ! grep -q 'ERROR.*law word' $$log; then \
+	    echo "lp-slow-fault: $$test did not fail on a law word"; caught=0; \
+	  fi; \
+	done; \
+	[ $$caught -eq 1 ] && echo "lp-slow-fault: the fault is caught by $(SLOW_FAULT_RUNS)"; \
 	[ $$caught -eq 1 ]
 endif
 
