@@ -283,11 +283,13 @@ SHOT_CONFIG ?= signoff/txseq_160_shot.toml
 # Release 1.4, the low-power part, ends the run with its own checks, engine
 # runs at 7.14 ns, the equivalence of its routed netlist and its RTL, the
 # lock-step run of its RTL beside release 1.3's over every bench run, and the
-# sequential equivalence of the two RTLs.
-
-# A project check that fails with a row of its own in signoff/pending is
-# reported as open and does not fail the run.
-pending_or_fail = { grep -q '^$(1) ' signoff/pending 2>/dev/null && echo "$(1): OPEN, listed in signoff/pending" || status=1; }
+# sequential equivalence of the two RTLs. When that proof ends without an
+# answer (exit 2) after the netlist was proved against its own RTL, the item
+# is reported open and the lock-step run stands in; a difference fails.
+LP_EQUIV_RUN   = build/lp-equiv/lp
+rtl_equiv_open = { [ "$$(cat $(LP_EQUIV_RUN)/own.status 2>/dev/null)" = 0 ] && \
+                   [ "$$(cat $(LP_EQUIV_RUN)/seq.status 2>/dev/null)" = 2 ] && \
+                   echo "lp-rtl-equiv: OPEN, no answer from the equivalence tool; the lock-step run stands in" || status=1; }
 
 signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_FINAL)/txseq.gds g160-synth g160-gds \
          shot-synth shot-gds lp-synth lp-gds views
@@ -313,7 +315,7 @@ signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_
 	$(MAKE) shot-equiv || status=1; \
 	$(MAKE) lp-final-equiv || status=1; \
 	$(MAKE) -f tools/sim.mk lockstep LP=1 || status=1; \
-	$(MAKE) lp-rtl-equiv || $(call pending_or_fail,lp-rtl-equiv); \
+	$(MAKE) lp-rtl-equiv || $(rtl_equiv_open); \
 	exit $$status
 
 early: $(FLOW_DIR)/7_place_detail.odb

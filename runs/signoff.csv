@@ -78,6 +78,26 @@ txseq_lp,setup_slack_ns,0.136241
 txseq_lp,synth_cells,32118
 txseq_lp,timed_endpoints,33493
 txseq_lp,wire_length_um,2.55747e+06
+txseq_lp-base,bench_column_cycles,2065
+txseq_lp-base,bench_couplant_engines,2
+txseq_lp-base,bench_law_cycles,320
+txseq_lp-base,bench_mask_law_cycles,320
+txseq_lp-base,bench_workload_end_ns,98261
+txseq_lp-base,bench_workload_start_ns,4175
+txseq_lp-base,cell_area_um2,809212
+txseq_lp-base,column_load_engine_cycles,4130
+txseq_lp-base,core_area_um2,2.53268e+06
+txseq_lp-base,die_area_um2,2.63054e+06
+txseq_lp-base,excepted_endpoints,1860
+txseq_lp-base,exceptions,14
+txseq_lp-base,hold_slack_ns,0.100337
+txseq_lp-base,max_delays_ns,7.14
+txseq_lp-base,period_ns,7.14
+txseq_lp-base,power_mw,48.3952
+txseq_lp-base,setup_slack_ns,0.879169
+txseq_lp-base,synth_cells,33258
+txseq_lp-base,timed_endpoints,33249
+txseq_lp-base,wire_length_um,2.51094e+06
 txseq_mask,bench_column_cycles,2065
 txseq_mask,bench_couplant_engines,2
 txseq_mask,bench_law_cycles,320
