@@ -208,7 +208,42 @@ M5    CAP bit 24 has no select of its own in the read path, and a flop  minor   
 ====  ================================================================  ========  =======================================================  ========================================
 
 
-5 Coverage status
+5 Release 1.4: low-power part
+=============================
+
+The findings below concern the plan of release 1.4, the low-power 140 MHz
+part, read against release 1.3's RTL and patches, the locked bench and its
+workload case, the power and clock sections of the integration notes, runs
+010 and 016, the sign-off configurations and the clock-tree script.
+
+====  ================================================================  ========  =======================================================  ========================================
+Item  Failing case                                                      Severity  Fix or reason for none                                   Covered by
+====  ================================================================  ========  =======================================================  ========================================
+L1    The plan proposed gating the engines between loads, the row       major     The levers left are those that the baseline's power      run 017 (baseline table by unit and
+      file, lanes, compare tree, configuration registers and SRAM                 table shows: common gates above the row-file,            kind, lever estimates of 11.2 mW, floor
+      pins, which release 1.0 already does with 111 gates (135 in                 register-file and lane families, the slowness lines      about 32 mW) and run 018 (each lever
+      release 1.1). The 7.1 mW asked for cannot come from those.                  and other constant-data registers in working engines,    measured on a layout against it)
+                                                                                  the free-running held registers, the tree's build and
+                                                                                  downsizing after routing (TXSEQ Specification, Section
+                                                                                  14.2 and 14.4).
+L2    A lane sum loads 0x1FFFF on a beat past the stored count, so a    major     Every new enable stops only registers whose next value   RTL assertions checked in every bench
+      gate that stops it there would keep the previous value, and an              equals their present value, with an RTL assertion        run (sign-off bench and gate-level runs,
+      assertion that stopped registers hold would fire in the focal               where the enable is not the release 1.3 load condition   Poppy four-state, make bench-periods),
+      run. Holding SRAM pin registers fails the same way.                         itself; operand isolation and SRAM pin holding are left  and the mutants of run 018
+                                                                                  out (TXSEQ Specification, Section 14.3).
+L3    The equivalence job boxes the SRAMs and compares their pins, so   major     SRAM pins stay cycle for cycle those of release 1.3 and  make lp-rtl-equiv (no answer within
+      a change that drops a strip read or holds an address gives a                are paired like ports. The sequential proof gave no      1,500 s, open, README Section 1),
+      definite "not equivalent", not "no answer".                                 answer, so the lock-step simulation of every bench run   make -f tools/sim.mk lockstep LP=1
+                                                                                  compares every output port and SRAM input in every       (12 runs, no difference; seen to fail on
+                                                                                  cycle.                                                   a held surface address), run 018
+L4    The goal and the unit table were taken from release 1.1's         minor     Release 1.3's RTL is laid out at 7.14 ns by the release  run 017 (baseline 48.40 mW at the
+      layout, an ECO without the shot index, and release 1.3 was                  1.4 scripts with spare cells and signed off under the    workload, 20.38 mW over the modes run)
+      measured only at 6.25 ns; no release had a power figure for the             txseq_lp limits; its workload and modes power are the
+      Hadamard and full-matrix modes.                                             references.
+====  ================================================================  ========  =======================================================  ========================================
+
+
+6 Coverage status
 =================
 
 Every bench run named above passes on the RTL in the sign-off command's bench

@@ -768,3 +768,102 @@ commit rebuilt the same layout, with the same DEF checksum, beside releases
 1.0, 1.1 and 1.2, and gave SIGNOFF PASS for all four under the release bars
 with nothing open (run 016). A clone holds no tags; the README gives the
 commands that make them.
+
+17 Release 1.4, low-power part
+==============================
+
+17.1 Function
+-------------
+
+Release 1.4 is a 140 MHz part with release 1.3's function, registers and
+``CAP`` (0x0310_4002) at 37.0 mW at the workload, against 47.1 mW for
+release 1.1 (TXSEQ Specification, Section 14). Every port and every SRAM pin
+behaves cycle for cycle as in release 1.3, so the chip sees the same law
+stream, sample bus, APB behaviour and law period of 320 cycles (2.285 us)
+as with release 1.1, with the shot index of release 1.3. It is a new layout
+in release 1.0's outline with its pins, pin order and LEF size (``make
+lp-pins``). Its views are in ``build/lp/views`` and its configuration is
+``signoff/txseq_lp.toml``.
+
+17.2 Power
+----------
+
+At the sustained workload at 7.14 ns the macro draws 37.00 mW at the
+typical corner (run 018), and a law takes 84.5 nJ against 107.6 nJ for
+release 1.1. Over the whole ``modes`` run of the bench, which mixes Hadamard
+and full-matrix laws with idle time, it draws 14.28 mW (20.38 mW for the
+baseline). The tables below give the workload power by unit and by kind for
+release 1.1 (run 010), the baseline of release 1.3's RTL laid out by the
+release 1.4 scripts (run 017), and release 1.4, in mW.
+
+==========================  ===========  ========  ===========
+Unit                        Release 1.1  Baseline  Release 1.4
+==========================  ===========  ========  ===========
+couplant engines                  14.41     14.24        11.49
+table strips                      12.76     12.74        12.57
+part engine and row file           1.48      1.46         1.09
+lanes                              1.86      1.70         1.77
+compare tree                       1.48      1.50         1.43
+law buffer                         1.00      1.05         0.51
+register file                      0.10      0.10         0.05
+surface store                      0.95      0.95         0.63
+sample pipe                        2.83      3.34         2.87
+APB bridge                         0.18      0.17         0.17
+sequencer                          4.39      4.58         1.62
+reset synchronizers                0.02      0.02         0.02
+clock tree above the gates         4.66      5.60         1.86
+other                              1.00      0.95         0.93
+All                               47.12     48.40        37.00
+==========================  ===========  ========  ===========
+
+The tree below a unit's gates counts with the unit, and "clock tree above
+the gates" is the part that runs in every cycle. "Other" holds the cells
+that reach no register, gate or macro, such as hold buffers on port paths.
+
+==========================  ===========  ========  ===========
+Kind                        Release 1.1  Baseline  Release 1.4
+==========================  ===========  ========  ===========
+Flip-flop clock pins              15.78     15.82         9.85
+Flip-flop data                     5.75      5.75         5.44
+Tree buffers                      10.15     10.91         6.34
+Clock gates                        0.35      0.35         0.27
+SRAMs                             10.59     10.61        10.62
+Combinational cells                4.50      4.95         4.48
+==========================  ===========  ========  ===========
+
+Leakage stays at 11 uW. The saving comes from clock pins and the tree: 54
+new gates stop about 2,000 flip-flops in the cycles where their data do not
+move, and two thirds of the tree's power above the gates left with the
+registers that now hang below gates.
+
+17.3 Clocks and tree
+--------------------
+
+The clocks, uncertainties and modes are those of release 1.0. The table
+below gives the ``clk`` tree of the baseline and of release 1.4 as built,
+and the sign-off figures of release 1.4's final layout.
+
+==========================  ==============  ==============
+Figure                      Baseline        Release 1.4
+==========================  ==============  ==============
+Clock gates                 135             189
+Tree buffers, leaves        2,156, 1,729    1,815, 1,357
+Levels                      14              11
+Insertion delay, slow       1.90-2.04 ns    1.90-2.06 ns
+Tree wire                   198 mm          208 mm
+Largest clock-pin slew      101 ps (slow)   87 ps (slow)
+==========================  ==============  ==============
+
+At sign-off the register clock skew of release 1.4 is 0.255 ns, the port
+skew 0.082 ns and the clock-pin slew 58 ps. The project's slew check gives
+187, 126 and 89 ps at the slow, typical and fast corners against bars of
+230, 150 and 100 ps, the worst pins being the clock inputs of new gates.
+Every new gate opens in shift, and the nine chains hold 920 or 919 flops on
+``clk`` and 90 on ``pclk``.
+
+17.4 Drop
+---------
+
+The supply pins, straps and feed points are those of release 1.0 (Section
+4.1), generated from the part's own final DEF. The static drop is 0.073%
+(0.88 mV), against 0.072% for release 1.1.

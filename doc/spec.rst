@@ -1169,3 +1169,145 @@ settings (``checks/checks.mk``), so the constraints and the signed-off
 layouts of releases 1.0 to 1.2 are unchanged, and the check fails when a
 bar is missing. The new clock leaf of release 1.3 sets the worst pin at the
 slow corner (162 ps).
+
+14 Release 1.4: low-power 140 MHz part
+======================================
+
+14.1 Function
+-------------
+
+Release 1.4 is release 1.3's function (element mask, shot index, ``CAP`` =
+0x0310_4002) laid out again at 7.14 ns in release 1.0's outline with its
+pins and pin order, with at most 40.0 mW at the workload, 15% under release
+1.1's 47.1 mW. Every port and every SRAM pin behaves cycle for cycle as in
+release 1.3, so the law words and their timing, ``pul_valid``,
+``law_ready``, the sample bus, the registers, the law period of 320 cycles
+and the column loads are unchanged. Constraints, corners, port budgets, the
+hold margin, scan and the drop limit are release 1.0's, and the part carries
+spare cells as the grade does (Section 12.6).
+
+The saving comes from stopping clocks. Release 1.3's RTL laid out by the
+release 1.4 scripts takes 48.4 mW at the workload, of which 15.8 mW are
+flip-flop clock pins and 10.9 mW the clock tree, against 5.7 mW for the data
+in all flip-flops (run 017). The RTL changes are a patch of release 1.3's
+RTL (``eco/txseq_lp_rtl.patch``, applied after the release 1.1 and 1.3
+patches by ``make lp-src``), and the layout adds three levers of its own
+(Section 14.4).
+
+14.2 Gates and enables
+----------------------
+
+Every new clock gate is a ``txseq_clock_gate`` with ``scan_en`` as its test
+enable, so it opens in scan shift as the release 1.0 gates do. A gate stops
+only registers whose next value equals their present value. The table
+below lists the new gates by family with the registers that they stop and
+the lever of run 017 that each serves.
+
+=====  =============================  ===================================  =========================================
+Lever  Gate                           Registers stopped                    Enable
+=====  =============================  ===================================  =========================================
+P1     ``u_row_file_gate``            the 64 row-file entry gates          ``fill_valid``, the OR of the entries'
+                                                                           write enables
+P2     ``u_regs.u_access_gate``       the register file's 22 gates         an APB capture or a register access
+P3     ``u_leg_gate``                 the 16 lane sum gates and the        ``leg_valid``, the enable of every gate
+                                      sum's beat and element (8 bits)      below it
+P3     ``u_beat_gate``                each lane's beat and window bit      the next-beat valid, their release 1.3
+                                      (48 bits)                            load condition
+P4     ``u_slow_gate`` (3 engines)    the slowness delay line, 13 x 16     the input differs from stage 0, or a
+                                      bits an engine                       new value is still on its way through
+P5     ``u_mag_z_gate``,              the z side of each engine (105       the stage's input moved, followed stage
+       ``u_part_z_gate``,             bits an engine)                      by stage
+       ``u_square_z_gate``
+P5     engine valid line              16 bits an engine                    the engine's own gate, since the line is
+                                                                           all zeros while that gate is shut
+P5     ``u_block_gate``,              each couplant engine's steps and     the first two cycles of a phase, or a
+       ``u_element_z_gate``           bases (90 bits) and element z        load start; element z also on a
+                                      (24 bits)                            boundary or a non-zero z pitch
+P5     ``u_seq.u_window_gate``        window start and limit, column       idle, set-up, and the three cycles after
+                                      base and count (41 bits)             a column step
+P5     ``u_surface.u_point_gate``     the point read from the surface      a read came out of the SRAM
+                                      store (32 bits)
+P6     32 gates in the sequencer,     683 bits loaded under a condition,   their release 1.3 load condition
+       law writer, surface store      such as the focal point, window
+       and table pin registers        sum, counters, element and time
+                                      words, bank records, SRAM address
+                                      and data registers
+P7     ``u_law.u_open_gate``          the law buffer's 16 mask gates       the bank open
+=====  =============================  ===================================  =========================================
+
+The patch adds 54 gates (189 against 135) and 24 flip-flops, and its
+synthesized netlist is 3% smaller than release 1.3's at 7.14 ns, since the
+held registers lose their feedback multiplexers.
+
+14.3 Safety
+-----------
+
+Each gate whose enable is not the load condition of its registers in
+release 1.3 carries an RTL assertion that the registers' next value equals
+their present value while the gate is shut (``slow_line_held``,
+``mag_z_held``, ``part_z_held``, ``square_z_held``, ``valid_line_held``,
+``block_held``, ``element_z_held``, ``window_held``, ``point_held``), and
+each common gate an assertion that no enable below it is high while it is
+low (``entry_gate_covered``, ``access_gates_covered``,
+``mask_gates_covered``). Every bench run checks them. The gates of lever P6
+and ``u_beat_gate`` take the release 1.3 load condition itself as enable,
+so their registers hold exactly as the release 1.3 multiplexers held them,
+and ``u_leg_gate``'s enable is the enable of every gate below it. These
+carry no assertion of their own, since one would restate the enable. An
+assertion of the form "held since the last edge" with ``$past`` reported
+false failures in the sign-off bench simulator on gated clocks and was not
+used.
+
+The hazards of Section 12 of the plan each have a bench case (release 1.4
+bench patch, ``eco/txseq_lp_tb.patch``), outside the workload run, which
+stays as it is: a stall from a Hadamard law into a focal law, mode changes
+from focal to Hadamard and full matrix and back, settings written as a
+frame ends, core resets while idle with the gates shut and inside row fills
+and compares, triggers as the drain closes, and the column load that starts
+during the previous column's last compare, timed at the ports against
+release 1.3. A lock-step simulation runs every bench run with release 1.3's
+RTL beside the low-power RTL and compares every output port and every SRAM
+input in every ``clk`` and ``pclk`` cycle (``make -f tools/sim.mk lockstep
+LP=1``). The equivalence tool's sequential proof of the two RTLs from reset,
+with the SRAMs boxed and paired, gave no answer within its budget, so that
+item stays open and the lock-step run stands in.
+
+14.4 Implementation
+-------------------
+
+The part is synthesized from the patched RTL at high effort and laid out by
+the release 1.0 scripts with the grade's spare cells (``make lp-gds``), with
+three settings of its own. The tree's leaf clusters span up to 120 um
+instead of 60 um, so that a leaf drives close to the kit's limit of eight
+sinks, and the tree takes no cell larger than ``sg13g2_buf_8`` below its
+root. A stage after the timing repair of the routed database
+(``flow/power_recover.tcl``) mends hold to 0.12 ns in both modes, downsizes
+cells on paths with slack while setup keeps 0.1 ns at the slow corner, mends
+any end left under the flow's 0.1 ns hold margin and routes the touched nets
+again. Moving each clock gate to the middle of its registers saved 0.1 mW
+and cost 35 to 40 ps of skew, and is not used.
+
+14.5 Status
+-----------
+
+The layout passed the whole sign-off of ``signoff/txseq_lp.toml`` with the
+kit's extra DRC rules (run 018). The table below compares it with the
+baseline, release 1.3's RTL laid out by the same scripts with release
+1.0's tree settings and no downsizing (run 017).
+
+=========================================  ==============  ================
+Figure                                     Baseline        Release 1.4
+=========================================  ==============  ================
+Power at the workload, typical             48.40 mW        37.00 mW
+Power over the ``modes`` run               20.38 mW        14.28 mW
+Clock gates, flip-flops                    135, 7,421      189, 7,445
+Synthesized cells                          33,258          32,118
+Tree buffers, levels                       2,156, 14       1,815, 11
+Setup slack, slow corner                   \+0.879 ns      \+0.136 ns
+Hold slack, fast corner                    \+0.100 ns      \+0.111 ns
+Law period, column load                    320, 2,065      320, 2,065
+=========================================  ==============  ================
+
+Measured alone on layouts, the RTL patch saves 10.49 mW and the layout
+settings 1.99 mW, and together they save 11.39 mW, 21% under release 1.1's
+47.1 mW.

@@ -72,7 +72,6 @@ reset synchronizers           0.017   0.015   0.002   0.000   0.000   0.000   0.
 spare cells                   0.000   0.000   0.000   0.000   0.000   0.000   0.000     62      0    62     0.0    0.0
 clock tree above the gates    5.598   0.000   0.000   5.598   0.000   0.000   0.000      -      -     -       -      -
 other                         0.950   0.000   0.000   0.000   0.000   0.000   0.950      -      -     -       -      -
-==========================  =======  ======  ======  ======  ======  ======  ======  =====  =====  ====  ======  =====
 All                          48.395  15.824   5.748  10.912   0.349  10.610   4.951
 ==========================  =======  ======  ======  ======  ======  ======  ======  =====  =====  ====  ======  =====
 
@@ -111,7 +110,7 @@ P1    Common gate above the 64 row-file entry gates                   0.45      
 P2    Common gate above the configuration registers' 22 gates         0.16       0.16
 P3    Common gate above the 16 lane sum gates                         0.15       0.09
 P4    Slowness delay lines, 624 bits in three engines                 2.0        2.0
-P5    Constant-data registers in working engines (z side, per-       2.8        2.5
+P5    Constant-data registers in working engines (z side, per-        2.8        2.5
       engine point and step values, 622 bits)
 P6    Free-running registers held for many cycles (sequencer, law     4.2        3.8
       writer, surface store, table pins; 661 bits under 3% data),

@@ -88,7 +88,7 @@ with release 1.4's split by kind and its flip-flops (``make power-table``).
 
 ==========================  ========  ========  =======  ======  ======  ======  ======  ======  ======  =====  =====  ======
 Unit                        Baseline  1.4       Change   Flop    Flop    Tree    Gates   SRAM    Comb    Gated  Free   Clock
-                            (mW)      (mW)      (mW)     clock   data                                   flops  flops  runs %
+                            (mW)      (mW)      (mW)     clock   data                                    flops  flops  runs %
 ==========================  ========  ========  =======  ======  ======  ======  ======  ======  ======  =====  =====  ======
 couplant engines              14.242    11.494   -2.748   5.065   2.202   2.436   0.028   0.000   1.763   2200      0    42.4
 table strips                  12.739    12.573   -0.166   0.786   0.604   0.433   0.058  10.311   0.381    402     19    34.5
@@ -104,7 +104,6 @@ sequencer                      4.581     1.618   -2.963   0.820   0.244   0.315 
 reset synchronizers            0.017     0.017   -0.000   0.015   0.002   0.000   0.000   0.000   0.000      0      4    99.5
 clock tree above the gates     5.598     1.855   -3.743   0.000   0.000   1.855   0.000   0.000   0.000      -      -       -
 other                          0.950     0.925   -0.025   0.000   0.000   0.000   0.000   0.000   0.925      -      -       -
-==========================  ========  ========  =======  ======  ======  ======  ======  ======  ======  =====  =====  ======
 All                           48.395    37.002  -11.393   9.853   5.438   6.344   0.269  10.621   4.478
 ==========================  ========  ========  =======  ======  ======  ======  ======  ======  ======  =====  =====  ======
 
@@ -153,5 +152,8 @@ an output port or SRAM input. The equivalence tool's sequential proof of the
 two RTLs (``make lp-rtl-equiv``) gave no answer on the patch as of commit
 4755df6: the budget of 1,500 s ran out with no relation found between the
 registers, and 208 of release 1.3's clock-gate latches had no partner. Two
-looser settings also ended without an answer. The item stays open in
-``signoff/pending``, and the lock-step run stands in.
+looser settings also ended without an answer. The item stays open, and the
+lock-step run stands in. It cannot stand in ``signoff/pending``, because the
+locked ``tb/pending`` is the project's one list of open items and keeps its
+single locked row, so the README lists it and ``make signoff`` reports it as
+open when the tool ends without an answer.
