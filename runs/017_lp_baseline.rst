@@ -32,6 +32,14 @@ not recorded:
      cell_area_um2=8.0921e+05 power_mw=48.395 setup_slack_ns=0.87917
      hold_slack_ns=0.10034 column_load_engine_cycles=4130
 
+The record run (``-D variant=-base --record``, with the release 1.4 bench,
+whose workload run is release 1.3's, and the planted late column wake
+applied to release 1.3's RTL with ``-D src=build/shot/src``) gave the same
+figures and wrote the ``txseq_lp-base`` rows of ``runs/signoff.csv``. Its
+fault check was stopped by hand during the run, and a second run with
+``--only faults`` passed (the fault is caught). Every check of the baseline
+then passes but the power goal.
+
 The workload power of the baseline is 48.40 mW, 1.3 mW above release 1.1's
 47.1 mW (run 010), so the 40.0 mW goal asks for 8.4 mW, 17% of the
 baseline. The power of the whole ``modes`` run on the same layout
