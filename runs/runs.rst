@@ -187,3 +187,23 @@ stage does not produce.
      - 0
      - 809,504 (1.2, 1.3)
      - ``016_release_1_3.rst``
+   * - 017
+     - 1f9fdef
+     - release 1.4 baseline, release 1.3's RTL at 7.14 ns with spare cells, whole sign-off of ``txseq_lp-base`` (only the power goal failing, 48.40 mW), power by unit and kind
+     - \+0.879
+     - 0
+     - \+0.100
+     - \-
+     - 0
+     - 809,210
+     - ``017_lp_baseline.rst``
+   * - 018
+     - bbb9b5a
+     - release 1.4 power patch, leaf clusters of 120 um, tree cells up to buf_8, downsizing after routing, whole sign-off of ``txseq_lp`` (37.00 mW)
+     - \+0.136
+     - 0
+     - \+0.111
+     - \-
+     - 0
+     - 797,538
+     - ``018_lp_signoff.rst``
