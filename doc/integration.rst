@@ -867,3 +867,58 @@ Every new gate opens in shift, and the nine chains hold 920 or 919 flops on
 The supply pins, straps and feed points are those of release 1.0 (Section
 4.1), generated from the part's own final DEF. The static drop is 0.073%
 (0.88 mV), against 0.072% for release 1.1.
+
+17.5 Port timing
+----------------
+
+The table below gives the worst arc of each interface from release 1.4's
+views, read as in Section 6, beside release 1.1's.
+
+================  =================  =================  =====================
+Interface         Setup (ns)         Hold (ns)          Clock to output (ns)
+                  slow, 1.1 / 1.4    slow, 1.1 / 1.4    max slow, 1.1 / 1.4
+================  =================  =================  =====================
+Sample bus in     -0.314 / -0.622    1.160 / 1.469      -
+Sample bus out    -                  -                  3.360 / 4.346
+Surface stream    1.315 / 1.232      1.127 / 1.412      2.726 / 3.615
+Law stream        0.440 / 0.583      0.924 / 1.259      2.782 / 3.209
+Trigger           0.632 / 0.410      1.118 / 1.291      3.746 / 3.666
+APB               1.883 / 1.788      -0.072 / -0.077    1.109 / 1.094
+================  =================  =================  =====================
+
+The insertion delay of ``clk`` at the slow corner is 0.956 to 2.130 ns
+against 0.729 to 1.910 ns, which moves every arc of the core clock by about
+0.22 ns, and the downsizing stage spent slack on the output paths, most on
+the sample bus, whose clock-to-output time grew by 0.99 ns. Counted from
+the mean clock arrival at the registers, as the budgets are, every arc
+meets its budget (sign-off, run 018). A chip that balanced its launching
+registers to release 1.1's insertion delay must move them 0.22 ns later
+for release 1.4. At the fast corner the minimum clock-to-output times are
+1.101 ns on the law stream (1.024 ns for release 1.1) and 1.274 ns on the
+sample bus (1.158 ns), so hold at the chip's registers gains.
+
+17.6 Differences from releases 1.1 and 1.3
+------------------------------------------
+
+What a chip built around release 1.1 or release 1.3 sees change in release
+1.4 is listed below.
+
+=========================  ==================================  ==================================
+Item                       Against release 1.1                 Against release 1.3
+=========================  ==================================  ==================================
+Function, registers        shot index in law word [30:25],     unchanged
+                           ``CAP.version`` 0x03
+Clock                      7.14 ns, unchanged                  7.14 ns, was 6.25 ns
+Power at the workload      37.00 mW, was 47.1 mW               37.00 mW, was 53.7 mW at 6.25 ns
+Energy per law             84.5 nJ, was 107.6 nJ               84.5 nJ, was 107.4 nJ
+Insertion delay, slow      0.956 to 2.130 ns, was 0.729 to     was the grade's (Section 15.2)
+                           1.910 ns
+Port timing                Section 17.5                        as for release 1.1
+Layout, masks              new layout, all masks               new layout, all masks
+Pins, outline, LEF size    unchanged                           unchanged
+Spare cells                31 groups, as the grade's           31 groups, none used
+Scan                       nine chains, 920 and 919 flops on   nine chains, 920 and 919 flops on
+                           ``clk``, 90 on ``pclk``             ``clk``, 90 on ``pclk``
+Drop                       0.073%, was 0.072%                  0.073%, was 0.117%
+Views                      ``build/lp/views``                  ``build/lp/views``
+=========================  ==================================  ==================================
