@@ -40,7 +40,8 @@ SPARE_CELLS ?= 0
 CTS_CLUSTER_SPAN ?= 60
 CTS_BUF_LIST     ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_GATES_AT_SINKS ?= 0
-export CTS_CLUSTER_SPAN CTS_BUF_LIST CTS_GATES_AT_SINKS
+CTS_MAX_SLEW     ?=
+export CTS_CLUSTER_SPAN CTS_BUF_LIST CTS_GATES_AT_SINKS CTS_MAX_SLEW
 
 export COUPLANT_ENGINES FLOW_DIR REPORT_DIR RTL_FILES ROUTED_STAGE FUNC_SDC SHIFT_SDC SPARE_CELLS
 export SYNTH_DIR = $(FLOW_DIR)/synth
@@ -731,9 +732,11 @@ $(LP_SRC)/applied: $(SHOT_SRC)/applied $(LP_PATCHES)
 
 LP_COMMON  = FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
              SIGNOFF_CONFIG=$(LP_CONFIG) SPARE_CELLS=1 SYNTH_EFFORT=high
-# The implementation's own levers: leaf clusters up to 120 um across, tree
-# cells no larger than buf_8 below the root, and downsizing after routing.
-LP_LAYOUT  = CTS_CLUSTER_SPAN=120 'CTS_BUF_LIST=sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8' ROUTED_STAGE=10_power
+# The implementation's own levers: tree cells no larger than buf_8 below
+# the root, and downsizing after routing. Leaf clusters of 120 um saved
+# 0.7 mW more but left clock gates on long leaves with up to 162 ps of
+# slew at the typical corner, over the project's 150 ps bar.
+LP_LAYOUT  = 'CTS_BUF_LIST=sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8' ROUTED_STAGE=10_power
 LP_VARS     = FLOW_DIR=$(LP_DIR)/flow DESIGN_JSON=eco/design_lp.json $(LP_COMMON) $(LP_LAYOUT) \
               VIEWS_DIR=$(LP_DIR)/views CHECK_DIR=$(LP_DIR)/checks
 LPBASE_VARS = FLOW_DIR=$(LPBASE_DIR)/flow DESIGN_JSON=eco/design_lpbase.json $(LP_COMMON) \

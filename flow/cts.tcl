@@ -46,13 +46,15 @@ if {$::env(CTS_GATES_AT_SINKS)} {
 # =============================================================================
 
 # The kit's fanout limit of 8 binds the tree too, so clusters hold 8 sinks.
-# The low-power part sets its own cluster span and cell list.
+# The low-power part sets its own cluster span, cell list and slew aim.
+set slew_aim [expr {$::env(CTS_MAX_SLEW) ne "" ? [list -max_slew $::env(CTS_MAX_SLEW)] : {}}]
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) \
-    -max_skew 0.15
+    -max_skew 0.15 \
+    {*}$slew_aim
 
 # =============================================================================
 # Early SRAM clocks
