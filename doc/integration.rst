@@ -916,7 +916,8 @@ Insertion delay, slow      0.956 to 2.130 ns, was 0.729 to     was the grade's (
 Port timing                Section 17.5                        as for release 1.1
 Layout, masks              new layout, all masks               new layout, all masks
 Pins, outline, LEF size    unchanged                           unchanged
-Spare cells                31 groups, as the grade's           31 groups, none used
+Spare cells                30 groups of 13 (390 cells), none   30 groups, none used (the grade
+                           before                              has 31, release 1.3 used 37 cells)
 Scan                       nine chains, 920 and 919 flops on   nine chains, 920 and 919 flops on
                            ``clk``, 90 on ``pclk``             ``clk``, 90 on ``pclk``
 Drop                       0.073%, was 0.072%                  0.073%, was 0.117%
