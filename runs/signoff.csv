@@ -64,20 +64,20 @@ txseq_lp,bench_law_cycles,320
 txseq_lp,bench_mask_law_cycles,320
 txseq_lp,bench_workload_end_ns,98261
 txseq_lp,bench_workload_start_ns,4175
-txseq_lp,cell_area_um2,797538
+txseq_lp,cell_area_um2,805712
 txseq_lp,column_load_engine_cycles,4130
 txseq_lp,core_area_um2,2.53268e+06
 txseq_lp,die_area_um2,2.63054e+06
 txseq_lp,excepted_endpoints,1906
 txseq_lp,exceptions,14
-txseq_lp,hold_slack_ns,0.111368
+txseq_lp,hold_slack_ns,0.113382
 txseq_lp,max_delays_ns,7.14
 txseq_lp,period_ns,7.14
-txseq_lp,power_mw,37.002
-txseq_lp,setup_slack_ns,0.136241
+txseq_lp,power_mw,37.6764
+txseq_lp,setup_slack_ns,0.109037
 txseq_lp,synth_cells,32118
 txseq_lp,timed_endpoints,33493
-txseq_lp,wire_length_um,2.55747e+06
+txseq_lp,wire_length_um,2.57421e+06
 txseq_lp-base,bench_column_cycles,2065
 txseq_lp-base,bench_couplant_engines,2
 txseq_lp-base,bench_law_cycles,320
