@@ -776,7 +776,7 @@ commands that make them.
 -------------
 
 Release 1.4 is a 140 MHz part with release 1.3's function, registers and
-``CAP`` (0x0310_4002) at 37.0 mW at the workload, against 47.1 mW for
+``CAP`` (0x0310_4002) at 37.7 mW at the workload, against 47.1 mW for
 release 1.1 (TXSEQ Specification, Section 14). Every port and every SRAM pin
 behaves cycle for cycle as in release 1.3, so the chip sees the same law
 stream, sample bus, APB behaviour and law period of 320 cycles (2.285 us)
@@ -788,10 +788,10 @@ lp-pins``). Its views are in ``build/lp/views`` and its configuration is
 17.2 Power
 ----------
 
-At the sustained workload at 7.14 ns the macro draws 37.00 mW at the
-typical corner (run 018), and a law takes 84.5 nJ against 107.6 nJ for
+At the sustained workload at 7.14 ns the macro draws 37.68 mW at the
+typical corner (run 020), and a law takes 86.1 nJ against 107.6 nJ for
 release 1.1. Over the whole ``modes`` run of the bench, which mixes Hadamard
-and full-matrix laws with idle time, it draws 14.28 mW (20.38 mW for the
+and full-matrix laws with idle time, it draws 17.00 mW (20.38 mW for the
 baseline). The tables below give the workload power by unit and by kind for
 release 1.1 (run 010), the baseline of release 1.3's RTL laid out by the
 release 1.4 scripts (run 017), and release 1.4, in mW.
@@ -799,21 +799,21 @@ release 1.4 scripts (run 017), and release 1.4, in mW.
 ==========================  ===========  ========  ===========
 Unit                        Release 1.1  Baseline  Release 1.4
 ==========================  ===========  ========  ===========
-couplant engines                  14.41     14.24        11.49
-table strips                      12.76     12.74        12.57
+couplant engines                  14.41     14.24        11.73
+table strips                      12.76     12.74        12.58
 part engine and row file           1.48      1.46         1.09
-lanes                              1.86      1.70         1.77
-compare tree                       1.48      1.50         1.43
-law buffer                         1.00      1.05         0.51
-register file                      0.10      0.10         0.05
-surface store                      0.95      0.95         0.63
+lanes                              1.86      1.70         1.78
+compare tree                       1.48      1.50         1.44
+law buffer                         1.00      1.05         0.52
+register file                      0.10      0.10         0.06
+surface store                      0.95      0.95         0.62
 sample pipe                        2.83      3.34         2.87
 APB bridge                         0.18      0.17         0.17
-sequencer                          4.39      4.58         1.62
+sequencer                          4.39      4.58         1.67
 reset synchronizers                0.02      0.02         0.02
-clock tree above the gates         4.66      5.60         1.86
-other                              1.00      0.95         0.93
-All                               47.12     48.40        37.00
+clock tree above the gates         4.66      5.60         2.17
+other                              1.00      0.95         0.95
+All                               47.12     48.40        37.68
 ==========================  ===========  ========  ===========
 
 The tree below a unit's gates counts with the unit, and "clock tree above
@@ -823,50 +823,52 @@ that reach no register, gate or macro, such as hold buffers on port paths.
 ==========================  ===========  ========  ===========
 Kind                        Release 1.1  Baseline  Release 1.4
 ==========================  ===========  ========  ===========
-Flip-flop clock pins              15.78     15.82         9.85
-Flip-flop data                     5.75      5.75         5.44
-Tree buffers                      10.15     10.91         6.34
+Flip-flop clock pins              15.78     15.82         9.86
+Flip-flop data                     5.75      5.75         5.43
+Tree buffers                      10.15     10.91         6.95
 Clock gates                        0.35      0.35         0.27
 SRAMs                             10.59     10.61        10.62
-Combinational cells                4.50      4.95         4.48
+Combinational cells                4.50      4.95         4.55
 ==========================  ===========  ========  ===========
 
 Leakage stays at 11 uW. The saving comes from clock pins and the tree: 54
 new gates stop about 2,000 flip-flops in the cycles where their data do not
-move, and two thirds of the tree's power above the gates left with the
+move, and 60% of the tree's power above the gates left with the
 registers that now hang below gates.
 
 17.3 Clocks and tree
 --------------------
 
 The clocks, uncertainties and modes are those of release 1.0. The table
-below gives the ``clk`` tree of the baseline and of release 1.4 as built,
-and the sign-off figures of release 1.4's final layout.
+below gives the ``clk`` tree of the baseline and of release 1.4 as built.
 
 ==========================  ==============  ==============
 Figure                      Baseline        Release 1.4
 ==========================  ==============  ==============
 Clock gates                 135             189
-Tree buffers, leaves        2,156, 1,729    1,815, 1,357
-Levels                      14              11
-Insertion delay, slow       1.90-2.04 ns    1.90-2.06 ns
-Tree wire                   198 mm          208 mm
-Largest clock-pin slew      101 ps (slow)   87 ps (slow)
+Tree buffers, leaves        2,156, 1,729    2,730, 2,054
+Levels                      14              13
+Insertion delay, slow       1.90-2.04 ns    2.03-2.21 ns
+Tree wire                   198 mm          217 mm
+Largest clock-pin slew      101 ps (slow)   85 ps (slow)
 ==========================  ==============  ==============
 
-At sign-off the register clock skew of release 1.4 is 0.255 ns, the port
-skew 0.082 ns and the clock-pin slew 58 ps. The project's slew check gives
-187, 126 and 89 ps at the slow, typical and fast corners against bars of
-230, 150 and 100 ps, the worst pins being the clock inputs of new gates.
-Every new gate opens in shift, and the nine chains hold 920 or 919 flops on
-``clk`` and 90 on ``pclk``.
+The tree of release 1.4 holds more buffers than the baseline's, since each
+of the 54 new gates drives a subtree of its own, but most of them run only
+while their gate is open. At sign-off the register clock skew is 0.247 ns,
+the port skew 0.113 ns and the clock-pin slew 54 ps. The project's slew
+check gives
+181, 122 and 88 ps at the slow, typical and fast corners against bars of
+230, 150 and 100 ps, the worst pin being an SRAM clock input. Every new gate
+opens in shift, and the nine chains hold 920 or 919 flops on ``clk`` and 90
+on ``pclk``.
 
 17.4 Drop
 ---------
 
 The supply pins, straps and feed points are those of release 1.0 (Section
-4.1), generated from the part's own final DEF. The static drop is 0.073%
-(0.88 mV), against 0.072% for release 1.1.
+4.1), generated from the part's own final DEF. The static drop is 0.094%
+(1.13 mV), against 0.072% for release 1.1.
 
 17.5 Port timing
 ----------------
@@ -878,24 +880,25 @@ views, read as in Section 6, beside release 1.1's.
 Interface         Setup (ns)         Hold (ns)          Clock to output (ns)
                   slow, 1.1 / 1.4    slow, 1.1 / 1.4    max slow, 1.1 / 1.4
 ================  =================  =================  =====================
-Sample bus in     -0.314 / -0.622    1.160 / 1.469      -
-Sample bus out    -                  -                  3.360 / 4.346
-Surface stream    1.315 / 1.232      1.127 / 1.412      2.726 / 3.615
-Law stream        0.440 / 0.583      0.924 / 1.259      2.782 / 3.209
-Trigger           0.632 / 0.410      1.118 / 1.291      3.746 / 3.666
-APB               1.883 / 1.788      -0.072 / -0.077    1.109 / 1.094
+Sample bus in     -0.314 / -0.690    1.160 / 1.456      -
+Sample bus out    -                  -                  3.360 / 4.422
+Surface stream    1.315 / 1.137      1.127 / 1.469      2.726 / 3.756
+Law stream        0.440 / 0.258      0.924 / 1.403      2.782 / 3.414
+Trigger           0.632 / 0.149      1.118 / 1.367      3.746 / 3.910
+APB               1.883 / 1.859      -0.072 / -0.044    1.109 / 1.116
 ================  =================  =================  =====================
 
-The insertion delay of ``clk`` at the slow corner is 0.956 to 2.130 ns
-against 0.729 to 1.910 ns, which moves every arc of the core clock by about
-0.22 ns, and the downsizing stage spent slack on the output paths, most on
-the sample bus, whose clock-to-output time grew by 0.99 ns. Counted from
-the mean clock arrival at the registers, as the budgets are, every arc
-meets its budget (sign-off, run 018). A chip that balanced its launching
-registers to release 1.1's insertion delay must move them 0.22 ns later
-for release 1.4. At the fast corner the minimum clock-to-output times are
-1.101 ns on the law stream (1.024 ns for release 1.1) and 1.274 ns on the
-sample bus (1.158 ns), so hold at the chip's registers gains.
+The insertion delay of ``clk`` at the slow corner is 1.337 to 2.231 ns
+against 0.729 to 1.910 ns, which moves the arcs of the core clock by about
+0.32 ns at their late end, and the downsizing stage spent slack on the
+output paths, most on the sample bus, whose clock-to-output time grew by
+1.06 ns. Counted from the mean clock arrival at the registers, as the
+budgets are, every arc meets its budget (sign-off, run 020). A chip that
+balanced its launching registers to release 1.1's insertion delay must move
+them about 0.3 ns later for release 1.4. At the fast corner the minimum
+clock-to-output times are 1.174 ns on the law stream (1.024 ns for release
+1.1) and 1.322 ns on the sample bus (1.158 ns), so hold at the chip's
+registers gains.
 
 17.6 Differences from releases 1.1 and 1.3
 ------------------------------------------
@@ -909,9 +912,9 @@ Item                       Against release 1.1                 Against release 1
 Function, registers        shot index in law word [30:25],     unchanged
                            ``CAP.version`` 0x03
 Clock                      7.14 ns, unchanged                  7.14 ns, was 6.25 ns
-Power at the workload      37.00 mW, was 47.1 mW               37.00 mW, was 53.7 mW at 6.25 ns
-Energy per law             84.5 nJ, was 107.6 nJ               84.5 nJ, was 107.4 nJ
-Insertion delay, slow      0.956 to 2.130 ns, was 0.729 to     was the grade's (Section 15.2)
+Power at the workload      37.68 mW, was 47.1 mW               37.68 mW, was 53.7 mW at 6.25 ns
+Energy per law             86.1 nJ, was 107.6 nJ               86.1 nJ, was 107.4 nJ
+Insertion delay, slow      1.337 to 2.231 ns, was 0.729 to     was the grade's (Section 15.2)
                            1.910 ns
 Port timing                Section 17.5                        as for release 1.1
 Layout, masks              new layout, all masks               new layout, all masks
@@ -920,6 +923,18 @@ Spare cells                30 groups of 13 (390 cells), none   30 groups, none u
                            before                              has 31, release 1.3 used 37 cells)
 Scan                       nine chains, 920 and 919 flops on   nine chains, 920 and 919 flops on
                            ``clk``, 90 on ``pclk``             ``clk``, 90 on ``pclk``
-Drop                       0.073%, was 0.072%                  0.073%, was 0.117%
+Drop                       0.094%, was 0.072%                  0.094%, was 0.117%
 Views                      ``build/lp/views``                  ``build/lp/views``
 =========================  ==================================  ==================================
+
+17.7 Release
+------------
+
+Release 1.4 is commit 1f05083. ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone rebuilt the five layouts, releases 1.0 to 1.3 with the DEF
+checksums of runs 007, 010, 013 and 015, and gave SIGNOFF PASS for all five
+under the release bars, with the own checks, engine runs, equivalences and
+the lock-step run passing (run 020, which also records a stop on a full
+disk and the steps run again). The sequential proof of the release 1.4 RTL
+against release 1.3's is open, as the README says.
+

@@ -1277,37 +1277,39 @@ item stays open and the lock-step run stands in.
 
 The part is synthesized from the patched RTL at high effort and laid out by
 the release 1.0 scripts with the grade's spare cells (``make lp-gds``), with
-three settings of its own. The tree's leaf clusters span up to 120 um
-instead of 60 um, so that a leaf drives close to the kit's limit of eight
-sinks, and the tree takes no cell larger than ``sg13g2_buf_8`` below its
-root. A stage after the timing repair of the routed database
+two settings of its own. The tree takes no cell larger than
+``sg13g2_buf_8`` below its root, and a stage after the timing repair of the
+routed database
 (``flow/power_recover.tcl``) mends hold to 0.12 ns in both modes, downsizes
 cells on paths with slack while setup keeps 0.1 ns at the slow corner, mends
 any end left under the flow's 0.1 ns hold margin and routes the touched nets
-again. Moving each clock gate to the middle of its registers saved 0.1 mW
-and cost 35 to 40 ps of skew, and is not used.
+again. Leaf clusters of 120 um instead of release 1.0's 60 um saved a
+further 0.7 mW but left clock gates on long leaves with 162 ps of slew at
+the typical corner, over the 150 ps bar, and moving each clock gate to the
+middle of its registers saved 0.1 mW for 35 to 40 ps of skew. Neither is
+used.
 
 14.5 Status
 -----------
 
 The layout passed the whole sign-off of ``signoff/txseq_lp.toml`` with the
-kit's extra DRC rules (run 018). The table below compares it with the
-baseline, release 1.3's RTL laid out by the same scripts with release
-1.0's tree settings and no downsizing (run 017).
+kit's extra DRC rules and under the release bars (run 020). The table below compares the
+released layout with the baseline, release 1.3's RTL laid out by the same
+scripts with release 1.0's tree cells and no downsizing (run 017).
 
 =========================================  ==============  ================
 Figure                                     Baseline        Release 1.4
 =========================================  ==============  ================
-Power at the workload, typical             48.40 mW        37.00 mW
-Power over the ``modes`` run               20.38 mW        14.28 mW
+Power at the workload, typical             48.40 mW        37.68 mW
+Power over the ``modes`` run               20.38 mW        17.00 mW
 Clock gates, flip-flops                    135, 7,421      189, 7,445
 Synthesized cells                          33,258          32,118
-Tree buffers, levels                       2,156, 14       1,815, 11
-Setup slack, slow corner                   \+0.879 ns      \+0.136 ns
-Hold slack, fast corner                    \+0.100 ns      \+0.111 ns
+Tree buffers, levels                       2,156, 14       2,730, 13
+Setup slack, slow corner                   \+0.879 ns      \+0.109 ns
+Hold slack, fast corner                    \+0.100 ns      \+0.113 ns
 Law period, column load                    320, 2,065      320, 2,065
 =========================================  ==============  ================
 
 Measured alone on layouts, the RTL patch saves 10.49 mW and the layout
-settings 1.99 mW, and together they save 11.39 mW, 21% under release 1.1's
+settings 1.83 mW, and together they save 10.72 mW, 20% under release 1.1's
 47.1 mW.

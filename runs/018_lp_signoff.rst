@@ -35,7 +35,8 @@ Leaf clusters. Release 1.0's tree fills leaf clusters to at most 60 um
 across, so most leaves drove four or five registers (fanout histogram 4:433,
 5:410 of 2,156 buffers). At 120 um the tree of the baseline held 1,469
 buffers in 11 levels, and the estimate fell by 1.5 mW at global route; at
-200 um it fell by 1.3 mW with 199 ps of skew. 120 um is kept.
+200 um it fell by 1.3 mW with 199 ps of skew. 120 um was kept for this run
+and dropped in run 019.
 
 Tree cells. Without ``sg13g2_buf_16`` below the root the baseline's tree
 held 1,664 buffers, 15 levels, with 0.4 mW less at global route, and the
@@ -157,3 +158,7 @@ lock-step run stands in. It cannot stand in ``signoff/pending``, because the
 locked ``tb/pending`` is the project's one list of open items and keeps its
 single locked row, so the README lists it and ``make signoff`` reports it as
 open when the tool ends without an answer.
+
+The first release run found the own clock-slew check failing on this
+layout at clock-gate pins on long leaves, and the released layout keeps
+release 1.0's leaf clusters of 60 um (run 019).

@@ -207,3 +207,23 @@ stage does not produce.
      - 0
      - 797,538
      - ``018_lp_signoff.rst``
+   * - 019
+     - ebdd9ee
+     - first release run of 1.4, five levels SIGNOFF PASS, the own clock-slew check failing at clock gates on the 120 um leaves; leaf clusters back to 60 um
+     - \+0.136 (1.4)
+     - 0
+     - \+0.111 (1.4)
+     - \-
+     - 0
+     - 797,538 (1.4)
+     - ``019_lp_release_try.rst``
+   * - 020
+     - 1f05083
+     - release 1.4, ``make signoff`` with the release bars in a clean clone, SIGNOFF PASS for the five levels with own checks, engines, equivalences and lock-step run (rest of the run repeated after a full disk)
+     - \+0.109 (1.4)
+     - 0
+     - \+0.113 (1.4)
+     - \-
+     - 0
+     - 805,712 (1.4)
+     - ``020_release_1_4.rst``
