@@ -231,8 +231,8 @@ L2    A lane sum loads 0x1FFFF on a beat past the stored count, so a    major   
       assertion that stopped registers hold would fire in the focal               where the enable is not the release 1.3 load condition   Poppy four-state, make bench-periods),
       run. Holding SRAM pin registers fails the same way.                         itself; operand isolation and SRAM pin holding are left  and the mutants of run 018
                                                                                   out (TXSEQ Specification, Section 14.3).
-L3    The equivalence job boxes the SRAMs and compares their pins, so   major     SRAM pins stay cycle for cycle those of release 1.3 and  make lp-rtl-equiv (no answer within
-      a change that drops a strip read or holds an address gives a                are paired like ports. The sequential proof gave no      1,500 s, open, README Section 1),
+L3    The equivalence job boxes the SRAMs and compares their pins, so   major     SRAM pins stay cycle for cycle those of release 1.3 and  make lp-rtl-equiv (no answer after
+      a change that drops a strip read or holds an address gives a                are paired like ports. The sequential proof gave no      1,211 s in run 019, open, README),
       definite "not equivalent", not "no answer".                                 answer, so the lock-step simulation of every bench run   make -f tools/sim.mk lockstep LP=1
                                                                                   compares every output port and SRAM input in every       (12 runs, no difference; seen to fail on
                                                                                   cycle.                                                   a held surface address), run 018
