@@ -33,6 +33,13 @@ FUNC_SDC    ?= constraints/func.sdc
 SHIFT_SDC   ?= constraints/shift.sdc
 SDC_FILES    = $(FUNC_SDC) $(SHIFT_SDC) constraints/txseq.sdc
 
+# Outline, macros and pins: release 1.0's floorplan unless a level names its
+# own, with the level's figures for the floorplan check and the supply grid.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_LEVEL  ?= release
+PDN_STRAP_TOP    ?= 917.0
+export PDN_STRAP_TOP
+
 # Spare cells go into the speed grade's placement only.
 SPARE_CELLS ?= 0
 
@@ -68,7 +75,7 @@ FLOW_SETUP = flow/setup.tcl Makefile tools/flow.mk
 corner_spef = $(foreach corner,$(CORNERS),$(FLOW_DIR)/parasitics/$(1)_$(corner).spef)
 
 $(eval $(call inputs_rule,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl Makefile tools/flow.mk))
-$(eval $(call inputs_rule,2_floorplan,$(SYNTH_DIR)/txseq.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl))
+$(eval $(call inputs_rule,2_floorplan,$(SYNTH_DIR)/txseq.v $(SDC_FILES) $(FLOW_SETUP) $(FLOORPLAN_SCRIPT)))
 $(eval $(call inputs_rule,3_scan,$(FLOW_DIR)/2_floorplan.odb $(FLOW_SETUP) flow/scan_swap.tcl))
 $(eval $(call inputs_rule,4_pdn,$(FLOW_DIR)/3_scan.odb $(FLOW_SETUP) flow/pdn.tcl))
 $(eval $(call inputs_rule,5_place_global,$(FLOW_DIR)/4_pdn.odb $(SDC_FILES) $(FLOW_SETUP) flow/place_global.tcl))
@@ -105,7 +112,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	/usr/bin/time -f "floorplan %e s" -a -o $(LOG_DIR)/times.txt \
-	    $(call run_pnr,flow/floorplan.tcl,$(LOG_DIR)/2_floorplan)
+	    $(call run_pnr,$(FLOORPLAN_SCRIPT),$(LOG_DIR)/2_floorplan)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/2_floorplan.log
 
 $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.inputs
@@ -133,7 +140,7 @@ $(FLOW_DIR)/7_place_detail.odb: $(FLOW_DIR)/7_place_detail.inputs
 	/usr/bin/time -f "place_detail %e s" -a -o $(LOG_DIR)/times.txt \
 	    $(call run_pnr,flow/place_detail.tcl,$(LOG_DIR)/7_place_detail)
 	$(PYTHON) flow/check_log.py $(LOG_DIR)/7_place_detail.log
-	$(PYTHON) flow/check_floorplan.py --legal --def $(FLOW_DIR)/7_place_detail.def
+	$(PYTHON) flow/check_floorplan.py --legal --level $(FLOORPLAN_LEVEL) --def $(FLOW_DIR)/7_place_detail.def
 
 cts: $(FLOW_DIR)/8_cts.odb
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.inputs
@@ -254,7 +261,7 @@ doc/txseq.png: $(FINAL_DIR)/txseq.def flow/picture.tcl
 # (an unmatched constraint, an unconstrained end, a misplaced macro, an open
 # supply pin), and the floorplan check follows.
 ci-flow: $(FLOW_DIR)/5_place_global.odb
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/5_place_global.def
+	$(PYTHON) flow/check_floorplan.py --level $(FLOORPLAN_LEVEL) --def $(FLOW_DIR)/5_place_global.def
 
 equiv: $(FLOW_DIR)/7_place_detail.odb
 	$(call run_equiv,$(FLOW_DIR)/equiv,$(FLOW_DIR)/7_place_detail.v,$(realpath $(SYNTH_DIR))/stages)
@@ -797,3 +804,23 @@ lp-floorplan-check:
 
 # The sequential equivalence of the low-power RTL and release 1.3's.
 include tools/lp_equiv.mk
+
+# =============================================================================
+# Release 1.5 compact low-power part
+# =============================================================================
+
+# Release 1.4's RTL synthesized again and laid out by the release 1.4
+# scripts in the chip's smaller slot, on a floorplan of its own, as make
+# compact-TARGET under build/compact. COMPACT_PLAN names the arrangement;
+# each candidate is built under a folder of its own (COMPACT_DIR).
+COMPACT_PLAN   ?= column
+COMPACT_DIR    ?= build/compact
+COMPACT_CONFIG ?= signoff/txseq_compact.toml
+export COMPACT_PLAN
+
+COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR)/flow DESIGN_JSON=eco/design_lp.json $(LP_COMMON) $(LP_LAYOUT) \
+               SIGNOFF_CONFIG=$(COMPACT_CONFIG) VIEWS_DIR=$(COMPACT_DIR)/views CHECK_DIR=$(COMPACT_DIR)/checks \
+               FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl FLOORPLAN_LEVEL=compact-$(COMPACT_PLAN) PDN_STRAP_TOP=bus
+
+compact-%: $(LP_SRC)/applied FORCE
+	$(MAKE) $* $(COMPACT_VARS)

@@ -13,14 +13,25 @@ import sys
 # =============================================================================
 
 ASPECT = 1.4
-UTILIZATION = (0.43, 0.52)
 FILL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MACRO_SPACE = 40.0
 HALO = 20.0
-CENTRE_GAP = 100.0
-SMP_PITCH = (1.5, 2.5)
+
+# Figures of each level's floorplan, from the specification: release 1.0's
+# outline (Section 7), kept by releases 1.1 to 1.4, and release 1.5's slot
+# with each of its two arrangements (Section 13).
+LEVELS = {
+    "release": {"arrangement": "rows", "utilization": (0.43, 0.52), "centre_gap": 100.0,
+                "channel": "north", "surface": "south-east", "smp_pitch": (1.5, 2.5), "die": None},
+    "compact-rows": {"arrangement": "rows", "utilization": (0.55, 0.66), "centre_gap": 77.0,
+                     "channel": "south", "surface": "north-east", "smp_pitch": (1.2, 1.3),
+                     "die": (1716.00, 1224.72)},
+    "compact-column": {"arrangement": "column", "utilization": (0.55, 0.66), "pair_gap": 40.0,
+                       "channel_height": 180.0, "surface": "east", "smp_pitch": (0.8, 0.9),
+                       "die": (1716.00, 1224.72)},
+}
 TOP_SIGNAL_LAYER = "Metal5"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -177,7 +188,7 @@ def on_grid(value, origin, step):
 # Checks
 # =============================================================================
 
-def check_core(layout, sizes, routed, found):
+def check_core(layout, sizes, routed, figures, found):
     rows = layout["rows"]
     found.check(bool(rows), "the layout has placement rows")
     if not rows:
@@ -200,12 +211,18 @@ def check_core(layout, sizes, routed, found):
             continue
         area += sizes[master][0] * sizes[master][1]
     utilization = area / (width * height)
-    found.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                f"utilization {utilization:.3f} of the core lies in {UTILIZATION}")
+    band = figures["utilization"]
+    found.check(band[0] <= utilization <= band[1], f"utilization {utilization:.3f} of the core lies in {band}")
+    if figures["die"]:
+        x_die0, y_die0, x_die1, y_die1 = layout["die"]
+        want_width, want_height = figures["die"]
+        found.check(abs(x_die1 - x_die0 - want_width) < 1e-6 and abs(y_die1 - y_die0 - want_height) < 1e-6,
+                    f"die {x_die1 - x_die0:.2f} x {y_die1 - y_die0:.2f} um fills the slot of "
+                    f"{want_width:.2f} x {want_height:.2f} um")
     return (x0, y0, x1, y1)
 
 
-def check_macros(layout, sizes, sram_pin_top, core, legal, found):
+def check_macros(layout, sizes, sram_pin_top, core, legal, figures, found):
     components = layout["components"]
     macros = {name: c for name, c in components.items() if c["master"] in (STRIP_MASTER, STORE_MASTER)}
     plan = {}
@@ -247,36 +264,10 @@ def check_macros(layout, sizes, sram_pin_top, core, legal, found):
             found.check(space >= MACRO_SPACE - 1e-6,
                         f"{first} and {second} lie {space:.1f} um apart (at least {MACRO_SPACE})")
 
-    # Strips face each other across one channel north of the core's centre.
-    for key, want in (("strip0", "N"), ("strip2", "N"), ("strip1", "FS"), ("strip3", "FS"),
-                      ("surface", "FS"), ("law", "N")):
-        found.check(orient[key] == want, f"{key} orientation {orient[key]} (want {want})")
-    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
-    west = [boxes["strip0"], boxes["strip1"]]
-    east = [boxes["strip2"], boxes["strip3"]]
-    found.check(all(b[2] <= centre_x for b in west) and all(b[0] >= centre_x for b in east),
-                "strips 0 and 1 lie west of the centre, 2 and 3 east")
-    found.check(boxes["strip0"][1] > boxes["strip1"][3] and boxes["strip2"][1] > boxes["strip3"][3],
-                "strips 0 and 2 lie north of strips 1 and 3")
-    found.check(abs(boxes["strip0"][1] - boxes["strip2"][1]) < 1e-6
-                and abs(boxes["strip1"][1] - boxes["strip3"][1]) < 1e-6,
-                "strips of a row share one height")
-    centre_gap = min(boxes["strip2"][0], boxes["strip3"][0]) - max(boxes["strip0"][2], boxes["strip1"][2])
-    found.check(centre_gap >= CENTRE_GAP, f"centre gap {centre_gap:.1f} um (at least {CENTRE_GAP})")
-    channel_bottom = max(boxes["strip1"][3], boxes["strip3"][3])
-    channel_top = min(boxes["strip0"][1], boxes["strip2"][1])
-    found.check((channel_bottom + channel_top) / 2 > centre_y,
-                f"channel {channel_bottom:.1f} to {channel_top:.1f} um lies north of the centre {centre_y:.1f}")
-
-    south_band = min(boxes["strip1"][1], boxes["strip3"][1])
-    store, law = boxes["surface"], boxes["law"]
-    found.check(store[3] <= south_band and law[3] <= south_band,
-                "surface store and law buffer lie in the south band")
-    found.check(x1 - store[2] <= 2 * MACRO_SPACE, f"surface store ends {x1 - store[2]:.1f} um from the east edge")
-    law_centre = (law[0] + law[2]) / 2
-    found.check(abs(law_centre - centre_x) <= 0.05 * (x1 - x0),
-                f"law buffer centre {law_centre:.1f} um near the core centre {centre_x:.1f}")
-    found.check(law[1] - y0 <= 100.0, f"law buffer stands {law[1] - y0:.1f} um above the south edge")
+    if figures["arrangement"] == "rows":
+        check_rows(boxes, orient, core, figures, found)
+    else:
+        check_column(boxes, orient, core, figures, found)
 
     # No row, and in a legal placement no cell, inside a macro's halo.
     def inside_halo(box):
@@ -302,7 +293,75 @@ def check_macros(layout, sizes, sram_pin_top, core, legal, found):
     return boxes
 
 
-def check_pins(layout, boxes, core, found):
+def check_rows(boxes, orient, core, figures, found):
+    """Two rows of two strips facing one channel."""
+    x0, y0, x1, y1 = core
+    for key, want in (("strip0", "N"), ("strip2", "N"), ("strip1", "FS"), ("strip3", "FS"),
+                      ("surface", "FS"), ("law", "N")):
+        found.check(orient[key] == want, f"{key} orientation {orient[key]} (want {want})")
+    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+    west = [boxes["strip0"], boxes["strip1"]]
+    east = [boxes["strip2"], boxes["strip3"]]
+    found.check(all(b[2] <= centre_x for b in west) and all(b[0] >= centre_x for b in east),
+                "strips 0 and 1 lie west of the centre, 2 and 3 east")
+    found.check(boxes["strip0"][1] > boxes["strip1"][3] and boxes["strip2"][1] > boxes["strip3"][3],
+                "strips 0 and 2 lie north of strips 1 and 3")
+    found.check(abs(boxes["strip0"][1] - boxes["strip2"][1]) < 1e-6
+                and abs(boxes["strip1"][1] - boxes["strip3"][1]) < 1e-6,
+                "strips of a row share one height")
+    centre_gap = min(boxes["strip2"][0], boxes["strip3"][0]) - max(boxes["strip0"][2], boxes["strip1"][2])
+    found.check(centre_gap >= figures["centre_gap"] - 1e-6,
+                f"centre gap {centre_gap:.1f} um (at least {figures['centre_gap']})")
+    channel_bottom = max(boxes["strip1"][3], boxes["strip3"][3])
+    channel_top = min(boxes["strip0"][1], boxes["strip2"][1])
+    middle = (channel_bottom + channel_top) / 2
+    side = "north" if middle > centre_y else "south"
+    found.check(side == figures["channel"],
+                f"channel {channel_bottom:.1f} to {channel_top:.1f} um lies {side} of the centre {centre_y:.1f}"
+                f" (want {figures['channel']})")
+
+    south_band = min(boxes["strip1"][1], boxes["strip3"][1])
+    north_band = max(boxes["strip0"][3], boxes["strip2"][3])
+    store, law = boxes["surface"], boxes["law"]
+    found.check(law[3] <= south_band, "law buffer lies in the south band")
+    if figures["surface"] == "south-east":
+        found.check(store[3] <= south_band, "surface store lies in the south band")
+    else:
+        found.check(store[1] >= north_band + MACRO_SPACE, "surface store lies in the north band")
+    found.check(x1 - store[2] <= 2 * MACRO_SPACE, f"surface store ends {x1 - store[2]:.1f} um from the east edge")
+    law_centre = (law[0] + law[2]) / 2
+    found.check(abs(law_centre - centre_x) <= 0.05 * (x1 - x0),
+                f"law buffer centre {law_centre:.1f} um near the core centre {centre_x:.1f}")
+    found.check(law[1] - y0 <= 100.0, f"law buffer stands {law[1] - y0:.1f} um above the south edge")
+
+
+def check_column(boxes, orient, core, figures, found):
+    """Two facing pairs of strips in one column on the west side."""
+    x0, y0, x1, y1 = core
+    for key, want in (("strip0", "N"), ("strip2", "N"), ("strip1", "FS"), ("strip3", "FS"),
+                      ("surface", "FS"), ("law", "N")):
+        found.check(orient[key] == want, f"{key} orientation {orient[key]} (want {want})")
+    strips = [boxes[f"strip{index}"] for index in range(4)]
+    found.check(all(abs(box[0] - strips[0][0]) < 1e-6 for box in strips), "the four strips share one column")
+    found.check(all(upper[1] > lower[3] for upper, lower in zip(strips, strips[1:])),
+                "strips 0 to 3 stand from north to south")
+    found.check(strips[0][2] <= (x0 + x1) / 2, "the column lies west of the centre")
+    for name, upper, lower in (("north", strips[0], strips[1]), ("south", strips[2], strips[3])):
+        height = upper[1] - lower[3]
+        found.check(height >= figures["channel_height"] - 1e-6,
+                    f"{name} channel {height:.1f} um high (at least {figures['channel_height']})")
+    pair_gap = strips[1][1] - strips[2][3]
+    found.check(pair_gap >= figures["pair_gap"] - 1e-6,
+                f"gap between the pairs {pair_gap:.1f} um (at least {figures['pair_gap']})")
+    column_east = strips[0][2]
+    store, law = boxes["surface"], boxes["law"]
+    found.check(store[0] >= column_east + MACRO_SPACE and law[0] >= column_east + MACRO_SPACE,
+                "surface store and law buffer lie east of the column")
+    found.check(x1 - store[2] <= 2 * MACRO_SPACE, f"surface store ends {x1 - store[2]:.1f} um from the east edge")
+    found.check(law[1] - y0 <= 100.0, f"law buffer stands {law[1] - y0:.1f} um above the south edge")
+
+
+def check_pins(layout, boxes, core, figures, found):
     pins = layout["pins"]
     x_die0, y_die0, x_die1, y_die1 = layout["die"]
 
@@ -333,16 +392,17 @@ def check_pins(layout, boxes, core, found):
     found.check(set(layers) == {"Metal3", "Metal5"} and all(a != b for a, b in zip(layers, layers[1:])),
                 "smp_in_* alternate Metal3 and Metal5")
     steps = [a["y"] - b["y"] for a, b in zip(order, order[1:])]
-    found.check(bool(steps) and SMP_PITCH[0] <= min(steps) and max(steps) <= SMP_PITCH[1],
+    pitch = figures["smp_pitch"]
+    found.check(bool(steps) and pitch[0] <= min(steps) and max(steps) <= pitch[1],
                 f"smp_in_* pitch {min(steps, default=0):.2f} to {max(steps, default=0):.2f} um")
     paired = all(abs(smp_in[name]["y"] - smp_out[name.replace("smp_in_", "smp_out_")]["y"]) < 1e-6
                  for name in smp_in if name.replace("smp_in_", "smp_out_") in smp_out)
     found.check(paired, "each smp_out_* bit stands at the height of its smp_in_* bit")
     if boxes:
-        strip_top = max(boxes["strip0"][3], boxes["strip2"][3])
+        strip_top = max(box[3] for box in boxes.values())
         lowest = min(p["y"] for p in smp_in.values())
         found.check(lowest >= strip_top + HALO,
-                    f"sample pins lie in the north band (lowest {lowest:.1f}, strips end {strip_top:.1f})")
+                    f"sample pins lie above every macro (lowest {lowest:.1f}, macros end {strip_top:.1f})")
 
     srf = group(r"^srf_")
     found.check(len(srf) == 35 and all(side(p) == "east" for p in srf.values()), "srf_* on the east edge")
@@ -472,6 +532,8 @@ def main():
         f"{platform}/lef/sg13g2_stdcell.lef",
         f"{sram}/lef/{STRIP_MASTER}.lef",
         f"{sram}/lef/{STORE_MASTER}.lef"])
+    parser.add_argument("--level", choices=sorted(LEVELS), default="release",
+                        help="the floorplan whose figures apply")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized")
     parser.add_argument("--routed", action="store_true",
                         help="a final layout, whose fill and decap cells are left out of the utilization")
@@ -486,9 +548,10 @@ def main():
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
 
-    core = check_core(layout, sizes, options.routed, found)
-    boxes = check_macros(layout, sizes, sram_pins, core, options.legal, found)
-    check_pins(layout, boxes, core, found)
+    figures = LEVELS[options.level]
+    core = check_core(layout, sizes, options.routed, figures, found)
+    boxes = check_macros(layout, sizes, sram_pins, core, options.legal, figures, found)
+    check_pins(layout, boxes, core, figures, found)
     check_sram_grid(layout, boxes, found)
     check_scan(layout, found)
     check_settings(options.setup, found)

@@ -53,8 +53,9 @@ pdngen
 # each centred on a rail of its own net so that the other net's via stacks
 # keep 2.5 um of space, and joined to the TopMetal1 straps of their net with
 # the via that the SRAM grid uses for the same crossing. A pair repeats
-# every 22 rows, and the pairs stop short of the sample bus, whose pins
-# start at 937 um.
+# every 22 rows, and the pairs stop 20 um short of the sample bus: at 917 um
+# in release 1.0's outline, whose bus pins start at 937 um, or below the
+# lowest bus pin of a level that names no height.
 set block      [ord::get_db_block]
 set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
 set metal5     [[ord::get_db_tech] findLayer Metal5]
@@ -63,7 +64,18 @@ set via        [$block findVia via5_6_2200_2000_1_2_840_840]
 set half_width [expr {round(1.0 * $dbu)}]
 set pitch      [expr {round(22 * 3.78 * $dbu)}]
 set pair_gap   [expr {round(11 * 3.78 * $dbu)}]
-set strap_top  [expr {round(917.0 * $dbu)}]
+if {$::env(PDN_STRAP_TOP) eq "bus"} {
+    set lowest {}
+    foreach term [$block getBTerms] {
+        if {[string match smp_in_* [$term getName]]} {
+            lassign [$term getFirstPinLocation] found x y
+            lappend lowest $y
+        }
+    }
+    set strap_top [expr {[tcl::mathfunc::min {*}$lowest] - round(20.0 * $dbu)}]
+} else {
+    set strap_top [expr {round($::env(PDN_STRAP_TOP) * $dbu)}]
+}
 set clearance  [expr {round(10.0 * $dbu)}]
 if {$via eq "NULL"} {
     error "pdn: no Metal5 to TopMetal1 via for a 2.0 um strap"
@@ -118,15 +130,21 @@ for {set y $first_rail} {$y + $pair_gap < $strap_top} {incr y $pitch} {
             }
             set spans $cut
         }
+        # A piece between a macro and the core edge that meets no TopMetal1
+        # strap would float, so it is left out.
         set wire [odb::dbSWire_create $net ROUTED]
         foreach span $spans {
             lassign $span x0 x1
-            odb::dbSBox_create $wire $metal5 $x0 $y0 $x1 $y1 STRIPE
+            set crossings {}
             foreach strap [net_boxes $net $topmetal1] {
-                set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
                 if {[$strap xMin] >= $x0 && [$strap xMax] <= $x1 && [$strap yMin] <= $y0 && [$strap yMax] >= $y1} {
-                    odb::dbSBox_create $wire $via $x $centre STRIPE
+                    lappend crossings [expr {([$strap xMin] + [$strap xMax]) / 2}]
                 }
+            }
+            if {$crossings eq ""} continue
+            odb::dbSBox_create $wire $metal5 $x0 $y0 $x1 $y1 STRIPE
+            foreach x $crossings {
+                odb::dbSBox_create $wire $via $x $centre STRIPE
             }
             incr strap_count
         }

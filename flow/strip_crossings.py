@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# strip_crossings.py  Nets crossing the south strip row, by module
+# strip_crossings.py  Nets passing each strip row, by module
 # -----------------------------------------------------------------------------
-"""Count the nets of a placed DEF that join cells north and south of the
-south strip row, and the modules of their pins on each side.
+"""Count the nets of a placed DEF that join cells north and south of each
+row of strips, and the modules of their pins on each side.
 
 No signal layer crosses an SRAM upright, so each such net takes one of the
-gaps beside the strips. Nets whose pins all lie east of the centre gap are
-counted as east-gap nets, the others as centre-gap nets.
+gaps beside the strips of that row. Clock, reset, scan enable and scan link
+nets count like any other. With --ceiling the script fails when a row
+carries more nets than that.
 """
 
 import argparse
@@ -22,6 +23,8 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 
     def section(name):
         found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
@@ -47,7 +50,7 @@ def read_def(path):
         if found:
             head = entry.split("+")[0]
             nets[found.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-    return cells, pins, nets
+    return die, cells, pins, nets
 
 
 def module(name):
@@ -65,26 +68,25 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--strip-height", type=float, default=118.78)
     parser.add_argument("--strip-width", type=float, default=784.48)
-    parser.add_argument("--top", type=int, default=8)
+    parser.add_argument("--ceiling", type=int, help="most nets allowed past one strip row")
+    parser.add_argument("--top", type=int, default=6)
     options = parser.parse_args()
 
-    cells, pins, nets = read_def(options.def_file)
+    die, cells, pins, nets = read_def(options.def_file)
     strips = {}
     for name, (master, x, y, orient) in cells.items():
         found = STRIP.search(name)
         if found:
             strips[int(found.group(1))] = (x, y)
-    if 1 not in strips or 3 not in strips:
-        print("strip_crossings: FAIL, strips 1 and 3 not found")
+    if len(strips) != 4:
+        print(f"strip_crossings: FAIL, {len(strips)} of 4 strips found")
         return 1
 
-    bottom = strips[3][1]
-    top = bottom + options.strip_height
-    centre_west = strips[1][0] + options.strip_width
-    centre_east = strips[3][0]
+    rows = collections.defaultdict(list)
+    for index, (x, y) in sorted(strips.items()):
+        rows[y].append(index)
 
-    counts = collections.Counter()
-    sides = collections.Counter()
+    points_of = {}
     for net, connections in nets.items():
         points = []
         for instance, pin in connections:
@@ -93,25 +95,39 @@ def main():
                     points.append(("(port)",) + pins[pin])
             elif instance in cells:
                 points.append((instance,) + cells[instance][1:3])
-        north = [point for point in points if point[2] > top]
-        south = [point for point in points if point[2] < bottom]
-        if not north or not south:
-            continue
-        xs = [point[1] for point in points]
-        gap = "east" if min(xs) >= centre_east else ("west" if max(xs) <= centre_west else "centre")
-        counts[gap] += 1
-        if gap == "east":
+        points_of[net] = points
+
+    print(f"strip_crossings: {options.def_file}")
+    worst = 0
+    for bottom in sorted(rows, reverse=True):
+        top = bottom + options.strip_height
+        free = (die[2] - die[0]) - len(rows[bottom]) * options.strip_width
+        count = 0
+        sides = collections.Counter()
+        for net, points in points_of.items():
+            north = [point for point in points if point[2] > top]
+            south = [point for point in points if point[2] < bottom]
+            if not north or not south:
+                continue
+            count += 1
             for point in north:
                 sides[("north", module(point[0]))] += 1
             for point in south:
                 sides[("south", module(point[0]))] += 1
+        worst = max(worst, count)
+        names = " and ".join(f"strip {index}" for index in rows[bottom])
+        print(f"  {names} ({bottom:.1f} to {top:.1f} um, {free:.0f} um beside them): {count} nets")
+        for side in ("north", "south"):
+            ranked = sorted(((number, name) for (where, name), number in sides.items() if where == side),
+                            reverse=True)
+            listed = ", ".join(f"{name} {number}" for number, name in ranked[:options.top])
+            print(f"    pins {side}: {listed}")
 
-    print(f"strip_crossings: {options.def_file}")
-    print(f"  nets across the south strip row: east {counts['east']}, centre {counts['centre']}, west {counts['west']}")
-    for side in ("north", "south"):
-        ranked = sorted(((count, name) for (where, name), count in sides.items() if where == side), reverse=True)
-        listed = ", ".join(f"{name} {count}" for count, name in ranked[:options.top])
-        print(f"  east-gap pins {side}: {listed}")
+    if options.ceiling is not None:
+        if worst > options.ceiling:
+            print(f"strip_crossings: FAIL, {worst} nets past one strip row, ceiling {options.ceiling}")
+            return 1
+        print(f"strip_crossings: PASS, at most {worst} nets past a strip row, ceiling {options.ceiling}")
     return 0
 
 
