@@ -57,9 +57,15 @@ scan-chains:
 # Sample bus stages
 # =============================================================================
 
+# Both stages of every bit stand within 20 um of the band of the bus pins,
+# the first west of the second, in every level's own outline.
+SAMPLE_MARGIN ?= 20
+
 sample-path:
 	@$(call need,$(FINAL_NETLIST),sample_path)
-	@$(PYTHON) checks/sample_path.py $(FINAL_NETLIST) $(addprefix --liberty ,$(CHECK_LIBERTY))
+	@$(call need,$(FINAL_DEF),sample_path)
+	@$(PYTHON) checks/sample_path.py $(FINAL_NETLIST) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+	    --def $(FINAL_DEF) --margin $(SAMPLE_MARGIN)
 
 # =============================================================================
 # Utilization and clock trees

@@ -144,6 +144,9 @@ def read_def(path):
                                 for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
 
     special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)\s+\d+", parts["SPECIALNETS"]))
+    metal5 = [(int(width) / units, int(y0) / units, int(y1) / units) for width, y0, y1 in re.findall(
+        r"(?:ROUTED|NEW|FIXED)\s+Metal5\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*-?\d+\s+(-?\d+)\s*\)\s+\(\s*-?\d+\s+(-?\d+)\s*\)",
+        parts["SPECIALNETS"])]
     vias = {}
     for entry in parts["SPECIALNETS"].split(";"):
         match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
@@ -152,7 +155,7 @@ def read_def(path):
         for x, y, via in re.findall(r"\( (-?\d+) (-?\d+) \) (via\S+)", match.group(2)):
             vias.setdefault(match.group(1), []).append((int(x) / units, int(y) / units, via))
     return {"die": die, "rows": rows, "components": components, "pins": pins,
-            "nets": nets, "special_layers": special_layers, "vias": vias}
+            "nets": nets, "special_layers": special_layers, "metal5": metal5, "vias": vias}
 
 
 def read_routing_layers(path):
@@ -429,6 +432,14 @@ def check_pins(layout, boxes, core, figures, found):
                 "supply pins are TopMetal1 straps")
     found.check("TopMetal2" not in layout["special_layers"], "no TopMetal2 in the grid")
     found.check("Metal5" in layout["special_layers"], "Metal5 straps in the grid")
+
+    # The bus runs on Metal5 too, so no supply strap may enter its band.
+    if smp_in:
+        lowest = min(p["y"] for p in smp_in.values())
+        tops = [max(y0, y1) + width / 2 for width, y0, y1 in layout["metal5"]]
+        highest = max(tops, default=0.0)
+        found.check(bool(tops) and highest <= lowest - HALO / 2,
+                    f"Metal5 straps end at {highest:.1f} um, below the lowest bus pin at {lowest:.1f} um")
 
 
 def check_sram_grid(layout, boxes, found):

@@ -72,7 +72,7 @@ proc below_grid {value origin step} {
 switch -- $plan {
     rows {
         set smp_pitch  1.26
-        set channel    [expr {55 * $row_height}]
+        set channel    [expr {64 * $row_height}]
         set west_x     [expr {$core_x0 + $halo}]
         set east_x     [expr {$core_x1 - $halo - $strip_width}]
         set law_x      [expr {($core_x0 + $core_x1 - $store_width) / 2}]
