@@ -40,6 +40,10 @@ FLOORPLAN_LEVEL  ?= release
 PDN_STRAP_TOP    ?= 917.0
 export PDN_STRAP_TOP
 
+# SRAM clock branches end beside the pin where strips stand in their way.
+SRAM_CLOCK_AT_PIN ?= 0
+export SRAM_CLOCK_AT_PIN
+
 # Spare cells go into the speed grade's placement only.
 SPARE_CELLS ?= 0
 
@@ -828,7 +832,8 @@ export COMPACT_PLAN
 
 COMPACT_VARS = FLOW_DIR=$(COMPACT_DIR)/flow DESIGN_JSON=eco/design_lp.json $(LP_COMMON) $(LP_LAYOUT) \
                SIGNOFF_CONFIG=$(COMPACT_CONFIG) VIEWS_DIR=$(COMPACT_DIR)/views CHECK_DIR=$(COMPACT_DIR)/checks \
-               FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl FLOORPLAN_LEVEL=compact-$(COMPACT_PLAN) PDN_STRAP_TOP=bus
+               FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl FLOORPLAN_LEVEL=compact-$(COMPACT_PLAN) PDN_STRAP_TOP=bus \
+               SRAM_CLOCK_AT_PIN=1
 
 compact-%: $(LP_SRC)/applied FORCE
 	$(MAKE) $* $(COMPACT_VARS)
@@ -882,15 +887,19 @@ doc/txseq_compact.png: $(COMPACT_DIR)/flow/final/txseq.def flow/picture.tcl
 # Each check that took release 1.5's figures, seen to fail on a wrong copy of
 # its layout: a strip moved into the bus band, the Metal5 straps raised into
 # it, a sample stage moved out of it, the rows arrangement's crossings, and
-# a view of release 1.0's outline against the slot.
+# release 1.0's view against the slot.
 COMPACT_FAULTS = $(COMPACT_DIR)/faults
 SAMPLE_FLOP    = u_sample.mid_data\[0\]$$_DFF_P_
 
 .PHONY: compact-check-faults
 compact-check-faults:
 	@mkdir -p $(COMPACT_FAULTS)
+	@$(call need,$(COMPACT_DIR)/flow/final/txseq.def,compact-check-faults)
+	@$(call need,$(COMPACT_DIR)/flow/final/txseq.v,compact-check-faults)
+	@$(call need,build/compact-rows/flow/7_place_detail.def,compact-check-faults)
+	@$(call need,$(VIEWS_DIR)/txseq.lef,compact-check-faults)
 	$(PYTHON) flow/misplace.py $(COMPACT_DIR)/flow/final/txseq.def $(COMPACT_FAULTS)/strip.def \
-	    --move 'u_table.strip\[0\].u_sram.u_macro' 0 120
+	    --move 'u_table.strip\[0\].u_sram.u_macro' 0 120.96
 	! $(PYTHON) flow/check_floorplan.py --legal --routed --level compact-$(COMPACT_PLAN) --def $(COMPACT_FAULTS)/strip.def
 	$(PYTHON) flow/misplace.py $(COMPACT_DIR)/flow/final/txseq.def $(COMPACT_FAULTS)/straps.def --straps 120
 	! $(PYTHON) flow/check_floorplan.py --legal --routed --level compact-$(COMPACT_PLAN) --def $(COMPACT_FAULTS)/straps.def
@@ -900,5 +909,5 @@ compact-check-faults:
 	! $(PYTHON) checks/sample_path.py $(COMPACT_DIR)/flow/final/txseq.v $(addprefix --liberty ,$(CHECK_LIBERTY)) \
 	    --def $(COMPACT_FAULTS)/sample.def
 	! $(PYTHON) flow/strip_crossings.py --ceiling 300 build/compact-rows/flow/7_place_detail.def
-	! $(PYTHON) flow/compare_lef_pins.py --slot $(COMPACT_SLOT) $(VIEWS_DIR)/txseq.lef $(LP_DIR)/views/txseq.lef
+	! $(PYTHON) flow/compare_lef_pins.py --slot $(COMPACT_SLOT) $(VIEWS_DIR)/txseq.lef $(VIEWS_DIR)/txseq.lef
 	@echo "compact-check-faults: PASS, every check failed on its wrong input"

@@ -79,7 +79,7 @@ clock-tree:
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    log=$(CHECK_DIR)/clock/clock_tree_$$corner.log; \
-	    CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_SDC) \
+	    CHECK_CORNER=$$corner CHECK_LEVEL=$(FLOORPLAN_LEVEL) CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(FUNC_SDC) \
 	    CHECK_SPEF=$(FINAL_SPEF) CHECK_OUT=$(CHECK_DIR)/clock \
 	    $(LAYOUT_SHELL) checks/clock_tree.tcl > $$log 2>&1; \
 	    status=$$?; \

@@ -19,8 +19,10 @@ set faults {}
 set script [open flow/check_floorplan.py]
 set text [read $script]
 close $script
-if {![regexp {\nUTILIZATION = \(([0-9.]+), ([0-9.]+)\)} $text -> low high]} {
-    error "no UTILIZATION band in flow/check_floorplan.py"
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "release"}]
+set pattern [string map [list LEVEL $level] {\n *"LEVEL": \{"arrangement": "\w+", "utilization": \(([0-9.]+), ([0-9.]+)\)}]
+if {![regexp $pattern $text -> low high]} {
+    error "no utilization band of level $level in flow/check_floorplan.py"
 }
 
 set block [ord::get_db_block]

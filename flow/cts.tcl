@@ -76,6 +76,11 @@ estimate_parasitics -placement
 set sram_lead     0.6
 set stage_delay   0.15
 set stage_reach   350.0
+
+# Where strips stand between the tap and an SRAM's clock pin, the branch's
+# last wire runs around them. SRAM_CLOCK_AT_PIN adds one buffer to each
+# branch and puts the last one beside the pin.
+set at_pin [expr {[info exists ::env(SRAM_CLOCK_AT_PIN)] && $::env(SRAM_CLOCK_AT_PIN) ? 1 : 0}]
 set block         [ord::get_db_block]
 set dbu           [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -105,7 +110,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
         if {$input eq "NULL"} {
             error "cts: no tree net ahead of $name arrives by $target ns"
         }
-        set stages [stage_count $driver $pin_box]
+        set stages [expr {[stage_count $driver $pin_box] + $at_pin}]
         set loads  [expr {[llength [$net getITerms]] - 1}]
         if {$loads < 8 && [arrival [$driver getName]/X] + $stages * $stage_delay <= $target} break
         set net [$input getNet]
@@ -120,7 +125,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block sram_clock_${index}_$stage]
         [$buffer findITerm X] connect $net
-        set share [expr {double($stage) / $stages}]
+        set share [expr {double($stage) / ($stages - $at_pin)}]
         $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
         $buffer setPlacementStatus PLACED
     }
