@@ -12,6 +12,7 @@
 #   make -f tools/sim.mk lockstep       every run beside release 1.3's RTL (LP=1)
 #   make -f tools/sim.mk lp-fault       release 1.4 runs on a late column wake
 #   make -f tools/sim.mk lp-slow-fault  release 1.4 runs on a stale slowness line
+#   make -f tools/sim.mk lp-close-fault release 1.4 runs on gates that shut early
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
@@ -356,6 +357,52 @@ lp-slow-fault: $(SLOW_FAULT_BIN)
 	  fi; \
 	done; \
 	[ $$caught -eq 1 ] && echo "lp-slow-fault: the fault is caught by $(SLOW_FAULT_RUNS)"; \
+	[ $$caught -eq 1 ]
+endif
+
+# =============================================================================
+# Release 1.4 early gate closes
+# =============================================================================
+
+# Each patch of CLOSE_FAULTS shuts one gate that takes a release 1.3 load
+# condition while its registers still have a load to take. The bench is
+# built with the design's assertions, and the target passes only when
+# CLOSE_RUN stops on the hold check paired with each patch. The first
+# failed assertion of every run is printed.
+CLOSE_FAULTS := txseq_lp_early_close_word:word_held txseq_lp_early_close_beat:beat_held \
+                txseq_lp_early_close_leg:leg_held
+CLOSE_RUN    ?= workload
+CLOSE_DIR    := $(BENCH_DIR)/fault
+CLOSE_BINS   := $(foreach pair,$(CLOSE_FAULTS),$(CLOSE_DIR)/$(word 1,$(subst :, ,$(pair)))/verilator/Vtxseq_tb)
+
+.PHONY: lp-close-fault
+
+ifeq ($(LP),)
+lp-close-fault:
+	$(MAKE) -f tools/sim.mk lp-close-fault LP=1
+else
+$(CLOSE_DIR)/%/verilator/Vtxseq_tb: $(RTL_FILES) $(TB_FILES) $(DESIGN) eco/faults/%.patch
+	rm -rf $(CLOSE_DIR)/$*/src && mkdir -p $(CLOSE_DIR)/$*/src
+	cp -r $(SRC_DIR)rtl $(CLOSE_DIR)/$*/src/rtl
+	patch -s -p1 -d $(CLOSE_DIR)/$*/src < eco/faults/$*.patch
+	verilator $(VERILATOR_FLAGS) -Mdir $(CLOSE_DIR)/$*/verilator \
+	  $(patsubst $(SRC_DIR)%,$(CLOSE_DIR)/$*/src/%,$(RTL_FILES)) $(TB_FILES) $(KIT_FILES) \
+	  > $(CLOSE_DIR)/$*/verilator.build.log 2>&1 || (tail -40 $(CLOSE_DIR)/$*/verilator.build.log; exit 1)
+
+lp-close-fault: $(CLOSE_BINS)
+	@caught=1; \
+	for pair in $(CLOSE_FAULTS); do \
+	  fault=$${pair%%:*}; check=$${pair#*:}; \
+	  mkdir -p $(CLOSE_DIR)/$$fault/logs; \
+	  log=$(CLOSE_DIR)/$$fault/logs/$(CLOSE_RUN).log; \
+	  $(CLOSE_DIR)/$$fault/verilator/Vtxseq_tb +test=$(CLOSE_RUN) +seed=$(SEED) +period_ns=$(PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  printf "%-28s exit %d  %s\n" $$fault $$status "$$(grep -m1 'Assertion failed' $$log)"; \
+	  if [ $$status -eq 0 ] || ! grep -q "Assertion failed in .*\.$$check:" $$log; then \
+	    echo "lp-close-fault: $$fault did not stop on $$check"; caught=0; \
+	  fi; \
+	done; \
+	[ $$caught -eq 1 ] && echo "lp-close-fault: every early close is caught by its hold check"; \
 	[ $$caught -eq 1 ]
 endif
 
