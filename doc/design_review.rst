@@ -243,7 +243,41 @@ L4    The goal and the unit table were taken from release 1.1's         minor   
 ====  ================================================================  ========  =======================================================  ========================================
 
 
-6 Coverage status
+6 Release 1.5: compact part
+===========================
+
+The findings below concern the plan of release 1.5, the compact low-power
+part in the chip's smaller slot, read against release 1.0's floorplan
+script and figures, the floorplan check, the supply-grid script, the strip
+crossing script and the sign-off limits of release 1.4.
+
+====  ================================================================  ========  =======================================================  ========================================
+Item  Failing case                                                      Severity  Fix or reason for none                                   Covered by
+====  ================================================================  ========  =======================================================  ========================================
+C1    Two strips side by side leave 147 um of each strip row for every  major     A ceiling of 300 nets past each strip row, counted on    run 021 (crossings of each arrangement
+      north-to-south net, against 343 um in release 1.0, and the                  every row of each arrangement's own placement with       at placement, gcell edges over the
+      crossing script counted only the south row on release 1.4's                 clock, resets, scan enable and scan links; the column    derated capacity at global route),
+      placement.                                                                  arrangement holds the engines, registers and sequencer   make compact-floorplan-check on the
+                                                                                  beside the channels' mouths, so no strip row is passed   routed layout (``flow/strip_crossings.py
+                                                                                  by more than 209 nets (TXSEQ Specification, Sections     --ceiling 300``), run 022
+                                                                                  15.2 and 15.3).
+C2    The sample-bus pins, two strip rows and the channel take 893 of   major     The height is budgeted before arrangements are           TXSEQ Specification, Section 15.2
+      the 1,194 um core in release 1.0's arrangement, and the south               compared; the bus pins close to 0.84 um, and the         (height tables), run 021 (placed
+      band of about 300 um does not hold the engines.                             column arrangement puts the engines in an 862 um wide    density and congestion of both
+                                                                                  east part beside the strips.                             arrangements, their placed pictures)
+C3    The floorplan check and the supply-grid script held release       major     The floorplan check takes each level's figures, the      make compact-check-faults (each changed
+      1.0's figures (utilization 0.43 to 0.52, centre gap 100 um,                 supply grid stops its Metal5 straps 20 um under each     check fails on a wrong layout), the
+      channel north of centre, straps to 917 um), which would fail                level's lowest bus pin, and the sample path holds both   floorplan check on the placed and routed
+      release 1.5 or put straps inside its bus band.                              stages to the bus band; releases 1.0 to 1.4 keep their   layouts of run 022, DEF checksums of
+                                                                                  figures (TXSEQ Specification, Section 15.5).             releases 1.0 to 1.4 in run 022
+C4    The limit held die area only at most 2,104,000 um2, which a       major     The slot is fixed from the start; the limits hold the    sign-off's die_area_um2 goal (run 022),
+      taller die of another shape passes, and a later shrink would                area between 2,101,000 and 2,102,200 um2, the floorplan  the floorplan check's die width and
+      move every pin after the chip has planned its routes.                       check holds width and height, and the view's LEF is      height, make compact-pins (LEF size
+                                                                                  held to the slot and to release 1.0's pin order.         and pin order)
+====  ================================================================  ========  =======================================================  ========================================
+
+
+7 Coverage status
 =================
 
 Every bench run named above passes on the RTL in the sign-off command's bench

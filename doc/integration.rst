@@ -938,3 +938,179 @@ the lock-step run passing (run 020, which also records a stop on a full
 disk and the steps run again). The sequential proof of the release 1.4 RTL
 against release 1.3's is open, as the README says.
 
+
+
+18 Release 1.5, compact low-power part
+======================================
+
+18.1 Function and slot
+----------------------
+
+Release 1.5 is release 1.4's function, registers, ``CAP`` (0x0310_4002),
+law stream, sample bus and law period (320 cycles, 2.285 us) in the chip's
+smaller slot of 1,716.00 x 1,224.72 um, 79.9% of release 1.0's die (TXSEQ
+Specification, Section 15). Every port keeps its name, its edge and its
+place in the order along that edge, so the chip's routes to the block
+keep their topology, but every pin moves. Its views are in
+``build/compact/views`` and its configuration is
+``signoff/txseq_compact.toml``.
+
+18.2 Pin map
+------------
+
+The table below gives each interface's pins in the slot, measured from the
+die's lower left corner to the pin centres.
+
+==============  =====  ===========================  =======  ============================
+Interface       Edge   Along the edge (um)          Pitch    Layers
+==============  =====  ===========================  =======  ============================
+``smp_in_*``    west   y 1,189.44 down to 1,028.16  0.84 um  Metal3 and Metal5 alternating
+``smp_out_*``   east   as ``smp_in_*``              0.84 um  as ``smp_in_*``
+``srf_*``       east   y 947.94 to 1,019.34         2.1 um   Metal3
+``pul_*``       south  x 1,230.72 to 1,309.92       2.4 um   Metal4
+north group     north  x 1,134.72 to 1,405.92       2.4 um   Metal4
+VDD, VSS        top    TopMetal1 straps             75.6 um  TopMetal1
+==============  =====  ===========================  =======  ============================
+
+The north group holds ``scan_in``, the APB, the clocks and resets,
+``test_mode``, ``scan_en``, ``shot_trigger``, ``law_ready`` and
+``scan_out`` in release 1.0's order, over the middle of the east part of
+the block, where the registers and the sequencer sit. The ``srf_*`` pins
+stand below the sample bus, as in release 1.0, above the surface store.
+
+18.3 Power
+----------
+
+At the sustained workload at 7.14 ns the macro draws 37.21 mW at the
+typical corner (run 021), and a law takes 85.0 nJ. The tables below give
+the workload power by unit and by kind for release 1.4 (run 020) and
+release 1.5, in mW.
+
+==========================  ===========  ===========
+Unit                        Release 1.4  Release 1.5
+==========================  ===========  ===========
+couplant engines                  11.73        11.31
+table strips                      12.58        12.33
+part engine and row file           1.09         1.12
+lanes                              1.78         1.87
+compare tree                       1.44         1.46
+law buffer                         0.52         0.51
+register file                      0.06         0.06
+surface store                      0.62         0.60
+sample pipe                        2.87         3.52
+APB bridge                         0.17         0.17
+sequencer                          1.67         1.66
+reset synchronizers                0.02         0.02
+clock tree above the gates         2.17         2.20
+other                              0.95         0.40
+All                               37.68        37.21
+==========================  ===========  ===========
+
+==========================  ===========  ===========
+Kind                        Release 1.4  Release 1.5
+==========================  ===========  ===========
+Flip-flop clock pins               9.86         9.88
+Flip-flop data                     5.43         5.85
+Tree buffers                       6.95         6.85
+Clock gates                        0.27         0.27
+SRAMs                             10.62        10.61
+Combinational cells                4.55         3.75
+==========================  ===========  ===========
+
+The shorter wires of the smaller die take 0.8 mW off the combinational
+cells, 0.55 mW of it in the cells that reach no register (mostly hold
+buffers on port paths), and the engines lose 0.4 mW. The sample pipe gains
+0.65 mW, most of it in the data of its flip-flops: the 384 nets of its two
+stages run at 0.84 um instead of 2.1 um, and their extracted capacitance at
+the typical corner is 6.31 pF against 3.85 pF in release 1.4.
+
+18.4 Clocks and tree
+--------------------
+
+The tree is built with release 1.4's settings (leaf clusters of 60 um,
+cells up to ``sg13g2_buf_8`` below the root), and each SRAM's clock branch
+ends with a buffer beside its pin, since in the column strips stand
+between a branch's tap and its pin. The table below compares the trees
+and the repair buffers as built and routed.
+
+=================================  ==============  ==============
+Figure                             Release 1.4     Release 1.5
+=================================  ==============  ==============
+Tree buffers on ``clk``, levels    2,730, 13       2,338, 13
+Routed wire of the clock nets      232 mm          215 mm
+Insertion delay, slow              1.337-2.231 ns  1.237-2.227 ns
+Register clock skew (sign-off)     0.247 ns        0.221 ns
+Port skew (sign-off)               0.113 ns        0.105 ns
+Clock-pin slew (sign-off)          54 ps           55 ps
+Worst clock pin, slow/typ/fast     181/122/88 ps   168/105/70 ps
+Hold buffers in the final layout   1,102           975
+Placed cells, routed wire          42,496, 2,574   41,350, 2,238
+                                   mm              mm
+=================================  ==============  ==============
+
+The clock-net wire and the placed cells are counted the same way on both
+final DEFs. Every gate opens in shift, and the nine chains hold 920 or 919
+flops on ``clk`` and 90 on ``pclk``. The spare cells follow release 1.4's
+rule (four groups at each of the three densest modules and a grid over
+the rest): 29 groups, 377 cells, 1.00% of the standard cells, where
+release 1.4's grid found one spot more (30 groups).
+
+18.5 Drop
+---------
+
+The supply grid is drawn for the slot, with TopMetal1 straps at release
+1.0's pitch as supply pins and Metal5 straps that stop under the bus, and
+the feed points are generated from the part's own final DEF. The static
+drop is 0.114% (1.36 mV), against 0.094% for release 1.4.
+
+18.6 Port timing
+----------------
+
+The table below gives the worst arc of each interface from release 1.5's
+views, read as in Section 6, beside release 1.4's.
+
+================  =================  =================  =====================
+Interface         Setup (ns)         Hold (ns)          Clock to output (ns)
+                  slow, 1.4 / 1.5    slow, 1.4 / 1.5    max slow, 1.4 / 1.5
+================  =================  =================  =====================
+Sample bus in     -0.690 / -0.817    1.456 / 1.443      -
+Sample bus out    -                  -                  4.422 / 4.495
+Surface stream    1.137 / 1.161      1.469 / 1.461      3.756 / 3.121
+Law stream        0.258 / 0.228      1.403 / 1.276      3.414 / 3.262
+Trigger           0.149 / 0.141      1.367 / 1.424      3.910 / 3.783
+APB               1.859 / 2.089      -0.044 / -0.078    1.116 / 1.140
+================  =================  =================  =====================
+
+The insertion delay of ``clk`` moves by at most 0.1 ns, so a chip that
+balanced its launching registers for release 1.4 needs no change. Counted
+from the mean clock arrival at the registers, as the budgets are, every arc
+meets its budget (sign-off, run 021). At the fast corner the minimum
+clock-to-output times are 1.155 ns on the law stream (1.174 ns for release
+1.4) and 1.314 ns on the sample bus (1.322 ns).
+
+18.7 Differences from release 1.4
+---------------------------------
+
+What a chip built around release 1.4 sees change in release 1.5 is listed
+below.
+
+=========================  ===========================================
+Item                       Release 1.5 against release 1.4
+=========================  ===========================================
+Function, registers        unchanged
+Outline, LEF size          1,716.00 x 1,224.72 um, was 1,911.84 x
+                           1,375.92 um
+Pins                       names, edges and order unchanged, every
+                           place moved (Section 18.2), sample bus at
+                           0.84 um, was 2.1 um
+Power at the workload      37.21 mW, was 37.68 mW
+Energy per law             85.0 nJ, was 86.1 nJ
+Port timing                Section 18.6
+Insertion delay, slow      1.237 to 2.227 ns, was 1.337 to 2.231 ns
+Drop                       0.114%, was 0.094%
+Spare cells                29 groups (377 cells), was 30 (390)
+Scan                       unchanged, nine chains, 920 and 919 flops on
+                           ``clk``, 90 on ``pclk``
+Layout, masks              new layout, all masks
+Views                      ``build/compact/views``, was ``build/lp/views``
+=========================  ===========================================

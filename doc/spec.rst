@@ -1227,7 +1227,7 @@ P5     ``u_seq.u_window_gate``        window start and limit, column       idle,
                                       base and count (41 bits)             a column step
 P5     ``u_surface.u_point_gate``     the point read from the surface      a read came out of the SRAM
                                       store (32 bits)
-P6     32 gates in the sequencer,     683 bits loaded under a condition,   their release 1.3 load condition
+P6     31 gates in the sequencer,     683 bits loaded under a condition,   their release 1.3 load condition
        law writer, surface store      such as the focal point, window
        and table pin registers        sum, counters, element and time
                                       words, bank records, SRAM address
@@ -1249,14 +1249,20 @@ their present value while the gate is shut (``slow_line_held``,
 ``block_held``, ``element_z_held``, ``window_held``, ``point_held``), and
 each common gate an assertion that no enable below it is high while it is
 low (``entry_gate_covered``, ``access_gates_covered``,
-``mask_gates_covered``). Every bench run checks them. The gates of lever P6
-and ``u_beat_gate`` take the release 1.3 load condition itself as enable,
-so their registers hold exactly as the release 1.3 multiplexers held them,
-and ``u_leg_gate``'s enable is the enable of every gate below it. These
-carry no assertion of their own, since one would restate the enable. An
-assertion of the form "held since the last edge" with ``$past`` reported
-false failures in the sign-off bench simulator on gated clocks and was not
-used.
+``mask_gates_covered``). Every bench run checks them. The 31 gates of lever
+P6, ``u_beat_gate`` and ``u_leg_gate`` take the release 1.3 load condition,
+or the enable of every gate below, as their enable. Their checks
+(``eco/txseq_lp_sva.patch``, 71 assertion instances such as ``word_held``,
+``lane[j].beat_held`` and ``leg_held``) are clocked on the free ``clk`` and
+read the enable at the gate's own pin: while it is low, the next value that
+release 1.3's load condition and data expression give must equal the
+register's present value. The condition and expression are written out
+from release 1.3's RTL rather than taken from the new enable wires, so an
+enable that closes early is caught, as a planted early close of the law
+word gate, of ``u_beat_gate`` and of ``u_leg_gate`` shows (``make -f
+tools/sim.mk lp-close-fault``). A form with ``$past`` reported false
+failures in the bench simulator on gated clocks and is not used. The
+patch adds assertions only, and release 1.4's routed DEF is unchanged.
 
 The hazards of Section 12 of the plan each have a bench case (release 1.4
 bench patch, ``eco/txseq_lp_tb.patch``), outside the workload run, which
@@ -1313,3 +1319,236 @@ Law period, column load                    320, 2,065      320, 2,065
 Measured alone on layouts, the RTL patch saves 10.49 mW and the layout
 settings 1.83 mW, and together they save 10.72 mW, 20% under release 1.1's
 47.1 mW.
+
+15 Release 1.5: compact low-power part
+======================================
+
+15.1 Slot
+---------
+
+Release 1.5 is release 1.4's function and RTL (the release 1.1, 1.3 and 1.4
+patches), synthesized again at 7.14 ns and laid out in the smaller slot
+that the chip's floorplan gives the low-power part. The slot has release
+1.0's shape and keeps each interface on its edge. It is fixed from the
+start, and its LEF size and pin map are handed over before detailed
+routing. Constraints, corners, port budgets, the hold margin, scan in nine
+chains with shift at 25 MHz, the spare cells, the drop limit, the tree
+settings and the bars of the timing, clock and scan checks are release
+1.4's, and power at the workload stays at most 38.0 mW.
+
+The slot on the site and row grid of Section 8.1 is given below.
+
+================================================================  ==========================
+Item                                                              Value
+================================================================  ==========================
+Die                                                               1,716.00 x 1,224.72 um
+Die area, against release 1.0's 2,630,540 um2                     2,101,620 um2 (79.9%)
+Margins, as release 1.0 (31 sites, 4 rows)                        14.88 um (x), 15.12 um (y)
+Core                                                              1,686.24 x 1,194.48 um
+Sites and rows                                                    3,513 x 316
+Core area                                                         2,014,200 um2
+Macros                                                            471,699 um2
+Release 1.5 netlist at the floorplan, without scan                56% of the core
+Placed, with scan flops, tree-less (run 021)                      60.8%
+Routed, fill and decap aside (run 021)                            63.1%
+================================================================  ==========================
+
+15.2 Budgets
+------------
+
+Width. Two strips side by side take 1,568.96 um, and with the 40 um between
+them and the 20 um keep-outs to the core edges 1,648.96 um of the 1,686.24
+um core. Every net from north of a strip row to south of it then passes
+through 147 um of the row (gap, keep-outs and die margins), against 343 um
+in release 1.0. Metal2 and Metal4 give 306 tracks each over 147 um, of
+which the flow's global-route derating leaves 368, and 80% of these is the
+ceiling of 300 nets past each strip row. The count covers clock, resets,
+``scan_en`` and scan links, and is taken on each arrangement's own
+placement (``flow/strip_crossings.py``).
+
+Height. The table below takes the height of the core in release 1.0's
+arrangement with release 1.5's netlist.
+
+================================================================  ==========================
+Item                                                              Height
+================================================================  ==========================
+Sample-bus pins, 193 at 2.1 um pitch with 20 um at each end       443 um
+Two strip rows                                                    238 um
+Channel, 185,100 um2 of cells at 0.65 over the 1,646 um that it   214 um (57 rows)
+can span, with its two 20 um keep-outs
+South band left for the engines, surface store and law buffer     300 um
+================================================================  ==========================
+
+The two couplant engines and the part engine hold 391,000 um2 with scan
+flops (run 021), and the south band gives 506,000 um2 of which the surface
+store and the law buffer with their keep-outs take 145,000 um2. At 0.65
+the band holds 235,000 um2 of cells, so release 1.0's arrangement does not
+hold the engines. The bus pins may close to the pitch that their layers
+allow: Metal3 and Metal5 each need 0.42 um, so alternating pins can stand
+at 0.84 um, which takes the bus band down to 201 um.
+
+15.3 Arrangements
+-----------------
+
+Two arrangements were laid out to global route with release 1.4's scripts
+(run 021), with the units left to the placer and the macros placed by
+``flow/floorplan_compact.tcl`` (``COMPACT_PLAN``).
+
+Rows. Two rows of two strips face one channel south of the core's centre,
+as in release 1.0 but with the bus pins at 1.26 um, the surface store north
+of the table by the east pins and the law buffer under the south row. The
+engines, the register file and the sequencer fill the north band. The
+channel's units spill into the south band beside the law buffer, so that
+the south row carries 439 to 470 nets, and global route found 978 and 995
+gcell edges over the derated capacity, nearly all in the centre gap and
+the side keep-outs of the south row. With the channel at 64 rows the
+surface store rose so far that the ``srf_*`` pins met the bus pins, which
+breaks the east edge's pin order.
+
+Column. The strips stand as two facing pairs in one column on the west
+side, each pair around a channel of its own (strip 0 over strip 1, strip 2
+over strip 3, lanes 0 to 7 and 8 to 15). The compare tree's last levels
+sit between the pairs and at the channels' east mouths. The bus runs over
+the column at 0.84 um pitch, the engines, register file, sequencer,
+surface store and law buffer fill the 862 um wide east part, and the
+north-to-south nets pass the strips through the east part, so that no
+strip row carries more than 209 nets on the routed layout.
+
+The table below compares them at placement and global route (run 021).
+
+=========================================  =============  =============  =============
+Figure                                     Rows, 55 rows  Rows, 64 rows  Column
+=========================================  =============  =============  =============
+Nets past the strip rows, north to south   202, 470       222, 439       166, 189,
+                                                                         169, 17
+Gcell edges over the derated capacity      978            995            1
+Setup slack at global route, slow corner   -0.260 ns      +0.310 ns      +0.270 ns
+Hold slack at global route                 -0.480 ns      +0.100 ns      +0.100 ns
+Half-perimeter wire length                 2,686 mm       2,701 mm       2,550 mm
+Power estimate at global route             38.6 mW        38.3 mW        37.4 mW
+Pin order of release 1.0 on each edge      kept           east broken    kept
+=========================================  =============  =============  =============
+
+The column is used. It holds the crossing nets at their source, since the
+engines, registers and sequencer sit beside the channels' mouths rather
+than across a strip row, and it closes at global route with one gcell
+edge over the derated capacity by one track and with timing and power to
+spare. The rows
+arrangement breaks the ceiling of 300 nets at its south row on its own
+placement and congests there. The placed pictures of both are
+``doc/txseq_compact_rows.png`` and ``doc/txseq_compact_column.png``.
+
+::
+
+   north:  APB, shot control, clk, resets, scan (over the east part)
+   +------------------------------------------------------------------+
+   | west pins ===== sample bus, 0.84 um pitch (Metal3, Metal5) ===== east pins
+   | sample stage 1, part engine          APB bridge, part engine     |
+   | [strip 0, R0, pins down]           |  registers, sequencer       |
+   | -- channel: lanes 0-7, row file -- |        [surface store] <-- srf_*
+   | [strip 1, MX, pins up]             |                             |
+   |     compare tree, last levels      |  couplant engines 0 and 1   |
+   | [strip 2, R0, pins down]           |                             |
+   | -- channel: lanes 8-15, row file - |  law writer, drain          |
+   | [strip 3, MX, pins up]             |      [law buffer]           |
+   +------------------------------------------------------------------+
+   south:  pul_* (under the law buffer)
+
+The column's heights add up as the table below lists.
+
+================================================================  ==========================
+Item                                                              Height
+================================================================  ==========================
+Bus band, 193 pins at 0.84 um from 20.16 um under the core top    181.44 um
+Keep-out between the lowest bus pin and strip 0                   21.08 um
+Four strips                                                       475.12 um
+Two channels, 49 rows of cells each between 20 um keep-outs       450.40 um
+Gap between the pairs                                             43.76 um
+Strip 3 above the core's south edge                               22.68 um
+Core                                                              1,194.48 um
+================================================================  ==========================
+
+15.4 Pins and supply grid
+-------------------------
+
+Port names, the edge of each interface and the order of the pins along
+each edge are release 1.0's. The sample bus alternates Metal3 and Metal5
+at 0.84 um, with each ``smp_out_*`` bit at the height of its ``smp_in_*``
+bit, from 1,189.44 um down to 1,028.16 um. The ``srf_*`` pins stand on the
+east edge above the surface store and below the bus, the ``pul_*`` pins on
+the south edge under the law buffer, and the north pins, in release 1.0's
+order at 2.4 um, over the middle of the east part. The view's pin check
+(``flow/compare_lef_pins.py --slot``) holds the LEF to the slot's size and
+to release 1.0's names, layers, edges and order.
+
+The supply grid is drawn for the slot by ``flow/pdn.tcl``: TopMetal1
+straps at release 1.0's pitch, which are the supply pins, Metal5 straps
+that stop 20 um under the lowest bus pin, and the macros' own Metal5
+grids. A Metal5 piece between a macro and the core edge that meets no
+TopMetal1 strap is left out. The feed points are where the chip's TopMetal2
+straps are assumed to cross the TopMetal1 pins, every 120 um
+(``signoff/txseq_compact_power.toml``).
+
+15.5 Per-level figures of the checks
+------------------------------------
+
+The project's floorplan checks take each level's figures from the table
+below. Releases 1.0 to 1.4 keep release 1.0's, and their DEFs are
+unchanged.
+
+===============================================  =====================  ======================
+Check                                            Releases 1.0 to 1.4    Release 1.5 (column)
+===============================================  =====================  ======================
+Utilization of the core, placed or routed        0.43 to 0.52           0.55 to 0.66
+Die width and height                             not held               1,716.00 x 1,224.72 um
+Strip arrangement                                two rows, channel      one column, two pairs
+                                                 north of centre
+Centre gap or gap between the pairs              at least 100 um        at least 40 um
+Channel height                                   not held               at least 180 um
+Sample-bus pin pitch                             1.5 to 2.5 um          0.8 to 0.9 um
+Metal5 straps, top                               917 um                 20 um under the lowest
+                                                                        bus pin
+Sample stages, distance from the bus pins' band  20 um                  20 um
+Nets past a strip row                            not held               at most 300
+===============================================  =====================  ======================
+
+The scan slices are cut by flop count from west to east at every level,
+eight on ``clk`` and one on ``pclk``, so they follow each outline and hold
+no coordinate, and the chain check holds nine chains within one flop of
+each other at every level. Each changed check was seen to fail on a wrong
+copy of the release 1.5 layout (``make compact-check-faults``): a strip
+moved into the bus band, the Metal5 straps raised into it, a sample stage
+moved 400 um out of it, release 1.0's figures on the slot, the rows
+arrangement's placement against the crossing ceiling, and release 1.0's
+view against the slot.
+
+15.6 Status
+-----------
+
+The column layout passed the whole sign-off of
+``signoff/txseq_compact.toml`` with the kit's extra DRC rules (run 021), and
+the table below compares it with release 1.4 (run 020).
+
+=========================================  ==============  ================
+Figure                                     Release 1.4     Release 1.5
+=========================================  ==============  ================
+Die                                        1,911.84 x      1,716.00 x
+                                           1,375.92 um     1,224.72 um
+Utilization, routed                        50.4%           63.1%
+Power at the workload, typical             37.68 mW        37.21 mW
+Setup slack, slow corner                   \+0.109 ns      \+0.118 ns
+Hold slack, fast corner                    \+0.113 ns      \+0.114 ns
+Static drop                                0.094%          0.114%
+Tree buffers on ``clk``, levels            2,730, 13       2,338, 13
+Routed wire                                2,574 mm        2,238 mm
+Nets past a strip row, at most             509 (south)     209
+Law period, column load                    320, 2,065      320, 2,065
+=========================================  ==============  ================
+
+The worst setup path at the slow corner runs inside the part engine, from
+``square_z`` to ``radicand``, through 38 cells (6.35 ns) with 23 ps of
+wire, and its capture clock arrives 0.25 ns before its launch clock: logic
+depth and the downsizing stage's 0.1 ns aim bound it, not the slot. The
+worst hold end at the fast corner is a scan link in the south channel,
+from ``u_table.strip[2].wen_q`` to the next capture register (+0.114 ns),
+which the flow's 0.1 ns margin holds.

@@ -227,3 +227,13 @@ stage does not produce.
      - 0
      - 805,712 (1.4)
      - ``020_release_1_4.rst``
+   * - 021
+     - 6b1418b
+     - release 1.5 arrangements (two rows of two, one column of two pairs) to global route, the column signed off with the record (SIGNOFF PASS, 37.21 mW), SRAM clock branches ending at the pin
+     - \+0.118 (1.5)
+     - 0
+     - \+0.114 (1.5)
+     - 1 edge (column), 978 and 995 edges (rows)
+     - 0
+     - 798,354 (1.5)
+     - ``021_compact_floorplans.rst``

@@ -58,6 +58,26 @@ txseq_160_shot,setup_slack_ns,0.34088
 txseq_160_shot,synth_cells,33409
 txseq_160_shot,timed_endpoints,33249
 txseq_160_shot,wire_length_um,2.49653e+06
+txseq_compact,bench_column_cycles,2065
+txseq_compact,bench_couplant_engines,2
+txseq_compact,bench_law_cycles,320
+txseq_compact,bench_mask_law_cycles,320
+txseq_compact,bench_workload_end_ns,98261
+txseq_compact,bench_workload_start_ns,4175
+txseq_compact,cell_area_um2,798354
+txseq_compact,column_load_engine_cycles,4130
+txseq_compact,core_area_um2,2.01418e+06
+txseq_compact,die_area_um2,2.10162e+06
+txseq_compact,excepted_endpoints,1906
+txseq_compact,exceptions,14
+txseq_compact,hold_slack_ns,0.113707
+txseq_compact,max_delays_ns,7.14
+txseq_compact,period_ns,7.14
+txseq_compact,power_mw,37.212
+txseq_compact,setup_slack_ns,0.118413
+txseq_compact,synth_cells,32118
+txseq_compact,timed_endpoints,33493
+txseq_compact,wire_length_um,2.23834e+06
 txseq_lp,bench_column_cycles,2065
 txseq_lp,bench_couplant_engines,2
 txseq_lp,bench_law_cycles,320
