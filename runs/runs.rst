@@ -237,3 +237,13 @@ stage does not produce.
      - 0
      - 798,354 (1.5)
      - ``021_compact_floorplans.rst``
+   * - 022
+     - 55aa852
+     - release 1.5, ``make signoff`` with the release bars in one call in a clean clone, SIGNOFF PASS for the six levels with own checks, engines, equivalences and lock-step run, DEFs of 1.0 to 1.4 unchanged
+     - \+0.118 (1.5)
+     - 0
+     - \+0.114 (1.5)
+     - \-
+     - 0
+     - 798,354 (1.5)
+     - ``022_release_1_5.rst``
