@@ -1114,3 +1114,14 @@ Scan                       unchanged, nine chains, 920 and 919 flops on
 Layout, masks              new layout, all masks
 Views                      ``build/compact/views``, was ``build/lp/views``
 =========================  ===========================================
+
+18.8 Release
+------------
+
+Release 1.5 is commit 55aa852. ``make signoff SIGNOFF_FLAGS=--release``
+in one call in a clean clone rebuilt the six layouts, releases 1.0 to 1.4
+with their DEF checksums, and gave SIGNOFF PASS for all six under the
+release bars, with the own checks, engine runs, equivalences and release
+1.4's lock-step run passing (run 022). The sequential proof of release
+1.4's RTL against release 1.3's stays open, as the README says; release
+1.5 carries that RTL unchanged.
