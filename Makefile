@@ -911,3 +911,31 @@ compact-check-faults:
 	! $(PYTHON) flow/strip_crossings.py --ceiling 300 build/compact-rows/flow/7_place_detail.def
 	! $(PYTHON) flow/compare_lef_pins.py --slot $(COMPACT_SLOT) $(VIEWS_DIR)/txseq.lef $(VIEWS_DIR)/txseq.lef
 	@echo "compact-check-faults: PASS, every check failed on its wrong input"
+
+# =============================================================================
+# Release 1.6 memory self-test on the compact part
+# =============================================================================
+
+# Release 1.6 is release 1.4's patched copy with the patches
+# eco/txseq_bist_*.patch applied in order, laid out in release 1.5's slot and
+# arrangement as make bist-TARGET under build/bist.
+BIST_DIR     ?= build/bist
+BIST_SRC      = $(BIST_DIR)/src
+BIST_PATCHES  = $(sort $(wildcard eco/txseq_bist_*.patch))
+BIST_CONFIG  ?= signoff/txseq_bist.toml
+
+.PHONY: bist-src
+bist-src: $(BIST_SRC)/applied
+$(BIST_SRC)/applied: $(LP_SRC)/applied $(BIST_PATCHES)
+	rm -rf $(BIST_SRC) && mkdir -p $(BIST_SRC)
+	tar cf - -C $(LP_SRC) --exclude applied . | tar xf - -C $(BIST_SRC)
+	for patch in $(BIST_PATCHES); do patch -s -p1 -d $(BIST_SRC) < $$patch || exit 1; done
+	touch $@
+
+BIST_VARS = FLOW_DIR=$(BIST_DIR)/flow DESIGN_JSON=eco/design_bist.json $(LP_COMMON) $(LP_LAYOUT) \
+            SIGNOFF_CONFIG=$(BIST_CONFIG) VIEWS_DIR=$(BIST_DIR)/views CHECK_DIR=$(BIST_DIR)/checks \
+            FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl FLOORPLAN_LEVEL=bist-$(COMPACT_PLAN) PDN_STRAP_TOP=bus \
+            SRAM_CLOCK_AT_PIN=1
+
+bist-%: $(BIST_SRC)/applied FORCE
+	$(MAKE) $* $(BIST_VARS)
