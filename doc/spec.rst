@@ -1552,3 +1552,168 @@ depth and the downsizing stage's 0.1 ns aim bound it, not the slot. The
 worst hold end at the fast corner is a scan link in the south channel,
 from ``u_table.strip[2].wen_q`` to the next capture register (+0.114 ns),
 which the flow's 0.1 ns margin holds.
+
+
+16 Release 1.6: memory self-test
+================================
+
+16.1 Purpose
+------------
+
+The six SRAMs hold 81,920 bits and 471,700 um2 of the block, and in
+releases 1.0 to 1.5 none of them can be tested in production. Full scan
+treats the macros as boxes, no port reads the strips, and the macros' own
+test ports are tied off, so a die with a defective memory passes its
+tests. Release 1.6 adds a memory self-test to release 1.5 (level
+``txseq_bist``). It is started from the APB, screens every macro at the
+core clock, and locates the first failure of each macro, with no new pin.
+Everything else is release 1.5: release 1.4's function, the slot and
+column arrangement of Section 15, the pins and their order, the
+constraints, corners, port budgets, scan and spare cells. The registers and
+the rules of operation are given in the TXSEQ Interface Specification,
+Sections 6 and 11.
+
+16.2 Algorithm
+--------------
+
+All six macros are 256 words deep and are tested side by side in
+lock-step, one operation per ``clk`` cycle. The test runs March C- twice,
+first on a solid background and then on a checkerboard, and ends with an
+element for the write masks. On the checkerboard the background of an
+even address is 0x5555... and of an odd address 0xAAAA..., so that
+neighbouring bits and neighbouring words differ. In the table, w0 writes
+the background of the address and w1 its complement, and r0 and r1 read and
+expect them. Up runs from address 0 to 255 and down from 255 to 0.
+
+=======  ============  =====  ========================================  ======
+Element  Background    Order  Operations                                Cycles
+=======  ============  =====  ========================================  ======
+0        solid         up     w0                                        256
+1        solid         up     r0, w1                                    512
+2        solid         up     r1, w0                                    512
+3        solid         down   r0, w1                                    512
+4        solid         down   r1, w0                                    512
+5        solid         up     r0                                        256
+6 to 11  checkerboard  as 0   as elements 0 to 5                        2,560
+         to 5
+12       mask          up     w all ones, w 0x0000... under the even    1,280
+                              bits' mask, r 0xAAAA..., w 0x5555...
+                              under the odd bits' mask, r 0x0000...
+=======  ============  =====  ========================================  ======
+
+The test takes 25 operations per word, 6,400 cycles, plus the latency of
+the command and compare pipeline. The bound is 8,192 cycles from the
+accepted start to the done bit (figure ``bench_bist_cycles``).
+
+The mask element writes ones, then zeros with only the even bits enabled,
+so the word reads 0xAAAA... unless an odd mask bit has written while
+masked. It then writes 0x5555... with only the odd bits enabled, so the
+word reads zero unless an even mask bit has written. Both halves of the
+mask are therefore tested, which a second write of zeros would not do for
+the even half. The surface store and the law buffer have their mask pins
+tied to ones, so the element writes their whole word, and they are
+expected to read zero after the second write and 0x5555_5555 (the law
+buffer 0x1_5555 on bits 16 to 0) at the end.
+
+16.3 Faults detected
+--------------------
+
+The test detects in every cell of every macro the faults listed below, and
+each is located to its macro, address, bit and element.
+
+=====================================  =============================================
+Fault                                  Detected by
+=====================================  =============================================
+Stuck at 0 or 1                        the reads of both values in elements 1 to 5
+Transition, rising or falling          r1 after w1 and r0 after w0
+Address decoder, two addresses on one  the up and down elements, which write one
+word                                   address and read the other before it is
+                                       written again
+Coupling between neighbouring words    the up and down elements on both
+                                       backgrounds
+Coupling between neighbouring bits     the checkerboard, whose neighbouring bits
+in a word                              differ in every write
+Mask bit that writes while masked,     element 12, on the strips
+even and odd bits
+=====================================  =============================================
+
+The test drives each macro through its functional pins, so the pin
+registers, their selects and the macro's input pins are tested with the
+cells. The law buffer's function writes and reads only bits 16 to 0, and
+its bits 31 to 17 are tied to 0 on the data pins and never read. The test
+covers bits 16 to 0 of the law buffer, and a fault in the other bits
+cannot change a law word. The strips' data pins carry one 16-bit word four
+times, so every pattern above repeats every 16 bits. The law buffer's
+function uses only the addresses whose bit 6 is 0, but the test covers all
+256 words.
+
+16.4 Structure
+--------------
+
+A controller, ``txseq_mbist``, sits beside the register file and issues one
+command a cycle: operation, address, background and mask phase. A collar
+beside each macro registers the command, so each collar is reached through
+one register stage of about 20 nets. A select at the D input of each
+existing SRAM pin register (address, data, mask, ``MEN``, ``WEN`` and
+``REN``) takes the collar's command while the test runs. The strips'
+lane register, which drives the mask pins in groups of 16, is widened so
+that the even and odd bits of each group can be masked apart. In function
+both halves hold the same value, so every macro pin behaves as in release
+1.4. No new net reaches a macro pin, and the kit's test port
+(``A_BIST_*``) stays tied off as in release 1.4.
+
+The read data is compared one cycle after the existing ``DOUT`` capture
+register (the strips' capture registers, the surface store's point
+register and the law buffer's read register), so nothing new loads
+``DOUT``. The gate enables of those capture registers gain a test term,
+and release 1.4's held-register assertions are extended to it. The
+comparators' inputs are held while the test is idle, since the capture
+registers change on 256 of every 320 workload cycles and the workload has
+0.79 mW of room under 38.0 mW. Every new register sits behind a clock gate
+that opens only while the test runs or on a write to its registers.
+
+The kit's test port was not used. Its ``A_BIST_EN`` switches the macro's
+clock and has no timing arc, its reads have no ``DOUT`` arc from
+``A_BIST_CLK``, the tree stage moves only ``A_CLK`` to the early branch,
+and it would bring 718 new nets to pin edges whose channels are already
+full in the slot.
+
+16.5 Operation and hazards
+--------------------------
+
+A start is accepted only with the law buffer empty and the block idle:
+no frame runs, no surface is loading, no surface point is accepted in the
+same cycle, ``law_ready`` is 0, no shot is draining, no test runs and
+``test_mode`` is 0. Otherwise it is refused with ``apb_pslverr``. Since a
+trigger is taken only with ``law_ready`` = 1, no shot can begin in the
+start cycle, and a Hadamard law with shots left must be fired or cleared
+by a core reset before a test.
+
+During the test ``srf_ready`` is 0, a trigger is ignored as any trigger
+without a law is, and a frame start is refused. The test overwrites every
+macro, so at its end the stored surface is gone: ``srf_valid`` and the
+point count clear, and a focal start needs a new surface. Hadamard and
+full-matrix frames can start at once. Each macro keeps a pass or fail
+result and, for its first failure, the address, the lowest failing bit and
+the element. These hold until the next start or core reset.
+
+A core reset during the test ends it, with every select back on the
+function. With ``test_mode`` = 1 the selects stay on the function, a start
+is refused and a running test ends. In shift ``scan_en`` holds every
+``MEN`` at 0, as before. With the self-test registers never accessed and
+the version byte of ``CAP`` masked, every port and every SRAM pin behaves
+cycle for cycle as release 1.4's.
+
+16.6 Budgets
+------------
+
+The self-test is estimated at about 2,800 cells and 45,000 um2, made up
+of the selects (about 700 cells), the isolated comparators with their
+priority encoders, and about 270 scan flops of commands and results. The
+selects sit on the SRAM input paths, which leave about 4.5 ns of slack even
+at 6.25 ns, and add nothing to the ``DOUT`` paths. Release 1.5's routed
+cells and macros cover 63.1% of the 2,014,186 um2 core, so 45,000 um2 more
+gives about 65.3%, inside the band of 0.55 to 0.66 that the floorplan
+check holds for the slot. The level keeps release 1.5's figures for the
+floorplan check, and its cell count is bounded at 70,000, twice the
+estimate of about 35,000.

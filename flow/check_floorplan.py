@@ -31,6 +31,9 @@ LEVELS = {
     "compact-column": {"arrangement": "column", "utilization": (0.55, 0.66), "pair_gap": 40.0,
                        "channel_height": 180.0, "surface": "east", "smp_pitch": (0.8, 0.9),
                        "die": (1716.00, 1224.72)},
+    "bist-column": {"arrangement": "column", "utilization": (0.55, 0.66), "pair_gap": 40.0,
+                    "channel_height": 180.0, "surface": "east", "smp_pitch": (0.8, 0.9),
+                    "die": (1716.00, 1224.72)},
 }
 TOP_SIGNAL_LAYER = "Metal5"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
