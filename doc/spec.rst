@@ -1585,21 +1585,20 @@ neighbouring bits and neighbouring words differ. In the table, w0 writes
 the background of the address and w1 its complement, and r0 and r1 read and
 expect them. Up runs from address 0 to 255 and down from 255 to 0.
 
-=======  ============  =====  ========================================  ======
-Element  Background    Order  Operations                                Cycles
-=======  ============  =====  ========================================  ======
-0        solid         up     w0                                        256
-1        solid         up     r0, w1                                    512
-2        solid         up     r1, w0                                    512
-3        solid         down   r0, w1                                    512
-4        solid         down   r1, w0                                    512
-5        solid         up     r0                                        256
-6 to 11  checkerboard  as 0   as elements 0 to 5                        2,560
-         to 5
-12       mask          up     w all ones, w 0x0000... under the even    1,280
-                              bits' mask, r 0xAAAA..., w 0x5555...
-                              under the odd bits' mask, r 0x0000...
-=======  ============  =====  ========================================  ======
+=======  ============  ============  ========================================  ======
+Element  Background    Order         Operations                                Cycles
+=======  ============  ============  ========================================  ======
+0        solid         up            w0                                        256
+1        solid         up            r0, w1                                    512
+2        solid         up            r1, w0                                    512
+3        solid         down          r0, w1                                    512
+4        solid         down          r1, w0                                    512
+5        solid         up            r0                                        256
+6 to 11  checkerboard  as 0 to 5     as elements 0 to 5                        2,560
+12       mask          up            w all ones, w 0x0000... under the even    1,280
+                                     bits' mask, r 0xAAAA..., w 0x5555...
+                                     under the odd bits' mask, r 0x0000...
+=======  ============  ============  ========================================  ======
 
 The test takes 25 operations per word, 6,400 cycles, plus the latency of
 the command and compare pipeline. The bound is 8,192 cycles from the

@@ -36,6 +36,24 @@ name  = "late_column_wake"
 build = "patch -s -p1 -d $src < eco/faults/txseq_lp_late_wake.patch"
 fails = "bench"
 
+# Each of these shuts one gate in a cycle in which its registers still take
+# a release 1.3 load, and the bench stops on the hold check paired with it
+# (make -f tools/sim.mk lp-close-fault runs the same three).
+[[fault]]
+name  = "early_close_word"
+build = "patch -s -p1 -d $src < eco/faults/txseq_lp_early_close_word.patch"
+fails = "bench"
+
+[[fault]]
+name  = "early_close_beat"
+build = "patch -s -p1 -d $src < eco/faults/txseq_lp_early_close_beat.patch"
+fails = "bench"
+
+[[fault]]
+name  = "early_close_leg"
+build = "patch -s -p1 -d $src < eco/faults/txseq_lp_early_close_leg.patch"
+fails = "bench"
+
 # =============================================================================
 # Memories
 # =============================================================================
