@@ -206,16 +206,18 @@ it starts later. After both resets the later release decides.
 ``apb_pslverr`` = 1 means that the access had no effect. The cases that set
 it are listed below.
 
-================================================  =================  =========
-Case                                              Access             Read data
-================================================  =================  =========
-Unmapped address (0x048 to 0xFFC)                 read and write     0
-Write to ``CAP`` or ``LOAD_CYCLES``               write
-Frame start refused (Section 6.2)                 write to ``CTRL``
-Configuration register while ``STATUS.busy`` = 1  write
-``MODE`` written with 3                           write
-Core in reset (Section 8.1)                       read and write     0
-================================================  =================  =========
+================================================================  ======================  =========
+Case                                                              Access                  Read data
+================================================================  ======================  =========
+Unmapped address (0x048 to 0xFFC, release 1.6 0x068 to 0xFFC)     read and write          0
+Write to ``CAP`` or ``LOAD_CYCLES``                               write
+Write to ``BIST_STATUS`` or ``BIST_RESULT0`` to ``BIST_RESULT5``  write
+Frame start refused (Section 6.2)                                 write to ``CTRL``
+Self-test start refused (Section 6.4)                             write to ``BIST_CTRL``
+Configuration register while ``STATUS.busy`` = 1                  write
+``MODE`` written with 3                                           write
+Core in reset (Section 8.1)                                       read and write          0
+================================================================  ======================  =========
 
 On a write, ``apb_pstrb`` selects the bytes that are written. Bytes beyond a
 field are ignored. On a read, ``apb_pstrb`` is ignored. ``apb_paddr[1:0]``
@@ -267,7 +269,17 @@ Address  Name              Access   Reset        Function
 0x03C    ``WINDOW``        cfg      0x0000_0000  candidate window
 0x040    ``ELEM_MASK_LO``  cfg      0x0000_0000  element mask, elements 0 to 31
 0x044    ``ELEM_MASK_HI``  cfg      0x0000_0000  element mask, elements 32 to 63
+0x048    ``BIST_CTRL``     WO                    self-test start (release 1.6)
+0x04C    ``BIST_STATUS``   RO       0x0000_0000  self-test status (release 1.6)
+0x050    ``BIST_RESULT0``  RO       0x0000_0000  self-test result of strip 0 (release 1.6)
+0x054    ``BIST_RESULT1``  RO       0x0000_0000  self-test result of strip 1 (release 1.6)
+0x058    ``BIST_RESULT2``  RO       0x0000_0000  self-test result of strip 2 (release 1.6)
+0x05C    ``BIST_RESULT3``  RO       0x0000_0000  self-test result of strip 3 (release 1.6)
+0x060    ``BIST_RESULT4``  RO       0x0000_0000  self-test result of the surface store (release 1.6)
+0x064    ``BIST_RESULT5``  RO       0x0000_0000  self-test result of the law buffer (release 1.6)
 =======  ================  =======  ===========  ===========================================
+
+In release 1.6 ``CAP`` reads 0x0410_4002.
 
 6.2 Fields
 ----------
@@ -281,7 +293,7 @@ Register                   Bits     Field          Function
 ``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 2 (the parameter accepts 1 to 3)
                            [15:8]   elements       64
                            [23:16]  lanes          16
-                           [31:24]  version        0x03 (0x02 in releases 1.1 and 1.2, 0x01 in release 1.0)
+                           [31:24]  version        0x03 (0x04 in release 1.6, 0x02 in releases 1.1 and 1.2, 0x01 in release 1.0)
 ``CTRL``                   [0]      start          1 with ``apb_pstrb[0]`` requests a frame start
 ``STATUS``                 [0]      busy           a frame runs
                            [1]      law_ready      the ``law_ready`` port
@@ -302,6 +314,15 @@ Register                   Bits     Field          Function
                            [31:16]  ``WIN_STEP``   two's complement, 8 fraction bits, points per column
 ``ELEM_MASK_LO``           [31:0]   mask           bit i = 1 masks element i
 ``ELEM_MASK_HI``           [31:0]   mask           bit i = 1 masks element 32 + i
+``BIST_CTRL``              [0]      start          1 with ``apb_pstrb[0]`` requests a self-test start
+``BIST_STATUS``            [0]      running        a self-test runs
+                           [1]      done           a self-test has ended since the last start or core reset
+                           [2]      fail           done, and at least one macro failed
+                           [13:8]   macro_fail     bit m: ``BIST_RESULTm.fail``
+``BIST_RESULTm``           [7:0]    address        address of the first failing read of macro m
+                           [21:16]  bit            lowest failing bit of that read
+                           [27:24]  element        March element of that read, 0 to 12
+                           [31]     fail           the macro failed
 =========================  =======  =============  ======================================================
 
 A write to ``CTRL`` with ``apb_pwdata[0]`` = 1 and ``apb_pstrb[0]`` = 1
@@ -347,6 +368,54 @@ even after both registers have been written with 0.
 A core reset clears both registers, like every other register, so the mask
 must be written again after a core reset and before the next frame start.
 Until then every element fires.
+
+
+6.4 Memory self-test
+--------------------
+
+Release 1.6 tests its six SRAMs when ``BIST_CTRL.start`` is written (TXSEQ
+Specification, Section 16). The macros are numbered as below, and macro m
+reports in ``BIST_RESULTm``.
+
+=====  ====================  ============  ================
+Macro  Unit                  Words x bits  Bits tested
+=====  ====================  ============  ================
+0      table strip 0         256 x 64      63 to 0
+1      table strip 1         256 x 64      63 to 0
+2      table strip 2         256 x 64      63 to 0
+3      table strip 3         256 x 64      63 to 0
+4      surface store         256 x 32      31 to 0
+5      law buffer            256 x 32      16 to 0
+=====  ====================  ============  ================
+
+A write to ``BIST_CTRL`` with ``apb_pwdata[0]`` = 1 and ``apb_pstrb[0]`` =
+1 requests a start. The start is accepted when no frame runs, no surface
+is loading, no surface point is accepted in the same cycle, ``law_ready``
+is 0, no shot is being sent, no self-test runs and ``test_mode`` is 0.
+Otherwise the write is refused with ``apb_pslverr`` and has no effect. Any
+other write to ``BIST_CTRL`` does nothing and is not an error, and a read
+returns 0. An accepted start clears ``BIST_STATUS.done``,
+``BIST_STATUS.fail`` and every result.
+
+``BIST_STATUS.running`` is 1 from the cycle after the accepted start to the
+cycle in which ``done`` rises, at most 8,192 ``clk`` cycles after the start.
+While it is 1, ``srf_ready`` is 0, a trigger is ignored and sets
+``STATUS.trigger_error``, and a write of ``CTRL.start`` is refused.
+Configuration writes and the sample bus are not affected. When the test
+ends, the stored surface is lost: ``STATUS.srf_valid`` and
+``STATUS.srf_count`` read 0, and a focal start is refused until a new
+surface has been stored. Hadamard and full-matrix frames can start at
+once.
+
+Each result holds the macro's first failing read, which is the earliest
+one, with its address, the lowest bit in which it differs from the
+expected word, and its element (TXSEQ Specification, Section 16.2). A
+macro that passed reads 0. The results hold until the next accepted start
+or core reset.
+
+A core reset during the test ends it, and every self-test register reads
+its reset value. With ``test_mode`` = 1 a start is refused and a running
+test ends, with ``running`` at 0 and ``done`` at 0.
 
 
 7 Concurrent requests
@@ -497,3 +566,22 @@ Law word [30:25]    shot index k of the word's shot (Section 3.1), where it was 
 Every other field of the law word, the word order and timing, ``pul_valid``,
 ``law_ready``, ``trigger_error``, every other register, the law rate and the
 sample bus are those of releases 1.1 and 1.2, cycle for cycle.
+
+
+11 Changes in release 1.6
+=========================
+
+Release 1.6 adds the memory self-test (Section 6.4) and changes nothing
+else at the ports. The differences from release 1.5 are listed below.
+
+===================================  ===============================================================
+Item                                 Release 1.6
+===================================  ===============================================================
+``BIST_CTRL`` to ``BIST_RESULT5``    new registers at 0x048 to 0x064
+Unmapped addresses                   0x068 to 0xFFC, where they were 0x048 to 0xFFC
+``CAP.version``                      0x04, so ``CAP`` reads 0x0410_4002
+===================================  ===============================================================
+
+With the self-test registers never accessed and the version byte of
+``CAP`` masked, every port, every access time and the law rate are those
+of release 1.5, cycle for cycle.
