@@ -49,7 +49,7 @@ each) and release 1.5's strip crossings (at most 209 nets past a strip row,
 ceiling 300). Release 1.5's own checks gave nine chains of 920 and 919
 flops and 90 on ``pclk``, utilization 0.631, the worst clock pin at 168,
 105 and 70 ps against bars of 230, 150 and 100 ps, and both sample stages of
-every bit between 1,008.2 and 1,209.4 um. REST
+every bit between 1,008.2 and 1,209.4 um.
 
 The signal pins of release 1.5's floorplan stage and of its final DEF are
 the same 569 pins in the same places, so the LEF size and pin map handed
