@@ -95,3 +95,29 @@ Density is below the kit's minimum on every metal layer and on Activ, since
 the macro has no fill, and the figures are given to the chip in the
 integration notes (Section 10). The drop figure rests on assumed TopMetal2
 straps every 120 um.
+
+4. Since the release
+====================
+
+Release 1.0's RTL has not changed since this run. Its scripts changed
+where the finish stage reads the constraints again after the parasitics,
+so that its log's slack agrees with sign-off's (run 009), where the grade's
+settings (spare cells, synthesis effort) are switched (run 013), where
+global route removes an old congestion report first, since none is written
+when nothing is congested, and where the scan stitch reorders a chain
+that would end on both stages of a reset synchronizer (run 017). Its
+database, netlists, SDC and SPEF stayed the same, and every
+later release run rebuilt it with the DEF checksum of run 007 (runs 011,
+014, 016, 020 and 022).
+
+With the default draw, mutants 26, 94, 96 and 103 of the release 1.0 bench
+survive, all in ``rtl/txseq_seq.sv``, and a reading of the RTL finds that
+no port shows them (integration notes, Section 12). Mutant 26 keeps the
+last column load in ``LOAD_CYCLES`` instead of the longest, and all loads
+of a frame are equal. Mutant 94 drops the reset of a flag that the idle
+sequencer clears in its first cycle. Mutant 96 lets the load counter run
+between loads, and every load restarts it. Mutant 103 loads the compare
+limit outside the start of a compare, from a count that holds still through
+it. The bench does not exercise ``test_mode`` = 1 outside shift, and drives
+``apb_pprot`` only with random values. Release 1.0 carries no spare cells,
+so a later fix of it changes the base layers.

@@ -63,3 +63,21 @@ as it does above 10,000 cells, and density. The extra rules ran with no
 marker on the same layouts in runs 007 and 010. Density is below the kit's
 minimum, since the macro has no fill (integration notes, Section 10). The
 drop figures rest on assumed TopMetal2 straps every 120 um.
+
+4. Known weaknesses
+===================
+
+With the default draw the release 1.1 bench leaves mutants 26, 94, 97 and
+104 alive, the four survivors of release 1.0 (26, 94, 96 and 103)
+renumbered, all in ``rtl/txseq_seq.sv``. A second draw (``--seed 2``) left
+mutant 99, which drops ``state == FOCAL`` from the compare start, where the
+other terms already imply it. Its other two survivors, 30 and 92, are
+caught by tests added to the release 1.1 bench.
+
+The register clock skew rose from 0.167 to 0.343 ns (run 010), since the
+new flops hang on the release tree through new buffers, and the new
+buffers' inputs clock some release registers up to 0.2 ns later. Setup
+slack fell from +0.851 to +0.579 ns on the ECO's mask select, which was
+synthesized with small cells and left alone by repair. All are within
+their limits. Release 1.1 carries no spare cells, so a later fix of it
+changes the base layers.

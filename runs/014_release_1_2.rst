@@ -85,3 +85,20 @@ as it does above 10,000 cells, and density. The extra rules ran with no
 marker on the same layouts in runs 007, 010 and 013. Density is below the
 kit's minimum, since the macro has no fill (integration notes, Section 10).
 The drop figures rest on assumed TopMetal2 straps every 120 um.
+
+4. Known weaknesses
+===================
+
+The grade's drop of 0.117% (run 013) is above the plan's 0.08%, far below
+the 3% limit, and was computed at the 120 um strap pitch only. Each spare
+tie cell drives eight inputs, the kit's fanout limit. The spare groups
+beside the sequencer sit in the centre gap around its centroid, since the
+sequencer spreads over the whole die.
+
+The bench of releases 1.0 and 1.1 now sweeps the ``pclk`` period over 2%
+(20.0 to 20.4 ns), more than a usual spread-spectrum clock, because sweeps
+of 200 and 300 ps missed a phase bin at ``clk`` periods of 6.0 to 6.1 ns.
+It picks the idle cycles before isolated APB accesses from the design's
+handshake latency, and at 7.14 ns its APB run now ends after about 30 pairs
+of accesses instead of 80 to 140. Coverage and mutant figures did not
+change.

@@ -91,3 +91,23 @@ as it does above 10,000 cells, and density. The extra rules ran with no
 marker on the same layouts in runs 007, 010, 013 and 015. Density is below
 the kit's minimum, since the macro has no fill. The drop figures rest on
 assumed TopMetal2 straps every 120 um.
+
+4. Known weaknesses
+===================
+
+Release 1.3 used every spare gate and flop of groups 09, 20 and 11 beside
+the law buffer and the buffers of groups 08, 10, 21 and 23 (run 015), so a
+later change there must take spares from farther groups. Four of its six
+output bits leave through buffers 160 to 340 um from their flops, and their
+wires run around the law store to the pins. The scan links to chains 6 and
+7 run about 400 and 620 um each way.
+
+The new clock leaf sets the worst pin of the own clock-slew check at the
+slow corner. That check's fast-corner bar of 100 ps is a few picoseconds
+stricter than sign-off's typical bar scaled by the kit's clock buffers.
+
+The release 1.3 bench stalls the pulser at every shot end of a Hadamard and
+a full-matrix frame and from focal laws into a Hadamard frame, and resets
+the core once inside a shot. It has no stall from a Hadamard law into a
+focal law. One mutant of the mutant draws fell in the new logic and was
+caught. The bench passes at every period from 6.0 to 7.2 ns.

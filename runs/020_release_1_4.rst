@@ -65,3 +65,48 @@ and 88 ps at the slow, typical and fast corners, the worst pin being strip
 loads of 4,113, 4,130 and 4,155 engine-cycles at one, two and three
 engines. Measured alone on layouts, the implementation levers now save
 1.83 mW and the RTL patch 10.49 mW.
+
+3. Open item and known weaknesses
+=================================
+
+The equivalence tool's sequential proof of release 1.4's RTL against
+release 1.3's gives no answer (runs 018 and 019). A second formulation,
+made after this run with every clock gate read as a load enable on both
+sides, proved each gate reading but gave no answer for the two releases
+after 1,546 s, and found the planted held surface address in 26 s
+(``tools/lp_equiv_gates.rst``). That proof rests on the enable reading,
+which is checked gate by gate and for each release's RTL, and it powers
+paired unreset bits up alike on both sides. The lock-step run stands in
+and was seen to fail on a held surface address. It is two-state, starts
+both designs from zero contents and compares 1 ps after each clock edge,
+so it covers the bench's cases only.
+
+The hold checks added after this run on the 31 gates of held registers and
+on the two lane gates (TXSEQ Specification, Section 14.3) restate release
+1.3's load conditions and data expressions by hand, hold only with
+``scan_en`` at 0 and see only what the bench drives. An edit inside a
+gated register's data expression is left to the lock-step run. Their
+planted early closes run in ``make -f tools/sim.mk lp-close-fault``,
+outside CI, and were not part of the release runs (this run and run 022).
+
+Mutants 103, 104 and 106 of release 1.4's draws keep a new gate open for
+good (the window gate's settle count, the block gate, the slowness line's
+settle count). That is release 1.3's behaviour and changes no port or SRAM
+pin, only power, so no bench can see them and the power goal is their only
+check. Mutants 18, 28, 93 and 96 are the release 1.1 survivors in the
+sequencer, renumbered.
+
+The bench, with the hazard cases of its patch, passes at every period from
+6.0 to 7.2 ns. It times the first focal law (``LOAD_CYCLES`` + 280 cycles),
+the first Hadamard law (96) and the first full-matrix law (8) against
+figures taken from release 1.3's RTL, not derived from the specification.
+It has no reset point inside a Hadamard frame, times the column boundaries
+only at two engines, and changes ``SLOWNESS`` only between frames.
+
+The downsizing stage adds 257 hold buffers and leaves setup at +0.109 ns
+against +0.879 ns for the baseline, and the sample bus's clock-to-output
+time grew by 1.06 ns, within its budget. The tree holds 2,730 buffers and
+217 mm of wire against the baseline's 2,156 and 198 mm, since each new gate
+drives a subtree of its own, and its insertion delay is about 0.3 ns longer
+than release 1.1's. Moving the gates among their registers saved 0.1 mW
+and longer leaf clusters 0.7 mW, and neither was kept.

@@ -49,7 +49,10 @@ each) and release 1.5's strip crossings (at most 209 nets past a strip row,
 ceiling 300). Release 1.5's own checks gave nine chains of 920 and 919
 flops and 90 on ``pclk``, utilization 0.631, the worst clock pin at 168,
 105 and 70 ps against bars of 230, 150 and 100 ps, and both sample stages of
-every bit between 1,008.2 and 1,209.4 um.
+every bit between 1,008.2 and 1,209.4 um. The engine-count runs, the five
+routed-netlist equivalences and release 1.4's lock-step run passed in the
+same call, and the sequential proof of release 1.4's RTL against release
+1.3's was reported open.
 
 The signal pins of release 1.5's floorplan stage and of its final DEF are
 the same 569 pins in the same places, so the LEF size and pin map handed
@@ -63,3 +66,20 @@ with an empty HOME in 1,277 s, exit 0, with the lock and design checks of
 ``txseq_compact`` added. The second formulation of the sequential proof
 (``lp-rtl-equiv-gates``, ``tools/lp_equiv_gates.rst``) is not part of
 ``make signoff`` and was not run again here.
+
+4. Known weaknesses
+===================
+
+Release 1.5 carries release 1.4's RTL unchanged, so the open sequential
+proof and the limits of its stand-ins (run 020) apply to it as well.
+
+The rows arrangement of run 021 was laid out with its units left to the
+placer. Placement regions that hold the channel's units in the channel
+were not tried, since the column closed without them.
+
+The sample bus at 0.84 um raises the extracted capacitance of its 384 nets
+at the typical corner from 3.85 to 6.31 pF (64%) and the sample pipe's
+power by 0.65 mW (integration notes, Section 18.3). The drop of 0.114% is
+above release 1.4's 0.094%. The spare cells follow release 1.4's rule and
+come to 29 groups (377 cells), one group fewer than the 30 that release
+1.4's grid found.
