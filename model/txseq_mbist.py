@@ -347,8 +347,10 @@ def main(argv=None):
 
     try:
         if args.predict is not None:
-            for index, result in enumerate(predict(faults_from_plusargs(args.predict))):
-                print(f"RESULT {index} {MACRO_KEYS[index]} {result.word:08X}")
+            results = predict(faults_from_plusargs(args.predict))
+            print(f"CYCLES {results[0].cycles}")
+            for index, result in enumerate(results):
+                print(f"RESULT {index} {MACRO_KEYS[index]} {result.word:08x}")
             return 0
         sets = fault_sets(args.design)
     except ValueError as error:
