@@ -19,9 +19,12 @@
 # the release 1.3 copy that make shot-src leaves in build/shot/src, with the
 # runs of eco/design_shot.json; with LP=1 the release 1.4 copy that make
 # lp-src leaves in build/lp/src, with the runs of eco/design_lp.json, whose
-# clk period is 7.14 ns. PERIOD sets the
-# clk period of the other targets, by default the design's, and ENGINE_DIR
-# the folder of the engine-count runs.
+# clk period is 7.14 ns; with BIST=1 the release 1.6 copy that make bist-src
+# leaves in build/bist/src, with the runs of eco/design_bist.json, each with
+# all the plusargs that the design file gives it, and the project's macro
+# models of tb/sram, which plant the faults that a run names, in place of the
+# kit's cell wrappers. PERIOD sets the clk period of the other targets, by
+# default the design's, and ENGINE_DIR the folder of the engine-count runs.
 
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -29,7 +32,13 @@ SHELL     := /bin/bash
 ECO       ?=
 SHOT      ?=
 LP        ?=
-ifneq ($(LP),)
+BIST      ?=
+ifneq ($(BIST),)
+ECO       := 1
+DESIGN    := eco/design_bist.json
+SRC_DIR   := build/bist/src/
+BENCH_DIR := build/bist/bench
+else ifneq ($(LP),)
 ECO       := 1
 DESIGN    := eco/design_lp.json
 SRC_DIR   := build/lp/src/
@@ -49,20 +58,36 @@ CELL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 TB_FILES  := $(addprefix $(SRC_DIR),tb/txseq_tb_sample_bus.sv tb/txseq_tb_law_monitor.sv tb/txseq_tb_apb_monitor.sv tb/txseq_tb.sv)
-KIT_FILES := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-             $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+ifneq ($(BIST),)
+MACRO_FILES := tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
+else
+MACRO_FILES := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+endif
+KIT_FILES := $(MACRO_FILES) \
              $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(CELL_DIR)/sg13g2_stdcell.v \
              $(CELL_DIR)/sg13g2_udp.v
 
 RUNS      := workload modes focal midframe trigger reset_traffic reset_sweep_core reset_sweep_apb apb
 ifneq ($(ECO),)
-RUNS      := $(shell python3 -c "import json; print(' '.join(p.removeprefix('+test=') for p in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
+RUNS      := $(shell python3 -c "import json; print(' '.join(p.split()[0].removeprefix('+test=') for p in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 endif
 TEST      ?= workload
 SEED      ?= 1
 JOBS      ?= 2
 PERIOD    ?= $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
+
+# A run's plusargs: +test=NAME, or with BIST=1 the design file's whole entry,
+# kept in one file a run under PLUSARG_DIR.
+PLUSARG_DIR := $(BENCH_DIR)/plusargs
+PLUSARGS    := $(if $(BIST),$(PLUSARG_DIR)/stamp)
+run_args     = $(if $(BIST),$$(cat $(PLUSARG_DIR)/$(1)),+test=$(1))
+
+$(PLUSARG_DIR)/stamp: $(DESIGN)
+	rm -rf $(PLUSARG_DIR) && mkdir -p $(PLUSARG_DIR)
+	python3 -c "import json; [open('$(PLUSARG_DIR)/' + p.split()[0].removeprefix('+test='), 'w').write(p + '\n') \
+	  for p in json.load(open('$(DESIGN)'))['bench']['plusargs']]"
+	touch $@
 
 # =============================================================================
 # Verilator
@@ -73,7 +98,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) -DFUNCTIONAL --top-module txseq_
 
 VERILATOR_BIN := $(BENCH_DIR)/verilator/Vtxseq_tb
 
-$(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN)
+$(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) $(MACRO_FILES) $(DESIGN)
 	@mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/verilator $(RTL_FILES) $(TB_FILES) $(KIT_FILES) \
 	  > $(BENCH_DIR)/verilator.build.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.build.log; exit 1)
@@ -81,12 +106,12 @@ $(VERILATOR_BIN): $(RTL_FILES) $(TB_FILES) $(DESIGN)
 .PHONY: bench run periods poppy poppy-random engines shot-fault clean
 
 # A run passes only when its last line is BENCH PASS.
-bench: $(VERILATOR_BIN)
+bench: $(VERILATOR_BIN) $(PLUSARGS)
 	@mkdir -p $(BENCH_DIR)/logs
 	@failed=0; \
 	for test in $(RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(VERILATOR_BIN) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $(BENCH_DIR)/logs/$$test.log 2>&1; \
+	  $(VERILATOR_BIN) $(call run_args,$$test) +seed=$(SEED) +period_ns=$(PERIOD) > $(BENCH_DIR)/logs/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$test.log | tail -1); \
 	  printf "%-18s %-12s %6.2f s\n" $$test "$$result" $$(echo "$$end - $$start" | bc); \
@@ -94,8 +119,8 @@ bench: $(VERILATOR_BIN)
 	done; \
 	exit $$failed
 
-run: $(VERILATOR_BIN)
-	$(VERILATOR_BIN) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD)
+run: $(VERILATOR_BIN) $(PLUSARGS)
+	$(VERILATOR_BIN) $(call run_args,$(TEST)) +seed=$(SEED) +period_ns=$(PERIOD)
 
 # =============================================================================
 # Period sweep
@@ -108,13 +133,13 @@ SEEDS     ?= 1 2 3 4 5
 PARALLEL  ?= 4
 SWEEP_DIR := $(BENCH_DIR)/periods
 
-periods: $(VERILATOR_BIN)
+periods: $(VERILATOR_BIN) $(PLUSARGS)
 	@rm -rf $(SWEEP_DIR) && mkdir -p $(SWEEP_DIR)
 	@start=$$(date +%s.%N); \
 	for period in $(PERIODS); do for seed in $(SEEDS); do for test in $(RUNS); do \
 	  echo $$period $$seed $$test; \
 	done; done; done \
-	  | xargs -P $(PARALLEL) -n 3 sh -c '$(VERILATOR_BIN) +test=$$2 +seed=$$1 +period_ns=$$0 > $(SWEEP_DIR)/$$2_$$0_$$1.log 2>&1' \
+	  | xargs -P $(PARALLEL) -n 3 sh -c '$(VERILATOR_BIN) $(call run_args,$$2) +seed=$$1 +period_ns=$$0 > $(SWEEP_DIR)/$$2_$$0_$$1.log 2>&1' \
 	  || true; \
 	end=$$(date +%s.%N); \
 	failed=0; \
@@ -146,16 +171,16 @@ periods: $(VERILATOR_BIN)
 
 POPPY_LIST := $(BENCH_DIR)/poppy/files.f
 
-$(POPPY_LIST): $(RTL_FILES) $(TB_FILES) $(DESIGN)
+$(POPPY_LIST): $(RTL_FILES) $(TB_FILES) $(MACRO_FILES) $(DESIGN)
 	@mkdir -p $(dir $@)
 	printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(RTL_FILES) $(TB_FILES) $(KIT_FILES) > $@
 
-poppy: $(POPPY_LIST)
+poppy: $(POPPY_LIST) $(PLUSARGS)
 	@mkdir -p $(BENCH_DIR)/poppy/logs
 	@failed=0; \
 	for test in $(RUNS); do \
 	  start=$$(date +%s.%N); \
-	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) \
+	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) $(call run_args,$$test) +seed=$(SEED) +period_ns=$(PERIOD) \
 	    > $(BENCH_DIR)/poppy/logs/$$test.log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
@@ -166,14 +191,14 @@ poppy: $(POPPY_LIST)
 	exit $$failed
 
 # The design starts from random register and memory contents in two states.
-poppy-random: $(POPPY_LIST)
+poppy-random: $(POPPY_LIST) $(PLUSARGS)
 	@mkdir -p $(BENCH_DIR)/poppy/logs
 	@failed=0; \
 	for test in $(RUNS); do \
 	  log=$(BENCH_DIR)/poppy/logs/random_$$test.log; \
 	  poppy sim -f $(POPPY_LIST) --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) \
 	    --two-state=random:$(SEED) --two-state-module txseq \
-	    +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $$log 2>&1; \
+	    $(call run_args,$$test) +seed=$(SEED) +period_ns=$(PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  result=$$(tail -1 $$log); \
 	  printf "random start %-18s %-12s exit %d\n" $$test "$$result" $$status; \
