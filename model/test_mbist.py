@@ -132,6 +132,33 @@ def test_fault_found_where_derived(macro, text, expected):
     assert first_failure(macro, text) == expected
 
 
+# The hand cases above as a rule for any address and bit
+def expected_first_failure(macro, kind, first, second):
+    if kind == "af":
+        return (1, 0, max(first, second))
+    element, address, bit = {
+        "sa0": (2, first, second), "sa1": (1, first, second), "tfr": (2, first, second),
+        "tff": (3, first, second), "cw": (1, first + 1, second), "cb": (2, first, second + 1),
+        "mw": (12, first, second),
+    }[kind]
+    return (element, bit, address) if macro.compared >> bit & 1 else None
+
+
+@pytest.mark.parametrize("macro", mbist.MACROS[3:], ids=mbist.MACRO_KEYS[3:])
+def test_first_failure_rule_at_random_cells(macro):
+    generator = random.Random(macro.key)
+    for kind in mbist.KINDS:
+        if kind == "mw" and not macro.mask_pins:
+            continue
+        for _ in range(6):
+            first = generator.randrange(255)
+            second = generator.randrange(255) if kind == "af" else generator.randrange(macro.width - 1)
+            if kind == "af" and first == second:
+                second = 255
+            expected = expected_first_failure(macro, kind, first, second)
+            assert first_failure(macro, f"{kind}:{first}:{second}") == expected, (kind, first, second)
+
+
 def test_result_word_fields():
     assert mbist.run(STRIP, mbist.parse_fault("mw:77:33", STRIP)).word == 0x8C21_004D
     assert mbist.run(STRIP, mbist.parse_fault("sa1:200:63", STRIP)).word == 0x813F_00C8
