@@ -133,11 +133,16 @@ MARCH_SETS := none \
   surface=af:0:255,law=cb:7:16 \
   law=sa1:6:0
 
+# The fault sets of the bench's runs (+fault_set=N) follow.
+BENCH_SETS := $(shell $(PYTHON) -c "import json; runs = json.load(open('eco/design_bist.json'))['bench']['plusargs']; \
+  print(' '.join(','.join(w.removeprefix('+sram_fault_') for w in r.split() if w.startswith('+sram_fault_')) \
+  for r in runs if '+fault_set=' in r))")
+
 models-march: $(MARCH_BIN) $(MARCH_POPPY)
 	@mkdir -p $(MODEL_DIR)/logs
 	@failed=0; \
 	number=0; \
-	for set in $(MARCH_SETS); do \
+	for set in $(MARCH_SETS) $(BENCH_SETS); do \
 	  base=$(MODEL_DIR)/logs/march_$$number; \
 	  $(PYTHON) model/txseq_mbist.py --predict $(call plusargs,$$set) > $$base.model || failed=1; \
 	  $(MARCH_BIN) $(call plusargs,$$set) > $$base.verilator.log 2>&1; \
