@@ -381,6 +381,8 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) -m pytest -q model/test_mbist.py
+	$(PYTHON) model/txseq_mbist.py --check
 
 # Workload at one, two and three couplant engines, outside sign-off.
 engines:
