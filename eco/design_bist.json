@@ -9,6 +9,7 @@
     "build/bist/src/rtl/txseq_sram_256x32.sv",
     "build/bist/src/rtl/txseq_sample_pipe.sv",
     "build/bist/src/rtl/txseq_dist_engine.sv",
+    "build/bist/src/rtl/txseq_mbist_collar.sv",
     "build/bist/src/rtl/txseq_law_buffer.sv",
     "build/bist/src/rtl/txseq_apb_bridge.sv",
     "build/bist/src/rtl/txseq_mbist.sv",
