@@ -341,7 +341,7 @@
  endmodule
 --- a/rtl/txseq_mbist.sv
 +++ b/rtl/txseq_mbist.sv
-@@ -0,0 +1,278 @@
+@@ -0,0 +1,279 @@
 +// ----------------------------------------------------------------------------
 +// txseq_mbist.sv  Memory self-test controller and results
 +// ----------------------------------------------------------------------------
@@ -426,8 +426,9 @@
 +    logic [1:0] expect_word;
 +  } operation_t;
 +
-+  // The strips' mask element leaves 0xAAAA... and then 0; the surface store
-+  // and the law buffer write whole words and read 0 and then 0x5555....
++  // In the mask element the strips read 0xAAAA... and then 0, while the
++  // surface store and the law buffer, whose mask pins are tied, read 0 and
++  // then 0x5555....
 +  function automatic operation_t operation(input position_t at);
 +    operation_t op;
 +    logic [1:0] background;
