@@ -391,7 +391,9 @@ Macro  Unit                  Words x bits  Bits tested
 A write to ``BIST_CTRL`` with ``apb_pwdata[0]`` = 1 and ``apb_pstrb[0]`` =
 1 requests a start. The start is accepted when no frame runs, no surface
 is loading, no surface point is accepted in the same cycle, ``law_ready``
-is 0, no shot is being sent, no self-test runs and ``test_mode`` is 0.
+is 0, no shot is being sent, the frame's last law has been closed in the
+law buffer (in the cycle after ``STATUS.busy`` falls it has not), no
+self-test runs and ``test_mode`` is 0.
 Otherwise the write is refused with ``apb_pslverr`` and has no effect. Any
 other write to ``BIST_CTRL`` does nothing and is not an error, and a read
 returns 0. An accepted start clears ``BIST_STATUS.done``,
@@ -401,11 +403,11 @@ returns 0. An accepted start clears ``BIST_STATUS.done``,
 cycle in which ``done`` rises, at most 8,192 ``clk`` cycles after the start.
 While it is 1, ``srf_ready`` is 0, a trigger is ignored and sets
 ``STATUS.trigger_error``, and a write of ``CTRL.start`` is refused.
-Configuration writes and the sample bus are not affected. When the test
-ends, the stored surface is lost: ``STATUS.srf_valid`` and
-``STATUS.srf_count`` read 0, and a focal start is refused until a new
-surface has been stored. Hadamard and full-matrix frames can start at
-once.
+Configuration writes and the sample bus are not affected. The stored
+surface is discarded when the start is accepted: ``STATUS.srf_valid`` and
+``STATUS.srf_count`` read 0 from the next cycle, and after the test a
+focal start is refused until a new surface has been stored. Hadamard and
+full-matrix frames can start as soon as the test has ended.
 
 Each result holds the macro's first failing read, which is the earliest
 one, with its address, the lowest bit in which it differs from the

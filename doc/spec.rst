@@ -1682,24 +1682,31 @@ full in the slot.
 
 A start is accepted only with the law buffer empty and the block idle:
 no frame runs, no surface is loading, no surface point is accepted in the
-same cycle, ``law_ready`` is 0, no shot is draining, no test runs and
-``test_mode`` is 0. Otherwise it is refused with ``apb_pslverr``. Since a
+same cycle, ``law_ready`` is 0, no shot is draining, the law buffer's
+writer is idle, no test runs and ``test_mode`` is 0. Otherwise it is
+refused with ``apb_pslverr``. The writer's term covers the cycle after
+``STATUS.busy`` falls, in which the frame's last law is still being closed
+and ``law_ready`` has not yet risen. A start accepted there would let a
+trigger drain the law buffer while the test writes it. Since a
 trigger is taken only with ``law_ready`` = 1, no shot can begin in the
 start cycle, and a Hadamard law with shots left must be fired or cleared
 by a core reset before a test.
 
 During the test ``srf_ready`` is 0, a trigger is ignored as any trigger
 without a law is, and a frame start is refused. The test overwrites every
-macro, so at its end the stored surface is gone: ``srf_valid`` and the
-point count clear, and a focal start needs a new surface. Hadamard and
+macro, so the stored surface is discarded when the start is accepted:
+``srf_valid`` and the point count read 0 from the next cycle, and a focal
+start after the test needs a new surface. Hadamard and
 full-matrix frames can start at once. Each macro keeps a pass or fail
 result and, for its first failure, the address, the lowest failing bit and
 the element. These hold until the next start or core reset.
 
 A core reset during the test ends it, with every select back on the
 function. With ``test_mode`` = 1 the selects stay on the function, a start
-is refused and a running test ends. In shift ``scan_en`` holds every
-``MEN`` at 0, as before. With the self-test registers never accessed and
+is refused and a running test ends. In shift the pin registers are in the
+scan chains as in every earlier release, and no logic holds ``MEN`` at 0,
+so a shift may write the macros. Their content is undefined after scan
+and is rewritten by the test. With the self-test registers never accessed and
 the version byte of ``CAP`` masked, every port and every SRAM pin behaves
 cycle for cycle as release 1.4's.
 
@@ -1716,3 +1723,119 @@ gives about 65.3%, inside the band of 0.55 to 0.66 that the floorplan
 check holds for the slot. The level keeps release 1.5's figures for the
 floorplan check, and its cell count is bounded at 70,000, twice the
 estimate of about 35,000.
+
+16.7 Fault models and expected results
+--------------------------------------
+
+The self-test is verified on macros with planted faults. The bench cannot
+reach inside the design, so the faults come from the project's simulation
+model of each macro type, which the sign-off uses in place of the kit's
+cell model (``tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv`` and
+``tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv``). Each model has the kit
+cell's name and pins and instantiates the kit's behavioural core
+(``SRAM_1P_behavioral_bm_bist``) unchanged, compiled from the kit's own
+file. Without a fault plusarg for its instance it behaves as the kit's
+model.
+
+A run plants at most one fault in each macro with a plusarg of the form
+``+sram_fault_<key>=<kind>:<p1>:<p2>``, in which p1 and p2 are decimal.
+The model finds its key in its own instance path, in the RTL
+(``u_table.strip[0].u_sram.u_macro``) as in the flattened netlist
+(``\u_table.strip[0].u_sram.u_macro``). The keys are given below.
+
+=========  ===========================  ===============================
+Key        Macro                        Macro index m (``BIST_RESULTm``)
+=========  ===========================  ===============================
+strip0..3  ``u_table.strip[k]``         0 to 3
+surface    ``u_surface``                4
+law        ``u_law``                    5
+=========  ===========================  ===============================
+
+The fault kinds are given below, where a is an address and b a bit.
+
+=====  =======  ===================================================================
+Kind   p1:p2    Behaviour
+=====  =======  ===================================================================
+sa0    a:b      cell (a, b) always holds 0
+sa1    a:b      cell (a, b) always holds 1
+tfr    a:b      cell (a, b) cannot rise: a write of 1 while it holds 0 leaves 0
+tff    a:b      cell (a, b) cannot fall
+af     a1:a2    every access to a2 reaches the word of a1, and a2's own word is
+                never reached
+cw     a:b      a write that makes cell (a, b) rise inverts cell (a+1, b)
+cb     a:b      a write that makes cell (a, b) rise inverts cell (a, b+1) after
+                the write
+mw     a:b      at address a, bit b is written even while its mask bit is 0
+=====  =======  ===================================================================
+
+The address fault remaps the address pins of the core, and the mask fault
+sets one mask bit at the core's pins. For the other kinds the model keeps
+the state of the faulty cell (and of the coupled cell) itself, updates it
+on each write that the core takes, and gives it on that bit of ``DOUT``
+whenever the core loads ``DOUT``, on a read and on a write-through. The
+core's own copy of those bits is never read. A faulty cell starts at 0 at
+time 0 (an sa1 cell at 1), so a fault run must start the self-test before
+any functional write of that macro. Every other cell starts as in the
+kit's model. A cw fault needs a below 255, a cb fault b below the top bit,
+and two different addresses for af. A plusarg that names no valid fault
+stops the run with an error.
+
+The mask fault is planted on the strips alone. The surface store and the
+law buffer have their mask pins tied to ones, so a mask bit that writes
+cannot be seen there, and the reference model refuses it.
+
+Reference model. ``model/txseq_mbist.py`` runs the 6,400 operations of
+Section 16.2 on a modelled memory of each macro with the same fault, and
+compares the bits of Section 16.3 (63 to 0 on a strip, 31 to 0 on the
+surface store, 16 to 0 on the law buffer, whose data pins 31 to 17 are
+tied to 0). It keeps the first failing read of each macro and gives it as
+the ``BIST_RESULTm`` word: bit 31 set, the element in bits 27 to 24, the
+lowest failing bit in bits 21 to 16 and the address in bits 7 to 0. A
+macro that passes reads 0.
+
+The first failures that the model gives for one fault at (a, b) are
+listed below. Every kind but mw is found on the solid background, before
+the checkerboard is reached. The mw fault is found only in the mask
+element, since the elements before it write whole words.
+
+=====  =======  =================  =====================
+Kind   Element  Address            Lowest failing bit
+=====  =======  =================  =====================
+sa0    2        a                  b
+sa1    1        a                  b
+tfr    2        a                  b
+tff    3        a                  b
+af     1        higher of a1, a2   0
+cw     1        a+1                b
+cb     2        a                  b+1
+mw     12       a                  b, even or odd
+=====  =======  =================  =====================
+
+On the law buffer a fault in bits 31 to 17, and a cb fault at bit 16,
+leaves the macro passing.
+
+Expected results. The bench's fault runs carry ``+fault_set=N`` (N from 1,
+numbered without gaps) with their fault plusargs.
+``python3 model/txseq_mbist.py --write`` reads them from the design file
+and writes ``tests/mbist/results.hex``, six words for each set at line
+6N + m, with set 0 fault-free (all zero), after a header line that names
+the command. The bench reads the file with ``$readmemh`` and compares each
+``BIST_RESULTm``. ``--check`` fails when the committed file differs from
+what the model writes, and a run that plants faults without a fault set
+is refused.
+
+Checks of the models. The model's tests derive each kind's first failure
+on each macro type by hand and hold it as a rule at random cells. Two
+simulation checks relate the fault models to the kit and to the reference
+model, and both run in both simulators.
+
+* The project model and the kit's cell model (compiled under another
+  name) take the same 20,000 random accesses on both macro types, with
+  write-through, random, even-bit and odd-bit masks and stretches on the
+  test port, and ``DOUT`` must agree in every cycle. A planted fault of
+  each kind on each macro type must make the same run fail.
+* The March sequence of Section 16.2 runs directly on six project models
+  named as in the flattened netlist, with the mask and data pins tied as
+  in the design. The six result words must equal the reference model's
+  for a fault-free set, nine fault sets that hold every kind on every
+  macro type, and each of the bench's fault sets.
