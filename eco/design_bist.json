@@ -66,15 +66,15 @@
       "+test=workload",
       "+test=modes",
       "+test=focal",
-      "+test=midframe",
-      "+test=trigger",
-      "+test=reset_traffic",
-      "+test=reset_sweep_core",
-      "+test=reset_sweep_apb",
-      "+test=apb",
-      "+test=mask_frames",
-      "+test=mask_buffer",
-      "+test=mask_registers"
+      "+test=midframe +bist=refusals",
+      "+test=trigger +bist=triggers",
+      "+test=reset_traffic +bist=reset",
+      "+test=reset_sweep_core +fault_set=1 +sram_fault_strip0=sa0:150:5 +sram_fault_strip1=sa1:90:33 +sram_fault_strip2=tfr:109:9 +sram_fault_strip3=tff:33:17 +sram_fault_surface=af:240:15 +sram_fault_law=cw:42:16",
+      "+test=reset_sweep_apb +fault_set=2 +sram_fault_strip0=cb:58:62 +sram_fault_strip1=mw:231:47 +sram_fault_strip2=mw:146:40 +sram_fault_strip3=af:78:211 +sram_fault_surface=sa1:53:31 +sram_fault_law=tff:20:7",
+      "+test=apb +fault_set=3 +bist=restart +sram_fault_strip0=mw:65:12 +sram_fault_strip1=cw:24:20 +sram_fault_strip2=sa0:7:54 +sram_fault_strip3=cb:156:30 +sram_fault_surface=tfr:171:14 +sram_fault_law=sa1:201:11",
+      "+test=mask_frames +bist=test_mode",
+      "+test=mask_buffer +fault_set=4 +sram_fault_strip0=af:197:44 +sram_fault_strip1=tff:131:58 +sram_fault_strip2=cw:176:3 +sram_fault_strip3=mw:122:35 +sram_fault_surface=cb:76:6 +sram_fault_law=af:86:244",
+      "+test=mask_registers +bist=pass"
     ]
   },
   "spec": "doc/spec.rst",
