@@ -4,7 +4,7 @@
 
 # Release 1.6 is release 1.4's RTL with the memory self-test, laid out in
 # release 1.5's slot and column arrangement.
-include  = ["signoff/txseq_bist.limits.toml", "signoff/txseq_compact_power.toml"]
+include  = ["signoff/txseq_bist.limits.toml", "signoff/txseq_bist_power.toml"]
 name     = "txseq_bist$variant"
 design   = "$design"
 patience = 3
@@ -31,6 +31,36 @@ gds   = "$flow/final/txseq.gds"
 [[fault]]
 name  = "late_column_wake"
 build = "patch -s -p1 -d $src < eco/faults/txseq_lp_late_wake.patch"
+fails = "bench"
+
+# Each of these shuts one gate in a cycle in which its registers still take
+# a release 1.3 load, and the bench stops on the hold check paired with it.
+[[fault]]
+name  = "early_close_word"
+build = "patch -s -p1 -d $src < eco/faults/txseq_lp_early_close_word.patch"
+fails = "bench"
+
+[[fault]]
+name  = "early_close_beat"
+build = "patch -s -p1 -d $src < eco/faults/txseq_lp_early_close_beat.patch"
+fails = "bench"
+
+[[fault]]
+name  = "early_close_leg"
+build = "patch -s -p1 -d $src < eco/faults/txseq_lp_early_close_leg.patch"
+fails = "bench"
+
+# Each result keeps the last failing read in place of the first, so the
+# fault runs read other addresses and elements than the reference model's.
+[[fault]]
+name  = "last_failure_kept"
+build = "patch -s -p1 -d $src < eco/faults/txseq_bist_last_failure.patch"
+fails = "bench"
+
+# A self-test start is taken while a shot drains the law buffer (B5).
+[[fault]]
+name  = "start_in_drain"
+build = "patch -s -p1 -d $src < eco/faults/txseq_bist_start_in_drain.patch"
 fails = "bench"
 
 # =============================================================================
