@@ -74,13 +74,15 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     int    first;
     int    second;
 
-    // Instance key
+    // Instance key. The sign-off's gate-level runs rename the escaped
+    // netlist instance to u_u_law.u_sram.u_macro, so an underscore may
+    // stand before the unit's name too.
     path = $sformatf("%m");
     key  = "";
     for (int i = 0; i + 6 <= path.len(); i++) begin
-      if (path.substr(i, i + 5) == "u_law." && (i == 0 || path[i - 1] == "."))
+      if (path.substr(i, i + 5) == "u_law." && (i == 0 || path[i - 1] inside {".", "_", "\\"}))
         key = "law";
-      if (i + 10 <= path.len() && path.substr(i, i + 9) == "u_surface." && (i == 0 || path[i - 1] == "."))
+      if (i + 10 <= path.len() && path.substr(i, i + 9) == "u_surface." && (i == 0 || path[i - 1] inside {".", "_", "\\"}))
         key = "surface";
     end
 
