@@ -133,7 +133,7 @@
      foreach (unmapped[k]) begin
        apb_access(1'b0, unmapped[k], '0, 4'h0);
        if (!apb_error || apb_read_data !== 32'd0) begin
-@@ -3593,6 +3618,706 @@
+@@ -3593,6 +3618,711 @@
    endtask
  
    // ==========================================================================
@@ -660,11 +660,14 @@
 +  // cycle before it included. Every start is refused and every trigger fires
 +  // a whole shot. With no law waiting, the same triggers are ignored and the
 +  // test runs, until a core reset ends it. There the start cycle is the one
-+  // before srf_ready first reads 0, and the offsets of the triggers from it
-+  // must include -1 and 0.
++  // before srf_ready first reads 0, and the sweep goes on until triggers
++  // have come in it and in the cycle before. A start that waits for the
++  // bridge's previous handshake moves against the trigger, so both sweeps
++  // take each delay twice or more.
 +  task automatic bist_triggers();
 +    int          accepted_before;
 +    int          words_before;
++    int          delay;
 +    longint      offset;
 +    string       offsets;
 +    logic        start_cycle_hit;
@@ -684,7 +687,8 @@
 +    end
 +    watch_surface_port();
 +    trigger_policy = TRIGGER_PULSE;
-+    for (int delay = 0; delay < 12; delay++) begin
++    for (int round = 0; round < 24; round++) begin
++      delay = round % 12;
 +      wait_law_ready();
 +      accepted_before = triggers_accepted;
 +      words_before    = expected_index;
@@ -714,7 +718,8 @@
 +    offsets          = "";
 +    start_cycle_hit  = 1'b0;
 +    cycle_before_hit = 1'b0;
-+    for (int delay = 0; delay < 12; delay++) begin
++    for (int round = 0; round < 24 || (round < 48 && !(start_cycle_hit && cycle_before_hit)); round++) begin
++      delay           = round % 12;
 +      accepted_before = triggers_accepted;
 +      pulse_sent      = 1'b0;
 +      watch_surface_port();
@@ -840,7 +845,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -3646,6 +4371,17 @@
+@@ -3646,6 +4376,17 @@
      $display("test %s, seed %0d, clk %.3f ns, pclk offset %.3f ns", test_name, seed, clk_period_ns,
               pclk_offset_ns);
  
@@ -858,7 +863,7 @@
      case (test_name)
        "workload":         test_workload();
        "modes": begin
-@@ -3682,6 +4418,21 @@
+@@ -3682,6 +4423,21 @@
        default:            fail($sformatf("unknown test %s", test_name));
      endcase
  
