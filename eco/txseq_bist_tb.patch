@@ -133,7 +133,7 @@
      foreach (unmapped[k]) begin
        apb_access(1'b0, unmapped[k], '0, 4'h0);
        if (!apb_error || apb_read_data !== 32'd0) begin
-@@ -3593,6 +3618,711 @@
+@@ -3593,6 +3618,719 @@
    endtask
  
    // ==========================================================================
@@ -362,6 +362,8 @@
 +  task automatic planted_faults(input int set);
 +    longint cycles;
 +    longint again;
++    string  keys[BIST_MACROS];
++    string  fault;
 +
 +    step($sformatf("self-test with fault set %0d planted", set));
 +    load_bist_results(set);
@@ -391,6 +393,12 @@
 +
 +    if (bist_phase == "restart") begin
 +      step("second self-test, whose start clears the held results");
++      keys = '{"strip0", "strip1", "strip2", "strip3", "surface", "law"};
++      foreach (keys[m]) begin
++        if ($value$plusargs({"sram_fault_", keys[m], "=%s"}, fault) && fault.substr(0, 2) == "tff") begin
++          abort_run($sformatf("+bist=restart with a tff fault in the %s", macro_names[m]));
++        end
++      end
 +      watch_surface_port();
 +      start_self_test();
 +      apb_check(ADDR_BIST_STATUS, 32'h0000_0001);
@@ -845,7 +853,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -3646,6 +4376,17 @@
+@@ -3646,6 +4384,17 @@
      $display("test %s, seed %0d, clk %.3f ns, pclk offset %.3f ns", test_name, seed, clk_period_ns,
               pclk_offset_ns);
  
@@ -863,7 +871,7 @@
      case (test_name)
        "workload":         test_workload();
        "modes": begin
-@@ -3682,6 +4423,21 @@
+@@ -3682,6 +4431,21 @@
        default:            fail($sformatf("unknown test %s", test_name));
      endcase
  
