@@ -44,6 +44,10 @@ export PDN_STRAP_TOP
 SRAM_CLOCK_AT_PIN ?= 0
 export SRAM_CLOCK_AT_PIN
 
+# Reset pin nets held as buffer_ports leaves them (release 1.6).
+PORT_BUFFERS_KEPT ?= 0
+export PORT_BUFFERS_KEPT
+
 # Spare cells go into the speed grade's placement only.
 SPARE_CELLS ?= 0
 
@@ -937,7 +941,7 @@ $(BIST_SRC)/applied: $(LP_SRC)/applied $(BIST_PATCHES)
 BIST_VARS = FLOW_DIR=$(BIST_DIR)/flow DESIGN_JSON=eco/design_bist.json $(LP_COMMON) $(LP_LAYOUT) \
             SIGNOFF_CONFIG=$(BIST_CONFIG) VIEWS_DIR=$(BIST_DIR)/views CHECK_DIR=$(BIST_DIR)/checks \
             FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl FLOORPLAN_LEVEL=bist-$(COMPACT_PLAN) PDN_STRAP_TOP=bus \
-            SRAM_CLOCK_AT_PIN=1
+            SRAM_CLOCK_AT_PIN=1 PORT_BUFFERS_KEPT=1
 
 bist-%: $(BIST_SRC)/applied FORCE
 	$(MAKE) $* $(BIST_VARS)

@@ -21,6 +21,13 @@ global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
 buffer_ports
 
+# The reset pins' nets kept as buffer_ports leaves them. Release 1.6's
+# timing repair took the rst_n buffer out again and left the pin on the
+# reset synchronizer.
+if {[info exists ::env(PORT_BUFFERS_KEPT)] && $::env(PORT_BUFFERS_KEPT)} {
+    set_dont_touch [get_nets {rst_n presetn}]
+}
+
 # scan_en is held by case analysis, which would leave its thousands of scan
 # enable pins on one net; -case_ports gives it a buffer tree.
 repair_design -case_ports

@@ -9,7 +9,7 @@
    // point accepted in this cycle, since any point accepted while no surface
    // loads is the first of a new one.
 -  assign bist_allowed = !frame_busy && !srf_loading && !law_ready && !drain_busy && law_idle
-+  assign bist_allowed = !frame_busy && !srf_loading && !law_ready && law_idle
++  assign bist_allowed = !frame_busy && !srf_loading && !law_ready
                          && !bist_running && !test_mode;
    assign bist_start   = write_access && bist_ctrl && start_requested && bist_allowed;
    assign bist_refused = access_write && (bist_ctrl ? start_requested && !bist_allowed : 1'b1);
