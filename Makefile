@@ -309,8 +309,30 @@ rtl_equiv_open = { [ "$$(cat $(LP_EQUIV_RUN)/own.status 2>/dev/null)" = 0 ] && \
                    [ "$$(cat $(LP_EQUIV_RUN)/seq.status 2>/dev/null)" = 2 ] && \
                    echo "lp-rtl-equiv: OPEN, no answer from the equivalence tool; the lock-step run stands in" || status=1; }
 
-signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_FINAL)/txseq.gds g160-synth g160-gds \
-         shot-synth shot-gds lp-synth lp-gds compact-synth compact-gds views
+# Release 1.6, the self-test part, gets release 1.5's steps, its own
+# floorplan check, the lock-step run of its RTL beside release 1.4's and the
+# proof of the two RTLs under the APB guard, reported as release 1.4's.
+# The call starts only with room on the disk for seven layouts and their
+# sign-off folders.
+SIGNOFF_DISK_GB ?= 40
+BIST_EQUIV_RUN   = build/bist-equiv/bist
+bist_equiv_open  = { [ "$$(cat $(BIST_EQUIV_RUN)/own.status 2>/dev/null)" = 0 ] && \
+                     [ "$$(cat $(BIST_EQUIV_RUN)/seq.status 2>/dev/null)" = 2 ] && \
+                     echo "bist-rtl-equiv: OPEN, no answer from the equivalence tool; the lock-step run stands in" || status=1; }
+
+.PHONY: disk-check
+disk-check:
+	@free=$$(df -P -BG . | awk 'NR == 2 {sub("G", "", $$4); print $$4}'); \
+	if [ $$free -lt $(SIGNOFF_DISK_GB) ]; then \
+	    echo "disk-check: $$free GB free, $(SIGNOFF_DISK_GB) GB needed"; exit 1; fi; \
+	echo "disk-check: $$free GB free"
+
+signoff: disk-check
+	$(MAKE) signoff-levels
+
+.PHONY: signoff-levels
+signoff-levels: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_FINAL)/txseq.gds g160-synth g160-gds \
+         shot-synth shot-gds lp-synth lp-gds compact-synth compact-gds bist-synth bist-gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(MASK_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -318,6 +340,7 @@ signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_
 	signoff run $(SHOT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(BIST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks engines || status=1; \
 	$(MAKE) -k own-checks FINAL_DIR=$(ECO_FINAL) CHECK_DIR=build/checks_mask || status=1; \
 	$(MAKE) -k g160-own-checks || status=1; \
@@ -327,8 +350,11 @@ signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_
 	$(MAKE) lp-floorplan-check || status=1; \
 	$(MAKE) -k compact-own-checks || status=1; \
 	$(MAKE) compact-floorplan-check || status=1; \
+	$(MAKE) -k bist-own-checks || status=1; \
+	$(MAKE) bist-floorplan-check || status=1; \
 	$(MAKE) -f tools/sim.mk engines LP=1 ENGINE_DIR=$(LP_DIR)/engines || status=1; \
 	$(MAKE) -f tools/sim.mk engines LP=1 ENGINE_DIR=$(COMPACT_DIR)/engines || status=1; \
+	$(MAKE) -f tools/sim.mk engines BIST=1 ENGINE_DIR=$(BIST_DIR)/engines || status=1; \
 	$(MAKE) -f tools/sim.mk engines ECO=1 || status=1; \
 	$(MAKE) -f tools/sim.mk engines ECO=1 PERIOD=6.25 ENGINE_DIR=$(G160_DIR)/engines || status=1; \
 	$(MAKE) -f tools/sim.mk engines SHOT=1 PERIOD=6.25 ENGINE_DIR=$(SHOT_DIR)/engines || status=1; \
@@ -337,8 +363,11 @@ signoff: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v $(ECO_
 	$(MAKE) shot-equiv || status=1; \
 	$(MAKE) lp-final-equiv || status=1; \
 	$(MAKE) compact-final-equiv || status=1; \
+	$(MAKE) bist-final-equiv || status=1; \
 	$(MAKE) -f tools/sim.mk lockstep LP=1 || status=1; \
+	$(MAKE) bist-lockstep || status=1; \
 	$(MAKE) lp-rtl-equiv || $(rtl_equiv_open); \
+	$(MAKE) bist-rtl-equiv || $(bist_equiv_open); \
 	exit $$status
 
 early: $(FLOW_DIR)/7_place_detail.odb
@@ -423,6 +452,9 @@ ci: model-test
 	$(MAKE) lp-src
 	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/ci-lp-function
 	signoff run $(COMPACT_CONFIG) --only lock,design --out build/signoff/ci-compact-design
+	$(MAKE) bist-src
+	$(MAKE) -f tools/sram_models.mk models models-fault models-march
+	signoff run $(BIST_CONFIG) --only lock,design --out build/signoff/ci-bist-design
 
 FORCE:
 

@@ -277,7 +277,47 @@ C4    The limit held die area only at most 2,104,000 um2, which a       major   
 ====  ================================================================  ========  =======================================================  ========================================
 
 
-7 Coverage status
+7 Release 1.6: memory self-test
+===============================
+
+The findings below concern the plan of release 1.6, the memory self-test
+on the compact part, read against the kit's LEF, Liberty, behavioural
+model and datasheet of both SRAM macros, release 1.4's RTL and patches,
+release 1.5's tree and floorplan scripts and the locked bench.
+
+====  ================================================================  ========  =======================================================  ========================================
+Item  Failing case                                                      Severity  Fix or reason for none                                   Covered by
+====  ================================================================  ========  =======================================================  ========================================
+B1    A capture register loads only under its gate enable, which        major     The test drives the functional pin registers, so the     the fault-free self-test of the bench's
+      follows the functional ``REN`` (the law buffer's only while a               strips' capture gates and the surface store's point      mask_registers run (every macro passes,
+      shot drains, on bits 16 to 0), so a read through the test port              gate follow the selected ``REN``, and the law buffer's   run 023), the extended held-register
+      would be reported as a failure and would also break release                 drain gate gains a test term. The law buffer is tested   assertions in all twelve runs, power at
+      1.4's held-point assertion. Comparators on those registers would            on bits 16 to 0, and the comparators see the capture     the workload (run 023)
+      switch on 256 of every 320 workload cycles.                                 registers only in the cycle of a test read (TXSEQ
+                                                                                  Specification, Section 16.4).
+B2    The capability register's version, the new registers and a test   major     The test port stays tied off. The proof and the lock-    make bist-rtl-equiv and make bist-
+      port clocked by ``clk`` are definite differences from release               step run move accesses to 0x048 to 0x064 to an unmapped  lockstep (run 023), the bench's apb run,
+      1.4, so neither the proof nor the lock-step run can pass as                 address and mask the version byte, the bench sweeps      which reads CAP and sweeps from 0x068
+      planned, and the locked bench sweeps the new addresses as                   from 0x068, and the interface lists the registers
+      unmapped.                                                                   (TXSEQ Interface Specification, Section 6).
+B3    The tree stage moves only ``A_CLK`` to the early branch, so a     major     The test uses the functional pins, whose clock and       the routed utilization and hold buffers
+      test port on ``A_BIST_CLK`` would be timed 0.6 ns too well and              timing are the function's, and no new net reaches a      of run 023, the floorplan check with
+      its 718 inputs would lose the early branch's hold help, and the             macro pin. The estimate is about 2,800 cells in 45,000   level bist-column's figures
+      area estimate was half the layout's average cell area.                      um2 and 65.3% utilization (TXSEQ Specification, Section
+                                                                                  16.6).
+B4    An even mask bit that writes while masked is not seen, since the  major     The second masked write writes 0x5555... under the odd   planted mask faults on even and odd
+      even bits already hold 0 when zero is written under the odd                 bits' mask and reads 0, and the test runs through the    strip bits in the bench's fault sets 2,
+      bits' mask, and a test through the test port leaves the                     functional pins with a select at the D input of each     3 and 4 (run 023), model/test_mbist.py
+      functional pins untested.                                                   pin register.
+B5    After a Hadamard frame with shots left, a start written with a    major     The start is accepted only with the law buffer empty     the bench's trigger run (triggers in and
+      trigger in the same cycle is accepted, and the drain reads the              and the block idle: ``law_ready`` 0, no shot draining    before the start cycle) and midframe run
+      law buffer while the test writes it.                                        and the frame's last law closed.                         (starts refused while a law waits and
+                                                                                                                                           while a shot drains), the sign-off's
+                                                                                                                                           planted fault start_in_drain
+====  ================================================================  ========  =======================================================  ========================================
+
+
+8 Coverage status
 =================
 
 Every bench run named above passes on the RTL in the sign-off command's bench
