@@ -1112,13 +1112,12 @@
  );
  
    // ==========================================================================
-@@ -112,12 +120,40 @@
-     logic        capture_en_q;
+@@ -113,11 +121,40 @@
      logic [7:0]  addr_q;
      logic [15:0] din_q;
--    logic [3:0]  lane_q;
-+    logic [7:0]  lane_q;
-+    logic [7:0]  lane_halves;
+     logic [3:0]  lane_q;
++    logic [3:0]  odd_q;
++    logic        split_q;
      logic [63:0] bm;
      logic [63:0] dout;
      logic [63:0] capture_q;
@@ -1154,7 +1153,7 @@
      // Pin registers
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
-@@ -126,9 +162,9 @@
+@@ -126,9 +163,9 @@
          ren_q        <= 1'b0;
          capture_en_q <= 1'b0;
        end else begin
@@ -1167,7 +1166,7 @@
          capture_en_q <= ren_q;
        end
      end
-@@ -139,37 +175,47 @@
+@@ -139,37 +176,69 @@
  
      txseq_clock_gate u_addr_gate (
        .clk         (clk),
@@ -1188,19 +1187,38 @@
      always_ff @(posedge addr_clk) begin
 -      addr_q <= wr_valid[k] ? wr_addr[k] : rd_addr;
 +      addr_q <= test_select ? test_address : wr_valid[k] ? wr_addr[k] : rd_addr;
-+    end
-+
-+    // The lane register holds the even and the odd bits of each lane apart,
-+    // and in function both halves take the same value.
-+    for (genvar lane = 0; lane < 4; lane++) begin : halves
-+      assign lane_halves[2*lane +: 2] = {2{wr_lane[k] == 2'(lane)}};
      end
  
      always_ff @(posedge din_clk) begin
 -      din_q  <= wr_time[k];
 -      lane_q <= 4'b0001 << wr_lane[k];
 +      din_q  <= test_select ? {8{test_data}} : wr_time[k];
-+      lane_q <= test_select ? {4{test_mask}} : lane_halves;
++      lane_q <= test_select ? {4{test_mask[0]}} : 4'b0001 << wr_lane[k];
++    end
++
++    // A test write masks the odd bits of each lane apart from the even
++    // ones. The split clears on the next functional write and at reset,
++    // so in function every mask pin follows the lane register as in
++    // release 1.4, from reset on.
++    logic odd_clk;
++
++    txseq_clock_gate u_odd_gate (
++      .clk         (din_clk),
++      .enable      (test_select),
++      .test_enable (scan_en),
++      .gclk        (odd_clk)
++    );
++
++    always_ff @(posedge odd_clk) begin
++      odd_q <= {4{test_mask[1]}};
++    end
++
++    always_ff @(posedge din_clk or negedge rst_n) begin
++      if (!rst_n) begin
++        split_q <= 1'b0;
++      end else begin
++        split_q <= test_select;
++      end
      end
  
      addr_held : assert property (@(posedge clk) disable iff (!rst_n)
@@ -1212,18 +1230,21 @@
      din_held : assert property (@(posedge clk) disable iff (!rst_n)
        !(u_addr_gate.enable && u_din_gate.enable) |->
 -      ((wr_valid[k] ? {wr_time[k], 4'b0001 << wr_lane[k]} : {din_q, lane_q}) === {din_q, lane_q}));
-+      ((test_select ? (test_write ? {{8{test_data}}, {4{test_mask}}} : {din_q, lane_q}) :
-+        wr_valid[k] ? {wr_time[k], lane_halves} : {din_q, lane_q}) === {din_q, lane_q}));
++      ((test_select ? (test_write ? {{8{test_data}}, {4{test_mask[0]}}} : {din_q, lane_q}) :
++        wr_valid[k] ? {wr_time[k], 4'b0001 << wr_lane[k]} : {din_q, lane_q}) === {din_q, lane_q}));
++
++    split_cleared : assert property (@(posedge clk) disable iff (!rst_n)
++      (wr_valid[k] && !test_select) |=> !split_q);
  
      for (genvar lane = 0; lane < 4; lane++) begin : mask
 -      assign bm[16*lane +: 16] = {16{lane_q[lane]}};
 +      for (genvar i = 0; i < 16; i++) begin : bits
-+        assign bm[16*lane + i] = lane_q[2*lane + i % 2];
++        assign bm[16*lane + i] = (i % 2 == 1 && split_q) ? odd_q[lane] : lane_q[lane];
 +      end
      end
  
      txseq_sram_256x64 u_sram (
-@@ -183,7 +229,7 @@
+@@ -183,7 +252,7 @@
        .dout (dout)
      );
  
@@ -1232,7 +1253,7 @@
      txseq_clock_gate u_capture_gate (
        .clk         (clk),
        .enable      (capture_en_q),
-@@ -201,6 +247,10 @@
+@@ -201,6 +270,10 @@
      assert property (@(posedge clk) disable iff (!rst_n) !(wr_valid[k] && rd_valid))
        else $error("txseq_table: strip %0d read and written in one cycle", k);
  
