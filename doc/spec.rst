@@ -1655,11 +1655,16 @@ beside each macro registers the command, so each collar is reached through
 one register stage of about 20 nets. A select at the D input of each
 existing SRAM pin register (address, data, mask, ``MEN``, ``WEN`` and
 ``REN``) takes the collar's command while the test runs. The strips'
-lane register, which drives the mask pins in groups of 16, is widened so
-that the even and odd bits of each group can be masked apart. In function
-both halves hold the same value, so every macro pin behaves as in release
-1.4. No new net reaches a macro pin, and the kit's test port
-(``A_BIST_*``) stays tied off as in release 1.4.
+lane register drives the mask pins in groups of 16 and keeps its four
+bits. A test write also loads a second four-bit register for the odd bits
+of each group and sets a split flag, which the reset and the next
+functional write clear, so that the odd bits are masked apart from the
+even ones only after a test write. In function every mask pin follows the
+lane register as in release 1.4 from reset on. A register widened to
+eight bits was tried first, and the proof against release 1.4 found its
+free halves able to differ before a strip's first write. No new net
+reaches a macro pin, and the kit's test port (``A_BIST_*``) stays tied
+off as in release 1.4.
 
 The read data is compared one cycle after the existing ``DOUT`` capture
 register (the strips' capture registers, the surface store's point
