@@ -58,6 +58,29 @@ txseq_160_shot,setup_slack_ns,0.34088
 txseq_160_shot,synth_cells,33409
 txseq_160_shot,timed_endpoints,33249
 txseq_160_shot,wire_length_um,2.49653e+06
+txseq_bist,bench_bist_cycles,6406
+txseq_bist,bench_bist_end_ns,202783
+txseq_bist,bench_bist_start_ns,157044
+txseq_bist,bench_column_cycles,2065
+txseq_bist,bench_couplant_engines,2
+txseq_bist,bench_law_cycles,320
+txseq_bist,bench_mask_law_cycles,320
+txseq_bist,bench_workload_end_ns,98261
+txseq_bist,bench_workload_start_ns,4175
+txseq_bist,cell_area_um2,842103
+txseq_bist,column_load_engine_cycles,4130
+txseq_bist,core_area_um2,2.01418e+06
+txseq_bist,die_area_um2,2.10162e+06
+txseq_bist,excepted_endpoints,2306
+txseq_bist,exceptions,14
+txseq_bist,hold_slack_ns,0.117964
+txseq_bist,max_delays_ns,7.14
+txseq_bist,period_ns,7.14
+txseq_bist,power_mw,37.0716
+txseq_bist,setup_slack_ns,0.133899
+txseq_bist,synth_cells,34631
+txseq_bist,timed_endpoints,35216
+txseq_bist,wire_length_um,2.46275e+06
 txseq_compact,bench_column_cycles,2065
 txseq_compact,bench_couplant_engines,2
 txseq_compact,bench_law_cycles,320
