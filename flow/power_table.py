@@ -42,6 +42,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "checks"))
 from netlist import Netlist, read_liberty  # noqa: E402
 
 UNITS = [
+    (r"(^u_mbist\.|\.u_collar\.)", "self-test"),
     (r"^u_seq\.couplant\[\d+\]\.u_engine\.", "couplant engines"),
     (r"^u_table\.", "table strips"),
     (r"^u_seq\.u_part_engine\.", "part engine and row file"),
@@ -60,7 +61,8 @@ UNITS = [
     (r"^spare_", "spare cells"),
 ]
 UNIT_ORDER = [unit for _, unit in UNITS if unit] + ["clock tree above the gates", "other"]
-UNIT_ORDER = list(dict.fromkeys(UNIT_ORDER))
+UNIT_ORDER = list(dict.fromkeys(UNIT_ORDER[1:] + UNIT_ORDER[:1]))
+UNIT_ORDER.insert(UNIT_ORDER.index("spare cells"), UNIT_ORDER.pop())
 KINDS = ["flop clock", "flop data", "tree", "gates", "SRAM", "comb"]
 REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antennanp|tiehi|tielo)")

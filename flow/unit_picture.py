@@ -37,7 +37,7 @@ COLOURS = {
     "compare tree": (128, 128, 0), "law buffer": (145, 30, 180), "register file": (0, 130, 200),
     "surface store": (0, 128, 128), "sample pipe": (70, 200, 240), "APB bridge": (128, 0, 0),
     "sequencer": (230, 200, 0), "reset synchronizers": (0, 0, 128), "spare cells": (0, 0, 0),
-    "clock tree": (150, 150, 150),
+    "clock tree": (150, 150, 150), "self-test": (30, 30, 255),
 }
 MACRO = (90, 90, 90)
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antennanp)")
