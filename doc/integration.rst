@@ -1125,3 +1125,129 @@ release bars, with the own checks, engine runs, equivalences and release
 1.4's lock-step run passing (run 022). The sequential proof of release
 1.4's RTL against release 1.3's stays open, as the README says; release
 1.5 carries that RTL unchanged.
+
+
+19 Release 1.6, memory self-test
+================================
+
+19.1 Function
+-------------
+
+Release 1.6 is release 1.5 with a memory self-test of the six SRAMs
+(TXSEQ Specification, Section 16). Its registers, start rules and
+results are given in the TXSEQ Interface Specification, Section 6.4, and
+``CAP`` reads 0x0410_4002. The function, law stream, sample bus, law period
+and every pin are release 1.5's: the LEF equals release 1.5's in size and
+in every pin shape (``make bist-pins``). Its views are in
+``build/bist/views`` and its configuration is ``signoff/txseq_bist.toml``.
+
+19.2 Test programme
+-------------------
+
+The self-test screens every macro at the core clock in one start and needs
+no pin beyond the APB, the clocks and the resets. A test programme runs
+the steps below with both clocks running.
+
+=====  ===============================================  =====================================
+Step   Action                                           Time
+=====  ===============================================  =====================================
+1      Assert ``rst_n`` and ``presetn`` for at least     80 ns, then about 100 ns until the
+       80 ns, then release both (Section 8.1 of the      bridge accepts accesses
+       interface specification)
+2      Optionally read ``CAP`` (0x000) and check         one access, 6 to 9 ``pclk`` cycles
+       0x0410_4002
+3      Write 0x0000_0001 to ``BIST_CTRL`` (0x048) with   one access; ``apb_pslverr`` = 0
+       ``apb_pstrb[0]`` = 1                              means the start was accepted
+4      Wait, or poll ``BIST_STATUS`` (0x04C) until       6,406 ``clk`` cycles from the accepted
+       ``done`` (bit 1) is 1                             start, 45.74 us at 7.14 ns
+5      Read ``BIST_STATUS``. ``fail`` (bit 2) at 0       one access
+       passes the die
+6      On a failure, read ``BIST_RESULTm`` for each      one access each
+       macro m whose bit 8 + m of ``BIST_STATUS`` is 1
+=====  ===============================================  =====================================
+
+After a reset no frame runs and no law is buffered, so the start of step
+3 is always accepted. The whole sequence takes about 47 us at 7.14 ns with
+a 50 MHz ``pclk``. The test's length is set by the 25 operations on each of
+256 words and does not depend on the content, so a single read of
+``BIST_STATUS`` after 46 us may replace the polling. A result word names
+the macro's first failing read: address (bits 7 to 0), lowest failing bit
+(bits 21 to 16) and March element (bits 27 to 24), which locate the failing
+cell or decoder for failure analysis.
+
+19.3 State after the test
+-------------------------
+
+The test leaves each strip holding zero, the surface store 0x5555_5555
+and the law buffer 0x1_5555 in every word. The stored surface is
+discarded at the start, so ``STATUS.srf_valid`` and ``STATUS.srf_count``
+read 0, the law buffer is empty, and ``law_ready`` is 0. The configuration
+registers and the element mask keep their values. Hadamard and
+full-matrix frames can start at once, while a focal frame needs a new
+surface first. The results hold until the next start or core reset, and
+an APB reset alone keeps them.
+
+19.4 Power during the test
+--------------------------
+
+With all six macros accessed in every cycle, the macro draws
+54.47 mW at the typical corner from the accepted start to the
+done bit, 35.43 mW of it in the SRAMs, and a test takes
+2.49 uJ. The static drop during the test is 0.110% (1.32 mV), against
+the limit of 3% (``signoff/txseq_bist_selftest.toml``, run 023). At the
+workload, with the test idle, the macro draws 37.07 mW (release
+1.5: 37.21 mW), since the comparators see the capture registers only in
+the cycle of a test read and every new register has a clock gate that
+opens only while the test runs or on a write to it.
+
+19.5 Layout
+-----------
+
+The layout keeps release 1.5's column arrangement, supply grid, pins,
+constraints and tree settings. The self-test adds 2,513 cells and
+38,266 um2 to the synthesized netlist (estimate 2,800 cells and
+45,000 um2), 342 flip-flops among them. The placer put the controller
+about 200 um west of the register file, in the middle of the east part,
+the strips' collars at the east mouths of their channels, and the surface
+store's and law buffer's collars beside those macros' pin registers
+(``doc/txseq_bist_units.png``). The table below compares the layout with
+release 1.5's.
+
+=================================  ==============  ==============
+Figure                             Release 1.5     Release 1.6
+=================================  ==============  ==============
+Synthesized cells, flip-flops      32,124, 7,445   34,637, 7,787
+Utilization, routed                63.1%           65.2%
+Nets past a strip row, at most     209             202
+Tree buffers on ``clk``, levels    2,338, 13       2,465, 13
+Hold buffers in the final layout   975             834
+Placed cells                       41,350          44,177
+Setup slack, slow corner           +0.118 ns       +0.134 ns
+Hold slack, fast corner            +0.114 ns       +0.118 ns
+Static drop at the workload        0.114%          0.109%
+Register clock skew (sign-off)     0.221 ns        0.252 ns
+Port skew (sign-off)               0.105 ns        0.131 ns
+Clock-pin slew (sign-off)          55 ps           68 ps
+=================================  ==============  ==============
+
+19.6 Differences from release 1.5
+---------------------------------
+
+What a chip built around release 1.5 sees change in release 1.6 is listed
+below.
+
+=========================  ===========================================
+Item                       Release 1.6 against release 1.5
+=========================  ===========================================
+Function                   memory self-test added, started from the APB
+Registers                  ``BIST_CTRL``, ``BIST_STATUS``,
+                           ``BIST_RESULT0`` to ``BIST_RESULT5`` at
+                           0x048 to 0x064, ``CAP`` 0x0410_4002
+Outline, LEF, pins         unchanged, every pin shape equal
+Power at the workload      37.07 mW, was 37.21 mW
+Scan                       nine chains, 963 and 962 flops on ``clk``,
+                           90 on ``pclk``
+Layout, masks              new layout, all masks
+Views                      ``build/bist/views``, was
+                           ``build/compact/views``
+=========================  ===========================================
