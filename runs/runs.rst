@@ -247,3 +247,13 @@ stage does not produce.
      - 0
      - 798,354 (1.5)
      - ``022_release_1_5.rst``
+   * - 023
+     - acea1c3
+     - release 1.6 self-test in release 1.5's slot, first sign-off mended (gate-level fault planting, rst_n port buffer, start-in-drain fault), strip mask register reworked after the proof against release 1.4, record (SIGNOFF PASS, 37.07 mW, 6,406 test cycles)
+     - \+0.134 (1.6)
+     - 0
+     - \+0.118 (1.6)
+     - 1 edge
+     - 0
+     - 842,103 (1.6)
+     - ``023_bist_signoff.rst``
