@@ -1844,3 +1844,32 @@ model, and both run in both simulators.
   in the design. The six result words must equal the reference model's
   for a fault-free set, nine fault sets that hold every kind on every
   macro type, and each of the bench's fault sets.
+
+16.8 Status
+-----------
+
+The layout of release 1.6 passed the whole sign-off of
+``signoff/txseq_bist.toml`` with the kit's extra DRC rules (run 023). The
+table below compares the measured figures with the budgets of Section
+16.6 and the limits.
+
+===========================================  ===================  ==================
+Figure                                       Budget or limit      Measured (run 023)
+===========================================  ===================  ==================
+Cells added by the self-test, synthesized    about 2,800          2,513
+Area added, synthesized                      about 45,000 um2     38,266 um2
+Flip-flops added                             about 270            342
+Utilization of the core, routed              about 65.3%,         65.2%
+                                             0.55 to 0.66
+Cells of the level                           at most 70,000       34,631
+Cycles from the accepted start to done       at most 8,192        6,406
+Power at the workload, typical               at most 38.0 mW      37.07 mW
+Power during the self-test, typical          none                 54.47 mW
+Static drop during the self-test             at most 3%           0.110%
+Setup and hold slack                         at least 0           +0.134, +0.118 ns
+===========================================  ===================  ==================
+
+The flip-flops exceed the estimate. They are the results (114), the
+collars (140), the three copies of the March position (45), the
+controller's state (10), the law buffer's test stage (13) and the strips'
+odd-bit masks and split flags (20).
