@@ -399,3 +399,16 @@ and base layers with 0 cells added, removed, moved and resized, the new
 flops' clock leaf passed the clock-tree, clock-slew, fanout and hold checks
 at every corner, and the run record lists the 13 moved pins with their
 reasons.
+
+The release 1.6 items are covered in run 023 (commit acea1c3). The twelve
+runs of the release 1.6 bench pass on the RTL and from three random starts
+and all ones on the synthesized and final netlists in the sign-off
+command, with 99.9% of lines and 99.2% of branches covered and every line
+and branch of the self-test among them. The eight mutants drawn in the
+self-test were caught, and the sign-off's two planted self-test faults
+(results keeping the last failure, a start taken while a shot drains)
+failed the bench. The self-test's assertions (selects on the function
+while the test is idle, no functional access while it runs, the capture
+isolated while idle, the split mask cleared by a functional write) and
+release 1.4's held-register assertions with their test terms run in every
+bench run.
