@@ -1200,6 +1200,46 @@ workload, with the test idle, the macro draws 37.07 mW (release
 the cycle of a test read and every new register has a clock gate that
 opens only while the test runs or on a write to it.
 
+The tables below give the workload power by unit and by kind for release
+1.5 (run 021) and release 1.6 (run 023, ``make power-table``), in mW.
+
+==========================  ===========  ===========
+Unit                        Release 1.5  Release 1.6
+==========================  ===========  ===========
+couplant engines                  11.31        10.97
+table strips                      12.33        12.43
+part engine and row file           1.12         1.14
+lanes                              1.87         1.71
+compare tree                       1.46         1.49
+law buffer                         0.51         0.52
+register file                      0.06         0.07
+surface store                      0.60         0.61
+sample pipe                        3.52         3.15
+APB bridge                         0.17         0.18
+sequencer                          1.66         1.64
+reset synchronizers                0.02         0.02
+self-test                             -         0.03
+clock tree above the gates         2.20         2.33
+other                              0.40         0.80
+All                               37.21        37.07
+==========================  ===========  ===========
+
+==========================  ===========  ===========
+Kind                        Release 1.5  Release 1.6
+==========================  ===========  ===========
+Flip-flop clock pins               9.88         9.81
+Flip-flop data                     5.85         5.75
+Tree buffers                       6.85         6.48
+Clock gates                        0.27         0.30
+SRAMs                             10.61        10.61
+Combinational cells                3.75         4.13
+==========================  ===========  ===========
+
+The self-test's own cells draw 0.03 mW, mostly in the clock pins of its
+13 clock gates. The rest of the difference from release 1.5 lies within
+what a new placement of the same units moves, the couplant engines and the
+sample pipe falling and the combinational cells outside any unit rising.
+
 19.5 Layout
 -----------
 
