@@ -1236,9 +1236,9 @@ Combinational cells                3.75         4.13
 ==========================  ===========  ===========
 
 The self-test's own cells draw 0.03 mW, mostly in the clock pins of its
-13 clock gates. The rest of the difference from release 1.5 lies within
-what a new placement of the same units moves, the couplant engines and the
-sample pipe falling and the combinational cells outside any unit rising.
+13 clock gates. The other units move by up to 0.37 mW (the sample pipe)
+and the cells outside any unit by 0.40 mW on the new placement. These
+moves were not traced further.
 
 19.5 Layout
 -----------
