@@ -1291,3 +1291,14 @@ Layout, masks              new layout, all masks
 Views                      ``build/bist/views``, was
                            ``build/compact/views``
 =========================  ===========================================
+
+19.7 Release
+------------
+
+Release 1.6 is commit 7b35498. ``make signoff SIGNOFF_FLAGS=--release``
+in one call in a clean clone checked the disk, rebuilt the seven layouts,
+releases 1.0 to 1.5 with their DEF checksums, and gave SIGNOFF PASS for
+all seven under the release bars, with the own checks, engine runs,
+equivalences and both lock-step runs passing (run 024). The sequential
+proofs of release 1.4's RTL against release 1.3's and of release 1.6's
+against release 1.4's stay open, as the README says.

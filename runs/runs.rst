@@ -257,3 +257,13 @@ stage does not produce.
      - 0
      - 842,103 (1.6)
      - ``023_bist_signoff.rst``
+   * - 024
+     - 7b35498
+     - release 1.6, ``make signoff`` with the release bars in one call in a clean clone after the disk check, SIGNOFF PASS for the seven levels with own checks, engines, equivalences and both lock-step runs, DEFs of 1.0 to 1.5 unchanged, both RTL proofs open
+     - \+0.134 (1.6)
+     - 0
+     - \+0.118 (1.6)
+     - \-
+     - 0
+     - 842,103 (1.6)
+     - ``024_release_1_6.rst``
