@@ -23,7 +23,8 @@
 # leaves in build/bist/src, with the runs of eco/design_bist.json, each with
 # all the plusargs that the design file gives it, and the project's macro
 # models of tb/sram, which plant the faults that a run names, in place of the
-# kit's cell wrappers. PERIOD sets the clk period of the other targets, by
+# kit's cell wrappers; with DBUF=1 the release 1.7 copy that make dbuf-src
+# leaves in build/dbuf/src, as BIST=1 does, with the two-port model too. PERIOD sets the clk period of the other targets, by
 # default the design's, and ENGINE_DIR the folder of the engine-count runs.
 
 SHELL     := /bin/bash
@@ -33,7 +34,14 @@ ECO       ?=
 SHOT      ?=
 LP        ?=
 BIST      ?=
-ifneq ($(BIST),)
+DBUF      ?=
+ifneq ($(DBUF),)
+BIST      := 1
+ECO       := 1
+DESIGN    := eco/design_dbuf.json
+SRC_DIR   := build/dbuf/src/
+BENCH_DIR := build/dbuf/bench
+else ifneq ($(BIST),)
 ECO       := 1
 DESIGN    := eco/design_bist.json
 SRC_DIR   := build/bist/src/
@@ -58,13 +66,17 @@ CELL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 TB_FILES  := $(addprefix $(SRC_DIR),tb/txseq_tb_sample_bus.sv tb/txseq_tb_law_monitor.sv tb/txseq_tb_apb_monitor.sv tb/txseq_tb.sv)
-ifneq ($(BIST),)
+ifneq ($(DBUF),)
+MACRO_FILES := tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+               tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+else ifneq ($(BIST),)
 MACRO_FILES := tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
 else
 MACRO_FILES := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 endif
 KIT_FILES := $(MACRO_FILES) \
              $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(if $(DBUF),$(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
              $(CELL_DIR)/sg13g2_stdcell.v \
              $(CELL_DIR)/sg13g2_udp.v
 
