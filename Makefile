@@ -48,6 +48,10 @@ export SRAM_CLOCK_AT_PIN
 PORT_BUFFERS_KEPT ?= 0
 export PORT_BUFFERS_KEPT
 
+# The two-port surface store's views (release 1.7).
+SRAM_2P ?= 0
+export SRAM_2P
+
 # Spare cells go into the speed grade's placement only.
 SPARE_CELLS ?= 0
 
@@ -1047,3 +1051,11 @@ $(DBUF_SRC)/applied: $(BIST_SRC)/applied $(DBUF_PATCHES)
 	tar cf - -C $(BIST_SRC) --exclude applied . | tar xf - -C $(DBUF_SRC)
 	for patch in $(DBUF_PATCHES); do patch -s -p1 -d $(DBUF_SRC) < $$patch || exit 1; done
 	touch $@
+
+# Provisional settings of the level: release 1.6's with the two-port views.
+DBUF_VARS = FLOW_DIR=$(DBUF_DIR)/flow DESIGN_JSON=eco/design_dbuf.json $(LP_COMMON) $(LP_LAYOUT) \
+            SIGNOFF_CONFIG=$(DBUF_CONFIG) VIEWS_DIR=$(DBUF_DIR)/views CHECK_DIR=$(DBUF_DIR)/checks \
+            SRAM_2P=1
+
+dbuf-%: $(DBUF_SRC)/applied FORCE
+	$(MAKE) $* $(DBUF_VARS)
