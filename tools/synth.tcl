@@ -24,6 +24,13 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
+# The two-port surface store of release 1.7 only, so that earlier levels
+# read the libraries they were built with.
+if {[info exists ::env(SRAM_2P)] && $::env(SRAM_2P)} {
+    read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+}
+
 # Scan flops are left to the scan swap after the floorplan, and the clock
 # gates come only from the RTL's own instances.
 set_dont_use {
