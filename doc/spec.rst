@@ -1873,3 +1873,341 @@ The flip-flops exceed the estimate. They are the results (114), the
 collars (140), the three copies of the March position (45), the
 controller's state (10), the law buffer's test stage (13) and the strips'
 odd-bit masks and split flags (20).
+
+
+17 Release 1.7: double-buffered table
+=====================================
+
+17.1 Purpose
+------------
+
+A focal frame computes no law while the couplant engines load a column's
+table, which takes 2,065 cycles at two engines against a law period of
+320. In release 1.6 the first law of a column is ready ``LOAD_CYCLES`` +
+240 cycles after the last law of the column before, so the workload frame
+of 4 columns by 4 rows takes 13,177 cycles where its 16 laws need 5,120.
+The chip's high-frame-rate product needs the law rate to hold across
+column boundaries.
+
+Release 1.7 (level ``txseq_dbuf``) doubles the table into two banks of four
+strips. The lanes read one bank for column c while the couplant engines
+load column c + 1 into the other, and the banks swap at the column
+boundary. The surface store becomes the kit's two-port macro, so that the
+part engine and the couplant engines read it in the same cycles. Everything
+else is release 1.6: the law values bit for bit, the modes, the low-power
+gating, the self-test's March table, the pins, the constraints, scan in
+nine chains, the registers apart from ``CAP`` and the self-test's status
+and results, and ``COUPLANT_ENGINES`` (2, accepting 1 to 3). The RTL is a
+patch of release 1.6's (``eco/txseq_dbuf_rtl.patch``, applied by ``make
+dbuf-src``), and releases 1.0 to 1.6 stay buildable with their DEF
+checksums. The register changes are given in the TXSEQ Interface
+Specification, Sections 6 and 12.
+
+17.2 Why one bank cannot hide the load
+--------------------------------------
+
+In each law the compare reads every strip in 256 of the 320 cycles, one
+address a cycle, and so reads all 256 words of every strip (64 elements by
+four beats). A single-port strip is therefore free for one stretch of 64
+cycles a law, between the last beat of one compare and the first beat of
+the next.
+
+A column load writes 1,024 16-bit items into each strip, each under its
+lane mask. At two engines they arrive over 2,065 cycles, about 160 a strip
+in each law period, and they do not fit in 64 free cycles. Gathered into
+whole words of four lanes, the writes fall to about 40 a law period, which
+would fit. The words that complete during the 256 reading cycles, about
+one every eight cycles, would then have to wait for the free stretch in a
+buffer of about 32 words a strip, or 8,192 bits for the table. The kit's
+deeper 512x64 macro does not help either. Four such strips would hold two
+columns, but each still has one port, which the compare keeps busy in the
+same 256 cycles of every law.
+
+17.3 Banks and swap
+-------------------
+
+The table is two banks of four strips. In either bank the couplant
+engines' writes and the lanes' reads keep the strip, lane and address
+mapping of Section 4.2, so the two strips of one index hold the same words
+of their columns. The ten macros of the block are listed below.
+
+=================================  =====================================  ==================  ====================
+Instance                           Macro                                  Size                Use
+=================================  =====================================  ==================  ====================
+``u_table.bank[0].strip[0..3]``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``    784.48 x 118.78 um  table, bank 0
+``u_table.bank[1].strip[0..3]``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``    784.48 x 118.78 um  table, bank 1
+``u_surface``                      ``RM_IHPSG13_2P_256x32_c2_bm_bist``    702.83 x 136.97 um  surface store
+``u_law``                          ``RM_IHPSG13_1P_256x32_c2_bm_bist``    416.64 x 118.78 um  law buffer
+All ten                                                                   891,200 um2         471,699 um2 in release 1.6
+=================================  =====================================  ==================  ====================
+
+Each strip keeps release 1.6's pin registers, lane register with its
+odd-bit mask and split flag, ``DOUT`` capture register and self-test
+collar, so nothing sits between a macro's ``DOUT`` and its capture
+register, and the self-test reads all eight strips in the same cycle. A
+2:1 bank select between the capture registers of the two strips of index k
+feeds lanes 4k to 4k + 3 from the bank that is read. The macros of an idle
+bank have ``MEN`` at 0, and the clock gates of their pin and capture
+registers are closed.
+
+Column c of a focal frame is read from bank c mod 2. While the lanes read
+it, the couplant engines write column c + 1 into the other bank. At the
+swap the loaded bank becomes the one that is read, and the load of the
+next column starts in the bank just left.
+
+17.4 Bank state
+---------------
+
+The bank state is the bank that is read, the bank that is loaded and
+whether a loaded column waits for its swap. It changes only at the events
+listed below, where C is the number of columns.
+
+=======================  ===================================================================
+Event                    Bank state afterwards
+=======================  ===================================================================
+Accepted focal start     no bank read, column 0 loading into bank 0
+Swap to column c         bank c mod 2 read, column c + 1 loading into bank (c + 1) mod 2
+                         when c + 1 < C, and no load otherwise
+Frame end                both banks free, bank 0 first
+Core reset               both banks free, bank 0 first, no write pending on either bank
+=======================  ===================================================================
+
+A refused start, of a frame or of the self-test, changes nothing. This
+covers a ``CTRL`` start while a frame runs, a focal start without a
+complete surface and every other refusal of the TXSEQ Interface
+Specification, Sections 6.2 and 6.4, so a load that overlaps a column goes
+on and the frame's laws are unchanged. A core reset in the middle of an
+overlapped load ends it with no write pending, and the next frame starts
+in bank 0. A frame of one column loads once. Hadamard and full-matrix
+frames use no table and keep their timing. Configuration writes stay
+refused while a frame runs, so the window, slownesses and geometry of the
+next column are those of the frame.
+
+17.5 Schedule
+-------------
+
+L is ``LOAD_CYCLES`` at the build's engine count, R the rows and C the
+columns of a focal frame. The load keeps the phase schedule and items of
+Section 4.4, so ``LOAD_CYCLES`` and the limit of 4,200 engine-cycles are
+unchanged. Column 0 loads bank 0 from the frame start, and its first law
+is ready L + 280 cycles after ``srf_ready`` falls, as in release 1.6.
+Within a column laws are ready 320 cycles apart.
+
+The load of column c + 1 into bank (c + 1) mod 2 starts at the swap that
+makes bank c mod 2 the read bank, which for column 0 is the end of its own
+load. That bank was last read by the last law of column c - 1, which is
+complete by then. The load takes L cycles. The swap to column c + 1 waits
+for both the end of that load and the last compare of column c, and the
+row-0 fill of column c + 1 overlaps the tail of that compare as the row
+fills do within a column. The load of column c + 2 therefore never starts
+before the swap to column c + 1. A pulser stall that fills the law buffer
+stops the compare and never the load.
+
+Column c's laws take 320 (R - 1) cycles after its first, and the next
+column's load ends L cycles after the swap that started it. Counted
+between rises of ``law_ready`` with the law buffer never full, the first
+law of column c + 1 is ready exactly
+
+   G(R) = max(320, L - 320 (R - 1))
+
+cycles after the last law of column c. A column of R rows thus costs
+max(320 R, L) cycles after the first column, and a boundary costs one law
+period once 320 R covers the load. The table below gives L, the rows that
+this needs and the gap for the column heights that the bench runs, beside
+release 1.6's gap of L + 240.
+
+=========  =====  ===============  =====  =====  =====  =====  ============
+Engines N  L      Rows for a gap   G(3)   G(4)   G(7)   G(8)   Release 1.6,
+                  of 320                                       L + 240
+=========  =====  ===============  =====  =====  =====  =====  ============
+1          4,113  13               3,473  3,153  2,193  1,873  4,353
+2          2,065  7                1,425  1,105  320    320    2,305
+3          1,385  5                745    425    320    320    1,625
+=========  =====  ===============  =====  =====  =====  =====  ============
+
+The workload frame, 4 columns by 4 rows at two engines, is built up
+below from the fall of ``srf_ready`` to its last law.
+
+===========================================  ===============  ===============
+Step                                         Release 1.6      Release 1.7
+===========================================  ===============  ===============
+First law, L + 280                           2,345            2,345
+Three more laws in each of four columns      3,840            3,840
+Three column boundaries                      6,915            3,315
+Start to last law                            13,100           9,500
+===========================================  ===============  ===============
+
+Each boundary saves 1,200 cycles, so the window of the workload run, which
+is 13,177 cycles in release 1.6, is estimated at about 9,580 cycles. The
+bench's ``workload_deep`` run (4 columns by 8 rows through the workload's
+surface and configuration, two engines) prints ``FIGURE column_gap_cycles
+N``, the longest interval between two consecutive rises of ``law_ready``
+across a column boundary, which is planned at 320 cycles against the limit
+of 360.
+
+17.6 Surface store
+------------------
+
+The surface store is the kit's 256x32 two-port macro, and its ports are
+used as listed below.
+
+====  ======================  =====================================================
+Port  Users                   Accesses
+====  ======================  =====================================================
+A     east loader (``srf_*``  writes of the stream's points while no frame runs,
+      stream), part engine    reads of the column's candidates for every row fill
+B     couplant engines        reads of the next column's window during a load
+====  ======================  =====================================================
+
+During an overlapped load the part engine reads column c's window on port
+A while the couplant engines read column c + 1's on port B, so neither
+waits for the other. The macro has no conflict handling between its ports.
+The loader writes only while no frame runs and the couplant engines read
+only within a focal frame, so no word is written on one port while the
+other reads it. ``A_DLY`` and ``B_DLY`` are tied to 1 as the kit requires,
+and both test ports are tied off as on the other macros.
+
+17.7 Scan gates
+---------------
+
+Every macro's ``MEN``, and both ``A_MEN`` and ``B_MEN`` of the surface
+store, is the output of its pin register ANDed with the inverse of
+``scan_en`` by a gate after that register. A scan shift therefore neither
+writes nor reads an SRAM, which no earlier release holds (Section 16.5).
+The gate adds one cell to an SRAM input path and nothing between ``DOUT``
+and its capture register. Capture cycles run with ``scan_en`` at 0 and can
+still access the macros, so their content after a scan test stays
+undefined.
+
+A bench run holds ``test_mode`` and ``scan_en`` at 1 for several hundred
+cycles with random data on ``scan_in``, while the project's macro models
+count every access, and the count must stay at 0. A planted fault that
+removes one of the gates must make that run fail.
+
+17.8 Self-test on ten macros
+----------------------------
+
+All ten macros run release 1.6's March table (Section 16.2) in lock-step,
+256 words each, one operation a cycle. The test thus still takes 6,400
+operation cycles plus the pipeline, at most 8,192 cycles from the accepted
+start to done. The macros are numbered as below, and macro m reports in
+``BIST_RESULTm``. Indices 0 to 5 keep their release 1.6 meaning.
+
+======  =========  ===============================  ==========================
+m       Key        Instance                         Bits tested
+======  =========  ===============================  ==========================
+0 to 3  strip0..3  ``u_table.bank[0].strip[0..3]``  63 to 0
+4       surface    ``u_surface``                    31 to 0, on ports A and B
+5       law        ``u_law``                        16 to 0
+6 to 9  strip4..7  ``u_table.bank[1].strip[0..3]``  63 to 0
+======  =========  ===============================  ==========================
+
+The surface store runs each element on one port while the other port is
+idle with its ``MEN`` at 0. The even elements run on port A and the odd
+ones on port B, as listed below.
+
+========  ====  ============================  =====
+Elements  Port  Operations                    Order
+========  ====  ============================  =====
+0, 6      A     w0                            up
+1, 7      B     r0, w1                        up
+2, 8      A     r1, w0                        up
+3, 9      B     r0, w1                        down
+4, 10     A     r1, w0                        down
+5, 11     B     r0                            up
+12        A     mask element                  up
+========  ====  ============================  =====
+
+In each of the element pairs (1, 2), (3, 4), (7, 8) and (9, 10) one port
+reads what the other has written, and both write. Both decoders run up and
+down, and the checkerboard gives each port's reads and writes both values
+on every bit. The first failure of the surface store is kept across both
+ports, and bit 28 of ``BIST_RESULT4`` gives the port of that read (0 for
+A, 1 for B). The other results read 0 in bit 28.
+
+Faults that need both ports at once are not covered. These are a read and
+a write of one cell in the same cycle and any interference between the
+ports, such as a write on one port that disturbs a read on the other, or
+two reads in the same cycle. The function reads on both ports in the same
+cycles during an overlapped load, but never writes on one port while the
+other reads (Section 17.6).
+
+The start rules, the refusals, the behaviour during and after the test,
+the core reset and ``test_mode`` are release 1.6's (TXSEQ Interface
+Specification, Section 6.4), and the stored surface is discarded at the
+start as before.
+
+Fault models. The project's macro models of Section 16.7 find the key of
+bank 1's strips in the instance path. A ``bank[1]`` before ``strip[k]``,
+or its flattened forms ``bank_1_`` and ``bank\[1\]``, gives key
+strip<k + 4>, and a path with ``bank[0]`` or with no bank, as in release
+1.6, gives strip<k>, so release 1.6's fault runs keep their meaning. A
+fault ``+sram_fault_surface=<kind>:<p1>:<p2>`` is planted in the array of
+the two-port model and is seen by both ports, where af aliases the address
+on both decoders. A fourth field ``:a`` or ``:b`` confines it to one port.
+Then sa0 and sa1 stick that port's read data bit with the array sound, tfr
+and tff make that port's write of the bit fail to rise or fall, and af
+aliases that port's decoder. cw, cb and nb are refused with a port field.
+
+The new kind nb (a:b, every macro type, b below the top bit) bridges
+neighbouring bits, so that bit b of word a reads as the AND of bits b and
+b + 1 of that word. It shows only where the two bits differ, which only
+the checkerboard writes, so the reference model finds it in element 7
+where a + b is even and in element 8 where it is odd, at address a and
+bit b. On the surface store that read is on port B in element 7 and on
+port A in element 8. On the law buffer bit 17 is written as 0, so a bridge
+at bit 16 reads 0 throughout and is found as a stuck-at 0. The reference
+model gives the expected result of each fault set, port included.
+
+17.9 Budgets
+------------
+
+The budgets and limits of the level are listed below. None has been
+measured yet.
+
+=====================================  ========================  ===============================================
+Figure                                 Budget or limit           Basis
+=====================================  ========================  ===============================================
+Cells of the level                     about 38,000, at most     release 1.6's 34,631, the second bank's pin and
+                                       76,000                    capture registers and collars, the bank select,
+                                                                 port B, the overlap control and the scan gates
+                                                                 (estimated)
+Law period                             at most 360 cycles        320, unchanged (Section 4.3)
+Column load                            at most 4,200             4,130 at two engines, unchanged (Section 4.4)
+                                       engine-cycles
+Column gap, ``workload_deep``          at most 360 cycles        320 planned (Section 17.5)
+Self-test, accepted start to done      at most 8,192 cycles      6,400 operation cycles plus the pipeline
+Energy of the workload run             at most 3,750 nJ          release 1.6's 3,488 nJ and 7.5%
+Power at the workload, typical         none                      about 51 mW at 3,488 nJ (estimated)
+Outline                                die area at RTL freeze    Section 17.10
+=====================================  ========================  ===============================================
+
+The energy is the power at the typical corner over the workload run's
+window times the window. Release 1.6 spent 3,488 nJ, 37.07 mW (run 023)
+over a window of 94,086 ns. Release 1.7's workload ends about 3,600 cycles
+(25.7 us) sooner, so at the same energy its power rises to about 51 mW. The level therefore holds
+the energy, and the power goal of 38.0 mW of releases 1.5 and 1.6 does not
+apply. The allowance of 7.5% is for the larger clock tree and wires, the
+two-port macro's reads and four more macros at leakage.
+
+17.10 Outline
+-------------
+
+The ten macros alone take 891,200 um2, 44% of the core of Section 15.1, so
+release 1.7 leaves the slot and takes an outline of its own. It is a
+rectangle 1.4 wide to 1 high at 46% starting utilization, derived as in
+Section 8.1 from this level's own first scan-inserted netlist, before any
+crossing ceiling, channel or pin map is set. The netlist's standard-cell
+area, with every flop counted as its scan twin and the synthesis buffers
+and ties left out, plus the 891,200 um2 of the macros, over 0.46 gives the
+core area. The core is 1.4 times as wide as it is high on the site and row
+grid, and the die adds release 1.0's margins of 14.88 um in x and 15.12 um
+in y. The outline is fixed at this level's RTL freeze, when
+``die_area_um2`` joins the level's goals, and later netlists are held to
+it. The pins keep release 1.0's names, edges and order.
+
+17.11 Status
+------------
+
+The release 1.7 RTL is in progress, and no figure of this section has been
+measured.
