@@ -210,8 +210,10 @@ it are listed below.
 Case                                                              Access                  Read data
 ================================================================  ======================  =========
 Unmapped address (0x048 to 0xFFC, release 1.6 0x068 to 0xFFC)     read and write          0
+Unmapped address in release 1.7 (0x078 to 0xFFC)                  read and write          0
 Write to ``CAP`` or ``LOAD_CYCLES``                               write
 Write to ``BIST_STATUS`` or ``BIST_RESULT0`` to ``BIST_RESULT5``  write
+Write to ``BIST_RESULT6`` to ``BIST_RESULT9`` (release 1.7)       write
 Frame start refused (Section 6.2)                                 write to ``CTRL``
 Self-test start refused (Section 6.4)                             write to ``BIST_CTRL``
 Configuration register while ``STATUS.busy`` = 1                  write
@@ -277,9 +279,15 @@ Address  Name              Access   Reset        Function
 0x05C    ``BIST_RESULT3``  RO       0x0000_0000  self-test result of strip 3 (release 1.6)
 0x060    ``BIST_RESULT4``  RO       0x0000_0000  self-test result of the surface store (release 1.6)
 0x064    ``BIST_RESULT5``  RO       0x0000_0000  self-test result of the law buffer (release 1.6)
+0x068    ``BIST_RESULT6``  RO       0x0000_0000  self-test result of bank 1, strip 0 (release 1.7)
+0x06C    ``BIST_RESULT7``  RO       0x0000_0000  self-test result of bank 1, strip 1 (release 1.7)
+0x070    ``BIST_RESULT8``  RO       0x0000_0000  self-test result of bank 1, strip 2 (release 1.7)
+0x074    ``BIST_RESULT9``  RO       0x0000_0000  self-test result of bank 1, strip 3 (release 1.7)
 =======  ================  =======  ===========  ===========================================
 
-In release 1.6 ``CAP`` reads 0x0410_4002.
+In release 1.6 ``CAP`` reads 0x0410_4002. In release 1.7 it reads
+0x0510_4012 at two engines, ``BIST_RESULT0`` to ``BIST_RESULT3`` report
+the strips of bank 0, and the addresses from 0x078 to 0xFFC are unmapped.
 
 6.2 Fields
 ----------
@@ -291,9 +299,10 @@ ignored on a write.
 Register                   Bits     Field          Function
 =========================  =======  =============  ======================================================
 ``CAP``                    [3:0]    engines        ``COUPLANT_ENGINES``, 2 (the parameter accepts 1 to 3)
+                           [4]      banked         1 in release 1.7, whose table has two banks, 0 before
                            [15:8]   elements       64
                            [23:16]  lanes          16
-                           [31:24]  version        0x03 (0x04 in release 1.6, 0x02 in releases 1.1 and 1.2, 0x01 in release 1.0)
+                           [31:24]  version        0x03 (0x05 in release 1.7, 0x04 in release 1.6, 0x02 in releases 1.1 and 1.2, 0x01 in release 1.0)
 ``CTRL``                   [0]      start          1 with ``apb_pstrb[0]`` requests a frame start
 ``STATUS``                 [0]      busy           a frame runs
                            [1]      law_ready      the ``law_ready`` port
@@ -318,10 +327,13 @@ Register                   Bits     Field          Function
 ``BIST_STATUS``            [0]      running        a self-test runs
                            [1]      done           a self-test has ended since the last start or core reset
                            [2]      fail           done, and at least one macro failed
-                           [13:8]   macro_fail     bit m: ``BIST_RESULTm.fail``
+                           [13:8]   macro_fail     bit m: ``BIST_RESULTm.fail``, m = 0 to 5
+                           [17:8]   macro_fail     release 1.7, bit m: ``BIST_RESULTm.fail``, m = 0 to 9
 ``BIST_RESULTm``           [7:0]    address        address of the first failing read of macro m
                            [21:16]  bit            lowest failing bit of that read
                            [27:24]  element        March element of that read, 0 to 12
+                           [28]     port           release 1.7, for m = 4 the surface store's port of that read
+                                                   (0 for A, 1 for B), 0 for the other macros
                            [31]     fail           the macro failed
 =========================  =======  =============  ======================================================
 
@@ -374,8 +386,10 @@ Until then every element fires.
 --------------------
 
 Release 1.6 tests its six SRAMs when ``BIST_CTRL.start`` is written (TXSEQ
-Specification, Section 16). The macros are numbered as below, and macro m
-reports in ``BIST_RESULTm``.
+Specification, Section 16), and release 1.7 its ten (TXSEQ Specification,
+Section 17.8). The macros are numbered as below, and macro m reports in
+``BIST_RESULTm``. Macros 6 to 9 exist in release 1.7 only, where macros 0
+to 3 are the strips of bank 0.
 
 =====  ====================  ============  ================
 Macro  Unit                  Words x bits  Bits tested
@@ -386,6 +400,10 @@ Macro  Unit                  Words x bits  Bits tested
 3      table strip 3         256 x 64      63 to 0
 4      surface store         256 x 32      31 to 0
 5      law buffer            256 x 32      16 to 0
+6      bank 1, strip 0       256 x 64      63 to 0
+7      bank 1, strip 1       256 x 64      63 to 0
+8      bank 1, strip 2       256 x 64      63 to 0
+9      bank 1, strip 3       256 x 64      63 to 0
 =====  ====================  ============  ================
 
 A write to ``BIST_CTRL`` with ``apb_pwdata[0]`` = 1 and ``apb_pstrb[0]`` =
@@ -413,7 +431,9 @@ Each result holds the macro's first failing read, which is the earliest
 one, with its address, the lowest bit in which it differs from the
 expected word, and its element (TXSEQ Specification, Section 16.2). A
 macro that passed reads 0. The results hold until the next accepted start
-or core reset.
+or core reset. In release 1.7 the surface store is tested through both of
+its ports, its first failing read is taken over both, and
+``BIST_RESULT4.port`` gives the port of that read.
 
 A core reset during the test ends it, and every self-test register reads
 its reset value. With ``test_mode`` = 1 a start is refused and a running
@@ -587,3 +607,36 @@ Unmapped addresses                   0x068 to 0xFFC, where they were 0x048 to 0x
 With the self-test registers never accessed and the version byte of
 ``CAP`` masked, every port, every access time and the law rate are those
 of release 1.5, cycle for cycle.
+
+
+12 Changes in release 1.7
+=========================
+
+Release 1.7 doubles the couplant table into two banks and makes the
+surface store a two-port memory, so that a focal frame loads the next
+column while it computes the laws of the present one (TXSEQ Specification,
+Section 17). The differences from release 1.6 are listed below, where L
+is ``LOAD_CYCLES`` and R the rows of a focal frame.
+
+=====================================  =====================================================================
+Item                                   Release 1.7
+=====================================  =====================================================================
+Law timing at a column boundary        the first law of a column is ready max(320, L - 320 (R - 1)) cycles
+                                       after the last law of the column before, where it was L + 240
+``CAP``                                version 0x05 and bit 4 ``banked`` at 1, so ``CAP`` reads 0x0510_4012
+                                       at two engines
+``BIST_STATUS.macro_fail``             bits [17:8] for ten macros, where it was [13:8] for six
+``BIST_RESULT6`` to ``BIST_RESULT9``   new registers at 0x068 to 0x074, the strips of bank 1
+``BIST_RESULTm.port``                  bit 28, the port of the surface store's first failing read
+Unmapped addresses                     0x078 to 0xFFC, where they were 0x068 to 0xFFC
+Scan shift                             no SRAM is written or read while ``scan_en`` is 1, where a shift
+                                       could write the macros
+=====================================  =====================================================================
+
+The boundary timing holds while the law buffer has room. The law values
+and words, the first law of a frame, the law period of 320 cycles within a
+column, ``LOAD_CYCLES``, the timing of Hadamard and full-matrix frames,
+the ports, every access time and every other register are those of
+release 1.6. A focal frame of several columns ends sooner, so
+``STATUS.busy`` falls earlier and a register polled through a frame
+returns its values at other points of the frame.
