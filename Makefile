@@ -428,6 +428,36 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_mbist.py
 	$(PYTHON) model/txseq_mbist.py --check
 
+# Release 1.7's model in its copy, its cases, and its self-test results
+# against the fault runs of the level's design file.
+.PHONY: dbuf-model-test dbuf-model-tree dbuf-model-patch
+dbuf-model-test: dbuf-src
+	$(PYTHON) -m pytest -q $(DBUF_SRC)/model/test_model.py
+	$(PYTHON) $(DBUF_SRC)/model/gen_cases.py --check
+	$(PYTHON) -m pytest -q $(DBUF_SRC)/model/test_mbist.py
+	$(PYTHON) $(DBUF_SRC)/model/txseq_mbist.py --check --design eco/design_dbuf.json
+
+# The model patch carries the cases and results that its model writes.
+# dbuf-model-tree unpacks release 1.6's model and tests (a) and the patched
+# ones (b) for editing; dbuf-model-patch writes the generated files into b
+# and the patch back from a and b.
+DBUF_MODEL = build/dbuf-model
+
+dbuf-model-tree: bist-src
+	rm -rf $(DBUF_MODEL) && mkdir -p $(DBUF_MODEL)/a $(DBUF_MODEL)/b
+	tar cf - -C $(BIST_SRC) model tests | tar xf - -C $(DBUF_MODEL)/a
+	tar cf - -C $(BIST_SRC) model tests | tar xf - -C $(DBUF_MODEL)/b
+	patch -s -p1 -d $(DBUF_MODEL)/b < eco/txseq_dbuf_model.patch
+
+dbuf-model-patch:
+	@test -d $(DBUF_MODEL)/b || { echo "dbuf-model-patch: run make dbuf-model-tree first" >&2; exit 1; }
+	$(PYTHON) $(DBUF_MODEL)/b/model/gen_cases.py
+	$(PYTHON) $(DBUF_MODEL)/b/model/txseq_mbist.py --write --design eco/design_dbuf.json
+	sed '/^--- a\//,$$d' eco/txseq_dbuf_model.patch > $(DBUF_MODEL)/patch
+	cd $(DBUF_MODEL) && { diff -ruN -x __pycache__ -x .pytest_cache a b > diff; test $$? -eq 1; }
+	sed -E '/^diff /d; s/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(DBUF_MODEL)/diff >> $(DBUF_MODEL)/patch
+	mv $(DBUF_MODEL)/patch eco/txseq_dbuf_model.patch
+
 # Workload at one, two and three couplant engines, outside sign-off.
 engines:
 	$(MAKE) -f tools/sim.mk engines
@@ -448,7 +478,7 @@ bench-periods:
 # grade's 6.25 ns, the flow through placement, equivalence, early sign-off
 # and the floorplan check, the same flow checks of the 160 MHz grade, and the
 # release 1.3 bench on its patched copy at 6.25 ns.
-ci: model-test
+ci: model-test dbuf-model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) eco-src
 	signoff run $(MASK_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-mask-function
