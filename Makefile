@@ -234,7 +234,8 @@ own-views: $(VIEW_FILES) $(VIEWS_DIR)/views.checked
 # The abstract gets the antenna figures of its signal pins from the final
 # DEF, and is then held to the pin plan and the obstruction rule.
 VIEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-            $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+            $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+            $(if $(filter 1,$(SRAM_2P)),$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
 $(VIEWS_DIR)/txseq.lef: $(FINAL_DIR)/txseq.lef $(FINAL_DIR)/txseq.def flow/lef_antenna.py flow/check_lef.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lef_antenna.py --def $(FINAL_DIR)/txseq.def $(addprefix --cell-lef ,$(VIEW_LEFS)) $< $@.new

@@ -11,11 +11,13 @@ FINAL_GDS     ?= $(FINAL_DIR)/txseq.gds
 FINAL_SPEF    ?= $(FINAL_DIR)/txseq_%.spef
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-CHECK_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECK_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                $(if $(filter 1,$(SRAM_2P)),RM_IHPSG13_2P_256x32_c2_bm_bist)
 CHECK_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(foreach macro,$(CHECK_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 SRAM_MODELS   = $(foreach macro,$(CHECK_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
-                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(if $(filter 1,$(SRAM_2P)),$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_MODELS   = $(CHECK_DIR)/models/sg13g2_cells.v checks/sg13g2_slgcp_1.v
 LAYER_TABLE   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 

@@ -6,6 +6,9 @@ set platform $::env(PLATFORM_DIR)
 set sram     $::env(SRAM_DIR)
 set corner   $::env(CHECK_CORNER)
 set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SRAM_2P)] && $::env(SRAM_2P)} {
+    lappend macros RM_IHPSG13_2P_256x32_c2_bm_bist
+}
 
 # The kit has no -40 C view of the SRAMs, so the fast corner takes their
 # -55 C one.

@@ -7,7 +7,11 @@ set sram      $::env(SRAM_DIR)
 set views_dir $::env(VIEWS_DIR)
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SRAM_2P)] && $::env(SRAM_2P)} {
+    lappend macros RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+foreach macro $macros {
     read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_verilog $views_dir/txseq.v

@@ -96,12 +96,32 @@ proc stage_count {driver pin_box} {
     expr {max(1, int(ceil($distance / $stage_reach)))}
 }
 
+# A two-port macro's B_CLK, on the same clock, joins its A_CLK on the
+# branch, since port B's read ends in a capture register too.
+proc tree_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return [$net getName]
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return [[$driver getInst] getName]
+        }
+        set net [$input getNet]
+    }
+}
+
 set index 0
 foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     set name   [get_full_name $sram]
     set clock  [[$block findInst $name] findITerm A_CLK]
+    set second [[$block findInst $name] findITerm B_CLK]
     set target [expr {[arrival $name/A_CLK] - $sram_lead}]
     set pin_box [$clock getBBox]
+    if {$second ne "NULL" && [tree_root [$second getNet]] ne [tree_root [$clock getNet]]} {
+        error "cts: $name/B_CLK and A_CLK are on different clocks"
+    }
 
     set net [$clock getNet]
     while 1 {
@@ -130,6 +150,10 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
         $buffer setPlacementStatus PLACED
     }
     $clock connect $net
+    if {$second ne "NULL"} {
+        $second disconnect
+        $second connect $net
+    }
     incr index
 }
 detailed_placement

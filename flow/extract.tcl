@@ -8,7 +8,11 @@ set out      $::env(EXTRACT_OUT)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SRAM_2P)] && $::env(SRAM_2P)} {
+    lappend macros RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+foreach macro $macros {
     read_lef $sram/lef/$macro.lef
 }
 read_def $::env(EXTRACT_DEF)

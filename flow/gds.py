@@ -16,6 +16,8 @@ def kit_files():
     platform = os.environ["PLATFORM_DIR"]
     sram = os.environ["SRAM_DIR"]
     macros = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+    if os.environ.get("SRAM_2P", "0") == "1":
+        macros.append("RM_IHPSG13_2P_256x32_c2_bm_bist")
     lefs = [f"{platform}/lef/sg13g2_tech.lef", f"{platform}/lef/sg13g2_stdcell.lef"]
     lefs += [f"{sram}/lef/{macro}.lef" for macro in macros]
     layouts = [f"{platform}/gds/sg13g2_stdcell.gds"]

@@ -36,8 +36,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps cross the macros' upright Metal4 pins. VDD! covers the lower
 # 38.8 um and VDDARRAY! the part above 45.5 um (mirrored in MX), so a 12 um
-# pitch lands several VDD straps on each of them in either orientation.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+# pitch lands several VDD straps on each of them in either orientation. The
+# two-port macro's VDD! ends at 47.0 um and its VDDARRAY! starts at 53.4 um,
+# which the same pitch reaches.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.* RM_IHPSG13_2P_.*} -grid_over_boundary
 add_pdn_stripe  -grid sram -layer Metal5 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -8,6 +8,12 @@ set flow_dir   $::env(FLOW_DIR)
 set report_dir $::env(REPORT_DIR)
 set macros     {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
+# The two-port surface store of release 1.7 only, so that earlier levels read
+# the libraries they were built with.
+if {[info exists ::env(SRAM_2P)] && $::env(SRAM_2P)} {
+    lappend macros RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
 # =============================================================================
 # Timing libraries
 # =============================================================================

@@ -127,7 +127,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[
         f"{platform}/lef/sg13g2_stdcell.lef",
         f"{sram}/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
-        f"{sram}/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"])
+        f"{sram}/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
+        f"{sram}/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"])
     options = parser.parse_args()
 
     try:

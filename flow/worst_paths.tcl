@@ -16,7 +16,11 @@ set macro_corner [dict get {
     typ_1p20V_25C   typ_1p20V_25C
     fast_1p32V_m40C fast_1p32V_m55C} $corner]
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SRAM_2P)] && $::env(SRAM_2P)} {
+    lappend macros RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+foreach macro $macros {
     read_liberty $sram/lib/${macro}_$macro_corner.lib
 }
 read_db  $layout/layout/final.odb
