@@ -7,6 +7,7 @@
     "build/dbuf/src/rtl/txseq_clock_gate.sv",
     "build/dbuf/src/rtl/txseq_sram_256x64.sv",
     "build/dbuf/src/rtl/txseq_sram_256x32.sv",
+    "build/dbuf/src/rtl/txseq_sram_2p_256x32.sv",
     "build/dbuf/src/rtl/txseq_sample_pipe.sv",
     "build/dbuf/src/rtl/txseq_dist_engine.sv",
     "build/dbuf/src/rtl/txseq_mbist_collar.sv",
