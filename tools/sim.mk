@@ -67,6 +67,9 @@ CELL_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 TB_FILES  := $(addprefix $(SRC_DIR),tb/txseq_tb_sample_bus.sv tb/txseq_tb_law_monitor.sv tb/txseq_tb_apb_monitor.sv tb/txseq_tb.sv)
 ifneq ($(DBUF),)
+# The release 1.7 bench adds its SRAM access probes, so its files are the
+# design file's.
+TB_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))")
 MACRO_FILES := tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
                tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
 else ifneq ($(BIST),)
