@@ -19,9 +19,13 @@ ROW_HEIGHT = 3.78
 MACRO_SPACE = 40.0
 HALO = 20.0
 
+# Release 1.7's die, derived from its first scan netlist.
+DBUF_DIE = (2302.08, 1655.64)
+
 # Figures of each level's floorplan, from the specification: release 1.0's
-# outline (Section 7), kept by releases 1.1 to 1.4, and release 1.5's slot
-# with each of its two arrangements (Section 13).
+# outline (Section 7), kept by releases 1.1 to 1.4, release 1.5's slot with
+# each of its two arrangements (Section 13), and release 1.7's outline with
+# its two banks of strips in each of its arrangements.
 LEVELS = {
     "release": {"arrangement": "rows", "utilization": (0.43, 0.52), "centre_gap": 100.0,
                 "channel": "north", "surface": "south-east", "smp_pitch": (1.5, 2.5), "die": None},
@@ -34,12 +38,24 @@ LEVELS = {
     "bist-column": {"arrangement": "column", "utilization": (0.55, 0.66), "pair_gap": 40.0,
                     "channel_height": 180.0, "surface": "east", "smp_pitch": (0.8, 0.9),
                     "die": (1716.00, 1224.72)},
+    "dbuf-pairs": {"arrangement": "pairs", "utilization": (0.44, 0.56), "pair_gap": 40.0,
+                   "channel_height": 160.0, "centre_gap": 400.0, "smp_pitch": (0.8, 0.9),
+                   "die": DBUF_DIE, "banks": 2},
+    "dbuf-rows": {"arrangement": "bank-rows", "utilization": (0.44, 0.56), "middle_band": 180.0,
+                  "channel_height": 160.0, "centre_gap": 400.0, "smp_pitch": (0.8, 0.9),
+                  "die": DBUF_DIE, "banks": 2},
 }
 TOP_SIGNAL_LAYER = "Metal5"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 STRIP_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 STORE_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+TWO_PORT_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SRAM_MASTERS = (STRIP_MASTER, STORE_MASTER, TWO_PORT_MASTER)
+
+# Heights in R0 where VDD! ends and VDDARRAY! starts.
+SUPPLY_SPLIT = {STRIP_MASTER: (38.825, 45.465), STORE_MASTER: (38.825, 45.465),
+                TWO_PORT_MASTER: (47.045, 53.41)}
 SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
 PLAIN_FLOPS = {"sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2"}
 CLOCK_GATE = "sg13g2_slgcp_1"
@@ -230,24 +246,32 @@ def check_core(layout, sizes, routed, figures, found):
 
 def check_macros(layout, sizes, sram_pin_top, core, legal, figures, found):
     components = layout["components"]
-    macros = {name: c for name, c in components.items() if c["master"] in (STRIP_MASTER, STORE_MASTER)}
+    banked = figures.get("banks", 1) > 1
+    store_master = TWO_PORT_MASTER if banked else STORE_MASTER
+    macros = {name: c for name, c in components.items() if c["master"] in SRAM_MASTERS}
     plan = {}
     for name, component in macros.items():
         strip = re.match(r"u_table\.strip\[(\d)\]\.", name)
-        if strip and component["master"] == STRIP_MASTER:
+        bank = re.match(r"u_table\.bank\[(\d)\]\.strip\[(\d)\]\.", name)
+        if strip and not banked and component["master"] == STRIP_MASTER:
             plan[f"strip{strip.group(1)}"] = name
-        elif name.startswith("u_surface.") and component["master"] == STORE_MASTER:
+        elif bank and banked and component["master"] == STRIP_MASTER:
+            plan[f"bank{bank.group(1)}.strip{bank.group(2)}"] = name
+        elif name.startswith("u_surface.") and component["master"] == store_master:
             plan["surface"] = name
         elif name.startswith("u_law.") and component["master"] == STORE_MASTER:
             plan["law"] = name
         else:
             found.check(False, f"macro {name} has no place in the plan")
-    wanted = ["strip0", "strip1", "strip2", "strip3", "surface", "law"]
+    if banked:
+        wanted = [f"bank{b}.strip{k}" for b in range(2) for k in range(4)] + ["surface", "law"]
+    else:
+        wanted = ["strip0", "strip1", "strip2", "strip3", "surface", "law"]
     found.check(sorted(plan) == sorted(wanted), f"macros found by name: {sorted(plan)}")
     if sorted(plan) != sorted(wanted) or core is None:
         return None
 
-    for master in (STRIP_MASTER, STORE_MASTER):
+    for master in (STRIP_MASTER, store_master) if banked else (STRIP_MASTER, STORE_MASTER):
         top = sram_pin_top.get(master)
         found.check(top is not None and top < 1.0,
                     f"{master} has every signal pin on its bottom edge in R0 (top {top})")
@@ -270,7 +294,9 @@ def check_macros(layout, sizes, sram_pin_top, core, legal, figures, found):
             found.check(space >= MACRO_SPACE - 1e-6,
                         f"{first} and {second} lie {space:.1f} um apart (at least {MACRO_SPACE})")
 
-    if figures["arrangement"] == "rows":
+    if banked:
+        check_banked(boxes, orient, core, figures, found)
+    elif figures["arrangement"] == "rows":
         check_rows(boxes, orient, core, figures, found)
     else:
         check_column(boxes, orient, core, figures, found)
@@ -367,6 +393,56 @@ def check_column(boxes, orient, core, figures, found):
     found.check(law[1] - y0 <= 100.0, f"law buffer stands {law[1] - y0:.1f} um above the south edge")
 
 
+def check_banked(boxes, orient, core, figures, found):
+    """Each index's two strips facing one channel of their own."""
+    x0, y0, x1, y1 = core
+    for key in sorted(boxes):
+        want = {"bank0": "N", "bank1": "FS", "surface": "FS", "law": "N"}[key.split(".")[0]]
+        found.check(orient[key] == want, f"{key} orientation {orient[key]} (want {want})")
+    upper = {k: boxes[f"bank0.strip{k}"] for k in range(4)}
+    lower = {k: boxes[f"bank1.strip{k}"] for k in range(4)}
+    for k in range(4):
+        found.check(abs(upper[k][0] - lower[k][0]) < 1e-6,
+                    f"the strips of index {k} stand at one x, so their DOUT bits line up")
+        height = upper[k][1] - lower[k][3]
+        found.check(height >= figures["channel_height"] - 1e-6,
+                    f"channel of index {k} {height:.1f} um high (at least {figures['channel_height']})")
+    centre_x = (x0 + x1) / 2
+    west = [k for k in range(4) if upper[k][2] <= centre_x]
+    east = [k for k in range(4) if upper[k][0] >= centre_x]
+    if figures["arrangement"] == "pairs":
+        found.check(west == [0, 1] and east == [2, 3], f"indices {west} west and {east} east of the centre")
+        for first, second in ((0, 1), (2, 3)):
+            gap = lower[first][1] - upper[second][3]
+            found.check(gap >= figures["pair_gap"] - 1e-6,
+                        f"gap between the pairs of indices {first} and {second} {gap:.1f} um "
+                        f"(at least {figures['pair_gap']})")
+        centre_gap = upper[2][0] - upper[0][2]
+        found.check(centre_gap >= figures["centre_gap"] - 1e-6,
+                    f"gap between the columns {centre_gap:.1f} um (at least {figures['centre_gap']})")
+    else:
+        found.check(west == [0, 2] and east == [1, 3], f"indices {west} west and {east} east of the centre")
+        found.check(abs(upper[0][1] - upper[1][1]) < 1e-6 and abs(upper[2][1] - upper[3][1]) < 1e-6,
+                    "the strips of a row share one height")
+        found.check(lower[0][1] > upper[2][3], "indices 0 and 1 stand north of 2 and 3")
+        middle = lower[0][1] - upper[2][3]
+        found.check(middle >= figures["middle_band"] - 1e-6,
+                    f"band between the channels {middle:.1f} um high (at least {figures['middle_band']})")
+        centre_gap = upper[1][0] - upper[0][2]
+        found.check(centre_gap >= figures["centre_gap"] - 1e-6,
+                    f"centre gap {centre_gap:.1f} um (at least {figures['centre_gap']})")
+
+    lowest = min(box[1] for box in lower.values())
+    store, law = boxes["surface"], boxes["law"]
+    found.check(store[3] + MACRO_SPACE <= lowest + 1e-6 and law[3] + MACRO_SPACE <= lowest + 1e-6,
+                "surface store and law buffer lie in the south band")
+    found.check(x1 - store[2] <= 2 * MACRO_SPACE, f"surface store ends {x1 - store[2]:.1f} um from the east edge")
+    law_centre = (law[0] + law[2]) / 2
+    found.check(abs(law_centre - centre_x) <= 0.05 * (x1 - x0),
+                f"law buffer centre {law_centre:.1f} um near the core centre {centre_x:.1f}")
+    found.check(law[1] - y0 <= 100.0, f"law buffer stands {law[1] - y0:.1f} um above the south edge")
+
+
 def check_pins(layout, boxes, core, figures, found):
     pins = layout["pins"]
     x_die0, y_die0, x_die1, y_die1 = layout["die"]
@@ -446,16 +522,19 @@ def check_pins(layout, boxes, core, figures, found):
 
 
 def check_sram_grid(layout, boxes, found):
-    # Metal4 to Metal5 vias on VDD! (lowest 38.8 um in R0), VDDARRAY! (above
-    # 45.5 um) and VSS! of every SRAM, in macro coordinates.
+    # Metal4 to Metal5 vias on VDD! (lowest 38.8 um in R0, 47.0 um on the
+    # two-port macro), VDDARRAY! (above 45.5 um, or 53.4 um) and VSS! of every
+    # SRAM, in macro coordinates.
     if not boxes:
         return
     orients = {key: None for key in boxes}
+    masters = {key: None for key in boxes}
     for name, component in layout["components"].items():
         for key, box in boxes.items():
             if component["x"] is not None and abs(component["x"] - box[0]) < 1e-6 \
-                    and abs(component["y"] - box[1]) < 1e-6 and component["master"] in (STRIP_MASTER, STORE_MASTER):
+                    and abs(component["y"] - box[1]) < 1e-6 and component["master"] in SRAM_MASTERS:
                 orients[key] = component["orient"]
+                masters[key] = component["master"]
     for key, box in boxes.items():
         height = box[3] - box[1]
 
@@ -467,7 +546,8 @@ def check_sram_grid(layout, boxes, found):
                        if via.startswith("via4_5") and box[0] <= x <= box[2] and box[1] <= y <= box[3]
                        and low <= rise(y) <= high)
 
-        vdd, array, vss = count("VDD", 0.0, 38.825), count("VDD", 45.465, height), count("VSS", 0.0, height)
+        split, array_start = SUPPLY_SPLIT.get(masters[key], SUPPLY_SPLIT[STRIP_MASTER])
+        vdd, array, vss = count("VDD", 0.0, split), count("VDD", array_start, height), count("VSS", 0.0, height)
         found.check(vdd > 0 and array > 0 and vss > 0,
                     f"{key} grid reaches VDD! ({vdd} vias), VDDARRAY! ({array}) and VSS! ({vss})")
 
@@ -545,7 +625,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[
         f"{platform}/lef/sg13g2_stdcell.lef",
         f"{sram}/lef/{STRIP_MASTER}.lef",
-        f"{sram}/lef/{STORE_MASTER}.lef"])
+        f"{sram}/lef/{STORE_MASTER}.lef",
+        f"{sram}/lef/{TWO_PORT_MASTER}.lef"])
     parser.add_argument("--level", choices=sorted(LEVELS), default="release",
                         help="the floorplan whose figures apply")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized")

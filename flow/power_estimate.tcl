@@ -37,7 +37,7 @@ namespace eval ::so {}
 namespace eval ::sta {}
 proc ::sta::set_power_pin_activity {pin density duty} {
     set name [get_full_name $pin]
-    set scale [expr {[regexp {/(CLK|A_CLK|GCLK)$} $name] ? 2e-9 : 1e-9}]
+    set scale [expr {[regexp {/(CLK|A_CLK|B_CLK|GCLK)$} $name] ? 2e-9 : 1e-9}]
     set_power_activity -pins $pin -density [expr {$density * $scale}] -duty $duty
 }
 proc ::sta::set_power_input_port_activity {port density duty} {

@@ -3,7 +3,8 @@
 # strip_crossings.py  Nets passing each strip row, by module
 # -----------------------------------------------------------------------------
 """Count the nets of a placed DEF that join cells north and south of each
-row of strips, and the modules of their pins on each side.
+row of strips, and the modules of their pins on each side. The table has
+four strips, or eight in two banks.
 
 No signal layer crosses an SRAM upright, so each such net takes one of the
 gaps beside the strips of that row. Clock, reset, scan enable and scan link
@@ -16,7 +17,7 @@ import collections
 import re
 import sys
 
-STRIP = re.compile(r"u_table\.strip\\?\[([0-3])\\?\]\.u_sram\.u_macro$")
+STRIP = re.compile(r"u_table\.(?:bank\\?\[([01])\\?\]\.)?strip\\?\[([0-3])\\?\]\.u_sram\.u_macro$")
 
 
 def read_def(path):
@@ -77,14 +78,18 @@ def main():
     for name, (master, x, y, orient) in cells.items():
         found = STRIP.search(name)
         if found:
-            strips[int(found.group(1))] = (x, y)
-    if len(strips) != 4:
-        print(f"strip_crossings: FAIL, {len(strips)} of 4 strips found")
+            bank, index = found.groups()
+            label = f"strip {index}" if bank is None else f"bank {bank} strip {index}"
+            strips[label] = (x, y)
+    banked = any(label.startswith("bank") for label in strips)
+    wanted = 8 if banked else 4
+    if len(strips) != wanted:
+        print(f"strip_crossings: FAIL, {len(strips)} of {wanted} strips found")
         return 1
 
     rows = collections.defaultdict(list)
-    for index, (x, y) in sorted(strips.items()):
-        rows[y].append(index)
+    for label, (x, y) in sorted(strips.items()):
+        rows[y].append(label)
 
     points_of = {}
     for net, connections in nets.items():
@@ -115,7 +120,7 @@ def main():
             for point in south:
                 sides[("south", module(point[0]))] += 1
         worst = max(worst, count)
-        names = " and ".join(f"strip {index}" for index in rows[bottom])
+        names = " and ".join(rows[bottom])
         print(f"  {names} ({bottom:.1f} to {top:.1f} um, {free:.0f} um beside them): {count} nets")
         for side in ("north", "south"):
             ranked = sorted(((number, name) for (where, name), number in sides.items() if where == side),
