@@ -188,6 +188,8 @@ proc port_net {name} {
 }
 
 # Each scan port gets a cell of its own, placed this far inside its pin.
+# Release 1.7 keeps these cells out of the repairs, whose buffer removal
+# took one and left its port on a flop.
 proc port_cell {port master inputs output depth} {
     global block dbu
     set box [[$block findBTerm $port] getBBox]
@@ -201,6 +203,9 @@ proc port_cell {port master inputs output depth} {
     [$cell findITerm X] connect $output
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
+    if {$::env(SCAN_PORT_CELLS_KEPT)} {
+        $cell setDoNotTouch 1
+    }
 }
 
 set scan_en [[$block findBTerm scan_en] getNet]
