@@ -48,9 +48,11 @@ export SRAM_CLOCK_AT_PIN
 PORT_BUFFERS_KEPT ?= 0
 export PORT_BUFFERS_KEPT
 
-# Scan port cells kept out of the repairs (release 1.7).
-SCAN_PORT_CELLS_KEPT ?= 0
-export SCAN_PORT_CELLS_KEPT
+# Scan port cells kept out of the repairs, and the electrical repair again
+# after the downsizing (release 1.7).
+SCAN_PORT_CELLS_KEPT  ?= 0
+REPAIR_AFTER_RECOVERY ?= 0
+export SCAN_PORT_CELLS_KEPT REPAIR_AFTER_RECOVERY
 
 # The two-port surface store's views (release 1.7).
 SRAM_2P ?= 0
@@ -1094,7 +1096,8 @@ $(DBUF_SRC)/applied: $(BIST_SRC)/applied $(DBUF_PATCHES)
 DBUF_VARS = FLOW_DIR=$(DBUF_DIR)/flow DESIGN_JSON=eco/design_dbuf.json $(LP_COMMON) $(LP_LAYOUT) \
             SIGNOFF_CONFIG=$(DBUF_CONFIG) VIEWS_DIR=$(DBUF_DIR)/views CHECK_DIR=$(DBUF_DIR)/checks \
             FLOORPLAN_SCRIPT=flow/floorplan_dbuf.tcl FLOORPLAN_LEVEL=dbuf-$(DBUF_PLAN) PDN_STRAP_TOP=bus \
-            SRAM_CLOCK_AT_PIN=1 PORT_BUFFERS_KEPT=1 SCAN_PORT_CELLS_KEPT=1 SRAM_2P=1
+            SRAM_CLOCK_AT_PIN=1 PORT_BUFFERS_KEPT=1 SCAN_PORT_CELLS_KEPT=1 \
+            REPAIR_AFTER_RECOVERY=1 SRAM_2P=1
 
 # With DBUF_NETLIST a candidate takes that synthesis as it stands.
 dbuf-%: $(DBUF_SRC)/applied FORCE

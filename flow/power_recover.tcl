@@ -46,6 +46,14 @@ repair_timing -hold -hold_margin 0.12 -hold_missed_only
 read_constraints
 
 repair_timing -recover_power 100 -setup_margin 0.1
+
+# Release 1.7's downsizing left a sample-bus input buffer at the smallest
+# size on a net of 1.1 mm, 8 fF over its capacitance limit at sign-off, so
+# slew, capacitance and fanout are mended again on the extracted wires.
+if {[info exists ::env(REPAIR_AFTER_RECOVERY)] && $::env(REPAIR_AFTER_RECOVERY)} {
+    repair_design -case_ports
+}
+
 repair_timing -hold -hold_margin 0.1 -hold_missed_only
 read_sdc $shift_sdc
 repair_timing -hold -hold_margin 0.1 -hold_missed_only

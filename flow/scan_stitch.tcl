@@ -203,7 +203,7 @@ proc port_cell {port master inputs output depth} {
     [$cell findITerm X] connect $output
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    if {$::env(SCAN_PORT_CELLS_KEPT)} {
+    if {[info exists ::env(SCAN_PORT_CELLS_KEPT)] && $::env(SCAN_PORT_CELLS_KEPT)} {
         $cell setDoNotTouch 1
     }
 }

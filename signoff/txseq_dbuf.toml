@@ -38,15 +38,9 @@ to_ns    = "workload_end_ns"
 # Planted fault
 # =============================================================================
 
-# Release 1.6's planted faults, each of which still applies to this level's
-# patched copy (make dbuf-src).
-
-# The column load starts one compare later than release 1.3's, so the
-# engines wake a cycle after the previous column's last compare.
-[[fault]]
-name  = "late_column_wake"
-build = "patch -s -p1 -d $src < eco/faults/txseq_lp_late_wake.patch"
-fails = "bench"
+# Release 1.6's planted faults that still apply to this level's patched copy
+# (make dbuf-src). The late column wake is left out, since the overlapped
+# load no longer has the code that it changes.
 
 # Each of these shuts one gate in a cycle in which its registers still take
 # a release 1.3 load, and the bench stops on the hold check paired with it.
