@@ -5,8 +5,8 @@
 // The kit's behavioural core holds the memory, and the fault that
 // +sram_fault_<key>=<kind>:<p1>:<p2> names for this instance (key surface or law,
 // found in the instance path) is planted around it, so the core stays as
-// the kit has it. Faulty cells of the kinds other than af and mw are held
-// here and override their DOUT bits.
+// the kit has it. Faulty cells of the kinds other than af, mw and nb are
+// held here and override their DOUT bits.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -38,11 +38,13 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   localparam int WORD_COUPLING = 6;
   localparam int BIT_COUPLING  = 7;
   localparam int MASK          = 8;
+  localparam int BRIDGE        = 9;
 
   // ==========================================================================
   // Fault from the plusarg
   // ==========================================================================
 
+  string      fault_key;
   int         kind          = NONE;
   logic [7:0] fault_address = '0;
   int         fault_bit     = 0;
@@ -85,6 +87,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
       if (i + 10 <= path.len() && path.substr(i, i + 9) == "u_surface." && (i == 0 || path[i - 1] inside {".", "_", "\\"}))
         key = "surface";
     end
+    fault_key = key;
 
     if (key != "" && $value$plusargs({"sram_fault_", key, "=%s"}, text)) begin
       first_colon  = -1;
@@ -117,6 +120,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
         "cw":    kind = WORD_COUPLING;
         "cb":    kind = BIT_COUPLING;
         "mw":    kind = MASK;
+        "nb":    kind = BRIDGE;
         default: kind = NONE;
       endcase
 
@@ -125,7 +129,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
           (kind == ADDRESS && (second > 255 || second == first)) ||
           (kind != ADDRESS && second >= WIDTH) ||
           (kind == WORD_COUPLING && first == 255) ||
-          (kind == BIT_COUPLING && second == WIDTH - 1)) begin
+          ((kind == BIT_COUPLING || kind == BRIDGE) && second == WIDTH - 1)) begin
         $error("%m: +sram_fault_%s=%s is not a fault of a 256x%0d macro", key, text, WIDTH);
         kind = NONE;
       end else if (kind == ADDRESS) begin
@@ -201,7 +205,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire [WIDTH-1:0] data      = test_port ? A_BIST_DIN : A_DIN;
   wire [WIDTH-1:0] mask      = test_port ? A_BIST_BM : A_BM;
 
-  wire tracks_first = (kind != NONE && kind != ADDRESS && kind != MASK);
+  wire tracks_first = (kind != NONE && kind != ADDRESS && kind != MASK && kind != BRIDGE);
 
   logic             first_state   = 1'b0;
   logic             second_state  = 1'b0;
@@ -254,6 +258,28 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     second_state <= second_next;
   end
 
-  assign A_DOUT = (core_dout & ~override_mask) | (override_data & override_mask);
+  // Bridged bit: the last read of the faulty word gives bit p2 AND bit p2 + 1.
+  logic bridged = 1'b0;
+
+  always @(posedge clock)
+    if (kind == BRIDGE && enable == 1'b1 && read == 1'b1)
+      bridged <= (address == fault_address);
+
+  wire [WIDTH-1:0] bridge_clear = (kind == BRIDGE && bridged) ? ((WIDTH'(1) << fault_bit) & ~(core_dout >> 1)) : '0;
+  wire [WIDTH-1:0] read_data    = core_dout & ~bridge_clear;
+
+  assign A_DOUT = (read_data & ~override_mask) | (override_data & override_mask);
+
+  // ==========================================================================
+  // Access count
+  // ==========================================================================
+
+  // Clock edges with MEN at 1, for a bench that checks a stretch without
+  // any access (a scan shift)
+  int unsigned access_count = 0;
+
+  always @(posedge clock)
+    if (enable == 1'b1)
+      access_count <= access_count + 1;
 
 endmodule

@@ -3,10 +3,10 @@
 // ----------------------------------------------------------------------------
 
 // The kit's behavioural core holds the memory, and the fault that
-// +sram_fault_<key>=<kind>:<p1>:<p2> names for this instance (key strip0 to strip3,
+// +sram_fault_<key>=<kind>:<p1>:<p2> names for this instance (key strip0 to strip7,
 // found in the instance path) is planted around it, so the core stays as
-// the kit has it. Faulty cells of the kinds other than af and mw are held
-// here and override their DOUT bits.
+// the kit has it. Faulty cells of the kinds other than af, mw and nb are
+// held here and override their DOUT bits.
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -38,11 +38,13 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   localparam int WORD_COUPLING = 6;
   localparam int BIT_COUPLING  = 7;
   localparam int MASK          = 8;
+  localparam int BRIDGE        = 9;
 
   // ==========================================================================
   // Fault from the plusarg
   // ==========================================================================
 
+  string      fault_key;
   int         kind          = NONE;
   logic [7:0] fault_address = '0;
   int         fault_bit     = 0;
@@ -64,6 +66,22 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     return value;
   endfunction
 
+  // Index d of name[d], name_d_ or name\[d\] at position i of the path, or -1
+  function automatic int index_at(input string path, input int i, input string name);
+    string digit;
+    int    after;
+    after = i + name.len();
+    if (after + 3 > path.len() || path.substr(i, after - 1) != name)
+      return -1;
+    if ((path[after] == "[" && path[after + 2] == "]") || (path[after] == "_" && path[after + 2] == "_"))
+      digit = path.substr(after + 1, after + 1);
+    else if (after + 5 <= path.len() && path.substr(after, after + 1) == "\\[" && path.substr(after + 3, after + 4) == "\\]")
+      digit = path.substr(after + 2, after + 2);
+    else
+      return -1;
+    return (digit[0] >= "0" && digit[0] <= "9") ? digit.atoi() : -1;
+  endfunction
+
   initial begin : plant
     string path;
     string key;
@@ -73,13 +91,22 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     int    second_colon;
     int    first;
     int    second;
+    int    bank;
+    int    strip;
 
-    // Instance key
+    // Instance key. Bank 1 of the double-buffered table moves the strip's
+    // key up by four, so a path without a bank keeps its key.
     path = $sformatf("%m");
     key  = "";
-    for (int i = 0; i + 8 <= path.len(); i++)
-      if (path.substr(i, i + 5) == "strip[" && path[i + 7] == "]" && path[i + 6] >= "0" && path[i + 6] <= "3")
-        key = {"strip", path.substr(i + 6, i + 6)};
+    bank = 0;
+    for (int i = 0; i < path.len(); i++) begin
+      if (index_at(path, i, "bank") >= 0)
+        bank = index_at(path, i, "bank");
+      strip = index_at(path, i, "strip");
+      if (strip >= 0 && strip <= 3)
+        key = $sformatf("strip%0d", (bank == 1) ? strip + 4 : strip);
+    end
+    fault_key = key;
 
     if (key != "" && $value$plusargs({"sram_fault_", key, "=%s"}, text)) begin
       first_colon  = -1;
@@ -112,6 +139,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
         "cw":    kind = WORD_COUPLING;
         "cb":    kind = BIT_COUPLING;
         "mw":    kind = MASK;
+        "nb":    kind = BRIDGE;
         default: kind = NONE;
       endcase
 
@@ -120,7 +148,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
           (kind == ADDRESS && (second > 255 || second == first)) ||
           (kind != ADDRESS && second >= WIDTH) ||
           (kind == WORD_COUPLING && first == 255) ||
-          (kind == BIT_COUPLING && second == WIDTH - 1)) begin
+          ((kind == BIT_COUPLING || kind == BRIDGE) && second == WIDTH - 1)) begin
         $error("%m: +sram_fault_%s=%s is not a fault of a 256x%0d macro", key, text, WIDTH);
         kind = NONE;
       end else if (kind == ADDRESS) begin
@@ -196,7 +224,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   wire [WIDTH-1:0] data      = test_port ? A_BIST_DIN : A_DIN;
   wire [WIDTH-1:0] mask      = test_port ? A_BIST_BM : A_BM;
 
-  wire tracks_first = (kind != NONE && kind != ADDRESS && kind != MASK);
+  wire tracks_first = (kind != NONE && kind != ADDRESS && kind != MASK && kind != BRIDGE);
 
   logic             first_state   = 1'b0;
   logic             second_state  = 1'b0;
@@ -249,6 +277,28 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     second_state <= second_next;
   end
 
-  assign A_DOUT = (core_dout & ~override_mask) | (override_data & override_mask);
+  // Bridged bit: the last read of the faulty word gives bit p2 AND bit p2 + 1.
+  logic bridged = 1'b0;
+
+  always @(posedge clock)
+    if (kind == BRIDGE && enable == 1'b1 && read == 1'b1)
+      bridged <= (address == fault_address);
+
+  wire [WIDTH-1:0] bridge_clear = (kind == BRIDGE && bridged) ? ((WIDTH'(1) << fault_bit) & ~(core_dout >> 1)) : '0;
+  wire [WIDTH-1:0] read_data    = core_dout & ~bridge_clear;
+
+  assign A_DOUT = (read_data & ~override_mask) | (override_data & override_mask);
+
+  // ==========================================================================
+  // Access count
+  // ==========================================================================
+
+  // Clock edges with MEN at 1, for a bench that checks a stretch without
+  // any access (a scan shift)
+  int unsigned access_count = 0;
+
+  always @(posedge clock)
+    if (enable == 1'b1)
+      access_count <= access_count + 1;
 
 endmodule
