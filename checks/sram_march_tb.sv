@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// sram_march_tb.sv  Self-test March sequence on the six SRAM models
+// sram_march_tb.sv  Self-test March sequence on the SRAM models
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -10,7 +10,19 @@
 // store and the law buffer with their mask pins tied to ones, and the law
 // buffer with DIN bits 31..17 tied to 0. The first failing read of each
 // macro is printed as its BIST_RESULT word.
+//
+// Release 1.6 has six macros. With BANKED defined the bench has release
+// 1.7's ten: bank 1's four strips are added, and the surface store is the
+// two-port macro, whose even elements run on port A and odd ones on port B
+// with the other port's MEN at 0. Its result carries the port of the first
+// failing read in bit 28.
 module sram_march_tb;
+
+`ifdef BANKED
+  localparam int MACROS = 10;
+`else
+  localparam int MACROS = 6;
+`endif
 
   localparam logic [63:0] EVEN = 64'h5555_5555_5555_5555;
   localparam logic [63:0] ODD  = 64'hAAAA_AAAA_AAAA_AAAA;
@@ -23,18 +35,76 @@ module sram_march_tb;
   logic [7:0]  address = '0;
   logic [63:0] data = '0;
   logic [63:0] mask = '0;
+  logic        port_b = 1'b0;
   int          cycles = 0;
 
-  wire  [63:0] strip_dout [4];
+  wire  [63:0] strip_dout [8];
   wire  [31:0] surface_dout;
   wire  [31:0] law_dout;
 
-  logic [31:0] result [6];
+  logic [31:0] result [MACROS];
 
   // ==========================================================================
   // Macros
   // ==========================================================================
 
+`ifdef BANKED
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[0].strip[0].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[0]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[0].strip[1].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[1]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[0].strip[2].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[2]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[0].strip[3].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[3]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[1].strip[0].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[4]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[1].strip[1].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[5]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[1].strip[2].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[6]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.bank[1].strip[3].u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
+    .A_DLY (1'b1), .A_DOUT (strip_dout[7]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
+    .A_BIST_BM (64'h0)
+  );
+`else
   RM_IHPSG13_1P_256x64_c2_bm_bist \u_table.strip[0].u_sram.u_macro (
     .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data),
     .A_DLY (1'b1), .A_DOUT (strip_dout[0]), .A_BM (mask), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
@@ -62,13 +132,32 @@ module sram_march_tb;
     .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (64'h0),
     .A_BIST_BM (64'h0)
   );
+`endif
 
+`ifdef BANKED
+  wire [31:0] surface_dout_a;
+  wire [31:0] surface_dout_b;
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist \u_surface.u_sram.u_macro (
+    .A_CLK (clock), .A_MEN (men && !port_b), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data[31:0]),
+    .A_DLY (1'b1), .A_DOUT (surface_dout_a), .A_BM (32'hFFFF_FFFF), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
+    .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (32'h0),
+    .A_BIST_BM (32'h0),
+    .B_CLK (clock), .B_MEN (men && port_b), .B_WEN (wen), .B_REN (ren), .B_ADDR (address), .B_DIN (data[31:0]),
+    .B_DLY (1'b1), .B_DOUT (surface_dout_b), .B_BM (32'hFFFF_FFFF), .B_BIST_CLK (1'b0), .B_BIST_EN (1'b0),
+    .B_BIST_MEN (1'b0), .B_BIST_WEN (1'b0), .B_BIST_REN (1'b0), .B_BIST_ADDR (8'h00), .B_BIST_DIN (32'h0),
+    .B_BIST_BM (32'h0)
+  );
+
+  assign surface_dout = port_b ? surface_dout_b : surface_dout_a;
+`else
   RM_IHPSG13_1P_256x32_c2_bm_bist \u_surface.u_sram.u_macro (
     .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data[31:0]),
     .A_DLY (1'b1), .A_DOUT (surface_dout), .A_BM (32'hFFFF_FFFF), .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0),
     .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0), .A_BIST_REN (1'b0), .A_BIST_ADDR (8'h00), .A_BIST_DIN (32'h0),
     .A_BIST_BM (32'h0)
   );
+`endif
 
   RM_IHPSG13_1P_256x32_c2_bm_bist \u_law.u_sram.u_macro (
     .A_CLK (clock), .A_MEN (men), .A_WEN (wen), .A_REN (ren), .A_ADDR (address), .A_DIN (data[31:0] & LAW_BITS),
@@ -90,11 +179,12 @@ module sram_march_tb;
     return -1;
   endfunction
 
-  function automatic void judge(input int macro, input int element, input logic [63:0] difference);
+  function automatic void judge(input int macro, input int element, input logic [63:0] difference,
+                                 input logic port = 1'b0);
     int bit_index;
     bit_index = lowest_bit(difference);
     if (bit_index >= 0 && result[macro] == 0)
-      result[macro] = {1'b1, 3'b000, 4'(element), 2'b00, 6'(bit_index), 8'h00, address};
+      result[macro] = {1'b1, 2'b00, port, 4'(element), 2'b00, 6'(bit_index), 8'h00, address};
   endfunction
 
   // The strips expect strip_expect, the surface store and the law buffer
@@ -109,13 +199,20 @@ module sram_march_tb;
     address = word;
     data    = value;
     mask    = lane_mask;
+    port_b  = (element % 2 == 1);
     @(posedge clock);
     #1;
     cycles++;
     if (!write) begin
       for (int strip = 0; strip < 4; strip++)
         judge(strip, element, strip_dout[strip] ^ strip_expect);
+`ifdef BANKED
+      judge(4, element, {32'h0, surface_dout ^ tied_expect[31:0]}, port_b);
+      for (int strip = 4; strip < 8; strip++)
+        judge(strip + 2, element, strip_dout[strip] ^ strip_expect);
+`else
       judge(4, element, {32'h0, surface_dout ^ tied_expect[31:0]});
+`endif
       judge(5, element, {32'h0, (law_dout ^ tied_expect[31:0]) & LAW_BITS});
     end
   endtask
@@ -144,7 +241,7 @@ module sram_march_tb;
   endtask
 
   initial begin
-    for (int macro = 0; macro < 6; macro++)
+    for (int macro = 0; macro < MACROS; macro++)
       result[macro] = '0;
 
     march(0, 1'b0);
@@ -168,6 +265,12 @@ module sram_march_tb;
     $display("RESULT 3 strip3 %h", result[3]);
     $display("RESULT 4 surface %h", result[4]);
     $display("RESULT 5 law %h", result[5]);
+`ifdef BANKED
+    $display("RESULT 6 strip4 %h", result[6]);
+    $display("RESULT 7 strip5 %h", result[7]);
+    $display("RESULT 8 strip6 %h", result[8]);
+    $display("RESULT 9 strip7 %h", result[9]);
+`endif
     $finish;
   end
 
