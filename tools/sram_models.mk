@@ -4,7 +4,12 @@
 #
 #   make -f tools/sram_models.mk models        project and kit models in lock-step
 #   make -f tools/sram_models.mk models-fault  the lock-step run fails on each fault kind
-#   make -f tools/sram_models.mk models-march  March results against model/txseq_mbist.py
+#   make -f tools/sram_models.mk models-march  March results against the reference model
+#
+# models-march runs release 1.6's six macros against model/txseq_mbist.py and
+# release 1.7's ten (BANKED) against the expected results below, and also
+# against the release 1.7 reference model in build/dbuf/src once that copy's
+# model knows bank 1's strips.
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,14 +20,17 @@ SEED      ?= 1
 MODEL_DIR ?= build/sram_models
 
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CORE           := $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-KIT_CELLS      := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-PROJECT_MODELS := tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
+CORE           := $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_CELLS      := $(SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                  $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+PROJECT_MODELS := tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+                  tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+DBUF_MODEL     := build/dbuf/src/model/txseq_mbist.py
 
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style
 POPPY_FLAGS     := --threads 1 --build-threads $(JOBS) --seed $(SEED)
 
-.PHONY: models models-fault models-march
+.PHONY: models models-fault models-march models-march-dbuf
 
 # =============================================================================
 # Builds
@@ -61,19 +69,43 @@ $(MARCH_POPPY): $(MARCH_FILES)
 	@mkdir -p $(dir $@)
 	printf "%s\n" --timescale 1ns/1ps $(MARCH_FILES) > $@
 
+BANKED_BIN   := $(MODEL_DIR)/banked/Vsram_march_tb
+BANKED_POPPY := $(MODEL_DIR)/banked/poppy.f
+
+$(BANKED_BIN): $(MARCH_FILES)
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) -DBANKED --top-module sram_march_tb -Mdir $(dir $@) $(MARCH_FILES) \
+	  > $(MODEL_DIR)/banked.build.log 2>&1 || (tail -40 $(MODEL_DIR)/banked.build.log; exit 1)
+
+$(BANKED_POPPY): $(MARCH_FILES)
+	@mkdir -p $(dir $@)
+	printf "%s\n" -DBANKED --timescale 1ns/1ps $(MARCH_FILES) > $@
+
 # =============================================================================
 # Lock-step runs
 # =============================================================================
 
-# The project models sit under strip[0] and u_surface. The second run names
-# only other macros, which must leave both models as the kit's.
-CLEAN_RUNS := none strip1=sa0:3:5,strip3=mw:0:0,law=sa1:3:5
+# The project models sit under strip[0], bank[1].strip[2], u_law and
+# u_surface. The second run names only other macros, bank 0's strip2 among
+# them, which must leave every model as the kit's.
+CLEAN_RUNS := none strip1=sa0:3:5,strip2=tff:1:1,strip4=mw:0:0,strip5=nb:3:5,strip7=sa1:3:5
 
-# One fault of each kind in each macro type, in the first eight words
+# One fault of each kind in each macro type, in the first eight words, and
+# on the two-port macro each kind that takes a port on each port
 FAULT_RUNS := strip0=sa0:3:5 strip0=sa1:2:63 strip0=tfr:5:17 strip0=tff:1:0 strip0=af:4:6 \
-              strip0=cw:6:40 strip0=cb:0:9 strip0=mw:7:33 strip0=mw:7:32 \
+              strip0=cw:6:40 strip0=cb:0:9 strip0=mw:7:33 strip0=mw:7:32 strip0=nb:2:10 \
+              strip6=sa1:2:63 strip6=cw:6:40 strip6=nb:5:62 \
+              law=sa0:3:31 law=sa1:0:0 law=tfr:2:16 law=tff:7:8 law=af:6:1 \
+              law=cw:3:2 law=cb:5:30 law=mw:1:4 law=nb:4:30 \
               surface=sa0:3:31 surface=sa1:0:0 surface=tfr:2:16 surface=tff:7:8 surface=af:6:1 \
-              surface=cw:3:2 surface=cb:5:30 surface=mw:1:4
+              surface=cw:3:2 surface=cb:5:30 surface=mw:1:4 surface=nb:4:30 \
+              surface=sa0:3:31:a surface=sa0:3:7:b surface=sa1:0:0:a surface=sa1:1:1:b \
+              surface=tfr:2:16:a surface=tfr:2:16:b surface=tff:7:8:a surface=tff:7:8:b \
+              surface=af:6:1:a surface=af:6:1:b surface=mw:1:4:a surface=mw:1:4:b
+
+# Plusargs that name no fault of their macro, each of which must stop the run
+REFUSED_RUNS := surface=cw:3:2:a surface=cb:5:30:b surface=nb:4:30:a surface=sa0:3:31:c \
+                surface=sa0:3:31:a:b strip0=nb:0:63 law=nb:0:31
 
 plusargs = $$(tr ',' '\n' <<< "$(1)" | grep -v '^none$$' | sed 's/^/+sram_fault_/')
 
@@ -84,13 +116,13 @@ models: $(LOCKSTEP_BIN) $(LOCKSTEP_POPPY)
 	  log=$(MODEL_DIR)/logs/verilator_$$run.log; \
 	  $(LOCKSTEP_BIN) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
 	  result=$$(grep -v '^- ' $$log | tail -1); \
-	  printf "verilator %-42s %s\n" "$$run" "$$result"; \
+	  printf "verilator %-72s %s\n" "$$run" "$$result"; \
 	  [ "$$result" = "SRAM MODELS PASS" ] || failed=1; \
 	  log=$(MODEL_DIR)/logs/poppy_$$run.log; \
 	  poppy sim -f $(LOCKSTEP_POPPY) --top sram_models_tb $(POPPY_FLAGS) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
 	  status=$$?; \
 	  result=$$(tail -1 $$log); \
-	  printf "poppy     %-42s %s, exit %d\n" "$$run" "$$result" $$status; \
+	  printf "poppy     %-72s %s, exit %d\n" "$$run" "$$result" $$status; \
 	  [ "$$result" = "SRAM MODELS PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
@@ -101,18 +133,44 @@ models-fault: $(LOCKSTEP_BIN) $(LOCKSTEP_POPPY)
 	@mkdir -p $(MODEL_DIR)/logs
 	@missed=0; \
 	for run in $(FAULT_RUNS); do \
-	  log=$(MODEL_DIR)/logs/fault_verilator_$$run.log; \
-	  $(LOCKSTEP_BIN) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
-	  result=$$(grep -v '^- ' $$log | tail -1); \
-	  printf "verilator %-18s %-18s %s\n" "$$run" "$$result" "$$(grep -m1 'DOUT' $$log)"; \
-	  [ "$$result" = "SRAM MODELS FAIL" ] || missed=1; \
-	  log=$(MODEL_DIR)/logs/fault_poppy_$$run.log; \
-	  poppy sim -f $(LOCKSTEP_POPPY) --top sram_models_tb $(POPPY_FLAGS) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
-	  result=$$(tail -1 $$log); \
-	  printf "poppy     %-18s %-18s %s\n" "$$run" "$$result" "$$(grep -m1 'DOUT' $$log)"; \
-	  [ "$$result" = "SRAM MODELS FAIL" ] || missed=1; \
+	  case $$run in \
+	    surface=sa?:*:a) ports="1 0" ;; \
+	    surface=sa?:*:b) ports="0 1" ;; \
+	    surface=sa?:*)   ports="1 1" ;; \
+	    *)               ports= ;; \
+	  esac; \
+	  for simulator in verilator poppy; do \
+	    log=$(MODEL_DIR)/logs/fault_$${simulator}_$$run.log; \
+	    if [ $$simulator = verilator ]; then \
+	      $(LOCKSTEP_BIN) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
+	    else \
+	      poppy sim -f $(LOCKSTEP_POPPY) --top sram_models_tb $(POPPY_FLAGS) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
+	    fi; \
+	    result=$$(grep -v '^- ' $$log | tail -1); \
+	    printf "%-9s %-22s %-18s %s\n" $$simulator "$$run" "$$result" "$$(grep -m1 'DOUT' $$log)"; \
+	    [ "$$result" = "SRAM MODELS FAIL" ] || missed=1; \
+	    seen=$$(sed -n 's/.* surface_a \([0-9]*\) surface_b \([0-9]*\)$$/\1 \2/p' $$log | awk '{print ($$1 > 0), ($$2 > 0)}'); \
+	    if [ -n "$$ports" ] && [ "$$seen" != "$$ports" ]; then \
+	      echo "          ports with differences (A B): $$seen, expected $$ports"; \
+	      missed=1; \
+	    fi; \
+	  done; \
 	done; \
-	[ $$missed -eq 0 ] && echo "models-fault: every planted fault differs from the kit's model"; \
+	for run in $(REFUSED_RUNS); do \
+	  log=$(MODEL_DIR)/logs/refused_verilator_$$run.log; \
+	  $(LOCKSTEP_BIN) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
+	  status=$$?; \
+	  message=$$(grep -m1 -o "+sram_fault_$$run.*" $$log); \
+	  printf "%-9s %-22s exit %d  %s\n" verilator "$$run" $$status "$$message"; \
+	  [ $$status -ne 0 ] && [ -n "$$message" ] || missed=1; \
+	  log=$(MODEL_DIR)/logs/refused_poppy_$$run.log; \
+	  poppy sim -f $(LOCKSTEP_POPPY) --top sram_models_tb $(POPPY_FLAGS) +seed=$(SEED) $(call plusargs,$$run) > $$log 2>&1; \
+	  status=$$?; \
+	  message=$$(grep -m1 -o "+sram_fault_$$run.*" $$log); \
+	  printf "%-9s %-22s exit %d  %s\n" poppy "$$run" $$status "$$message"; \
+	  [ $$status -ne 0 ] && [ -n "$$message" ] || missed=1; \
+	done; \
+	[ $$missed -eq 0 ] && echo "models-fault: every planted fault differs from the kit's model, and every invalid one is refused"; \
 	exit $$missed
 
 # =============================================================================
@@ -138,8 +196,43 @@ BENCH_SETS := $(shell $(PYTHON) -c "import json; runs = json.load(open('eco/desi
   print(' '.join(','.join(w.removeprefix('+sram_fault_') for w in r.split() if w.startswith('+sram_fault_')) \
   for r in runs if '+fault_set=' in r))")
 
-models-march: $(MARCH_BIN) $(MARCH_POPPY)
+# Release 1.7's ten macros. Each fault carries the BIST_RESULT word that the
+# self-test must report for its macro after @, and a macro without a fault
+# must pass. The strips and the law buffer run release 1.6's March, so their
+# words are release 1.6's reference results, but for nb. The surface store
+# alternates ports (element e on port B when e is odd), so an array fault
+# keeps its release 1.6 result with bit 28 set for an odd element. The words
+# of nb and of the port-confined faults are derived from the March table.
+# Port B only ever reads the background and port A writes 1 on a 0 only in
+# the checkerboard's 1 cells and the mask element, so sa0:b and tff:b are
+# missed in the checkerboard's 0 cells (a + b odd), and tfr:a at an even
+# address and odd bit; the sets with a word of 00000000 hold one of each.
+DBUF_MARCH_SETS := none \
+  strip0=nb:10:4@8704000a,strip1=nb:11:4@8804000b,strip2=nb:0:62@873e0000,strip3=nb:255:0@880000ff,surface=nb:4:30@971e0004,law=nb:6:16@82100006,strip4=nb:1:62@883e0001,strip5=nb:128:33@88210080,strip6=nb:77:9@8709004d,strip7=nb:200:31@881f00c8 \
+  strip4=sa0:3:5@82050003,strip5=sa1:200:63@813f00c8,strip6=tfr:17:30@821e0011,strip7=tff:128:1@83010080,surface=sa0:3:31:a@821f0003,law=nb:7:15@870f0007 \
+  strip0=nb:10:4@8704000a,strip4=af:255:0@810000ff,strip5=cw:254:7@810700ff,strip6=cb:9:62@823f0009,strip7=mw:77:33@8c21004d,surface=sa0:2:7:b@00000000,law=tff:200:16@831000c8 \
+  strip4=mw:200:10@8c0a00c8,strip5=af:10:11@8100000b,strip6=cw:100:7@81070065,strip7=sa0:0:0@82000000,surface=sa0:2:6:b@97060002,law=af:64:0@81000040 \
+  strip0=cb:255:31@822000ff,strip4=cb:255:31@822000ff,surface=nb:5:30@881e0005 \
+  surface=sa1:5:3:b@91030005 surface=sa1:5:3:a@88030005 \
+  surface=tfr:9:12:b@820c0009 surface=tfr:9:12:a@8c0c0009 surface=tfr:8:13:a@00000000 surface=tfr:8:12:a@970c0008 \
+  surface=tff:3:3:b@88030003 surface=tff:3:2:b@00000000 surface=tff:3:2:a@93020003 \
+  surface=af:6:1:a@82000006 surface=af:6:1:b@91000006 surface=af:1:6:a@82000006 surface=af:1:6:b@91000006 \
+  surface=cb:6:30@821f0006 surface=sa1:255:31@911f00ff surface=tff:0:31@931f0000 surface=cw:254:31@911f00ff \
+  surface=af:11:10@9100000b
+
+DBUF_KEYS := strip0 strip1 strip2 strip3 surface law strip4 strip5 strip6 strip7
+
+dbuf_plusargs = $$(tr ',' '\n' <<< "$(1)" | grep -v '^none$$' | sed 's/@.*//; s/^/+sram_fault_/')
+
+# The fault sets of release 1.7's bench runs, compared with its reference
+# model only
+DBUF_BENCH_SETS := $(shell $(PYTHON) -c "import json; runs = json.load(open('eco/design_dbuf.json'))['bench']['plusargs']; \
+  print(' '.join(','.join(w.removeprefix('+sram_fault_') for w in r.split() if w.startswith('+sram_fault_')) \
+  for r in runs if '+fault_set=' in r))")
+
+models-march: $(MARCH_BIN) $(MARCH_POPPY) $(BANKED_BIN) $(BANKED_POPPY)
 	@mkdir -p $(MODEL_DIR)/logs
+	@$(MAKE) --no-print-directory -f Makefile dbuf-src > $(MODEL_DIR)/dbuf-src.log 2>&1 || { tail -20 $(MODEL_DIR)/dbuf-src.log; exit 1; }
 	@failed=0; \
 	number=0; \
 	for set in $(MARCH_SETS) $(BENCH_SETS); do \
@@ -155,5 +248,42 @@ models-march: $(MARCH_BIN) $(MARCH_POPPY)
 	  [ "$$set" = none ] || printf "      faults %s\n" "$$set"; \
 	  number=$$((number + 1)); \
 	done; \
-	[ $$failed -eq 0 ] && echo "models-march: both simulators agree with the reference model on every set"; \
+	if grep -q '"strip4"' $(DBUF_MODEL); then \
+	  modelled=1; \
+	  sets="$(DBUF_MARCH_SETS) $(DBUF_BENCH_SETS)"; \
+	  reference="the expected results and $(DBUF_MODEL)"; \
+	else \
+	  modelled=0; \
+	  sets="$(DBUF_MARCH_SETS)"; \
+	  reference="the expected results"; \
+	  echo "models-march: $(DBUF_MODEL) does not model release 1.7 yet, so its bench sets are not run"; \
+	fi; \
+	number=0; \
+	for set in $$sets; do \
+	  base=$(MODEL_DIR)/logs/banked_$$number; \
+	  rm -f $$base.expected $$base.model; \
+	  if [ "$$set" = none ] || [[ "$$set" == *@* ]]; then \
+	    { echo "CYCLES 6400"; \
+	      index=0; \
+	      for key in $(DBUF_KEYS); do \
+	        word=$$(tr ',' '\n' <<< "$$set" | sed -n "s/^$$key=[^@]*@//p"); \
+	        printf "RESULT %d %s %s\n" $$index $$key $${word:-00000000}; \
+	        index=$$((index + 1)); \
+	      done; } > $$base.expected; \
+	  fi; \
+	  [ $$modelled -eq 0 ] || $(PYTHON) $(DBUF_MODEL) --predict $(call dbuf_plusargs,$$set) > $$base.model || failed=1; \
+	  $(BANKED_BIN) $(call dbuf_plusargs,$$set) > $$base.verilator.log 2>&1; \
+	  poppy sim -f $(BANKED_POPPY) --top sram_march_tb $(POPPY_FLAGS) $(call dbuf_plusargs,$$set) > $$base.poppy.log 2>&1 || failed=1; \
+	  for simulator in verilator poppy; do \
+	    grep -E '^(CYCLES|RESULT) ' $$base.$$simulator.log > $$base.$$simulator || true; \
+	    agree=agree; \
+	    for reference_file in $$base.expected $$base.model; do \
+	      [ ! -e $$reference_file ] || cmp -s $$reference_file $$base.$$simulator || { agree=DIFFER; failed=1; }; \
+	    done; \
+	    printf "ten %-2d %-9s %-6s %s\n" $$number $$simulator $$agree "$$(awk '/^RESULT/ {printf "%s ", $$4}' $$base.$$simulator)"; \
+	  done; \
+	  [ "$$set" = none ] || printf "       faults %s\n" "$$(sed 's/@[0-9a-f]*//g' <<< "$$set")"; \
+	  number=$$((number + 1)); \
+	done; \
+	[ $$failed -eq 0 ] && echo "models-march: both simulators agree with the reference model on every release 1.6 set and with $$reference on every release 1.7 set"; \
 	exit $$failed
