@@ -30,7 +30,7 @@ DBUF_MODEL     := build/dbuf/src/model/txseq_mbist.py
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style
 POPPY_FLAGS     := --threads 1 --build-threads $(JOBS) --seed $(SEED)
 
-.PHONY: models models-fault models-march models-march-dbuf
+.PHONY: models models-fault models-march
 
 # =============================================================================
 # Builds
