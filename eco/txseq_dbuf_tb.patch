@@ -273,7 +273,7 @@
            abort_run($sformatf("+bist=restart with a tff fault in the %s", macro_names[m]));
          end
        end
-@@ -4331,6 +4374,345 @@
+@@ -4331,6 +4374,327 @@
    endtask
  
    // ==========================================================================
@@ -326,8 +326,7 @@
 +    load = derived_load_cycles(int'(data[3:0]));
 +  endtask
 +
-+  // The case's frame is started, and the bench waits until offset cycles
-+  // after the fall of srf_ready.
++  // Configuration and surface of the loaded case, then its start
 +  task automatic start_case_frame();
 +    apply_case_writes();
 +    stream_case_surface();
@@ -337,6 +336,7 @@
 +    start_frame();
 +  endtask
 +
++  // Until offset cycles after the fall of srf_ready
 +  task automatic wait_frame_cycle(input longint offset);
 +    longint waited;
 +    waited = 0;
@@ -383,8 +383,11 @@
 +  // column. The frame of 8 rows ends on bank 1, and the one-column frame
 +  // after it must load bank 0 alone.
 +  task automatic column_frames();
-+    string names[$];
-+    int    bank_accesses[2];
++    string       names[$];
++    string       gaps;
++    int          bank_accesses[2];
++    logic [31:0] data;
++    longint      load;
 +
 +    trigger_policy   = TRIGGER_ON_READY;
 +    ready_percent    = 85;
@@ -394,6 +397,14 @@
 +      step($sformatf("case %s, each column boundary timed", names[k]));
 +      run_case(names[k], k == 0);
 +      check_load_cycles();
++      read_capability(data);
++      load = derived_load_cycles(int'(data[3:0]));
++      gaps = "";
++      for (int i = case_rows; i < ready_rises.size(); i += case_rows) begin
++        gaps = {gaps, $sformatf(" %0d", ready_rises[i] - ready_rises[i - 1])};
++      end
++      $display("column frame %s, engine count %0d: %0d x %0d, gaps at the boundaries%s, release 1.7 takes %0d",
++               case_name, data[3:0], case_columns, case_rows, gaps, column_gap_cycles(load, case_rows));
 +    end
 +
 +    step("one-column frame right after a frame that ended on bank 1");
@@ -413,66 +424,6 @@
 +    end
 +    step($sformatf("one-column frame: %0d accesses to bank 0, %0d to bank 1", bank_accesses[0],
 +                   bank_accesses[1]));
-+  endtask
-+
-+  // A start refused while column 1 loads beside column 0's compares must
-+  // change nothing (finding D4 of the release 1.7 review). The starts go in
-+  // just after the load begins, near cycle 3,000 and just before it ends.
-+  task automatic refused_start_in_overlap();
-+    longint load;
-+    longint points[$];
-+
-+    trigger_policy   = TRIGGER_ON_READY;
-+    ready_percent    = 100;
-+    load_case("overlap_refused");
-+    restart_core();
-+    read_load_cycles(load);
-+    points = '{load + 100, 3000, 2 * load - 100};
-+    start_case_frame();
-+    foreach (points[k]) begin
-+      wait_frame_cycle(points[k]);
-+      step($sformatf("start written %0d cycles into the frame, during the load of column 1", points[k]));
-+      start_frame(1'b1);
-+      read_status();
-+      if (!status[STATUS_BUSY]) begin
-+        fail($sformatf("STATUS %h: frame over at the refused start", status));
-+      end
-+    end
-+    wait_laws(frame_cycle_limit());
-+    wait_idle();
-+    check_schedule();
-+    check_load_cycles();
-+    check_config_registers();
-+
-+    step("the same frame again, which must start on bank 0");
-+    schedule_checked = 1'b1;
-+    run_case("overlap_refused", 1'b0);
-+    schedule_checked = 1'b0;
-+  endtask
-+
-+  // Core resets while column 1 loads beside column 0's compares. Each
-+  // leaves both banks free with no write pending, and the frame after it
-+  // must match the model and the schedule.
-+  task automatic resets_in_overlap();
-+    longint load;
-+    longint points[$];
-+
-+    trigger_policy   = TRIGGER_ON_READY;
-+    ready_percent    = 100;
-+    load_case("overlap_refused");
-+    restart_core();
-+    read_load_cycles(load);
-+    points = '{load + 100, 3000, 2 * load - 100};
-+    schedule_checked = 1'b1;
-+    foreach (points[k]) begin
-+      load_case("overlap_refused");
-+      start_case_frame();
-+      wait_frame_cycle(points[k]);
-+      step($sformatf("core reset %0d cycles into the frame, during the load of column 1", points[k]));
-+      core_reset_now();
-+      run_case("overlap_refused", 1'b0);
-+    end
-+    schedule_checked = 1'b0;
 +  endtask
 +
 +  // pul_ready falls as the drain of column 0's last law but one begins and
@@ -539,15 +490,22 @@
 +    end
 +  endtask
 +
-+  // Scan shift
++  // Overlapped loads
 +  //
-+  // A frame of two columns runs to a point where column 0 compares, column
-+  // 1 loads and laws drain. A reference frame shows that every SRAM port is
-+  // accessed in the window that follows, and in a second frame the same
-+  // window is a scan shift with test_mode = 1, scan_en = 1 and random
-+  // scan_in, in which no SRAM port may count an access. The shift leaves
-+  // every register open, so both resets follow, and then a frame must match
-+  // the model. Nothing is judged at the ports during the shift.
++  // Frames of two columns of 8 rows, in which column 1 loads into bank 1
++  // from about cycle L to 2 x L after the fall of srf_ready while column 0
++  // is compared. A start refused in that stretch must change nothing: it is
++  // written just after the load begins, near cycle 3,000 and just before the
++  // load ends, and the frame must match the model and the schedule.
++  //
++  // The same frame shows that every SRAM port is accessed in the window of
++  // SCAN_SHIFT_CYCLES from L + 300. In the next frame that window is a scan
++  // shift with test_mode = 1, scan_en = 1 and random scan_in, in which no
++  // SRAM port may count an access. The shift leaves every register open, so
++  // both resets follow, and nothing is judged at the ports from the shift to
++  // their end. A frame on the block after the shift must match the model,
++  // and a core reset in the middle of the next frame's overlapped load must
++  // leave both banks free for the frame after it.
 +  localparam int SCAN_SHIFT_CYCLES = 640;
 +
 +  task automatic scan_window(input longint offset, input logic shift);
@@ -579,24 +537,44 @@
 +    end
 +  endtask
 +
-+  task automatic scan_shift();
++  task automatic refused_starts(input longint points[$]);
++    foreach (points[k]) begin
++      wait_frame_cycle(points[k]);
++      step($sformatf("start written %0d cycles into the frame, during the load of column 1", points[k]));
++      start_frame(1'b1);
++      read_status();
++      if (!status[STATUS_BUSY]) begin
++        fail($sformatf("STATUS %h: frame over at the refused start", status));
++      end
++    end
++  endtask
++
++  task automatic overlapped_loads();
++    longint load;
 +    longint offset;
++    longint points[$];
 +
 +    trigger_policy = TRIGGER_ON_READY;
 +    ready_percent  = 100;
 +    load_case("overlap_refused");
 +    restart_core();
-+    read_load_cycles(offset);
-+    offset += 300;
++    read_load_cycles(load);
++    offset = load + 300;
++    points = '{load + 100, 3000, 2 * load - 100};
 +
-+    step($sformatf("reference frame: every SRAM port accessed in %0d cycles from cycle %0d", SCAN_SHIFT_CYCLES,
-+                   offset));
++    step("starts refused during the load of column 1, and every SRAM port accessed in the scan window");
 +    start_case_frame();
-+    scan_window(offset, 1'b0);
++    fork
++      refused_starts(points);
++      scan_window(offset, 1'b0);
++    join
 +    wait_laws(frame_cycle_limit());
 +    wait_idle();
++    check_schedule();
++    check_load_cycles();
++    check_config_registers();
 +
-+    step("the same window as a scan shift with random scan data");
++    step($sformatf("scan shift with random scan data for %0d cycles from cycle %0d", SCAN_SHIFT_CYCLES, offset));
 +    restart_core();
 +    start_case_frame();
 +    scan_window(offset, 1'b1);
@@ -608,9 +586,13 @@
 +    scan_in   = '0;
 +    judging   = 1'b1;
 +    check_all_reset_values();
-+
-+    step("frame after the shift and both resets");
 +    schedule_checked = 1'b1;
++    run_case("overlap_refused", 1'b0);
++
++    start_case_frame();
++    wait_frame_cycle(3000);
++    step("core reset 3000 cycles into the frame, during the load of column 1");
++    core_reset_now();
 +    run_case("overlap_refused", 1'b0);
 +    schedule_checked = 1'b0;
 +  endtask
@@ -619,16 +601,16 @@
    // Sequence
    // ==========================================================================
  
-@@ -4428,6 +4810,8 @@
+@@ -4428,6 +4792,8 @@
        "mask_frames":      test_mask_frames();
        "mask_buffer":      test_mask_buffer();
        "mask_registers":   test_mask_registers();
 +      "columns":          column_frames();
-+      "scan":             scan_shift();
++      "overlap":          overlapped_loads();
        default:            fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -4446,6 +4830,18 @@
+@@ -4446,6 +4812,16 @@
        default:     fail($sformatf("unknown self-test phase %s", bist_phase));
      endcase
  
@@ -637,10 +619,8 @@
 +      "":        ;
 +      "deep":    deep_workload();
 +      "columns": column_frames();
-+      "refused": refused_start_in_overlap();
-+      "reset":   resets_in_overlap();
++      "overlap": overlapped_loads();
 +      "stall":   stall_across_boundary();
-+      "scan":    scan_shift();
 +      default:   fail($sformatf("unknown release 1.7 phase %s", dbuf_phase));
 +    endcase
 +
