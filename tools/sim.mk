@@ -13,6 +13,8 @@
 #   make -f tools/sim.mk lp-fault       release 1.4 runs on a late column wake
 #   make -f tools/sim.mk lp-slow-fault  release 1.4 runs on a stale slowness line
 #   make -f tools/sim.mk lp-close-fault release 1.4 runs on gates that shut early
+#   make -f tools/sim.mk dbuf-engines   release 1.7 columns at 1 and 3 engines
+#   make -f tools/sim.mk dbuf-men-fault release 1.7 scan shift on a missing MEN gate
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
@@ -257,6 +259,86 @@ engines:
 	  [ -n "$$column" ] && [ $$(( column * count )) -le 4200 ] || { echo "engines $$count: column load over 4200"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# =============================================================================
+# Release 1.7 columns at one and three engines
+# =============================================================================
+
+# The release 1.7 column run (+test=columns: columns of 3, 7 and 8 rows, then
+# one column) on copies of the top with each count of DBUF_ENGINE_COUNTS as
+# its default, in Poppy as the engines target runs the workload. The bench
+# times every column boundary against the load that CAP's engine count
+# gives, and the target also requires CAP to report the count it built.
+DBUF_ENGINE_COUNTS ?= 1 3
+DBUF_ENGINE_DIR    ?= $(BENCH_DIR)/column-engines
+
+.PHONY: dbuf-engines
+
+ifeq ($(DBUF),)
+dbuf-engines:
+	$(MAKE) -f tools/sim.mk dbuf-engines DBUF=1
+else
+dbuf-engines:
+	@failed=0; \
+	for count in $(DBUF_ENGINE_COUNTS); do \
+	  dir=$(DBUF_ENGINE_DIR)/$$count; \
+	  mkdir -p $$dir; \
+	  sed -E "s/(parameter int COUPLANT_ENGINES = )[0-9]+/\1$$count/" $(ENGINE_TOP) > $$dir/txseq.sv; \
+	  grep -q "COUPLANT_ENGINES = $$count" $$dir/txseq.sv || { echo "dbuf-engines: default not replaced"; exit 1; }; \
+	  printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(ENGINE_RTL) $$dir/txseq.sv $(TB_FILES) $(KIT_FILES) > $$dir/files.f; \
+	  start=$$(date +%s.%N); \
+	  poppy sim -f $$dir/files.f --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) \
+	    +test=columns +seed=$(SEED) +period_ns=$(PERIOD) > $$dir/columns.log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  result=$$(tail -1 $$dir/columns.log); \
+	  printf "engines %d at %s ns: %s, exit %d, %.2f s\n" $$count $(PERIOD) "$$result" $$status \
+	    $$(echo "$$end - $$start" | bc); \
+	  grep '^column frame' $$dir/columns.log | sed 's/^/  /'; \
+	  grep -m5 'ERROR' $$dir/columns.log | sed 's/^/  /'; \
+	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	  [ $$(grep -c "^column frame .*, engine count $$count:" $$dir/columns.log) -eq 3 ] \
+	    || { echo "engines $$count: CAP does not report $$count engines in each column frame"; failed=1; }; \
+	done; \
+	exit $$failed
+endif
+
+# =============================================================================
+# Release 1.7 scan gate fault
+# =============================================================================
+
+# The release 1.7 overlapped-load run (+test=overlap), which holds the scan
+# shift, in Poppy on a copy of the patched RTL with MEN_FAULT_PATCH on top,
+# which drops the scan gate of the surface store's port B MEN. The design's
+# own assertions are left out, so that the bench alone has to find the
+# fault. The target passes only when the run ends in BENCH FAIL with port B
+# accessed during the shift, and prints the run's first errors.
+MEN_FAULT_PATCH := eco/faults/txseq_dbuf_men_gate.patch
+MEN_FAULT_DIR   := $(BENCH_DIR)/fault/$(basename $(notdir $(MEN_FAULT_PATCH)))
+MEN_FAULT_LOG   := $(MEN_FAULT_DIR)/overlap.log
+
+.PHONY: dbuf-men-fault
+
+ifeq ($(DBUF),)
+dbuf-men-fault:
+	$(MAKE) -f tools/sim.mk dbuf-men-fault DBUF=1
+else
+dbuf-men-fault:
+	rm -rf $(MEN_FAULT_DIR) && mkdir -p $(MEN_FAULT_DIR)/src
+	cp -r $(SRC_DIR)rtl $(MEN_FAULT_DIR)/src/rtl
+	patch -s -p1 -d $(MEN_FAULT_DIR)/src < $(MEN_FAULT_PATCH)
+	printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(patsubst $(SRC_DIR)%,$(MEN_FAULT_DIR)/src/%,$(RTL_FILES)) \
+	  $(TB_FILES) $(KIT_FILES) > $(MEN_FAULT_DIR)/files.f
+	@poppy sim -f $(MEN_FAULT_DIR)/files.f --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) --no-assert \
+	  +test=overlap +seed=$(SEED) +period_ns=$(PERIOD) > $(MEN_FAULT_LOG) 2>&1; \
+	result=$$(tail -1 $(MEN_FAULT_LOG)); \
+	printf "overlap %-12s\n" "$$result"; \
+	grep -m5 'ERROR' $(MEN_FAULT_LOG) | sed 's/^/  /'; \
+	if [ "$$result" != "BENCH FAIL" ] || ! grep -q 'ERROR.*surface store port B accessed .* scan shift' $(MEN_FAULT_LOG); then \
+	  echo "dbuf-men-fault: the overlap run did not fail on port B"; exit 1; \
+	fi; \
+	echo "dbuf-men-fault: the missing gate is caught by the scan shift of the overlap run"
+endif
 
 # =============================================================================
 # Release 1.3 fault run
