@@ -72,6 +72,13 @@ name  = "start_in_drain"
 build = "patch -s -p1 -d $src < eco/faults/txseq_bist_start_in_drain.patch"
 fails = "bench"
 
+# The surface store's port B MEN loses its scan gate, so the scan shift of
+# the overlapped-load run reads the macro while the couplant engines load.
+[[fault]]
+name  = "men_gate_missing"
+build = "patch -s -p1 -d $src < eco/faults/txseq_dbuf_men_gate.patch"
+fails = "bench"
+
 # =============================================================================
 # Memories
 # =============================================================================
