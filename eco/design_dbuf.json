@@ -51,7 +51,6 @@
     "top": "txseq_tb",
     "files": [
       "build/dbuf/src/tb/txseq_tb_sram_pkg.sv",
-      "build/dbuf/src/tb/txseq_tb_sram_probe.sv",
       "build/dbuf/src/tb/txseq_tb_apb_monitor.sv",
       "build/dbuf/src/tb/txseq_tb_law_monitor.sv",
       "build/dbuf/src/tb/txseq_tb_sample_bus.sv",

@@ -273,23 +273,33 @@
            abort_run($sformatf("+bist=restart with a tff fault in the %s", macro_names[m]));
          end
        end
-@@ -4331,6 +4374,327 @@
+@@ -4331,6 +4374,355 @@
    endtask
  
    // ==========================================================================
 +  // SRAM accesses
 +  // ==========================================================================
 +
-+  // The project's SRAM models count the clock edges with MEN at 1. A probe
-+  // bound to each model hands the count to txseq_tb_sram_pkg, so the bench
-+  // reads it without a path into the design.
++  // The project's SRAM models count the clock edges with MEN at 1. A build
++  // with tb/txseq_tb_sram_probe.sv binds a probe into each model, which hands
++  // the count to txseq_tb_sram_pkg. The sign-off bench may not reach into the
++  // design, so it is built without the probes, and there the counts are not
++  // judged; the design's own scan check stands in for the shift, and make -f
++  // tools/sim.mk dbuf-scan judges the counts.
 +  localparam int SRAM_PORTS = txseq_tb_sram_pkg::SRAM_PORTS;
 +
 +  int unsigned access_marks[SRAM_PORTS];
 +
-+  // Every port must have exactly one probe, or its count would read 0.
-+  task automatic check_sram_probes();
++  // Either no port has a probe, or every port has exactly one, since a port
++  // without one would count nothing.
++  task automatic sram_counts_judged(output logic judged);
++    int probes;
++    probes = 0;
 +    for (int i = 0; i < SRAM_PORTS; i++) begin
++      probes += txseq_tb_sram_pkg::probes[i];
++    end
++    judged = probes != 0;
++    for (int i = 0; i < SRAM_PORTS && judged; i++) begin
 +      if (txseq_tb_sram_pkg::probes[i] != 1) begin
 +        abort_run($sformatf("%0d SRAM models found for %s", txseq_tb_sram_pkg::probes[i],
 +                            txseq_tb_sram_pkg::port_name(i)));
@@ -298,9 +308,17 @@
 +  endtask
 +
 +  task automatic mark_accesses();
-+    check_sram_probes();
 +    for (int i = 0; i < SRAM_PORTS; i++) begin
 +      access_marks[i] = txseq_tb_sram_pkg::accesses[i];
++    end
++  endtask
++
++  task automatic report_counts(input string stretch, output logic judged);
++    sram_counts_judged(judged);
++    if (judged) begin
++      $display("SRAM access counts judged over %0d ports: %s", SRAM_PORTS, stretch);
++    end else begin
++      $display("SRAM access counts not judged in this build, which has no probes: %s", stretch);
 +    end
 +  endtask
 +
@@ -386,6 +404,7 @@
 +    string       names[$];
 +    string       gaps;
 +    int          bank_accesses[2];
++    logic        judged;
 +    logic [31:0] data;
 +    longint      load;
 +
@@ -412,18 +431,21 @@
 +    run_case("one_column", 1'b0);
 +    check_load_cycles();
 +    schedule_checked = 1'b0;
-+    bank_accesses = '{0, 0};
-+    for (int i = 0; i < 8; i++) begin
-+      bank_accesses[i / 4] += int'(accesses_since_mark(i));
-+      if (i < 4 && accesses_since_mark(i) == 0) begin
-+        fail($sformatf("case %s: %s not accessed", case_name, txseq_tb_sram_pkg::port_name(i)));
++    report_counts("bank 1 idle in the one-column frame", judged);
++    if (judged) begin
++      bank_accesses = '{0, 0};
++      for (int i = 0; i < 8; i++) begin
++        bank_accesses[i / 4] += int'(accesses_since_mark(i));
++        if (i < 4 && accesses_since_mark(i) == 0) begin
++          fail($sformatf("case %s: %s not accessed", case_name, txseq_tb_sram_pkg::port_name(i)));
++        end
 +      end
++      if (bank_accesses[1] != 0) begin
++        fail($sformatf("case %s: %0d accesses to bank 1 in a frame of one column", case_name, bank_accesses[1]));
++      end
++      step($sformatf("one-column frame: %0d accesses to bank 0, %0d to bank 1", bank_accesses[0],
++                     bank_accesses[1]));
 +    end
-+    if (bank_accesses[1] != 0) begin
-+      fail($sformatf("case %s: %0d accesses to bank 1 in a frame of one column", case_name, bank_accesses[1]));
-+    end
-+    step($sformatf("one-column frame: %0d accesses to bank 0, %0d to bank 1", bank_accesses[0],
-+                   bank_accesses[1]));
 +  endtask
 +
 +  // pul_ready falls as the drain of column 0's last law but one begins and
@@ -501,7 +523,7 @@
 +  // The same frame shows that every SRAM port is accessed in the window of
 +  // SCAN_SHIFT_CYCLES from L + 300. In the next frame that window is a scan
 +  // shift with test_mode = 1, scan_en = 1 and random scan_in, in which no
-+  // SRAM port may count an access. The shift leaves every register open, so
++  // SRAM port may count an access where the probes are built in. The shift leaves every register open, so
 +  // both resets follow, and nothing is judged at the ports from the shift to
 +  // their end. A frame on the block after the shift must match the model,
 +  // and a core reset in the middle of the next frame's overlapped load must
@@ -509,6 +531,7 @@
 +  localparam int SCAN_SHIFT_CYCLES = 640;
 +
 +  task automatic scan_window(input longint offset, input logic shift);
++    logic judged;
 +    wait_frame_cycle(offset);
 +    @(posedge clk);
 +    #(DRIVE_NS);
@@ -524,6 +547,11 @@
 +      if (shift) begin
 +        scan_in = 9'(next_random());
 +      end
++    end
++    report_counts(shift ? "no SRAM access in the scan shift" : "every SRAM port accessed in the scan window",
++                  judged);
++    if (!judged) begin
++      return;
 +    end
 +    for (int i = 0; i < SRAM_PORTS; i++) begin
 +      if (shift && accesses_since_mark(i) != 0) begin
@@ -601,7 +629,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -4428,6 +4792,8 @@
+@@ -4428,6 +4820,8 @@
        "mask_frames":      test_mask_frames();
        "mask_buffer":      test_mask_buffer();
        "mask_registers":   test_mask_registers();
@@ -610,7 +638,7 @@
        default:            fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -4446,6 +4812,16 @@
+@@ -4446,6 +4840,16 @@
        default:     fail($sformatf("unknown self-test phase %s", bist_phase));
      endcase
  
@@ -669,7 +697,7 @@
 +endpackage
 --- a/tb/txseq_tb_sram_probe.sv
 +++ b/tb/txseq_tb_sram_probe.sv
-@@ -0,0 +1,97 @@
+@@ -0,0 +1,99 @@
 +// ----------------------------------------------------------------------------
 +// txseq_tb_sram_probe.sv  SRAM model access count for the testbench
 +// ----------------------------------------------------------------------------
@@ -679,7 +707,9 @@
 +// A probe is bound into every SRAM model and copies the model's access
 +// count into txseq_tb_sram_pkg. A strip's bank and index come from the
 +// instance path, in the RTL's spelling (bank[1].strip[2]) or a flattened
-+// netlist's (bank_1_ or bank\[1\]).
++// netlist's (bank_1_ or bank\[1\]). The binds reach into the design, so
++// this file is built only for the access-count runs, never into the
++// sign-off bench.
 +module txseq_tb_sram_probe #(
 +  parameter string MACRO = "strip"
 +) (
