@@ -14,7 +14,7 @@
 #   make -f tools/sim.mk lp-slow-fault  release 1.4 runs on a stale slowness line
 #   make -f tools/sim.mk lp-close-fault release 1.4 runs on gates that shut early
 #   make -f tools/sim.mk dbuf-engines   release 1.7 columns at 1 and 3 engines
-#   make -f tools/sim.mk dbuf-men-fault release 1.7 scan shift on a missing MEN gate
+#   make -f tools/sim.mk dbuf-scan      release 1.7 SRAM access counts, missing scan gate
 #
 # With ECO=1 each target runs the release 1.1 copy that make eco-src leaves
 # in build/eco/src, with the runs that eco/design.json lists; with SHOT=1
@@ -304,40 +304,61 @@ dbuf-engines:
 endif
 
 # =============================================================================
-# Release 1.7 scan gate fault
+# Release 1.7 SRAM access counts
 # =============================================================================
 
-# The release 1.7 overlapped-load run (+test=overlap), which holds the scan
-# shift, in Poppy on a copy of the patched RTL with MEN_FAULT_PATCH on top,
-# which drops the scan gate of the surface store's port B MEN. The design's
-# own assertions are left out, so that the bench alone has to find the
-# fault. The target passes only when the run ends in BENCH FAIL with port B
-# accessed during the shift, and prints the run's first errors.
+# The sign-off bench may not reach into the design, so the SRAM models'
+# access counts are judged here, in Poppy, with PROBE_FILE built in, which
+# binds a probe into each model. The overlapped-load run (+test=overlap:
+# every SRAM port accessed in the window that the scan shift then holds
+# without any access) and the column run (+test=columns: bank 1 left alone
+# by a one-column frame) must pass with the counts judged. The overlapped-
+# load run is then repeated on a copy of the patched RTL with
+# MEN_FAULT_PATCH on top, which drops the scan gate of the surface store's
+# port B MEN, without the design's own assertions so that the bench alone
+# has to find it, and must end in BENCH FAIL with port B accessed during
+# the shift. Each run's first errors are printed.
+PROBE_FILE      := $(SRC_DIR)tb/txseq_tb_sram_probe.sv
+COUNT_DIR       := $(BENCH_DIR)/counts
 MEN_FAULT_PATCH := eco/faults/txseq_dbuf_men_gate.patch
 MEN_FAULT_DIR   := $(BENCH_DIR)/fault/$(basename $(notdir $(MEN_FAULT_PATCH)))
 MEN_FAULT_LOG   := $(MEN_FAULT_DIR)/overlap.log
 
-.PHONY: dbuf-men-fault
+.PHONY: dbuf-scan
 
 ifeq ($(DBUF),)
-dbuf-men-fault:
-	$(MAKE) -f tools/sim.mk dbuf-men-fault DBUF=1
+dbuf-scan:
+	$(MAKE) -f tools/sim.mk dbuf-scan DBUF=1
 else
-dbuf-men-fault:
-	rm -rf $(MEN_FAULT_DIR) && mkdir -p $(MEN_FAULT_DIR)/src
+dbuf-scan:
+	rm -rf $(COUNT_DIR) $(MEN_FAULT_DIR) && mkdir -p $(COUNT_DIR) $(MEN_FAULT_DIR)/src
+	printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(RTL_FILES) $(TB_FILES) $(PROBE_FILE) $(KIT_FILES) > $(COUNT_DIR)/files.f
 	cp -r $(SRC_DIR)rtl $(MEN_FAULT_DIR)/src/rtl
 	patch -s -p1 -d $(MEN_FAULT_DIR)/src < $(MEN_FAULT_PATCH)
 	printf "%s\n" -DFUNCTIONAL --timescale 1ns/1ps $(patsubst $(SRC_DIR)%,$(MEN_FAULT_DIR)/src/%,$(RTL_FILES)) \
-	  $(TB_FILES) $(KIT_FILES) > $(MEN_FAULT_DIR)/files.f
-	@poppy sim -f $(MEN_FAULT_DIR)/files.f --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) --no-assert \
+	  $(TB_FILES) $(PROBE_FILE) $(KIT_FILES) > $(MEN_FAULT_DIR)/files.f
+	@failed=0; \
+	for test in overlap columns; do \
+	  log=$(COUNT_DIR)/$$test.log; \
+	  poppy sim -f $(COUNT_DIR)/files.f --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) \
+	    +test=$$test +seed=$(SEED) +period_ns=$(PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  result=$$(tail -1 $$log); \
+	  printf "%-8s %-12s exit %d, %d stretches judged on the counts\n" $$test "$$result" $$status \
+	    $$(grep -c '^SRAM access counts judged' $$log); \
+	  grep -m5 'ERROR' $$log | sed 's/^/  /'; \
+	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] && grep -q '^SRAM access counts judged' $$log || failed=1; \
+	done; \
+	poppy sim -f $(MEN_FAULT_DIR)/files.f --top txseq_tb --threads 1 --build-threads $(JOBS) --seed $(SEED) --no-assert \
 	  +test=overlap +seed=$(SEED) +period_ns=$(PERIOD) > $(MEN_FAULT_LOG) 2>&1; \
 	result=$$(tail -1 $(MEN_FAULT_LOG)); \
-	printf "overlap %-12s\n" "$$result"; \
+	printf "overlap  %-12s on $(notdir $(MEN_FAULT_PATCH))\n" "$$result"; \
 	grep -m5 'ERROR' $(MEN_FAULT_LOG) | sed 's/^/  /'; \
 	if [ "$$result" != "BENCH FAIL" ] || ! grep -q 'ERROR.*surface store port B accessed .* scan shift' $(MEN_FAULT_LOG); then \
-	  echo "dbuf-men-fault: the overlap run did not fail on port B"; exit 1; \
+	  echo "dbuf-scan: the missing scan gate was not caught"; failed=1; \
 	fi; \
-	echo "dbuf-men-fault: the missing gate is caught by the scan shift of the overlap run"
+	[ $$failed -eq 0 ] && echo "dbuf-scan: counts judged, and the missing scan gate is caught by the shift"; \
+	exit $$failed
 endif
 
 # =============================================================================
