@@ -74,6 +74,9 @@ fails = "bench"
 
 # The surface store's port B MEN loses its scan gate, so the scan shift of
 # the overlapped-load run reads the macro while the couplant engines load.
+# The design's own scan check stops that run; the SRAM models' access
+# counts, which the sign-off bench may not read, catch it in make -f
+# tools/sim.mk dbuf-scan.
 [[fault]]
 name  = "men_gate_missing"
 build = "patch -s -p1 -d $src < eco/faults/txseq_dbuf_men_gate.patch"
