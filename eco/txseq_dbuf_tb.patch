@@ -273,7 +273,7 @@
            abort_run($sformatf("+bist=restart with a tff fault in the %s", macro_names[m]));
          end
        end
-@@ -4331,6 +4374,355 @@
+@@ -4331,6 +4374,365 @@
    endtask
  
    // ==========================================================================
@@ -396,15 +396,42 @@
 +    $display("FIGURE column_gap_cycles %0d", longest);
 +  endtask
 +
++  // A frame of one column loads bank 0 alone, whichever bank the frame
++  // before it read last or would have loaded next.
++  task automatic one_column_frame(input string after);
++    int   bank_accesses[2];
++    logic judged;
++
++    step($sformatf("one-column frame right after case %s", after));
++    mark_accesses();
++    run_case("one_column", 1'b0);
++    check_load_cycles();
++    report_counts($sformatf("bank 1 idle in the one-column frame after case %s", after), judged);
++    if (!judged) begin
++      return;
++    end
++    bank_accesses = '{0, 0};
++    for (int i = 0; i < 8; i++) begin
++      bank_accesses[i / 4] += int'(accesses_since_mark(i));
++      if (i < 4 && accesses_since_mark(i) == 0) begin
++        fail($sformatf("case %s: %s not accessed", case_name, txseq_tb_sram_pkg::port_name(i)));
++      end
++    end
++    if (bank_accesses[1] != 0) begin
++      fail($sformatf("case %s: %0d accesses to bank 1 in a frame of one column after case %s", case_name,
++                     bank_accesses[1], after));
++    end
++    step($sformatf("one-column frame: %0d accesses to bank 0, %0d to bank 1", bank_accesses[0],
++                   bank_accesses[1]));
++  endtask
++
 +  // Columns of 3, 7 and 8 rows, below, at and above the rows that cover a
-+  // load at two engines, each boundary timed, and then a frame of one
-+  // column. The frame of 8 rows ends on bank 1, and the one-column frame
-+  // after it must load bank 0 alone.
++  // load at two engines, each boundary timed. A frame of one column follows
++  // the frame of 7 rows, whose last column reads bank 0 with bank 1 next,
++  // and the frame of 8 rows, whose last column reads bank 1.
 +  task automatic column_frames();
 +    string       names[$];
 +    string       gaps;
-+    int          bank_accesses[2];
-+    logic        judged;
 +    logic [31:0] data;
 +    longint      load;
 +
@@ -424,28 +451,11 @@
 +      end
 +      $display("column frame %s, engine count %0d: %0d x %0d, gaps at the boundaries%s, release 1.7 takes %0d",
 +               case_name, data[3:0], case_columns, case_rows, gaps, column_gap_cycles(load, case_rows));
++      if (k > 0) begin
++        one_column_frame(names[k]);
++      end
 +    end
-+
-+    step("one-column frame right after a frame that ended on bank 1");
-+    mark_accesses();
-+    run_case("one_column", 1'b0);
-+    check_load_cycles();
 +    schedule_checked = 1'b0;
-+    report_counts("bank 1 idle in the one-column frame", judged);
-+    if (judged) begin
-+      bank_accesses = '{0, 0};
-+      for (int i = 0; i < 8; i++) begin
-+        bank_accesses[i / 4] += int'(accesses_since_mark(i));
-+        if (i < 4 && accesses_since_mark(i) == 0) begin
-+          fail($sformatf("case %s: %s not accessed", case_name, txseq_tb_sram_pkg::port_name(i)));
-+        end
-+      end
-+      if (bank_accesses[1] != 0) begin
-+        fail($sformatf("case %s: %0d accesses to bank 1 in a frame of one column", case_name, bank_accesses[1]));
-+      end
-+      step($sformatf("one-column frame: %0d accesses to bank 0, %0d to bank 1", bank_accesses[0],
-+                     bank_accesses[1]));
-+    end
 +  endtask
 +
 +  // pul_ready falls as the drain of column 0's last law but one begins and
@@ -629,7 +639,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -4428,6 +4820,8 @@
+@@ -4428,6 +4830,8 @@
        "mask_frames":      test_mask_frames();
        "mask_buffer":      test_mask_buffer();
        "mask_registers":   test_mask_registers();
@@ -638,7 +648,7 @@
        default:            fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -4446,6 +4840,16 @@
+@@ -4446,6 +4850,16 @@
        default:     fail($sformatf("unknown self-test phase %s", bist_phase));
      endcase
  
