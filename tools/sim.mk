@@ -312,7 +312,7 @@ endif
 # binds a probe into each model. The overlapped-load run (+test=overlap:
 # every SRAM port accessed in the window that the scan shift then holds
 # without any access) and the column run (+test=columns: bank 1 left alone
-# by a one-column frame) must pass with the counts judged. The overlapped-
+# by the one-column frames) must pass with the counts judged. The overlapped-
 # load run is then repeated on a copy of the patched RTL with
 # MEN_FAULT_PATCH on top, which drops the scan gate of the surface store's
 # port B MEN, without the design's own assertions so that the bench alone
