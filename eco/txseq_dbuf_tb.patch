@@ -283,8 +283,8 @@
 +  // The project's SRAM models count the clock edges with MEN at 1. A build
 +  // with tb/txseq_tb_sram_probe.sv binds a probe into each model, which hands
 +  // the count to txseq_tb_sram_pkg. The sign-off bench may not reach into the
-+  // design, so it is built without the probes, and there the counts are not
-+  // judged; the design's own scan check stands in for the shift, and make -f
++  // design, so it is built without the probes and does not judge the counts.
++  // There the design's own scan check stands in for the shift, and make -f
 +  // tools/sim.mk dbuf-scan judges the counts.
 +  localparam int SRAM_PORTS = txseq_tb_sram_pkg::SRAM_PORTS;
 +
