@@ -2120,10 +2120,28 @@ Elements  Port  Operations                    Order
 
 In each of the element pairs (1, 2), (3, 4), (7, 8) and (9, 10) one port
 reads what the other has written, and both write. Both decoders run up and
-down, and the checkerboard gives each port's reads and writes both values
-on every bit. The first failure of the surface store is kept across both
+down, and every bit position is read as 0 and as 1 on each port, so a
+stuck bit of one port's read path or write driver is found at some
+address. The first failure of the surface store is kept across both
 ports, and bit 28 of ``BIST_RESULT4`` gives the port of that read (0 for
 A, 1 for B). The other results read 0 in bit 28.
+
+Port B only reads the background and only writes its complement, and
+port A does the reverse, so a fault confined to one port's access of a
+single cell is found only where that cell's values fall on the right
+port. The reference model, run over every cell, misses the faults listed
+below. Swapping the ports in either background only moves the misses to
+other cells. Reading and writing each element's operations on alternate
+ports would find them in the same 25N, but that is not the alternation of
+this release.
+
+=======================  ===========================================  ===============
+Fault, one port only     Cells where it is missed                     Cells missed
+=======================  ===========================================  ===============
+sa0 on port B            checkerboard bit 0 (address + bit odd)       4,096 of 8,192
+tff on port B            checkerboard bit 0 (address + bit odd)       4,096 of 8,192
+tfr on port A            even addresses, odd bits                     2,048 of 8,192
+=======================  ===========================================  ===============
 
 Faults that need both ports at once are not covered. These are a read and
 a write of one cell in the same cycle and any interference between the
