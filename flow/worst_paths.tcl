@@ -34,10 +34,14 @@ set_propagated_clock [all_clocks]
 # Reports
 # =============================================================================
 
-# With PATHS_THROUGH (cell name patterns) only paths through those cells.
+# With PATHS_THROUGH (cell name patterns) only paths through those cells,
+# and with PATHS_TO only paths that end at those registers.
 set through {}
 if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
     set through [list -through [get_cells $::env(PATHS_THROUGH)]]
+}
+if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} {
+    lappend through -to [get_cells $::env(PATHS_TO)]
 }
 foreach {side name} {max setup min hold} {
     report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded {*}$through \
