@@ -511,6 +511,7 @@ ci: model-test dbuf-model-test
 	signoff run $(BIST_CONFIG) --only lock,design --out build/signoff/ci-bist-design
 	$(MAKE) dbuf-src
 	signoff run $(DBUF_CONFIG) --only lock,design --out build/signoff/ci-dbuf-design
+	$(MAKE) -f tools/dbuf_compare.mk dbuf-compare-check dbuf-compare
 
 FORCE:
 
