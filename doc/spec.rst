@@ -2180,8 +2180,8 @@ model gives the expected result of each fault set, port included.
 17.9 Budgets
 ------------
 
-The budgets and limits of the level are listed below. None has been
-measured yet.
+The budgets and limits of the level are listed below, and Section 17.12
+sets the figures of run 025 against them.
 
 =====================================  ========================  ===============================================
 Figure                                 Budget or limit           Basis
@@ -2215,17 +2215,116 @@ The ten macros alone take 891,200 um2, 44% of the core of Section 15.1, so
 release 1.7 leaves the slot and takes an outline of its own. It is a
 rectangle 1.4 wide to 1 high at 46% starting utilization, derived as in
 Section 8.1 from this level's own first scan-inserted netlist, before any
-crossing ceiling, channel or pin map is set. The netlist's standard-cell
-area, with every flop counted as its scan twin and the synthesis buffers
-and ties left out, plus the 891,200 um2 of the macros, over 0.46 gives the
-core area. The core is 1.4 times as wide as it is high on the site and row
-grid, and the die adds release 1.0's margins of 14.88 um in x and 15.12 um
-in y. The outline is fixed at this level's RTL freeze, when
-``die_area_um2`` joins the level's goals, and later netlists are held to
-it. The pins keep release 1.0's names, edges and order.
+crossing ceiling, channel or pin map was set. The die adds release 1.0's
+margins of 14.88 um in x and 15.12 um in y, and the pins keep release
+1.0's names, edges and order. The derivation is given below.
 
-17.11 Status
+=============================================  ===========================================
+Item                                           Value
+=============================================  ===========================================
+First netlist                                  RTL of commit 7a45104, 37,125 cells
+Standard cells after the scan swap             805,098 um2, ties and synthesis buffers aside
+Ten macros                                     891,199 um2
+Core needed at 46%                             3,687,604 um2
+Core height at 1.4 to 1                        1,622.96 um
+Core held                                      4,734 sites by 430 rows, 2,272.32 x 1,625.40 um
+Die                                            2,302.08 x 1,655.64 um, 3,811,416 um2
+Utilization of the core held                   45.9%
+=============================================  ===========================================
+
+The outline is fixed at this level's RTL freeze (Section 17.12), and the
+goal on ``die_area_um2`` is to be added from the die area above. The frozen
+RTL's netlist (37,715 cells) is routed at 49.2% of the core held (run 025).
+
+17.11 Floorplan
+---------------
+
+The two strips of each index face each other across a channel of 44 rows,
+bank 0 above in R0 and bank 1 below in MX, so that their ``DOUT`` pins sit
+at the same x on either side of it. The capture registers, the bank select
+and lanes 4k to 4k + 3 are placed in the channel. A channel holds about
+55,800 um2 of these cells with scan flops, which is 119 um of rows at a
+density of 0.6 over a strip's 784 um, and 44 rows with the two halos of 20
+um. The rows beside the strips' inner ends are held to half density, so
+that the compare tree and the sequencer keep room between the strips. The
+sample bus enters on the west edge at 0.84 um pitch and leaves on the east
+edge, and both stages run over the band above the strips, which no macro
+enters. The surface store sits at the east edge under the ``srf_*`` pins
+and the law buffer at the south edge under the ``pul_*`` pins.
+
+Two arrangements were laid out to global route from the same netlist
+(RTL of commit 987601c). In ``pairs`` the strips stand in two columns of
+two facing pairs, indices 0 and 1 on the west edge and 2 and 3 on the
+east edge, with the compare tree, sequencer, registers and engines between
+the columns and in the south band. In ``rows`` they stand in four strip
+rows around two channels, indices 0 and 1 in the north channel and 2 and 3
+in the south one, with the compare tree and engines in the band between.
+Each strip row leaves 733 um of the die's width beside its two strips.
+Metal2 and Metal4 give 1,527 tracks each there, the flow's derating leaves
+1,832, and 80% of these, 1,465 nets, is the ceiling for the nets that pass
+a strip row from north to south. The table below compares the two.
+
+=========================================  =====================  =====================
+Figure                                     pairs                  rows
+=========================================  =====================  =====================
+Nets past each strip row, north to south   110, 274, 308, 255     125, 309, 438, 184
+Gcell edges over capacity, global route    0                      0
+Gcells at 90% or more, and at 100%         633, 27                753, 25
+Setup slack after placement, slow corner   +0.88 ns               +0.95 ns
+Setup slack at global route                +0.18 ns               +0.38 ns
+Hold slack at global route                 +0.10 ns               +0.10 ns
+Wire length at global route                4,119 mm               4,357 mm
+Power estimate at global route             59.6 mW                58.2 mW
+=========================================  =====================  =====================
+
+Both arrangements meet timing at global route, and their worst paths are
+inside the engines and the sequencer. ``pairs`` was chosen for its fewer
+crossings, about 5% less wire and fewer hot gcells. In every earlier try
+``rows`` carried 438 to 488 nets past its upper south row, and before the
+half-density rows were added it overflowed 4 to 7 gcell edges against 1 to
+2 for ``pairs``. The power estimates give release 1.6's sign-off activity
+to both banks and both ports and differed by 0.5 to 1.4 mW between runs of
+the same netlist, so they do not decide. The placed arrangements are shown
+in ``doc/txseq_dbuf_pairs.png`` and ``doc/txseq_dbuf_rows.png``, and the
+routed layout of ``pairs`` in ``doc/txseq_dbuf.png``.
+
+The routed ``pairs`` layout at first reached the lanes of all four
+channels from one bank register through 2.2 ns of buffers. The RTL now
+keeps a copy of the bank bit for each index (commit e608792).
+
+17.12 Status
 ------------
 
-The release 1.7 RTL is in progress, and no figure of this section has been
-measured.
+The RTL of release 1.7 is frozen at commit a4916a2
+(``eco/txseq_dbuf_rtl.patch``), and the trial layout and first whole
+sign-off used it at commit 1c1f0b5 (run 025). Closure and the release are
+later work. The figures measured on that run are set against the budgets
+and limits below.
+
+=====================================  ========================  ===============================================
+Figure                                 Budget or limit           Run 025
+=====================================  ========================  ===============================================
+Cells of the level                     about 38,000, at most     37,715 (release 1.6: 34,631), 8,445 flip-flops
+                                       76,000
+Law period                             at most 360 cycles        320 cycles
+Column load                            at most 4,200             2,065 cycles at two engines, 4,130
+                                       engine-cycles             engine-cycles
+Column gap, ``workload_deep``          at most 360 cycles        320 cycles
+Workload window                        about 9,580 cycles        9,577 cycles (4,175 to 72,557 ns)
+Self-test, accepted start to done      at most 8,192 cycles      6,406 cycles
+Energy of the workload run             at most 3,750 nJ          3,381 nJ, 49.44 mW over 68,382 ns; the goal
+                                                                 is refused by the sign-off command and held by
+                                                                 ``make dbuf-energy``
+Setup and hold slack, 5% OCV           at least 0                +0.306 ns slow, +0.093 ns fast
+Static drop at the workload            at most 3%                0.081%
+Die                                    Section 17.10             2,302.08 x 1,655.64 um, 3,811,416 um2
+Utilization, routed                    none                      49.2%
+Nets past a strip row                  at most 1,465             375
+=====================================  ========================  ===============================================
+
+Every boundary gap of the bench's column frames equals G(R) at one, two
+and three engines, and the self-test's results equal the reference model's
+in all four fault sets, bank 1's strips and both ports of the surface store
+included. The scan shift's SRAM access counts are judged by ``make -f
+tools/sim.mk dbuf-scan`` and not inside the sign-off, whose bench judges
+the shift by the RTL's assertion on every ``MEN`` pin.
