@@ -332,29 +332,29 @@ and the room in the floorplan were recomputed and hold.
 ====  ================================================================  ========  =======================================================  ========================================
 Item  Failing case                                                      Severity  Fix or reason for none                                   Covered by
 ====  ================================================================  ========  =======================================================  ========================================
-D1    In element 2 all eight strips read address 5 in the same cycle,   major     Each strip keeps its own pin registers, lane mask,       open. Planned: self-test fault sets with
-      512 bits against one capture register of 256. With a stuck-at 0             ``DOUT`` capture register and collar, and a 2:1 bank     a fault in each of the eight strips,
-      at bit 3 of address 5 in bank 1's strip 0 and the select on bank            select sits between the two capture registers of an      bank 1 included, each result equal to
-      0, the failure is never captured and ``BIST_RESULT6`` reads                 index and lanes 4k to 4k + 3. The estimate rises to      the model's, and the routed timing of
-      pass, where the model expects element 2, address 5, bit 3. A                about 38,000 cells and the cell bar to 76,000 (TXSEQ     the capture-to-lane paths
-      select at the register's D input also puts logic between                    Specification, Sections 17.3 and 17.9).
+D1    In element 2 all eight strips read address 5 in the same cycle,   major     Each strip keeps its own pin registers, lane mask,       run 025: the four fault sets put a fault
+      512 bits against one capture register of 256. With a stuck-at 0             ``DOUT`` capture register and collar, and a 2:1 bank     in each of the eight strips, bank 1's
+      at bit 3 of address 5 in bank 1's strip 0 and the select on bank            select sits between the two capture registers of an      strip 0 stuck-at 0 at address 5, bit 3
+      0, the failure is never captured and ``BIST_RESULT6`` reads                 index and lanes 4k to 4k + 3. The estimate rises to      among them, and every result equals the
+      pass, where the model expects element 2, address 5, bit 3. A                about 38,000 cells and the cell bar to 76,000 (TXSEQ     model's (bench, 16 of 16). The routed
+      select at the register's D input also puts logic between                    Specification, Sections 17.3 and 17.9).                  capture-to-lane paths: RESULT_D1
       ``DOUT`` and its register.
-D2    The bench polls ``LOAD_CYCLES`` every 150 cycles through a        minor     Law words on ``pul_*`` and sample-bus words are          open. Planned: the ordered comparison
-      frame. Release 1.6's workload frame takes 13,177 cycles and                 compared in order. For each register but ``CAP`` and     against release 1.6's RTL on every bench
-      release 1.7's about 9,580, so near read 57 release 1.7 already              ``BIST_RESULT0`` to ``BIST_RESULT9``, the sequence of    run (make -f tools/dbuf_compare.mk
-      returns ``STATUS`` where release 1.6 still returns                          distinct read values is compared, with repeated equal    dbuf-compare) and its failure on the
-      ``LOAD_CYCLES``, and a comparison of every APB read in order                reads collapsed.                                         planted bank-select fault
-      fails on a correct design.                                                                                                           (dbuf-compare-fault)
-D3    The plan took release 1.0's first netlist as 600,000 um2, where   minor     The outline is derived from this level's own first       open. Planned: the outline derivation in
-      the specification gives 692,081 um2 (run 002) and release 1.6               scan-inserted netlist at 46% and 1.4 to 1, before any    TXSEQ Specification, Section 17.10, and
-      added 38,266 um2. This level's first netlist is then near                   crossing ceiling, channel or pin map is set (TXSEQ       the die-area goal added at this level's
-      775,000 um2 and its core near 3.62 mm2 (2,250 by 1,610 um), not             Specification, Section 17.10).                           RTL freeze
-      3.46 mm2.
-D4    In a frame of 2 columns by 8 rows at two engines, column 0 reads  minor     The bank state changes only at a frame start, a swap, a  open. Planned: a hazard run with a
-      bank 0 while column 1 loads bank 1 from about cycle 2,065, and a            frame end and a core reset. A refused start changes      refused start during an overlapped load,
-      start written at cycle 3,000 is refused. A rule that a refused              nothing (TXSEQ Specification, Section 17.4).             its laws bit-exact against the model
-      start leaves both banks free either drops column 1's load, so
-      the swap never comes, or sends column 1 to bank 0, so its 8 laws
+D2    The bench polls ``LOAD_CYCLES`` every 150 cycles through a        minor     Law words on ``pul_*`` and sample-bus words are          run 025 (commit 1c1f0b5): make -f
+      frame. Release 1.6's workload frame takes 13,177 cycles and                 compared in order. For each register but ``CAP`` and     tools/dbuf_compare.mk dbuf-compare, 12
+      release 1.7's about 9,580, so near read 57 release 1.7 already              ``BIST_RESULT0`` to ``BIST_RESULT9``, the sequence of    of 12 runs equal, and dbuf-compare-fault,
+      returns ``STATUS`` where release 1.6 still returns                          distinct read values is compared, with repeated equal    8 of 12 runs differ on the planted
+      ``LOAD_CYCLES``, and a comparison of every APB read in order                reads collapsed.                                         bank-select fault. Exclusions are listed
+      fails on a correct design.                                                                                                           in run 025
+D3    The plan took release 1.0's first netlist as 600,000 um2, where   minor     The outline is derived from this level's own first       TXSEQ Specification, Section 17.10:
+      the specification gives 692,081 um2 (run 002) and release 1.6               scan-inserted netlist at 46% and 1.4 to 1, before any    805,098 um2 of cells and 891,199 um2 of
+      added 38,266 um2. This level's first netlist is then near                   crossing ceiling, channel or pin map is set (TXSEQ       macros at 46% give a die of 2,302.08 x
+      775,000 um2 and its core near 3.62 mm2 (2,250 by 1,610 um), not             Specification, Section 17.10).                           1,655.64 um (3,811,416 um2), the goal on
+      3.46 mm2.                                                                                                                            ``die_area_um2`` still to be added
+D4    In a frame of 2 columns by 8 rows at two engines, column 0 reads  minor     The bank state changes only at a frame start, a swap, a  run 025: the midframe run's overlap
+      bank 0 while column 1 loads bank 1 from about cycle 2,065, and a            frame end and a core reset. A refused start changes      phase refuses starts at cycles 2,165,
+      start written at cycle 3,000 is refused. A rule that a refused              nothing (TXSEQ Specification, Section 17.4).             3,000 and 4,030 of a 2 x 8 frame and a
+      start leaves both banks free either drops column 1's load, so                                                                        core reset at 3,000, and every law is
+      the swap never comes, or sends column 1 to bank 0, so its 8 laws                                                                     bit-exact against the model
       are wrong. The locked bench's only refused focal start lands
       inside column 0's load and cannot see it.
 ====  ================================================================  ========  =======================================================  ========================================
