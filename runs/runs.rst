@@ -267,3 +267,13 @@ stage does not produce.
      - 0
      - 842,103 (1.6)
      - ``024_release_1_6.rst``
+   * - 025
+     - 1c1f0b5
+     - release 1.7 double-buffered table, trial layout in the pairs arrangement on its own outline (2,302.08 x 1,655.64 um), first whole sign-off mended (design check, record), RTL frozen at a4916a2, record (SIGNOFF FAIL on the energy goal that the sign-off refuses; 28 checks pass, 49.44 mW, 3,381 nJ, column gap 320 cycles)
+     - \+0.306 (1.7)
+     - 0
+     - \+0.093 (1.7)
+     - 0
+     - 0
+     - 924,950 (1.7)
+     - ``025_dbuf_trial.rst``

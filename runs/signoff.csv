@@ -101,6 +101,30 @@ txseq_compact,setup_slack_ns,0.118413
 txseq_compact,synth_cells,32118
 txseq_compact,timed_endpoints,33493
 txseq_compact,wire_length_um,2.23834e+06
+txseq_dbuf,bench_bist_cycles,6406
+txseq_dbuf,bench_bist_end_ns,197864
+txseq_dbuf,bench_bist_start_ns,152125
+txseq_dbuf,bench_column_cycles,2065
+txseq_dbuf,bench_column_gap_cycles,320
+txseq_dbuf,bench_couplant_engines,2
+txseq_dbuf,bench_law_cycles,320
+txseq_dbuf,bench_mask_law_cycles,320
+txseq_dbuf,bench_workload_end_ns,72557
+txseq_dbuf,bench_workload_start_ns,4175
+txseq_dbuf,cell_area_um2,924950
+txseq_dbuf,column_load_engine_cycles,4130
+txseq_dbuf,core_area_um2,3.69343e+06
+txseq_dbuf,die_area_um2,3.81142e+06
+txseq_dbuf,excepted_endpoints,2566
+txseq_dbuf,exceptions,14
+txseq_dbuf,hold_slack_ns,0.09255
+txseq_dbuf,max_delays_ns,7.14
+txseq_dbuf,period_ns,7.14
+txseq_dbuf,power_mw,49.4375
+txseq_dbuf,setup_slack_ns,0.305649
+txseq_dbuf,synth_cells,37715
+txseq_dbuf,timed_endpoints,38072
+txseq_dbuf,wire_length_um,3.189e+06
 txseq_lp,bench_column_cycles,2065
 txseq_lp,bench_couplant_engines,2
 txseq_lp,bench_law_cycles,320
