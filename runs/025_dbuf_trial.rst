@@ -153,4 +153,6 @@ rtl checks only, and no sequential proof against release 1.6 was run. The
 hand-off views, the own scan-chain flush and the own clock-slew checks
 were not run on this layout. Releases 1.0, 1.5 and 1.6 were rebuilt in
 separate folders after the shared script changes and kept their DEF
-MD5s, and releases 1.1 to 1.4 were not rebuilt.
+MD5s, release 1.6 again at commit 19ee9de (``make bist-finish
+BIST_DIR=build/dbuf-regress/bist-head``, 209c8cc5ada66a437419b29d34486544),
+and releases 1.1 to 1.4 were not rebuilt.
