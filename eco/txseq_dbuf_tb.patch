@@ -273,7 +273,7 @@
            abort_run($sformatf("+bist=restart with a tff fault in the %s", macro_names[m]));
          end
        end
-@@ -4331,6 +4374,365 @@
+@@ -4331,6 +4374,377 @@
    endtask
  
    // ==========================================================================
@@ -522,6 +522,18 @@
 +    end
 +  endtask
 +
++  // One column from an array of odd pitch, whose element 53 lies one unit
++  // below a rounding step. Bit 0 of a couplant engine's block start held at
++  // 1 moves that element and changes a law of the case.
++  task automatic odd_pitch_frame();
++    step("case odd_pitch: element 53 one unit below a rounding step");
++    trigger_policy   = TRIGGER_ON_READY;
++    ready_percent    = 100;
++    schedule_checked = 1'b1;
++    run_case("odd_pitch");
++    schedule_checked = 1'b0;
++  endtask
++
 +  // Overlapped loads
 +  //
 +  // Frames of two columns of 8 rows, in which column 1 loads into bank 1
@@ -639,7 +651,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -4428,6 +4830,8 @@
+@@ -4428,6 +4842,8 @@
        "mask_frames":      test_mask_frames();
        "mask_buffer":      test_mask_buffer();
        "mask_registers":   test_mask_registers();
@@ -648,7 +660,7 @@
        default:            fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -4446,6 +4850,16 @@
+@@ -4446,6 +4862,17 @@
        default:     fail($sformatf("unknown self-test phase %s", bist_phase));
      endcase
  
@@ -659,6 +671,7 @@
 +      "columns": column_frames();
 +      "overlap": overlapped_loads();
 +      "stall":   stall_across_boundary();
++      "pitch":   odd_pitch_frame();
 +      default:   fail($sformatf("unknown release 1.7 phase %s", dbuf_phase));
 +    endcase
 +
