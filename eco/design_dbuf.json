@@ -76,7 +76,7 @@
       "+test=apb +fault_set=3 +bist=restart +sram_fault_strip0=mw:65:12 +sram_fault_strip1=cw:24:20 +sram_fault_strip2=sa0:7:54 +sram_fault_strip3=cb:156:30 +sram_fault_surface=sa0:100:4:b +sram_fault_law=sa1:201:11 +sram_fault_strip4=mw:222:7 +sram_fault_strip5=cw:140:60 +sram_fault_strip6=sa0:33:0 +sram_fault_strip7=cb:9:51",
       "+test=mask_frames +bist=test_mode",
       "+test=mask_buffer +fault_set=4 +sram_fault_strip0=af:197:44 +sram_fault_strip1=tff:131:58 +sram_fault_strip2=cw:176:3 +sram_fault_strip3=mw:122:35 +sram_fault_surface=cb:76:6 +sram_fault_law=af:86:244 +sram_fault_strip4=af:12:180 +sram_fault_strip5=tff:77:21 +sram_fault_strip6=cw:210:36 +sram_fault_strip7=mw:45:62",
-      "+test=mask_registers +bist=pass"
+      "+test=mask_registers +bist=pass +dbuf=pitch"
     ]
   },
   "spec": "doc/spec.rst",
