@@ -133,10 +133,16 @@ On commit a4916a2 and later, in the main tree:
 
 The sign-off drew 30 mutants over all modules and caught 29, and 19 of 20
 in control logic. Mutant 22 holds bit 0 of couplant engine 1's element x
-at 1, an offset of 1/16384 mm that no bench case carries into a law's
-time, and mutant 97 holds ``u_seq.load_timing`` at 1, which leaves the
-load counter's clock gate open after a load and changes only power. The
-bench covers 99.7% of the lines and 99.3% of the branches.
+at 1. It shows only with an odd pitch from an even ``ELEM_X0``, on the one
+element whose position lies one unit under a rounding step, and no bench
+case had both (``focal_round`` has an odd pitch from an odd ``ELEM_X0``).
+The case ``odd_pitch`` (commits 1fe7cae to 2994291, in the mask_registers
+run) moves law 0's word of element 53 from 893 to 891 under that fault,
+and ``signoff run signoff/txseq_dbuf.toml --only design,bench,mutants``
+at commit 2994291 caught 30 of 30 over all modules and 19 of 20 in control
+logic. Mutant 97 holds ``u_seq.load_timing`` at 1, which leaves the load
+counter's clock gate open after a load and changes only power, so no port
+shows it. The bench covers 99.7% of the lines and 99.3% of the branches.
 
 5. Not checked
 ==============
