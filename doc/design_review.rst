@@ -456,5 +456,19 @@ isolated while idle, the split mask cleared by a functional write) and
 release 1.4's held-register assertions with their test terms run in every
 bench run.
 
-The release 1.7 items D1 to D4 are open. Each names the test or run
-planned for it, and it is marked covered once a run records the result.
+The release 1.7 items D1, D2 and D4 are covered in run 025 (bench at
+commit 1c1f0b5, comparison at commit a4916a2), and D3 by the derivation of
+the outline, whose goal on the die area is still to be added to the
+limits. In run 025 the twelve runs of the release 1.7 bench passed on the
+RTL and on the gate-level netlists, with 99.7% of lines and 99.3% of
+branches covered. The mutants drawn over all modules were caught but one
+(mutant 22, a position bit of couplant engine 1), which case
+``odd_pitch`` catches since commit 2994291 (30 of 30), and 19 of the 20 in
+control logic, where mutant 97 keeps the load counter's gate open and
+changes only power. The planted faults of the level (a missing ``MEN``
+scan gate, a start in a drain, results keeping the last failure and
+release 1.4's early gate closes) each failed the bench, and the planted
+bank-select fault failed the ordered comparison in 8 of 12 runs. The
+bank, scan and self-test assertions of the RTL hold from the first reset,
+and every run passes from a random start (``make -f tools/sim.mk
+poppy-random DBUF=1``).
