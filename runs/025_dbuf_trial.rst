@@ -73,6 +73,23 @@ Law period, column gap (workload_deep)     320, -            320, 320 cycles
 Self-test cycles, start to done            6,406             6,406
 =========================================  ================  ==================
 
+The run's verdict lines, shortened, were these::
+
+   PASS  slack        39 of 39 items passed, 433 s
+   PASS  bench        16 of 16 items passed, 501 s
+   PASS  lvs          12 of 12 items passed, 615 s
+   PASS  power        4 of 4 items passed, 787 s
+   PASS  mutants      2 of 2 items passed, 822 s
+   PASS  drc          3 of 3 items passed, 1626 s
+   ERROR goals        4 of 5 items passed, 0 s
+           error workload_energy_nj: workload_energy_nj is already a figure; give the formula another name
+   PASS  faults       6 of 6 items passed, 347 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL txseq_dbuf (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, record
+
+The lock check is not applicable in a clone outside the project's
+workspace, and ``signoff lock`` passes in the project's tree.
+
 The energy goal of the level (power at the typical corner times the
 workload run's window, at most 3,750 nJ) is refused by the sign-off
 command with "workload_energy_nj is already a figure; give the formula
