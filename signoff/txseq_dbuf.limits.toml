@@ -1,6 +1,6 @@
 # txseq_dbuf: limits of the double-buffered table part
 # the mission's clocks, modes and port budgets, the law rate across column boundaries,
-# the self-test's length and the energy of the workload; the outline joins at this level's RTL freeze
+# the self-test's length, the energy of the workload, and the outline fixed at this level's RTL freeze
 
 kind = "block"
 kit  = "ihp-sg13g2"
@@ -112,9 +112,10 @@ max    = 4200
 figure = "bench_column_gap_cycles"
 max    = 360
 
-# energy of the workload run: release 1.6's 3,488 nJ (37.07 mW over 94,086 ns) and 7.5%
+# energy of the workload run: release 1.6's 3,488 nJ (37.07 mW over 94,086 ns) and 7.5%;
+# the power check's own workload_energy_nj is over its window, this is over the bench's workload window
 [[goal]]
-figure = "workload_energy_nj"
+figure = "workload_run_energy_nj"
 value  = "power_mw * (bench_workload_end_ns - bench_workload_start_ns) / 1000"
 max    = 3750
 
@@ -122,3 +123,10 @@ max    = 3750
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 8192
+
+# outline: 1.4 wide to 1 high at 46% of this level's first scan-inserted netlist and its ten macros,
+# 2,302.08 x 1,655.64 um (core 4,734 sites x 430 rows), fixed at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min    = 3811000
+max    = 3812000
