@@ -82,6 +82,21 @@ name  = "men_gate_missing"
 build = "patch -s -p1 -d $src < eco/faults/txseq_dbuf_men_gate.patch"
 fails = "bench"
 
+# The surface store's ports alternate by element again, as in the trial
+# RTL, so the port-B stuck-at 0 and the port-A rising transition of the
+# fault sets, on cells that schedule misses, are not found (D5).
+[[fault]]
+name  = "port_by_element"
+build = "patch -s -p1 -d $src < eco/faults/txseq_dbuf_port_by_element.patch"
+fails = "bench"
+
+# The load counter's gate stays open after reset, which changes power only
+# and no register; the RTL's count_closed check stops the bench.
+[[fault]]
+name  = "load_gate_open"
+build = "patch -s -p1 -d $src < eco/faults/txseq_dbuf_load_gate_open.patch"
+fails = "bench"
+
 # =============================================================================
 # Memories
 # =============================================================================
