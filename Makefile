@@ -361,8 +361,7 @@ signoff-levels: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v
 	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(BIST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(DBUF_CONFIG) || echo "txseq_dbuf: open until closure, its misses are listed in the README"; \
-	$(MAKE) dbuf-energy || status=1; \
+	signoff run $(DBUF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks engines || status=1; \
 	$(MAKE) -k own-checks FINAL_DIR=$(ECO_FINAL) CHECK_DIR=build/checks_mask || status=1; \
 	$(MAKE) -k g160-own-checks || status=1; \
@@ -374,9 +373,14 @@ signoff-levels: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v
 	$(MAKE) compact-floorplan-check || status=1; \
 	$(MAKE) -k bist-own-checks || status=1; \
 	$(MAKE) bist-floorplan-check || status=1; \
+	$(MAKE) -k dbuf-own-checks || status=1; \
+	$(MAKE) dbuf-floorplan-check || status=1; \
 	$(MAKE) -f tools/sim.mk engines LP=1 ENGINE_DIR=$(LP_DIR)/engines || status=1; \
 	$(MAKE) -f tools/sim.mk engines LP=1 ENGINE_DIR=$(COMPACT_DIR)/engines || status=1; \
 	$(MAKE) -f tools/sim.mk engines BIST=1 ENGINE_DIR=$(BIST_DIR)/engines || status=1; \
+	$(MAKE) -f tools/sim.mk dbuf-engines || status=1; \
+	$(MAKE) -f tools/sim.mk dbuf-scan || status=1; \
+	$(MAKE) -f tools/dbuf_compare.mk dbuf-compare dbuf-compare-fault || status=1; \
 	$(MAKE) -f tools/sim.mk engines ECO=1 || status=1; \
 	$(MAKE) -f tools/sim.mk engines ECO=1 PERIOD=6.25 ENGINE_DIR=$(G160_DIR)/engines || status=1; \
 	$(MAKE) -f tools/sim.mk engines SHOT=1 PERIOD=6.25 ENGINE_DIR=$(SHOT_DIR)/engines || status=1; \
@@ -386,6 +390,7 @@ signoff-levels: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v
 	$(MAKE) lp-final-equiv || status=1; \
 	$(MAKE) compact-final-equiv || status=1; \
 	$(MAKE) bist-final-equiv || status=1; \
+	$(MAKE) dbuf-final-equiv || status=1; \
 	$(MAKE) -f tools/sim.mk lockstep LP=1 || status=1; \
 	$(MAKE) bist-lockstep || status=1; \
 	wait $$lp_proof $$bist_proof; \
@@ -1111,20 +1116,6 @@ DBUF_VARS = FLOW_DIR=$(DBUF_DIR)/flow DESIGN_JSON=eco/design_dbuf.json $(LP_COMM
 # With DBUF_NETLIST a candidate takes that synthesis as it stands.
 dbuf-%: $(DBUF_SRC)/applied FORCE
 	$(MAKE) $* $(DBUF_VARS) $(if $(DBUF_NETLIST),SYNTH_DIR=$(DBUF_NETLIST) -o $(DBUF_NETLIST)/txseq.v)
-
-# The sign-off's power check reports workload_energy_nj itself and refuses
-# the locked goal of that name, so the goal's formula is
-# held to its limit on the whole run's figures here; dbuf-energy-fault shows
-# the check failing under a lower limit.
-DBUF_REPORT ?= build/signoff/txseq_dbuf/report.json
-
-.PHONY: dbuf-energy dbuf-energy-fault
-dbuf-energy:
-	$(PYTHON) checks/energy_goal.py $(DBUF_REPORT) signoff/txseq_dbuf.limits.toml
-
-dbuf-energy-fault:
-	! $(PYTHON) checks/energy_goal.py $(DBUF_REPORT) signoff/txseq_dbuf.limits.toml --max 3000
-	@echo "dbuf-energy-fault: PASS, the check failed under a limit of 3,000 nJ"
 
 # Feed points of the level's own routed layout.
 signoff/txseq_dbuf_power.toml: $(DBUF_DIR)/flow/final/txseq.def flow/ir_sources.py

@@ -2312,9 +2312,7 @@ Column load                            at most 4,200             2,065 cycles at
 Column gap, ``workload_deep``          at most 360 cycles        320 cycles
 Workload window                        about 9,580 cycles        9,577 cycles (4,175 to 72,557 ns)
 Self-test, accepted start to done      at most 8,192 cycles      6,406 cycles
-Energy of the workload run             at most 3,750 nJ          3,381 nJ, 49.44 mW over 68,382 ns; the goal
-                                                                 is refused by the sign-off command and held by
-                                                                 ``make dbuf-energy``
+Energy of the workload run             at most 3,750 nJ          3,381 nJ, 49.44 mW over 68,382 ns
 Setup and hold slack, 5% OCV           at least 0                +0.306 ns slow, +0.093 ns fast
 Static drop at the workload            at most 3%                0.081%
 Die                                    Section 17.10             2,302.08 x 1,655.64 um, 3,811,416 um2

@@ -19,8 +19,8 @@ at 7.14 ns (high effort) with the two-port surface store's views
 three failures, mended below. The recorded run, ``signoff run
 signoff/txseq_dbuf.toml --record`` in a clean clone of commit 1c1f0b5 with
 the kit's extra DRC rules, took 36 minutes. It passed 28 checks and failed
-only the goals, on the energy goal that the sign-off command refuses
-(Section 3). The RTL of this run is frozen (TXSEQ Specification, Section
+only the goals, on an energy goal that the limits had named after one of
+the power check's own figures (Section 3). The RTL of this run is frozen (TXSEQ Specification, Section
 17.12).
 
 2. Faults found and mended
@@ -40,9 +40,9 @@ routed timing       One bank register drove the 256 selects of four       One co
 design check        ```ifdef SYNTHESIS`` around the flags that start the  Plain registers that only assertions read,
                     checks at the first reset, a tool switch in the RTL.  and hierarchical names inside the
                                                                           assertions (commit a4916a2).
-goals               The power check reports ``workload_energy_nj``        Cannot be mended in the project: the goal
-                    itself and refuses the locked goal's formula of that  is locked. ``make dbuf-energy`` holds the
-                    name ("already a figure").                            formula to the limit (Section 3).
+goals               The limits named the energy goal's formula            The limits of release 1.7 name the goal
+                    ``workload_energy_nj``, a figure that the power       ``workload_run_energy_nj`` (Section 3).
+                    check reports itself ("already a figure").
 record              No row of the level in ``runs/signoff.csv``.          This run, with ``--record``.
 ==================  ====================================================  ==========================================
 
@@ -91,17 +91,17 @@ The lock check is not applicable in a clone outside the project's
 workspace, and ``signoff lock`` passes in the project's tree.
 
 The energy goal of the level (power at the typical corner times the
-workload run's window, at most 3,750 nJ) is refused by the sign-off
-command with "workload_energy_nj is already a figure; give the formula
-another name", because its power check reports a figure of that name
-itself (3,380.6 nJ here). A copy of the configuration outside the
-repository, with the goal's figure renamed, passed all five goals with the
-same 3,389.9 nJ as the power check on the layout of commit 65ca303. The
-locked ``tb/pending`` keeps its single row and the sign-off refuses a
-second list, so the item is listed in the README, and ``make
-dbuf-energy`` (``checks/energy_goal.py``) stands in. On this run it gives
-3,380.6 nJ against 3,750, and it fails under a limit of 3,000 nJ (``make
-dbuf-energy-fault``).
+workload run's window, at most 3,750 nJ) was refused with
+"workload_energy_nj is already a figure; give the formula another name".
+The limits had given the goal's formula the name of a figure that the
+power check reports itself (3,380.6 nJ here), and the goals check is right
+to refuse a second meaning for one name. The command was not at fault. A
+copy of the configuration outside the repository, with the goal's figure
+renamed, passed all five goals with the same 3,389.9 nJ as the power
+check on the layout of commit 65ca303. The limits of release 1.7 now name
+the goal ``workload_run_energy_nj`` and hold the outline as the goal
+``die_area_um2``. The own stand-in that this run used (an energy script
+over the run's figures) is retired, since the sign-off judges the goal.
 
 The worst paths of the recorded layout (``make worst-paths``) are these::
 
