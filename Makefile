@@ -1127,6 +1127,23 @@ signoff/txseq_dbuf_power.toml: $(DBUF_DIR)/flow/final/txseq.def flow/ir_sources.
 	  echo "# crossing the block's TopMetal1 supply pins."; \
 	  echo; $(PYTHON) flow/ir_sources.py $<; } > $@
 
+# Release 1.7 views are built and checked as release 1.6's. Its LEF has
+# the level's own outline and release 1.0's pin names, edges and order.
+DBUF_OUTLINE = 2302.08 1655.64
+views: dbuf-own-views dbuf-pins
+
+.PHONY: dbuf-pins dbuf-views
+dbuf-pins: $(VIEWS_DIR)/txseq.lef dbuf-own-views
+	$(PYTHON) flow/compare_lef_pins.py --slot $(DBUF_OUTLINE) $(VIEWS_DIR)/txseq.lef $(DBUF_DIR)/views/txseq.lef
+
+# The same views and check from the routed layouts as they stand. Every
+# stage hashes this Makefile, so after any edit of it dbuf-own-views would
+# lay the level out again. The chains are cut at the finish stage's inputs
+# instead, and a newer final layout still renews every view.
+dbuf-views: $(DBUF_SRC)/applied
+	$(MAKE) own-views $(DBUF_VARS) -o $(DBUF_DIR)/flow/11_finish.inputs
+	$(MAKE) dbuf-pins -o dbuf-own-views -o $(FLOW_DIR)/11_finish.inputs
+
 # The floorplan check and the strip crossings on the routed layout, with
 # the chosen arrangement's figures. Eight strips stand in four rows, and
 # each row leaves 733 um of the die's width beside its two strips: Metal2
