@@ -17,8 +17,18 @@ set block [ord::get_db_block]
 # Parasitics
 # =============================================================================
 
+# Release 1.7 takes the fast corner's coupling as zero, so that hold is
+# mended on ground capacitance alone. The route at the end of this stage
+# moves the neighbours of every net that it routes again, and a sample-bus
+# wire of 1.3 mm that kept its own route fell from 185 to 112 fF that way,
+# which took 79 ps of hold after the last repair.
+set fast_coupling {}
+if {[info exists ::env(REPAIR_AFTER_RECOVERY)] && $::env(REPAIR_AFTER_RECOVERY)} {
+    set fast_coupling {-coupling_reduction_factor 0}
+}
 foreach corner $corners {
-    read_spef -corner $corner $flow_dir/parasitics/10_eco_$corner.spef
+    set options [expr {$corner eq "fast_1p32V_m40C" ? $fast_coupling : {}}]
+    read_spef -corner $corner {*}$options $flow_dir/parasitics/10_eco_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
