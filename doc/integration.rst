@@ -27,11 +27,29 @@ figures from run 013.
 2 Views
 =======
 
-``make views`` builds the hand-off views of release 1.0 from a clean checkout
-into ``build/views``, those of release 1.1 into ``build/views_mask``, and
-those of the 160 MHz grade into ``build/g160/views``.
-None of them is kept in the repository. The files, their
-corners and their contents are listed below.
+``make views`` builds the hand-off views of every release from a clean
+checkout, each into a folder of its own, and holds each release's LEF to
+the pin plan or to an earlier release's pins. None of them is kept in the
+repository. The folders and the checks of the pins are listed below.
+
+=======  =========================  ========================  ==============================================
+Release  Folder                     Pins checked by           LEF held to
+=======  =========================  ========================  ==============================================
+1.0      ``build/views``            ``make own-views``        the pin plan of Section 3
+1.1      ``build/views_mask``       ``make views``            release 1.0's size and pin shapes
+1.2      ``build/g160/views``       ``make g160-pins``        release 1.0's size and pin shapes
+1.3      ``build/shot/views``       ``make shot-pins``        release 1.0's size and pin shapes
+1.4      ``build/lp/views``         ``make lp-pins``          release 1.0's size and pin shapes
+1.5      ``build/compact/views``    ``make compact-pins``     the slot, with release 1.0's names, edges,
+                                                              layers and order
+1.6      ``build/bist/views``       ``make bist-pins``        the slot with release 1.0's order, and
+                                                              release 1.5's pin shapes
+1.7      ``build/dbuf/views``       ``make dbuf-pins``        its own outline, with release 1.0's names,
+                                                              edges, layers and order (Section 20.2)
+=======  =========================  ========================  ==============================================
+
+The files of each folder, their corners and their contents are listed
+below.
 
 ==============================  ====================  =================================================
 File                            Corner or mode        Contents
@@ -386,6 +404,24 @@ Release 1.1 is commit c83e1a6. Its layout is the ECO of run
 010 on the release 1.0 database. ``make signoff SIGNOFF_FLAGS=--release`` in a
 clean clone of that commit rebuilt both releases and gave SIGNOFF PASS for
 each under the release bars with nothing open (run 011).
+
+Later releases are given in sections of their own. Every release, the
+run in which its layout passed the whole sign-off and the run that
+signed it off from a clean clone are listed below.
+
+=======  =======  ====================  ===========  ===========
+Release  Commit   Whole sign-off        Release run  Section
+=======  =======  ====================  ===========  ===========
+1.0      9ff8473  run 007               run 008      2 to 13
+1.1      c83e1a6  run 010               run 011      14
+1.2      0e58da0  run 013               run 014      15
+1.3      adb76ab  run 015               run 016      16
+1.4      1f05083  run 020               run 020      17
+1.5      55aa852  run 021               run 022      18
+1.6      7b35498  run 023               run 024      19
+1.7      -        run 025, trial        -            20
+                  layout
+=======  =======  ====================  ===========  ===========
 
 
 14 Release 1.1
@@ -1302,3 +1338,353 @@ all seven under the release bars, with the own checks, engine runs,
 equivalences and both lock-step runs passing (run 024). The sequential
 proofs of release 1.4's RTL against release 1.3's and of release 1.6's
 against release 1.4's stay open, as the README says.
+
+
+20 Release 1.7, double-buffered table
+=====================================
+
+20.1 Function
+-------------
+
+Release 1.7 is release 1.6 with the couplant table doubled into two banks
+of four strips and the surface store on the kit's two-port macro, so that
+a focal frame loads the next column's table while the lanes compare the
+present one (TXSEQ Specification, Section 17). The law values, the law
+stream, the sample bus, the law period of 320 cycles within a column, the
+constraints, the port budgets and the scan modes are release 1.6's. What
+changes for the chip is the outline and the place of every pin, the law
+timing at column boundaries, a few registers and the self-test of ten
+macros. Its views are in ``build/dbuf/views`` and its configuration is
+``signoff/txseq_dbuf.toml``.
+
+Release 1.7 is not released yet. Its figures below that depend on the
+layout come from the layout of commit 504de7c and name the sign-off step
+that gave them. They will move when the layout is closed.
+
+20.2 Outline and pin map
+------------------------
+
+The ten macros take 891,200 um2, 44% of release 1.5's core, so release 1.7
+does not fit release 1.5's slot of 1,716.00 x 1,224.72 um. Its die is
+2,302.08 x 1,655.64 um (3,811,416 um2), 1.34 times the slot in width and
+1.35 times in height (TXSEQ Specification, Section 17.10), and the chip's
+floorplan must give it a place of its own. Every port keeps release 1.0's
+name, edge, layer and place in the order along its edge, so the chip's
+routes to the block keep their topology, but every pin moves. The table
+below gives each interface's pins, measured from the die's lower left
+corner to the pin centres.
+
+==============  =====  ===========================  =======  ============================
+Interface       Edge   Along the edge (um)          Pitch    Layers
+==============  =====  ===========================  =======  ============================
+``smp_in_*``    west   y 1,620.36 down to 1,459.08  0.84 um  Metal3 and Metal5 alternating
+``smp_out_*``   east   as ``smp_in_*``              0.84 um  as ``smp_in_*``
+``srf_*``       east   y 194.88 to 266.28           2.1 um   Metal3
+``pul_*``       south  x 1,111.68 to 1,190.88       2.4 um   Metal4
+north group     north  x 1,015.68 to 1,286.88       2.4 um   Metal4
+VDD, VSS        top    TopMetal1 straps             75.6 um  TopMetal1
+==============  =====  ===========================  =======  ============================
+
+The north group holds ``scan_in``, the APB, the clocks and resets,
+``test_mode``, ``scan_en``, ``shot_trigger``, ``law_ready`` and
+``scan_out`` in release 1.0's order (Section 3.1). The sample bus runs in
+the band above the strips, the ``srf_*`` pins stand at the east edge over
+the surface store and the ``pul_*`` pins at the south edge over the law
+buffer (TXSEQ Specification, Section 17.11). ``make dbuf-pins`` holds the
+LEF to this outline and to release 1.0's names, directions, edges, layers
+and order, and fails on a LEF in which two pins of one edge change places.
+The LEF is also held to the final DEF, as in Section 2, and it obstructs
+Metal1 to TopMetal1 over the whole die and draws nothing on TopMetal2.
+
+20.3 Supplies
+-------------
+
+The supply pins are 30 VDD and 30 VSS straps on TopMetal1, 2.2 um wide, at
+release 1.0's pitch of 75.6 um, with VDD at x = 66.28 + 75.6 k um and VSS
+at x = 28.48 + 75.6 k um (k = 0 to 29). They run over the core height,
+between y = 14.5 um and 1,641.2 um, and unlike release 1.0 the grid has no
+short segments beside the macros. Release 1.6 had 22 and 23 such straps.
+The chip's TopMetal2 straps are assumed as in Section 4.1, one VDD and one
+VSS strap every 120 um, which gives 420 feed points on VDD and 390 on VSS,
+generated from the level's final DEF into
+``signoff/txseq_dbuf_power.toml``.
+
+At the workload the static drop is 0.094% (1.12 mV), against 0.109% for
+release 1.6 and the limit of 3% (layout of commit 504de7c, ``signoff run
+signoff/txseq_dbuf.toml --only power,ir``).
+
+20.4 Law timing at column boundaries
+------------------------------------
+
+Within a column the laws of a focal frame are ready 320 cycles apart, as
+before. In release 1.6 the first law of a column came L + 240 cycles after
+the last law of the column before, where L is ``LOAD_CYCLES``. In release
+1.7 it comes
+
+   G(R) = max(320, L - 320 (R - 1))
+
+cycles after it, R being the rows of the frame, as long as the law buffer
+has room (TXSEQ Specification, Section 17.5). A boundary therefore costs
+one law period once the rows cover the load. The gaps at one, two and
+three couplant engines are given below in ``clk`` cycles.
+
+=========  =====  =====  =====  =====  ==================  ================
+Engines    L      G(1)   G(4)   G(8)   Rows for a gap of   Release 1.6,
+                                       320                 L + 240
+=========  =====  =====  =====  =====  ==================  ================
+1          4,113  4,113  3,153  1,873  13                  4,353
+2          2,065  2,065  1,105  320    7                   2,305
+3          1,385  1,385  425    320    5                   1,625
+=========  =====  =====  =====  =====  ==================  ================
+
+The bench's column frames of 3, 7 and 8 rows at one and three engines gave
+gaps equal to G(R), and the 4 columns by 8 rows of ``workload_deep`` at
+two engines gave 320 cycles (run 025). The workload frame, 4 columns by 4
+rows at two engines, takes 9,577 cycles against 13,177 in release 1.6. A
+frame of several columns ends sooner, so ``STATUS.busy`` falls earlier and
+a register polled through a frame returns its values at other points of
+the frame. A pulser stall that fills the law buffer holds the compares and
+never the load.
+
+20.5 Software changes
+---------------------
+
+The register changes against release 1.6 are listed below (TXSEQ Interface
+Specification, Section 12). Every other register, field and access time is
+release 1.6's.
+
+=====================================  =============================================================
+Item                                   Release 1.7
+=====================================  =============================================================
+``CAP``                                0x0510_4012 at two engines, with version 0x05 and bit 4
+                                       (``banked``) at 1
+``BIST_STATUS.macro_fail``             bits [17:8], one for each of ten macros, were [13:8]
+``BIST_RESULT6`` to ``BIST_RESULT9``   0x068 to 0x074, the strips of bank 1
+``BIST_RESULT0`` to ``BIST_RESULT3``   the strips of bank 0
+``BIST_RESULT4`` bit 28                the port of the surface store's first failing read, 0 for A
+                                       and 1 for B, and 0 in every other result
+Unmapped addresses                     0x078 to 0xFFC, were 0x068 to 0xFFC
+=====================================  =============================================================
+
+The test programme of Section 19.2 holds with three changes. Step 2 checks
+0x0510_4012, step 6 reads ``BIST_RESULTm`` for m = 0 to 9, and a result of
+the surface store gives its port in bit 28. The surface store reads on
+port B in March elements 3, 4, 9 and 10 only, so bit 28 is 1 exactly when
+the element field (bits 27 to 24) holds one of these. The test still takes
+6,406 ``clk`` cycles from the accepted start to ``done`` (run 025), and
+the state after it is that of Section 19.3, with bank 1's strips holding
+zero like bank 0's.
+
+20.6 Self-test coverage
+-----------------------
+
+All ten macros run release 1.6's March table in lock-step, one operation a
+cycle (TXSEQ Specification, Sections 16.2 and 17.8). The surface store
+runs each operation on one port while the other port is idle. The ports
+alternate from one step of an element to the next, starting on port A in
+the ascending elements and on port B in the descending ones, so every cell
+is read as 0 and as 1 through each port, both ports write both values, and
+each write is read back before the cell is written again.
+
+The reference model counts the faults of one port that the test misses
+(``model/txseq_mbist.py --sweep`` in the level's patched copy). A read
+stuck at 0 or 1 and a write that fails to rise or fall, confined to either
+port, are found on all 8,192 cells, and an address fault of either port's
+decoder on each of the 240 ordered pairs of the first 16 words, which hold
+every combination of order and parity. The trial layout's schedule, with
+whole elements on one port, missed 2,048 to 4,096 cells for three of these
+kinds.
+
+Faults that need both ports at once are not covered. These are a read and
+a write of one cell in the same cycle and any interference between the
+ports, such as a write on one port that disturbs a read on the other or
+two reads in the same cycle. The function never writes on one port while
+the other reads, but it reads on both ports in the same cycles during an
+overlapped load, so a focal frame of two or more columns is the only
+operation that exercises them, and a chip test can reach them only by
+running such a frame and comparing its laws.
+
+20.7 Port timing
+----------------
+
+The table below gives the worst arc of each interface from release 1.7's
+views, read as in Section 6, beside release 1.6's (``build/bist/views``,
+the layout of run 023). The release 1.7 figures are those of the layout of
+commit 504de7c.
+
+================  =================  =================  =====================
+Interface         Setup (ns)         Hold (ns)          Clock to output (ns)
+                  slow, 1.6 / 1.7    slow, 1.6 / 1.7    max slow, 1.6 / 1.7
+================  =================  =================  =====================
+Sample bus in     -0.760 / -0.387    1.524 / 1.534      -
+Sample bus out    -                  -                  4.523 / 4.056
+Surface stream    1.106 / 1.101      1.560 / 1.560      3.823 / 4.085
+Law stream        0.564 / 0.244      1.391 / 1.415      3.227 / 3.461
+Trigger           0.090 / 0.323      1.067 / 1.503      3.952 / 3.856
+APB               2.060 / 1.958      -0.076 / -0.069    1.307 / 1.143
+Scan, chains 0-7  -0.917 / -0.926    1.670 / 1.588      -
+Scan, chain 8     0.323 / 0.305      -0.116 / -0.120    -
+================  =================  =================  =====================
+
+The insertion delay of ``clk`` at the slow corner is 1.223 to 2.250 ns
+against 1.271 to 2.294 ns, and that of ``pclk`` moves by less than 0.01
+ns, so the chip's clock balance for release 1.6 holds. At the fast corner
+the minimum clock-to-output times are 1.261 ns on the law stream (1.181 ns
+for release 1.6), 1.240 ns on the sample bus (1.371 ns) and 0.417 ns on
+the APB (0.443 ns).
+
+The budgets count from the mean clock arrival at the registers, which the
+sign-off's timing gives as 2.162 ns at the slow corner and 0.918 ns at the
+fast one for ``clk`` (``signoff run signoff/txseq_dbuf.toml --only
+timing``). Counted from there, the views' arcs leave at least 0.62 ns of
+setup (``pul_ready``) and 0.15 ns of hold (the APB inputs) on every
+interface. The sign-off's own worst port paths on the same layout lie
+between 0.01 ns above and 0.28 ns below the views' figures, with at least
+0.56 ns of setup and 0.11 ns of hold, since it derates cells and wires by
+5% and the views carry no derate. The chip's timing should derate the
+views as it derates its own paths.
+
+The views of each corner are written in a session of their own, so the
+fast view carries the fast corner's delays. Of the 569 signal ports, 551
+carry arcs. The 18 without are the six inputs that reach no cell, the nine
+``scan_out`` ports, ``scan_en`` and ``test_mode``, which function mode
+holds at 0, and ``pul_data[31]``, which is tied to 0, the same set as in
+release 1.6.
+
+20.8 Power
+----------
+
+At the sustained workload the macro draws 49.26 mW at the typical corner
+over the workload run's window of 68,382 ns, which is 3,368 nJ against
+3,488 nJ for release 1.6 (37.07 mW over 94,086 ns) and the level's limit
+of 3,750 nJ (layout of commit 504de7c, ``signoff run
+signoff/txseq_dbuf.toml --only power,ir``). The same work ends 27% sooner,
+so the power rises and the energy falls by 3.4%. The supply current at 1.2
+V is about 41 mA, and the leakage is 13.3 uW. The tables below give the
+workload power by unit and by kind for release 1.6 (run 023) and release
+1.7 (``flow/power_table.py`` on that run), in mW.
+
+==========================  ===========  ===========
+Unit                        Release 1.6  Release 1.7
+==========================  ===========  ===========
+couplant engines                  10.97        16.34
+table strips                      12.43        15.11
+part engine and row file           1.14         1.55
+lanes                              1.71         2.69
+compare tree                       1.49         2.11
+law buffer                         0.52         0.74
+register file                      0.07         0.08
+surface store                      0.61         0.71
+sample pipe                        3.15         4.07
+APB bridge                         0.18         0.17
+sequencer                          1.64         2.25
+reset synchronizers                0.02         0.02
+self-test                          0.03         0.07
+clock tree above the gates         2.33         3.08
+other                              0.80         0.26
+All                               37.07        49.26
+==========================  ===========  ===========
+
+==========================  ===========  ===========
+Kind                        Release 1.6  Release 1.7
+==========================  ===========  ===========
+Flip-flop clock pins               9.81        13.51
+Flip-flop data                     5.75         7.69
+Tree buffers                       6.48         9.22
+Clock gates                        0.30         0.42
+SRAMs                             10.61        12.20
+Combinational cells                4.13         6.22
+==========================  ===========  ===========
+
+Over the window the couplant engines take 1,117 nJ against 1,032 nJ, since
+they now run while the lanes compare, and the table strips take 1,033 nJ
+against 1,169 nJ. The other moves were not traced further.
+
+20.9 Layout
+-----------
+
+The layout uses the ``pairs`` arrangement of the specification, Section
+17.11, with release 1.6's supply grid style, constraints and tree
+settings. Two settings are its own: the scan port cells are kept out of
+the repairs, and the electrical repair runs again after the downsizing.
+The table below compares it with release 1.6's. The release 1.7 figures
+are those of the layout of commit 504de7c, from its synthesis log, its
+final DEF, its tree log, ``make dbuf-floorplan-check`` and the sign-off's
+timing and drop on it.
+
+=================================  ==============  ==============
+Figure                             Release 1.6     Release 1.7
+=================================  ==============  ==============
+Die (um)                           1,716.00 x      2,302.08 x
+                                   1,224.72        1,655.64
+Synthesized cells, flip-flops      34,637, 7,787   37,946, 8,445
+Utilization, routed                65.2%           49.2%
+Nets past a strip row, at most     202             336
+Tree buffers on ``clk``, levels    2,465, 13       2,981, 14
+Hold buffers in the final layout   834             1,446
+Placed cells                       44,177          50,042
+Setup slack, slow corner           +0.134 ns       +0.181 ns
+Hold slack, fast corner            +0.118 ns       +0.104 ns
+Static drop at the workload        0.109%          0.094%
+Register clock skew (sign-off)     0.252 ns        0.279 ns
+Port skew (sign-off)               0.131 ns        0.117 ns
+Clock-pin slew (sign-off)          68 ps           66 ps
+=================================  ==============  ==============
+
+The ceiling for the nets past a strip row is 1,465 in release 1.7 and was
+300 in release 1.6. The nine chains hold 1,045 or 1,044 flops on ``clk``
+and 90 on ``pclk``, and every SRAM's ``MEN`` is held at 0 while
+``scan_en`` is 1, so a scan shift neither writes nor reads a macro.
+
+20.10 Differences from release 1.6
+----------------------------------
+
+What a chip built around release 1.6 sees change in release 1.7 is listed
+below.
+
+=========================  ===========================================
+Item                       Release 1.7 against release 1.6
+=========================  ===========================================
+Function                   next column loaded during the compares,
+                           laws at column boundaries after G(R)
+                           cycles, were L + 240 (Section 20.4)
+Registers                  ``CAP`` 0x0510_4012, ``BIST_RESULT6`` to
+                           ``BIST_RESULT9``, ``BIST_STATUS`` bits
+                           [17:8], ``BIST_RESULT4`` bit 28, unmapped
+                           from 0x078 (Section 20.5)
+Self-test                  ten macros, the surface store on both ports
+Outline, LEF size          2,302.08 x 1,655.64 um, was 1,716.00 x
+                           1,224.72 um, outside release 1.5's slot
+Pins                       release 1.0's names, edges, layers and
+                           order, every place moved (Section 20.2)
+Supply pins                30 VDD and 30 VSS straps, were 22 and 23
+Feed points, 120 um        420 on VDD and 390 on VSS, were 220 and 230
+Port timing                Section 20.7
+Power at the workload      49.26 mW, was 37.07 mW
+Workload energy            3,368 nJ, was 3,488 nJ
+Scan                       nine chains, 1,045 and 1,044 flops on
+                           ``clk`` and 90 on ``pclk``, no SRAM access
+                           in a shift
+Layout, masks              new layout, all masks
+Views                      ``build/dbuf/views``, was
+                           ``build/bist/views``
+=========================  ===========================================
+
+20.11 Views and status
+----------------------
+
+``make views`` builds release 1.7's views with the others, after its
+layout. ``make dbuf-views`` builds the same views from the routed layout
+as it stands and runs ``make dbuf-pins``, without laying the level out
+again after an edit of the Makefile, and took 27 s on four threads. On the
+layout of commit 504de7c the LEF passed its check against the final DEF
+(571 ports as placed, 563 signal pins with antenna figures, 6
+unconnected), both SDC files were read alone with every end timed, and
+``make dbuf-pins`` found the 571 pins with release 1.0's edges, layers and
+order in the outline.
+
+The level's first whole sign-off (run 025) was made on the trial layout
+of commit 1c1f0b5. The layout of commit 504de7c has had the sign-off's
+timing, power and drop checks only, and the figures of Sections 20.3 and
+20.7 to 20.9 are to be taken again from the closed layout and its whole
+sign-off.
