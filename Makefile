@@ -380,6 +380,7 @@ signoff-levels: $(SYNTH_DIR)/txseq.v $(FINAL_DIR)/txseq.gds $(ECO_SYNTH)/txseq.v
 	$(MAKE) -f tools/sim.mk engines BIST=1 ENGINE_DIR=$(BIST_DIR)/engines || status=1; \
 	$(MAKE) -f tools/sim.mk dbuf-engines || status=1; \
 	$(MAKE) -f tools/sim.mk dbuf-scan || status=1; \
+	$(MAKE) -f tools/sim.mk poppy-random DBUF=1 || status=1; \
 	$(MAKE) -f tools/dbuf_compare.mk dbuf-compare dbuf-compare-fault || status=1; \
 	$(MAKE) -f tools/sim.mk engines ECO=1 || status=1; \
 	$(MAKE) -f tools/sim.mk engines ECO=1 PERIOD=6.25 ENGINE_DIR=$(G160_DIR)/engines || status=1; \
