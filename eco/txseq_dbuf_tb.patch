@@ -213,7 +213,7 @@
      bist_phase  = "";
      fault_set   = 0;
      void'($value$plusargs("bist=%s", bist_phase));
-@@ -3670,12 +3693,33 @@
+@@ -3670,12 +3693,52 @@
      $readmemh(BIST_RESULTS, bist_expected);
      for (int m = 0; m < BIST_MACROS; m++) begin
        word = bist_expected[BIST_MACROS * set + m];
@@ -245,10 +245,29 @@
 +    step($sformatf("fault set %0d: %0d neighbour bridges, each expected in the checkerboard", set, bridges));
 +  endtask
 +
++  // The surface store reads on port B in the descending elements 3, 4, 9
++  // and 10 alone, so the port of its first failure follows the element.
++  task automatic check_port_result(input int set);
++    logic [31:0] word;
++    logic        port_b;
++    word   = bist_expected[BIST_MACROS * set + SURFACE_RESULT];
++    port_b = word[27:24] inside {4'd3, 4'd4, 4'd9, 4'd10};
++    if (!word[31]) begin
++      return;
++    end
++    if (word[RESULT_PORT] !== port_b) begin
++      fail($sformatf("%s: expected %h names port %s, but element %0d reads on port %s",
++                     macro_names[SURFACE_RESULT], word, word[RESULT_PORT] ? "B" : "A", word[27:24],
++                     port_b ? "B" : "A"));
++    end
++    step($sformatf("fault set %0d: surface store expected in element %0d on port %s", set, word[27:24],
++                   port_b ? "B" : "A"));
++  endtask
++
    function automatic logic [31:0] expected_bist_status(input int set);
      logic [31:0] value;
      value = 32'h0000_0000;
-@@ -3843,11 +3887,11 @@
+@@ -3843,11 +3906,12 @@
    task automatic planted_faults(input int set);
      longint cycles;
      longint again;
@@ -258,10 +277,11 @@
      step($sformatf("self-test with fault set %0d planted", set));
      load_bist_results(set);
 +    check_bridge_results(set);
++    check_port_result(set);
      run_self_test(set, cycles);
  
      step("writes that start nothing and writes to the read-only registers");
-@@ -3874,9 +3918,8 @@
+@@ -3874,9 +3938,8 @@
  
      if (bist_phase == "restart") begin
        step("second self-test, whose start clears the held results");
@@ -273,7 +293,7 @@
            abort_run($sformatf("+bist=restart with a tff fault in the %s", macro_names[m]));
          end
        end
-@@ -4331,6 +4374,377 @@
+@@ -4331,6 +4394,377 @@
    endtask
  
    // ==========================================================================
@@ -651,7 +671,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -4428,6 +4842,8 @@
+@@ -4428,6 +4862,8 @@
        "mask_frames":      test_mask_frames();
        "mask_buffer":      test_mask_buffer();
        "mask_registers":   test_mask_registers();
@@ -660,7 +680,7 @@
        default:            fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -4446,6 +4862,17 @@
+@@ -4446,6 +4882,17 @@
        default:     fail($sformatf("unknown self-test phase %s", bist_phase));
      endcase
  
