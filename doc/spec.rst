@@ -2102,53 +2102,83 @@ m       Key        Instance                         Bits tested
 6 to 9  strip4..7  ``u_table.bank[1].strip[0..3]``  63 to 0
 ======  =========  ===============================  ==========================
 
-The surface store runs each element on one port while the other port is
-idle with its ``MEN`` at 0. The even elements run on port A and the odd
-ones on port B, as listed below.
+The surface store runs each operation on one port while the other port is
+idle with its ``MEN`` at 0. The ports alternate from one step of an element
+to the next, starting on port A in the ascending elements and on port B in
+the descending ones (3, 4, 9 and 10), as listed below. The port of step s
+of an element, counted from 0, is thus bit 0 of s (1 for port B), inverted
+in the descending elements. The other macros are unchanged.
 
-========  ====  ============================  =====
-Elements  Port  Operations                    Order
-========  ====  ============================  =====
-0, 6      A     w0                            up
-1, 7      B     r0, w1                        up
-2, 8      A     r1, w0                        up
-3, 9      B     r0, w1                        down
-4, 10     A     r1, w0                        down
-5, 11     B     r0                            up
-12        A     mask element                  up
-========  ====  ============================  =====
+========  =====  ===========================  =================
+Elements  Order  Operations                   Ports, in order
+========  =====  ===========================  =================
+0, 6      up     w0                           A
+1, 7      up     r0, w1                       A, B
+2, 8      up     r1, w0                       A, B
+3, 9      down   r0, w1                       B, A
+4, 10     down   r1, w0                       B, A
+5, 11     up     r0                           A
+12        up     mask element, five steps     A, B, A, B, A
+========  =====  ===========================  =================
 
-In each of the element pairs (1, 2), (3, 4), (7, 8) and (9, 10) one port
-reads what the other has written, and both write. Both decoders run up and
-down, and every bit position is read as 0 and as 1 on each port, so a
-stuck bit of one port's read path or write driver is found at some
-address. The first failure of the surface store is kept across both
-ports, and bit 28 of ``BIST_RESULT4`` gives the port of that read (0 for
-A, 1 for B). The other results read 0 in bit 28.
+On the solid background every cell is read as 0 and as 1 through each
+port, by port A in elements 1 and 2 and by port B in elements 3 and 4, and
+the checkerboard elements repeat this. Both ports write both values, and
+each write is read back before the cell is written again. Port B's w1 of
+element 1 is read by port A in element 2 and its w0 of element 2 by port B
+in element 3. Port A's w1 of element 3 is read by port B in element 4 and
+its w0 of element 4 by port A in element 5. A read stuck at 0 or 1 and a
+write that fails to rise or fall are therefore found in elements 1 to 5 on
+either port, at every address and bit, whatever the cell's checkerboard
+value. The operations, their order and the 25N length are release 1.6's,
+and only the port of each operation is new.
 
-Port B only reads the background and only writes its complement, and
-port A does the reverse, so a fault confined to one port's access of a
-single cell is found only where that cell's values fall on the right
-port. The reference model, run over every cell, misses the faults listed
-below. Swapping the ports in either background only moves the misses to
-other cells. Reading and writing each element's operations on alternate
-ports would find them in the same 25N, but that is not the alternation of
-this release.
+The first failure of the surface store is kept across both ports, and bit
+28 of ``BIST_RESULT4`` gives the port of that read (0 for A, 1 for B).
+Reads are on port B in elements 3, 4, 9 and 10 alone, so the bit is 1
+exactly when bits 27 to 24 hold one of these. The other results read 0 in
+bit 28.
 
-=======================  ===========================================  ===============
-Fault, one port only     Cells where it is missed                     Cells missed
-=======================  ===========================================  ===============
-sa0 on port B            checkerboard bit 0 (address + bit odd)       4,096 of 8,192
-tff on port B            checkerboard bit 0 (address + bit odd)       4,096 of 8,192
-tfr on port A            even addresses, odd bits                     2,048 of 8,192
-=======================  ===========================================  ===============
+The reference model was run with each fault confined to one port on every
+cell (256 words by 32 bits), and with each port's address fault on every
+ordered pair of the first 16 addresses. A pair of addresses behaves as any
+other pair with the same order and the same address parities, which the 16
+addresses hold in every combination. The misses are listed below beside
+those of an alternation by element (even elements on port A, odd ones on
+port B), in which port B reads only the background and writes only its
+complement. ``make dbuf-model-test`` repeats the sweep and fails on any miss
+of sa0, sa1, tfr or tff on port A or of sa0 or sa1 on port B.
+
+=====  ====  ==============  ===================
+Fault  Port  Missed          Missed with ports
+                             by element
+=====  ====  ==============  ===================
+sa0    A     0 of 8,192      0 of 8,192
+sa0    B     0 of 8,192      4,096 of 8,192
+sa1    A     0 of 8,192      0 of 8,192
+sa1    B     0 of 8,192      0 of 8,192
+tfr    A     0 of 8,192      2,048 of 8,192
+tfr    B     0 of 8,192      0 of 8,192
+tff    A     0 of 8,192      0 of 8,192
+tff    B     0 of 8,192      4,096 of 8,192
+af     A     0 of 240        0 of 240
+af     B     0 of 240        0 of 240
+=====  ====  ==============  ===================
+
+The cells that the alternation by element misses are those where the
+checkerboard holds 0 (address + bit odd) for sa0 and tff on port B, and
+those at even addresses and odd bits for tfr on port A. Fault sets 2 and 3
+of the bench plant such faults, a rise that fails on port A at address 98,
+bit 9 and a read stuck at 0 on port B at address 100, bit 5, and both are
+expected in element 4 on port B.
 
 Faults that need both ports at once are not covered. These are a read and
 a write of one cell in the same cycle and any interference between the
 ports, such as a write on one port that disturbs a read on the other, or
-two reads in the same cycle. The function reads on both ports in the same
-cycles during an overlapped load, but never writes on one port while the
-other reads (Section 17.6).
+two reads in the same cycle. The test runs one port at a time, so it
+cannot show them. The function reads on both ports in the same cycles
+during an overlapped load, but never writes on one port while the other
+reads (Section 17.6).
 
 The start rules, the refusals, the behaviour during and after the test,
 the core reset and ``test_mode`` are release 1.6's (TXSEQ Interface
@@ -2172,10 +2202,10 @@ neighbouring bits, so that bit b of word a reads as the AND of bits b and
 b + 1 of that word. It shows only where the two bits differ, which only
 the checkerboard writes, so the reference model finds it in element 7
 where a + b is even and in element 8 where it is odd, at address a and
-bit b. On the surface store that read is on port B in element 7 and on
-port A in element 8. On the law buffer bit 17 is written as 0, so a bridge
-at bit 16 reads 0 throughout and is found as a stuck-at 0. The reference
-model gives the expected result of each fault set, port included.
+bit b. On the surface store both reads are on port A. On the law buffer
+bit 17 is written as 0, so a bridge at bit 16 reads 0 throughout and is
+found as a stuck-at 0. The reference model gives the expected result of
+each fault set, port included.
 
 17.9 Budgets
 ------------
