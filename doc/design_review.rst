@@ -349,7 +349,7 @@ D3    The plan took release 1.0's first netlist as 600,000 um2, where   minor   
       the specification gives 692,081 um2 (run 002) and release 1.6               scan-inserted netlist at 46% and 1.4 to 1, before any    805,098 um2 of cells and 891,199 um2 of
       added 38,266 um2. This level's first netlist is then near                   crossing ceiling, channel or pin map is set (TXSEQ       macros at 46% give a die of 2,302.08 x
       775,000 um2 and its core near 3.62 mm2 (2,250 by 1,610 um), not             Specification, Section 17.10).                           1,655.64 um (3,811,416 um2), the goal on
-      3.46 mm2.                                                                                                                            ``die_area_um2`` still to be added
+      3.46 mm2.                                                                                                                            ``die_area_um2`` in the limits since run 026
 D4    In a frame of 2 columns by 8 rows at two engines, column 0 reads  minor     The bank state changes only at a frame start, a swap, a  run 025: the midframe run's overlap
       bank 0 while column 1 loads bank 1 from about cycle 2,065, and a            frame end and a core reset. A refused start changes      phase refuses starts at cycles 2,165,
       start written at cycle 3,000 is refused. A rule that a refused              nothing (TXSEQ Specification, Section 17.4).             3,000 and 4,030 of a 2 x 8 frame and a
@@ -357,6 +357,19 @@ D4    In a frame of 2 columns by 8 rows at two engines, column 0 reads  minor   
       the swap never comes, or sends column 1 to bank 0, so its 8 laws                                                                     bit-exact against the model
       are wrong. The locked bench's only refused focal start lands
       inside column 0's load and cannot see it.
+D5    The couplant engines read the surface store through port B        major     The surface store's port alternates by operation inside  run 026: the model's sweep over every
+      alone. With the self-test's ports alternating by element, port B            each element, from port A in ascending elements and      cell misses no single-port sa0, sa1,
+      reads only the background, so a port-B read of a cell stuck at 0            from port B in descending ones, so each port reads       tfr, tff or address fault; fault sets 2
+      is missed in 4,096 of the 8,192 cells, and a part that passes               every cell as 0 and as 1, and both values are written    and 3 plant a port-A tfr at 98:9 and a
+      its self-test can give wrong couplant times.                                through both ports, in the same 25N (TXSEQ               port-B sa0 at 100:5, cells the trial
+                                                                                  Specification, Section 17.8).                            schedule missed, each found in element 4
+                                                                                                                                           on port B as the model expects; the
+                                                                                                                                           planted fault port_by_element fails the
+                                                                                                                                           bench
+D6    Run 025 ends in "workload_energy_nj is already a figure; give     minor     The goal is ``workload_run_energy_nj``, the same         run 026: the sign-off's goals check
+      the formula another name", because the power check reports                  formula over the bench's workload window, at most 3,750  judges it
+      ``workload_energy_nj`` over its own window and the limits used              nJ. The own stand-in for it is retired.
+      that name for the goal's formula.
 ====  ================================================================  ========  =======================================================  ========================================
 
 

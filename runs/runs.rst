@@ -269,7 +269,7 @@ stage does not produce.
      - ``024_release_1_6.rst``
    * - 025
      - 1c1f0b5
-     - release 1.7 double-buffered table, trial layout in the pairs arrangement on its own outline (2,302.08 x 1,655.64 um), first whole sign-off mended (design check, record), RTL frozen at a4916a2, record (SIGNOFF FAIL on the energy goal that the sign-off refuses; 28 checks pass, 49.44 mW, 3,381 nJ, column gap 320 cycles)
+     - release 1.7 double-buffered table, trial layout in the pairs arrangement on its own outline (2,302.08 x 1,655.64 um), first whole sign-off mended (design check, record), RTL frozen at a4916a2, record (SIGNOFF FAIL on an energy goal that the limits had named after the power check's own figure; 28 checks pass, 49.44 mW, 3,381 nJ, column gap 320 cycles)
      - \+0.306 (1.7)
      - 0
      - \+0.093 (1.7)
@@ -277,3 +277,13 @@ stage does not produce.
      - 0
      - 924,950 (1.7)
      - ``025_dbuf_trial.rst``
+   * - 026
+     - 278adca
+     - release 1.7 closure: surface store ports alternating by operation in the self-test (D5), energy and outline goals (D6), last hold repair on the fast corner without coupling, record (SIGNOFF PASS, 29 checks, 49.20 mW, 3,364 nJ, column gap 320 cycles)
+     - \+0.182 (1.7)
+     - 0
+     - \+0.118 (1.7)
+     - 0
+     - 0
+     - 928,358 (1.7)
+     - ``026_dbuf_closure.rst``
