@@ -470,18 +470,23 @@ release 1.4's held-register assertions with their test terms run in every
 bench run.
 
 The release 1.7 items D1, D2 and D4 are covered in run 025 (bench at
-commit 1c1f0b5, comparison at commit a4916a2), and D3 by the derivation of
-the outline, whose goal on the die area is still to be added to the
-limits. In run 025 the twelve runs of the release 1.7 bench passed on the
-RTL and on the gate-level netlists, with 99.7% of lines and 99.3% of
-branches covered. The mutants drawn over all modules were caught but one
-(mutant 22, a position bit of couplant engine 1), which case
-``odd_pitch`` catches since commit 2994291 (30 of 30), and 19 of the 20 in
-control logic, where mutant 97 keeps the load counter's gate open and
-changes only power. The planted faults of the level (a missing ``MEN``
-scan gate, a start in a drain, results keeping the last failure and
-release 1.4's early gate closes) each failed the bench, and the planted
-bank-select fault failed the ordered comparison in 8 of 12 runs. The
-bank, scan and self-test assertions of the RTL hold from the first reset,
-and every run passes from a random start (``make -f tools/sim.mk
-poppy-random DBUF=1``).
+commit 1c1f0b5, comparison at commit a4916a2), D3 by the derivation of
+the outline and the goal on the die area, and D5 and D6 in run 026
+(commit 278adca), whose whole sign-off passed with 29 checks. There the
+twelve runs of the release 1.7 bench passed on the RTL and on the
+gate-level netlists, with 99.7% of lines and 99.3% of branches covered.
+The mutants drawn over all modules were all caught (30 of 30), and 19 of
+the 20 in control logic. The survivor, mutant 97, keeps the load
+counter's gate open and changes no output, and the sign-off simulates
+mutants without assertions. The RTL's ``count_closed`` assertion stops
+every bench run on the same change planted as the fault
+``load_gate_open``. The eight planted faults of the level (a missing
+``MEN`` scan gate, a start in a drain, results keeping the last failure,
+release 1.4's early gate closes, the element port schedule and the open
+load gate) each failed the bench, and the planted bank-select fault
+failed the ordered comparison in 8 of 12 runs in run 025. The self-test
+model's sweep over every cell of the surface store misses no single-port
+stuck-at, transition or port address fault and fails on the element
+schedule (``make dbuf-model-test``). The bank, scan and self-test
+assertions of the RTL hold from the first reset, and every run passes
+from a random start (``make -f tools/sim.mk poppy-random DBUF=1``).
