@@ -419,8 +419,7 @@ Release  Commit   Whole sign-off        Release run  Section
 1.4      1f05083  run 020               run 020      17
 1.5      55aa852  run 021               run 022      18
 1.6      7b35498  run 023               run 024      19
-1.7      -        run 025, trial        -            20
-                  layout
+1.7      -        run 026 (record)      -            20
 =======  =======  ====================  ===========  ===========
 
 
@@ -1357,9 +1356,10 @@ timing at column boundaries, a few registers and the self-test of ten
 macros. Its views are in ``build/dbuf/views`` and its configuration is
 ``signoff/txseq_dbuf.toml``.
 
-Release 1.7 is not released yet. Its figures below that depend on the
-layout come from the layout of commit 504de7c and name the sign-off step
-that gave them. They will move when the layout is closed.
+Release 1.7 is not released yet. Its layout was closed at commit 278adca,
+whose whole sign-off was recorded in a clean clone (run 026, final DEF MD5
+de8f808533575ebf331fed73c622fe4c), and the figures below that depend on
+the layout come from that run and from the views of the same DEF.
 
 20.2 Outline and pin map
 ------------------------
@@ -1409,9 +1409,8 @@ VSS strap every 120 um, which gives 420 feed points on VDD and 390 on VSS,
 generated from the level's final DEF into
 ``signoff/txseq_dbuf_power.toml``.
 
-At the workload the static drop is 0.094% (1.12 mV), against 0.109% for
-release 1.6 and the limit of 3% (layout of commit 504de7c, ``signoff run
-signoff/txseq_dbuf.toml --only power,ir``).
+At the workload the static drop is 0.094% (1.12 mV, run 026), against
+0.109% for release 1.6 and the limit of 3%.
 
 20.4 Law timing at column boundaries
 ------------------------------------
@@ -1471,7 +1470,7 @@ The test programme of Section 19.2 holds with three changes. Step 2 checks
 the surface store gives its port in bit 28. The surface store reads on
 port B in March elements 3, 4, 9 and 10 only, so bit 28 is 1 exactly when
 the element field (bits 27 to 24) holds one of these. The test still takes
-6,406 ``clk`` cycles from the accepted start to ``done`` (run 025), and
+6,406 ``clk`` cycles from the accepted start to ``done`` (run 026), and
 the state after it is that of Section 19.3, with bank 1's strips holding
 zero like bank 0's.
 
@@ -1480,29 +1479,37 @@ zero like bank 0's.
 
 All ten macros run release 1.6's March table in lock-step, one operation a
 cycle (TXSEQ Specification, Sections 16.2 and 17.8). The surface store
-runs each operation on one port while the other port is idle. The ports
-alternate from one step of an element to the next, starting on port A in
-the ascending elements and on port B in the descending ones, so every cell
-is read as 0 and as 1 through each port, both ports write both values, and
-each write is read back before the cell is written again.
+runs each operation on one port while the other port is idle with its
+``MEN`` at 0. The ports alternate from one step of an element to the next,
+starting on port A in the ascending elements and on port B in the
+descending ones (3, 4, 9 and 10). On the solid background every cell is
+therefore read as 0 and as 1 through each port, by port A in elements 1
+and 2 and by port B in elements 3 and 4, and the checkerboard elements
+repeat this. Both ports write both values, and each write is read back
+before the cell is written again. The operations, their order and the
+length of the test are release 1.6's, and only the port of each operation
+is new.
 
-The reference model counts the faults of one port that the test misses
-(``model/txseq_mbist.py --sweep`` in the level's patched copy). A read
-stuck at 0 or 1 and a write that fails to rise or fall, confined to either
-port, are found on all 8,192 cells, and an address fault of either port's
-decoder on each of the 240 ordered pairs of the first 16 words, which hold
-every combination of order and parity. The trial layout's schedule, with
-whole elements on one port, missed 2,048 to 4,096 cells for three of these
-kinds.
+The reference model was run with each fault confined to one port (``make
+dbuf-model-test``). A read stuck at 0 or 1 and a write that fails to rise
+or fall are found in elements 1 to 5 on either port, on all 8,192 cells,
+and an address fault of either port's decoder on each of the 240 ordered
+pairs of the first 16 words, which hold every combination of order and
+parity. The trial layout's alternation by element, even elements on port A
+and odd ones on port B, missed a read stuck at 0 and a fall that fails on
+port B in 4,096 cells each, and a rise that fails on port A in 2,048. Fault
+sets 2 and 3 of the bench plant two of these cells, and both are found in
+element 4 on port B.
 
 Faults that need both ports at once are not covered. These are a read and
 a write of one cell in the same cycle and any interference between the
 ports, such as a write on one port that disturbs a read on the other or
-two reads in the same cycle. The function never writes on one port while
-the other reads, but it reads on both ports in the same cycles during an
-overlapped load, so a focal frame of two or more columns is the only
-operation that exercises them, and a chip test can reach them only by
-running such a frame and comparing its laws.
+two reads in the same cycle. The test runs one port at a time, so it
+cannot show them. The function never writes on one port while the other
+reads, but it reads on both ports in the same cycles during an overlapped
+load, so a focal frame of two or more columns is the only operation that
+exercises them, and a chip test can reach them only by running such a
+frame and comparing its laws.
 
 20.7 Port timing
 ----------------
@@ -1510,39 +1517,38 @@ running such a frame and comparing its laws.
 The table below gives the worst arc of each interface from release 1.7's
 views, read as in Section 6, beside release 1.6's (``build/bist/views``,
 the layout of run 023). The release 1.7 figures are those of the layout of
-commit 504de7c.
+commit 278adca (run 026).
 
 ================  =================  =================  =====================
 Interface         Setup (ns)         Hold (ns)          Clock to output (ns)
                   slow, 1.6 / 1.7    slow, 1.6 / 1.7    max slow, 1.6 / 1.7
 ================  =================  =================  =====================
-Sample bus in     -0.760 / -0.387    1.524 / 1.534      -
-Sample bus out    -                  -                  4.523 / 4.056
-Surface stream    1.106 / 1.101      1.560 / 1.560      3.823 / 4.085
-Law stream        0.564 / 0.244      1.391 / 1.415      3.227 / 3.461
-Trigger           0.090 / 0.323      1.067 / 1.503      3.952 / 3.856
-APB               2.060 / 1.958      -0.076 / -0.069    1.307 / 1.143
-Scan, chains 0-7  -0.917 / -0.926    1.670 / 1.588      -
-Scan, chain 8     0.323 / 0.305      -0.116 / -0.120    -
+Sample bus in     -0.760 / -0.271    1.524 / 1.523      -
+Sample bus out    -                  -                  4.523 / 4.184
+Surface stream    1.106 / 1.094      1.560 / 1.553      3.823 / 3.797
+Law stream        0.564 / 0.072      1.391 / 1.569      3.227 / 3.460
+Trigger           0.090 / 0.325      1.067 / 1.503      3.952 / 3.853
+APB               2.060 / 1.958      -0.076 / -0.070    1.307 / 1.146
+Scan, chains 0-7  -0.917 / -0.935    1.670 / 1.585      -
+Scan, chain 8     0.323 / 0.304      -0.116 / -0.120    -
 ================  =================  =================  =====================
 
-The insertion delay of ``clk`` at the slow corner is 1.223 to 2.250 ns
+The insertion delay of ``clk`` at the slow corner is 1.219 to 2.256 ns
 against 1.271 to 2.294 ns, and that of ``pclk`` moves by less than 0.01
 ns, so the chip's clock balance for release 1.6 holds. At the fast corner
-the minimum clock-to-output times are 1.261 ns on the law stream (1.181 ns
-for release 1.6), 1.240 ns on the sample bus (1.371 ns) and 0.417 ns on
+the minimum clock-to-output times are 1.260 ns on the law stream (1.181 ns
+for release 1.6), 1.240 ns on the sample bus (1.371 ns) and 0.416 ns on
 the APB (0.443 ns).
 
 The budgets count from the mean clock arrival at the registers, which the
-sign-off's timing gives as 2.162 ns at the slow corner and 0.918 ns at the
-fast one for ``clk`` (``signoff run signoff/txseq_dbuf.toml --only
-timing``). Counted from there, the views' arcs leave at least 0.62 ns of
-setup (``pul_ready``) and 0.15 ns of hold (the APB inputs) on every
-interface. The sign-off's own worst port paths on the same layout lie
-between 0.01 ns above and 0.28 ns below the views' figures, with at least
-0.56 ns of setup and 0.11 ns of hold, since it derates cells and wires by
-5% and the views carry no derate. The chip's timing should derate the
-views as it derates its own paths.
+sign-off's timing gives as 2.165 ns at the slow corner and 0.919 ns at the
+fast one for ``clk`` (run 026). Counted from there, the views' arcs leave
+at least 0.77 ns of setup (``srf_valid``) and 0.15 ns of hold (the APB
+inputs) on every interface. The sign-off's own worst port paths on the
+same layout lie between 0.03 ns above and 0.19 ns below the views'
+figures, with at least 0.69 ns of setup and 0.12 ns of hold, since it
+derates cells and wires by 5% and the views carry no derate. The chip's
+timing should derate the views as it derates its own paths.
 
 The views of each corner are written in a session of their own, so the
 fast view carries the fast corner's delays. Of the 569 signal ports, 551
@@ -1554,15 +1560,14 @@ release 1.6.
 20.8 Power
 ----------
 
-At the sustained workload the macro draws 49.26 mW at the typical corner
-over the workload run's window of 68,382 ns, which is 3,368 nJ against
-3,488 nJ for release 1.6 (37.07 mW over 94,086 ns) and the level's limit
-of 3,750 nJ (layout of commit 504de7c, ``signoff run
-signoff/txseq_dbuf.toml --only power,ir``). The same work ends 27% sooner,
-so the power rises and the energy falls by 3.4%. The supply current at 1.2
-V is about 41 mA, and the leakage is 13.3 uW. The tables below give the
-workload power by unit and by kind for release 1.6 (run 023) and release
-1.7 (``flow/power_table.py`` on that run), in mW.
+At the sustained workload the macro draws 49.20 mW at the typical corner
+over the workload run's window of 68,382 ns (run 026), which is 3,364 nJ
+against 3,488 nJ for release 1.6 (37.07 mW over 94,086 ns) and the level's
+limit of 3,750 nJ. The same work ends 27% sooner, so the power rises and
+the energy falls by 3.5%. The supply current at 1.2 V is about 41 mA,
+and the leakage is 13.3 uW. The tables below give the workload power by
+unit and by kind for release 1.6 (run 023) and release 1.7 (run 026), both
+split by ``flow/power_table.py``, in mW.
 
 ==========================  ===========  ===========
 Unit                        Release 1.6  Release 1.7
@@ -1575,25 +1580,25 @@ compare tree                       1.49         2.11
 law buffer                         0.52         0.74
 register file                      0.07         0.08
 surface store                      0.61         0.71
-sample pipe                        3.15         4.07
+sample pipe                        3.15         4.02
 APB bridge                         0.18         0.17
 sequencer                          1.64         2.25
 reset synchronizers                0.02         0.02
 self-test                          0.03         0.07
 clock tree above the gates         2.33         3.08
 other                              0.80         0.26
-All                               37.07        49.26
+All                               37.07        49.20
 ==========================  ===========  ===========
 
 ==========================  ===========  ===========
 Kind                        Release 1.6  Release 1.7
 ==========================  ===========  ===========
 Flip-flop clock pins               9.81        13.51
-Flip-flop data                     5.75         7.69
+Flip-flop data                     5.75         7.70
 Tree buffers                       6.48         9.22
 Clock gates                        0.30         0.42
 SRAMs                             10.61        12.20
-Combinational cells                4.13         6.22
+Combinational cells                4.13         6.16
 ==========================  ===========  ===========
 
 Over the window the couplant engines take 1,117 nJ against 1,032 nJ, since
@@ -1605,29 +1610,32 @@ against 1,169 nJ. The other moves were not traced further.
 
 The layout uses the ``pairs`` arrangement of the specification, Section
 17.11, with release 1.6's supply grid style, constraints and tree
-settings. Two settings are its own: the scan port cells are kept out of
-the repairs, and the electrical repair runs again after the downsizing.
-The table below compares it with release 1.6's. The release 1.7 figures
-are those of the layout of commit 504de7c, from its synthesis log, its
-final DEF, its tree log, ``make dbuf-floorplan-check`` and the sign-off's
-timing and drop on it.
+settings. Two settings are its own. The scan port cells are kept out of the
+repairs, and after the downsizing the electrical repair runs again and the
+last hold repair reads the fast corner with the coupling taken as zero,
+because the stage's closing route moves the neighbours of the wires that it
+routes again. The table below compares the layout with release 1.6's. The
+release 1.7 figures are those of the layout of commit 278adca, from the
+sign-off of run 026, its final DEF, its tree log and ``make
+dbuf-floorplan-check``. The cells of both releases are the sign-off's
+count of the netlist, which leaves out the macros.
 
 =================================  ==============  ==============
 Figure                             Release 1.6     Release 1.7
 =================================  ==============  ==============
 Die (um)                           1,716.00 x      2,302.08 x
                                    1,224.72        1,655.64
-Synthesized cells, flip-flops      34,637, 7,787   37,946, 8,445
-Utilization, routed                65.2%           49.2%
+Cells of the netlist, flip-flops   34,631, 7,787   37,936, 8,445
+Utilization, routed                65.2%           49.3%
 Nets past a strip row, at most     202             336
 Tree buffers on ``clk``, levels    2,465, 13       2,981, 14
-Hold buffers in the final layout   834             1,446
-Placed cells                       44,177          50,042
-Setup slack, slow corner           +0.134 ns       +0.181 ns
-Hold slack, fast corner            +0.118 ns       +0.104 ns
+Hold buffers in the final layout   834             1,567
+Placed cells                       44,177          50,157
+Setup slack, slow corner           +0.134 ns       +0.182 ns
+Hold slack, fast corner            +0.118 ns       +0.118 ns
 Static drop at the workload        0.109%          0.094%
-Register clock skew (sign-off)     0.252 ns        0.279 ns
-Port skew (sign-off)               0.131 ns        0.117 ns
+Register clock skew (sign-off)     0.252 ns        0.280 ns
+Port skew (sign-off)               0.131 ns        0.125 ns
 Clock-pin slew (sign-off)          68 ps           66 ps
 =================================  ==============  ==============
 
@@ -1652,7 +1660,8 @@ Registers                  ``CAP`` 0x0510_4012, ``BIST_RESULT6`` to
                            ``BIST_RESULT9``, ``BIST_STATUS`` bits
                            [17:8], ``BIST_RESULT4`` bit 28, unmapped
                            from 0x078 (Section 20.5)
-Self-test                  ten macros, the surface store on both ports
+Self-test                  ten macros, the surface store on both ports,
+                           which alternate by operation (Section 20.6)
 Outline, LEF size          2,302.08 x 1,655.64 um, was 1,716.00 x
                            1,224.72 um, outside release 1.5's slot
 Pins                       release 1.0's names, edges, layers and
@@ -1660,8 +1669,8 @@ Pins                       release 1.0's names, edges, layers and
 Supply pins                30 VDD and 30 VSS straps, were 22 and 23
 Feed points, 120 um        420 on VDD and 390 on VSS, were 220 and 230
 Port timing                Section 20.7
-Power at the workload      49.26 mW, was 37.07 mW
-Workload energy            3,368 nJ, was 3,488 nJ
+Power at the workload      49.20 mW, was 37.07 mW
+Workload energy            3,364 nJ, was 3,488 nJ
 Scan                       nine chains, 1,045 and 1,044 flops on
                            ``clk`` and 90 on ``pclk``, no SRAM access
                            in a shift
@@ -1676,15 +1685,16 @@ Views                      ``build/dbuf/views``, was
 ``make views`` builds release 1.7's views with the others, after its
 layout. ``make dbuf-views`` builds the same views from the routed layout
 as it stands and runs ``make dbuf-pins``, without laying the level out
-again after an edit of the Makefile, and took 27 s on four threads. On the
-layout of commit 504de7c the LEF passed its check against the final DEF
-(571 ports as placed, 563 signal pins with antenna figures, 6
+again after an edit of the Makefile, and took 23 s on four threads. On the
+layout of commit 278adca (run 026) the LEF passed its check against the
+final DEF (571 ports as placed, 563 signal pins with antenna figures, 6
 unconnected), both SDC files were read alone with every end timed, and
 ``make dbuf-pins`` found the 571 pins with release 1.0's edges, layers and
 order in the outline.
 
 The level's first whole sign-off (run 025) was made on the trial layout
-of commit 1c1f0b5. The layout of commit 504de7c has had the sign-off's
-timing, power and drop checks only, and the figures of Sections 20.3 and
-20.7 to 20.9 are to be taken again from the closed layout and its whole
-sign-off.
+of commit 1c1f0b5. The layout of commit 278adca passed the whole sign-off
+in a clean clone, recorded as run 026 with SIGNOFF PASS and 29 checks, and
+the layout figures of Sections 20.3 and 20.7 to 20.10 come from it. The
+release run, the whole sign-off of all eight levels under the release bars
+in a clean clone, follows.
