@@ -2325,30 +2325,47 @@ keeps a copy of the bank bit for each index (commit e608792).
 17.12 Status
 ------------
 
-The RTL of release 1.7 is frozen at commit a4916a2
+The RTL of release 1.7 was frozen at commit a4916a2
 (``eco/txseq_dbuf_rtl.patch``), and the trial layout and first whole
-sign-off used it at commit 1c1f0b5 (run 025). Closure and the release are
-later work. The figures measured on that run are set against the budgets
-and limits below.
+sign-off used it at commit 1c1f0b5 (run 025). The RTL changed once after
+the freeze, at commit 504de7c. The surface store's self-test ports
+alternate by operation instead of by element (Section 17.8, TXSEQ Design
+Review, item D5), and the assertion ``count_closed`` requires the load
+counter's gate to be shut while the sequencer is idle. The layout flow
+changed once. At this level the last hold repair of the downsizing stage reads the
+fast corner with the coupling taken as zero (commit beacb3f), because the
+stage's closing route had moved the neighbours of a sample-bus wire and
+taken 79 ps of hold after the repair. The limits now hold the outline as
+the goal ``die_area_um2`` and name the energy goal
+``workload_run_energy_nj`` (item D6).
 
-=====================================  ========================  ===============================================
-Figure                                 Budget or limit           Run 025
-=====================================  ========================  ===============================================
-Cells of the level                     about 38,000, at most     37,715 (release 1.6: 34,631), 8,445 flip-flops
+The level is closed at commit 278adca. Its whole sign-off, recorded in a
+clean clone, gave SIGNOFF PASS with 29 checks (run 026, final DEF MD5
+de8f808533575ebf331fed73c622fe4c). The figures of both runs are set
+against the budgets and limits below. The release run, the whole sign-off
+of every level under the release bars, follows.
+
+=====================================  ========================  ====================  ====================
+Figure                                 Budget or limit           Run 025, trial        Run 026, closed
+=====================================  ========================  ====================  ====================
+Cells of the level                     about 38,000, at most     37,715                37,936
                                        76,000
-Law period                             at most 360 cycles        320 cycles
-Column load                            at most 4,200             2,065 cycles at two engines, 4,130
-                                       engine-cycles             engine-cycles
-Column gap, ``workload_deep``          at most 360 cycles        320 cycles
-Workload window                        about 9,580 cycles        9,577 cycles (4,175 to 72,557 ns)
-Self-test, accepted start to done      at most 8,192 cycles      6,406 cycles
-Energy of the workload run             at most 3,750 nJ          3,381 nJ, 49.44 mW over 68,382 ns
-Setup and hold slack, 5% OCV           at least 0                +0.306 ns slow, +0.093 ns fast
-Static drop at the workload            at most 3%                0.081%
-Die                                    Section 17.10             2,302.08 x 1,655.64 um, 3,811,416 um2
-Utilization, routed                    none                      49.2%
-Nets past a strip row                  at most 1,465             375
-=====================================  ========================  ===============================================
+Flip-flops                             none                      8,445                 8,445
+Law period                             at most 360 cycles        320 cycles            320 cycles
+Column load at two engines             at most 4,200             4,130                 4,130
+                                       engine-cycles
+Column gap, ``workload_deep``          at most 360 cycles        320 cycles            320 cycles
+Workload window                        about 9,580 cycles        9,577 cycles          9,577 cycles
+Self-test, accepted start to done      at most 8,192 cycles      6,406 cycles          6,406 cycles
+Energy of the workload run             at most 3,750 nJ          3,381 nJ              3,364 nJ
+Power at the workload, typical         none                      49.44 mW              49.20 mW
+Setup slack, slow corner, 5% OCV       at least 0                \+0.306 ns            \+0.182 ns
+Hold slack, fast corner, 5% OCV        at least 0                \+0.093 ns            \+0.118 ns
+Static drop at the workload            at most 3%                0.081%                0.094%
+Die                                    Section 17.10             3,811,416 um2         3,811,416 um2
+Utilization, routed                    none                      49.2%                 49.3%
+Nets past a strip row                  at most 1,465             375                   336
+=====================================  ========================  ====================  ====================
 
 Every boundary gap of the bench's column frames equals G(R) at one, two
 and three engines, and the self-test's results equal the reference model's
