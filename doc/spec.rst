@@ -2263,8 +2263,9 @@ Utilization of the core held                   45.9%
 =============================================  ===========================================
 
 The outline is fixed at this level's RTL freeze (Section 17.12), and the
-goal on ``die_area_um2`` is to be added from the die area above. The frozen
-RTL's netlist (37,715 cells) is routed at 49.2% of the core held (run 025).
+limits hold the die area above with the goal ``die_area_um2`` between
+3,811,000 and 3,812,000 um2. The final netlist (37,936 cells) is routed
+at 49.3% of the core held (run 026).
 
 17.11 Floorplan
 ---------------
