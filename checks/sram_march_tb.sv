@@ -13,9 +13,11 @@
 //
 // Release 1.6 has six macros. With BANKED defined the bench has release
 // 1.7's ten: bank 1's four strips are added, and the surface store is the
-// two-port macro, whose even elements run on port A and odd ones on port B
-// with the other port's MEN at 0. Its result carries the port of the first
-// failing read in bit 28.
+// two-port macro. Its ports alternate from one step of an element to the
+// next, starting on port A in ascending elements and on port B in descending
+// ones (3, 4, 9 and 10), with the other port's MEN at 0. Its reads are thus
+// on port B in the descending elements alone, and bit 28 of its result is
+// set for a failure in one of them.
 module sram_march_tb;
 
 `ifdef BANKED
@@ -187,9 +189,13 @@ module sram_march_tb;
       result[macro] = {1'b1, 2'b00, port, 4'(element), 2'b00, 6'(bit_index), 8'h00, address};
   endfunction
 
+  function automatic logic descending(input int element);
+    return element inside {3, 4, 9, 10};
+  endfunction
+
   // The strips expect strip_expect, the surface store and the law buffer
   // tied_expect (they differ only in the mask element).
-  task automatic operate(input int element, input logic write, input logic [7:0] word,
+  task automatic operate(input int element, input int step, input logic write, input logic [7:0] word,
                          input logic [63:0] value, input logic [63:0] lane_mask,
                          input logic [63:0] strip_expect, input logic [63:0] tied_expect);
     @(negedge clock);
@@ -199,7 +205,7 @@ module sram_march_tb;
     address = word;
     data    = value;
     mask    = lane_mask;
-    port_b  = (element % 2 == 1);
+    port_b  = 1'(step) ^ descending(element);
     @(posedge clock);
     #1;
     cycles++;
@@ -207,7 +213,7 @@ module sram_march_tb;
       for (int strip = 0; strip < 4; strip++)
         judge(strip, element, strip_dout[strip] ^ strip_expect);
 `ifdef BANKED
-      judge(4, element, {32'h0, surface_dout ^ tied_expect[31:0]}, port_b);
+      judge(4, element, {32'h0, surface_dout ^ tied_expect[31:0]}, descending(element));
       for (int strip = 4; strip < 8; strip++)
         judge(strip + 2, element, strip_dout[strip] ^ strip_expect);
 `else
@@ -221,21 +227,21 @@ module sram_march_tb;
   task automatic march(input int first_element, input logic checkerboard);
     logic [63:0] background;
     for (int element = 0; element < 6; element++)
-      for (int step = 0; step < 256; step++) begin
+      for (int position = 0; position < 256; position++) begin
         int word;
-        word       = (element == 3 || element == 4) ? 255 - step : step;
+        word       = (element == 3 || element == 4) ? 255 - position : position;
         background = !checkerboard ? 64'h0 : (word % 2 == 1) ? ODD : EVEN;
         case (element)
-          0: operate(first_element, 1'b1, 8'(word), background, '1, '0, '0);
+          0: operate(first_element, 0, 1'b1, 8'(word), background, '1, '0, '0);
           1, 3: begin
-            operate(first_element + element, 1'b0, 8'(word), '0, '0, background, background);
-            operate(first_element + element, 1'b1, 8'(word), ~background, '1, '0, '0);
+            operate(first_element + element, 0, 1'b0, 8'(word), '0, '0, background, background);
+            operate(first_element + element, 1, 1'b1, 8'(word), ~background, '1, '0, '0);
           end
           2, 4: begin
-            operate(first_element + element, 1'b0, 8'(word), '0, '0, ~background, ~background);
-            operate(first_element + element, 1'b1, 8'(word), background, '1, '0, '0);
+            operate(first_element + element, 0, 1'b0, 8'(word), '0, '0, ~background, ~background);
+            operate(first_element + element, 1, 1'b1, 8'(word), background, '1, '0, '0);
           end
-          default: operate(first_element + element, 1'b0, 8'(word), '0, '0, background, background);
+          default: operate(first_element + element, 0, 1'b0, 8'(word), '0, '0, background, background);
         endcase
       end
   endtask
@@ -249,11 +255,11 @@ module sram_march_tb;
 
     // Mask element
     for (int word = 0; word < 256; word++) begin
-      operate(12, 1'b1, 8'(word), '1, '1, '0, '0);
-      operate(12, 1'b1, 8'(word), '0, EVEN, '0, '0);
-      operate(12, 1'b0, 8'(word), '0, '0, ODD, '0);
-      operate(12, 1'b1, 8'(word), EVEN, ODD, '0, '0);
-      operate(12, 1'b0, 8'(word), '0, '0, '0, EVEN);
+      operate(12, 0, 1'b1, 8'(word), '1, '1, '0, '0);
+      operate(12, 1, 1'b1, 8'(word), '0, EVEN, '0, '0);
+      operate(12, 2, 1'b0, 8'(word), '0, '0, ODD, '0);
+      operate(12, 3, 1'b1, 8'(word), EVEN, ODD, '0, '0);
+      operate(12, 4, 1'b0, 8'(word), '0, '0, '0, EVEN);
     end
 
     @(negedge clock);

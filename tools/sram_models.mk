@@ -196,29 +196,30 @@ BENCH_SETS := $(shell $(PYTHON) -c "import json; runs = json.load(open('eco/desi
   print(' '.join(','.join(w.removeprefix('+sram_fault_') for w in r.split() if w.startswith('+sram_fault_')) \
   for r in runs if '+fault_set=' in r))")
 
-# Release 1.7's ten macros. Each fault carries the BIST_RESULT word that the
-# self-test must report for its macro after @, and a macro without a fault
+# Release 1.7's ten macros. Each fault carries after @ the BIST_RESULT word
+# that the self-test must report for its macro, and a macro without a fault
 # must pass. The strips and the law buffer run release 1.6's March, so their
-# words are release 1.6's reference results, but for nb. The surface store
-# alternates ports (element e on port B when e is odd), so an array fault
-# keeps its release 1.6 result with bit 28 set for an odd element. The words
-# of nb and of the port-confined faults are derived from the March table.
-# Port B only ever reads the background and port A writes 1 on a 0 only in
-# the checkerboard's 1 cells and the mask element, so sa0:b and tff:b are
-# missed in the checkerboard's 0 cells (a + b odd), and tfr:a at an even
-# address and odd bit; the sets with a word of 00000000 hold one of each.
+# words are release 1.6's reference results, but for nb. The surface store's
+# ports alternate from step to step, and its reads are on port B in elements
+# 3, 4, 9 and 10 alone. An array fault therefore keeps its release 1.6 word,
+# with bit 28 set in those elements. The words of nb and of the
+# port-confined faults are derived from the March table. Each port reads
+# every cell as 0 and 1 and writes both values in elements 1 to 4. The
+# faults that the alternation by element missed (sa0:b and tff:b where
+# a + b is odd, tfr:a at an even address and odd bit) are found in elements
+# 3 and 4 on port B.
 DBUF_MARCH_SETS := none \
-  strip0=nb:10:4@8704000a,strip1=nb:11:4@8804000b,strip2=nb:0:62@873e0000,strip3=nb:255:0@880000ff,surface=nb:4:30@971e0004,law=nb:6:16@82100006,strip4=nb:1:62@883e0001,strip5=nb:128:33@88210080,strip6=nb:77:9@8709004d,strip7=nb:200:31@881f00c8 \
+  strip0=nb:10:4@8704000a,strip1=nb:11:4@8804000b,strip2=nb:0:62@873e0000,strip3=nb:255:0@880000ff,surface=nb:4:30@871e0004,law=nb:6:16@82100006,strip4=nb:1:62@883e0001,strip5=nb:128:33@88210080,strip6=nb:77:9@8709004d,strip7=nb:200:31@881f00c8 \
   strip4=sa0:3:5@82050003,strip5=sa1:200:63@813f00c8,strip6=tfr:17:30@821e0011,strip7=tff:128:1@83010080,surface=sa0:3:31:a@821f0003,law=nb:7:15@870f0007 \
-  strip0=nb:10:4@8704000a,strip4=af:255:0@810000ff,strip5=cw:254:7@810700ff,strip6=cb:9:62@823f0009,strip7=mw:77:33@8c21004d,surface=sa0:2:7:b@00000000,law=tff:200:16@831000c8 \
-  strip4=mw:200:10@8c0a00c8,strip5=af:10:11@8100000b,strip6=cw:100:7@81070065,strip7=sa0:0:0@82000000,surface=sa0:2:6:b@97060002,law=af:64:0@81000040 \
+  strip0=nb:10:4@8704000a,strip4=af:255:0@810000ff,strip5=cw:254:7@810700ff,strip6=cb:9:62@823f0009,strip7=mw:77:33@8c21004d,surface=sa0:2:7:b@94070002,law=tff:200:16@831000c8 \
+  strip4=mw:200:10@8c0a00c8,strip5=af:10:11@8100000b,strip6=cw:100:7@81070065,strip7=sa0:0:0@82000000,surface=sa0:2:6:b@94060002,law=af:64:0@81000040 \
   strip0=cb:255:31@822000ff,strip4=cb:255:31@822000ff,surface=nb:5:30@881e0005 \
-  surface=sa1:5:3:b@91030005 surface=sa1:5:3:a@88030005 \
-  surface=tfr:9:12:b@820c0009 surface=tfr:9:12:a@8c0c0009 surface=tfr:8:13:a@00000000 surface=tfr:8:12:a@970c0008 \
-  surface=tff:3:3:b@88030003 surface=tff:3:2:b@00000000 surface=tff:3:2:a@93020003 \
-  surface=af:6:1:a@82000006 surface=af:6:1:b@91000006 surface=af:1:6:a@82000006 surface=af:1:6:b@91000006 \
-  surface=cb:6:30@821f0006 surface=sa1:255:31@911f00ff surface=tff:0:31@931f0000 surface=cw:254:31@911f00ff \
-  surface=af:11:10@9100000b
+  surface=sa1:5:3:b@93030005 surface=sa1:5:3:a@81030005 \
+  surface=tfr:9:12:b@820c0009 surface=tfr:9:12:a@940c0009 surface=tfr:8:13:a@940d0008 surface=tfr:8:12:a@940c0008 \
+  surface=tff:3:3:b@93030003 surface=tff:3:2:b@93020003 surface=tff:3:2:a@85020003 \
+  surface=af:6:1:a@94000001 surface=af:6:1:b@81000006 surface=af:1:6:a@81000006 surface=af:1:6:b@82000006 \
+  surface=cb:6:30@821f0006 surface=sa1:255:31@811f00ff surface=tff:0:31@931f0000 surface=cw:254:31@811f00ff \
+  surface=af:11:10@8100000b
 
 DBUF_KEYS := strip0 strip1 strip2 strip3 surface law strip4 strip5 strip6 strip7
 
