@@ -186,7 +186,9 @@ The whole sign-off under the release bars, of all eight levels, is run
 plants one fault per macro and set 3 refuses transition faults. The model
 and its sweep cover it. The address-fault sweep takes the 240 ordered
 pairs of the first 16 words and argues the rest from order and parity,
-checked on random pairs. Faults that need both ports at once stay
+checked on random pairs. No single fault is first found in elements 9
+or 10, so bit 28 set there is shown by no fault set, in the bench or in
+the SRAM models' March bench. Faults that need both ports at once stay
 uncovered (TXSEQ Specification, Section 17.8). The scan access counts are
 judged outside the sign-off (``make -f tools/sim.mk dbuf-scan``), and no
 sequential proof against release 1.6 was run, where the ordered
