@@ -419,7 +419,7 @@ Release  Commit   Whole sign-off        Release run  Section
 1.4      1f05083  run 020               run 020      17
 1.5      55aa852  run 021               run 022      18
 1.6      7b35498  run 023               run 024      19
-1.7      -        run 026 (record)      -            20
+1.7      f5af2dd  run 026               run 027      20
 =======  =======  ====================  ===========  ===========
 
 
@@ -1356,10 +1356,11 @@ timing at column boundaries, a few registers and the self-test of ten
 macros. Its views are in ``build/dbuf/views`` and its configuration is
 ``signoff/txseq_dbuf.toml``.
 
-Release 1.7 is not released yet. Its layout was closed at commit 278adca,
-whose whole sign-off was recorded in a clean clone (run 026, final DEF MD5
-de8f808533575ebf331fed73c622fe4c), and the figures below that depend on
-the layout come from that run and from the views of the same DEF.
+Release 1.7 is commit f5af2dd (run 027). Its layout was closed at
+commit 278adca, whose whole sign-off was recorded in a clean clone (run
+026, final DEF MD5 de8f808533575ebf331fed73c622fe4c), and the figures
+below that depend on the layout come from that run and from the views of
+the same DEF.
 
 20.2 Outline and pin map
 ------------------------
@@ -1695,6 +1696,9 @@ order in the outline.
 The level's first whole sign-off (run 025) was made on the trial layout
 of commit 1c1f0b5. The layout of commit 278adca passed the whole sign-off
 in a clean clone, recorded as run 026 with SIGNOFF PASS and 29 checks, and
-the layout figures of Sections 20.3 and 20.7 to 20.10 come from it. The
-release run, the whole sign-off of all eight levels under the release bars
-in a clean clone, follows.
+the layout figures of Sections 20.3 and 20.7 to 20.10 come from it.
+Release 1.7 is commit f5af2dd, which adds that run's record row.
+``make signoff SIGNOFF_FLAGS=--release`` in one call in a clean clone of
+that commit rebuilt the eight layouts, releases 1.0 to 1.6 with their DEF
+checksums and release 1.7 with run 026's, and gave SIGNOFF PASS for each
+under the release bars (run 027, 3 h 5 min).

@@ -2343,8 +2343,9 @@ the goal ``die_area_um2`` and name the energy goal
 The level is closed at commit 278adca. Its whole sign-off, recorded in a
 clean clone, gave SIGNOFF PASS with 29 checks (run 026, final DEF MD5
 de8f808533575ebf331fed73c622fe4c). The figures of both runs are set
-against the budgets and limits below. The release run, the whole sign-off
-of every level under the release bars, follows.
+against the budgets and limits below. Release 1.7 is commit f5af2dd,
+signed off under the release bars with the other seven levels in one call
+in a clean clone (run 027).
 
 =====================================  ========================  ====================  ====================
 Figure                                 Budget or limit           Run 025, trial        Run 026, closed

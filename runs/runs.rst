@@ -287,3 +287,13 @@ stage does not produce.
      - 0
      - 928,358 (1.7)
      - ``026_dbuf_closure.rst``
+   * - 027
+     - f5af2dd
+     - release 1.7: make signoff SIGNOFF_FLAGS=--release in a clean clone, SIGNOFF PASS for all eight levels, DEF MD5s of releases 1.0 to 1.6 unchanged and release 1.7's equal to run 026, 3 h 5 min
+     - \+0.182 (1.7)
+     - 0
+     - \+0.118 (1.7)
+     - 0
+     - 0
+     - 928,358 (1.7)
+     - ``027_release_1_7.rst``
