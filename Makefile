@@ -325,10 +325,11 @@ rtl_equiv_open = { [ "$$(cat $(LP_EQUIV_RUN)/own.status 2>/dev/null)" = 0 ] && \
 # proof of the two RTLs under the APB guard, reported as release 1.4's. The
 # two RTL proofs need no layout and run beside the sign-offs, four threads
 # each, within their own time budgets.
-# Release 1.7, the double-buffered table part, is laid out and signed off
-# without the release bars until its closure. Its verdict does not decide
-# the call: tb/pending is locked to one row and the sign-off takes no second
-# list, so its misses are listed in the README instead.
+# Release 1.7, the double-buffered table part, is signed off with the same
+# flags as the other seven levels, and its verdict decides the call as
+# theirs do. Its own checks follow: floorplan and strip crossings, engine
+# runs, SRAM access counts, random start states, the ordered comparison
+# with release 1.6 and the equivalence of its routed netlist.
 # The call starts only with room on the disk for eight layouts and their
 # sign-off folders.
 SIGNOFF_DISK_GB ?= 45
