@@ -147,9 +147,11 @@ delay from the trigger to the first word is not specified.
 
 A trigger in a cycle with ``law_ready`` = 0 is ignored and sets the sticky
 ``STATUS.trigger_error``. A ``shot_trigger`` held at 1 for several cycles is
-several triggers, of which at most the first is taken. After the last shot of
-a law the law's bank is free for the next law. While both banks hold laws not
-yet sent the frame waits, so a frame advances only as shots are triggered.
+several triggers, of which at most the first is taken. A law's bank is free
+once the last word of its last shot has been read from the law buffer, which
+can be before the pulser has accepted the shot's last words. While both banks
+hold laws not yet sent the frame waits, so a frame advances only as shots are
+triggered.
 
 
 4 APB access
@@ -344,14 +346,16 @@ surface point is accepted in the same cycle. Otherwise the write is refused
 with ``apb_pslverr``. Any other write to ``CTRL`` does nothing and is not an
 error. ``STATUS.busy`` rises in the cycle after an accepted start and falls
 when the last law of the frame has been written into the law buffer. In
-full-matrix mode this takes only a few cycles once a bank is free.
+full-matrix mode, with a bank free at the start, busy is 1 for 7 cycles.
 
 A write to ``STATUS`` with ``apb_pstrb[0]`` = 1 clears bit 5 or 6 where the
 written bit is 1. It is allowed at any time, even while a frame runs, and is
 never an error. ``LOAD_CYCLES`` counts the ``clk`` cycles from the first
 couplant-engine issue of a column to its last table write, inclusive, and
 holds the largest count of the frame. It is cleared when a focal frame
-starts. Hadamard and full-matrix frames load no table and leave it unchanged.
+starts. It is updated as each column load ends, so it reads 0 until the
+frame's first load has ended. Hadamard and full-matrix frames load no table
+and leave it unchanged.
 
 A write to ``MODE`` with ``apb_pstrb[0]`` = 1 and ``apb_pwdata[1:0]`` = 3 is
 refused. A configuration write takes effect at the next frame start, since no
@@ -455,7 +459,8 @@ Configuration write while a frame runs              refused with ``apb_pslverr``
 Configuration write near the end of a frame         order free. The write is accepted if ``STATUS.busy`` is 0 in the
                                                     core cycle that performs it, and refused otherwise.
 ``CTRL`` start while a frame runs                   refused with ``apb_pslverr``.
-``STATUS`` clear and the flag's event in one cycle  the flag stays set.
+``STATUS`` clear and the flag's event in one cycle  the flag stays set. An ignored trigger or a dropped point is the
+                                                    flag's event in the cycle after the ``clk`` edge that samples it.
 Surface stream while a frame runs                   ``srf_ready`` is 0 from the cycle after the accepted start until
                                                     ``STATUS.busy`` falls. The point waits and nothing is lost.
 Focal start during a surface transfer               refused with ``apb_pslverr`` in every cycle from the acceptance
@@ -492,7 +497,9 @@ cycle.
 
 Each reset asserts asynchronously and is released through a two-stage
 synchronizer. The core leaves reset on the second ``clk`` edge after
-``rst_n`` rises, or the third if ``rst_n`` rises close to an edge. The bridge
+``rst_n`` rises, or the third if ``rst_n`` rises close to an edge. Inputs
+sampled on the ``clk`` edge on which the core leaves reset are ignored, so a
+sample transfer there is lost and a trigger there sets no flag. The bridge
 leaves reset on the second or third ``pclk`` edge after ``presetn`` rises.
 Each reset must stay low for at least 80 ns with both clocks running (TXSEQ
 Specification, Section 7.2).

@@ -157,7 +157,9 @@ Quantity               Definition
 Geometry registers     24-bit two's complement, 1/16384 mm (range of 512 mm either side of 0)
 Element position       px = (``ELEM_X0`` + e * ``ELEM_DX``) mod 2^24, pz likewise from ``ELEM_Z0``, ``ELEM_DZ``
 Focal position         fx = (``FOC_X0`` + c * ``FOC_DX``) mod 2^24, fz = (``FOC_Z0`` + r * ``FOC_DZ``) mod 2^24
-Rounding               q = ((p + 32) mod 2^24) >> 6, read as 18-bit two's complement
+Rounding               q = ((p + 32) mod 2^24) >> 6, read as 18-bit two's complement. Every element
+                       and focal position must be below 512 - 1/512 mm (p < 2^23 - 32), since the
+                       rounding wraps to -512 mm above it.
 Surface point          x and z 16-bit two's complement at 1/64 mm, used as 4x and 4z (18 bits)
 Distance               dx = Ax - Bx, dz = Az - Bz (19 bits, exact), d = floor(sqrt(dx^2 + dz^2)),
                        radicand below 2^37, d 19 bits
