@@ -497,7 +497,9 @@ bench-periods:
 # release 1.0 and of the patched release 1.1 at 7.14 ns, both benches at the
 # grade's 6.25 ns, the flow through placement, equivalence, early sign-off
 # and the floorplan check, the same flow checks of the 160 MHz grade, and the
-# release 1.3 bench on its patched copy at 6.25 ns.
+# release 1.3 bench on its patched copy at 6.25 ns. Release 1.7 gets release
+# 1.0's function and flow checks, then the ordered comparison with release
+# 1.6. Its steps are held to six threads.
 ci: model-test dbuf-model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) eco-src
@@ -517,7 +519,8 @@ ci: model-test dbuf-model-test
 	$(MAKE) -f tools/sram_models.mk models models-fault models-march
 	signoff run $(BIST_CONFIG) --only lock,design --out build/signoff/ci-bist-design
 	$(MAKE) dbuf-src
-	signoff run $(DBUF_CONFIG) --only lock,design --out build/signoff/ci-dbuf-design
+	signoff run $(DBUF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-dbuf-function
+	$(MAKE) dbuf-ci-flow dbuf-equiv dbuf-early THREADS=6
 	$(MAKE) -f tools/dbuf_compare.mk dbuf-compare-check dbuf-compare
 
 FORCE:

@@ -11,6 +11,8 @@ import re
 import sys
 import traceback
 
+# A run whose release 1.7 bench ends in BENCH FAIL exits as DIFFERENT,
+# even when its trace equals release 1.6's.
 EQUAL = 0
 DIFFERENT = 1
 INCOMPLETE = 2
@@ -186,8 +188,10 @@ def read_trace(folder, run):
         trace.problem = "trace not closed"
     elif trace.end[1] != "end":
         trace.problem = "run cut short at clk cycle %d" % trace.end[0]
-    elif len(verdicts) != 1:
+    elif not verdicts:
         trace.problem = "no testbench verdict"
+    elif len(verdicts) > 1:
+        trace.problem = "%d testbench verdicts" % len(verdicts)
     return trace
 
 
@@ -353,7 +357,12 @@ def compare_runs(args):
         print("compare: runs %s are not in %s" % (" ".join(unknown), args.design))
         return INCOMPLETE
 
+    # Release 1.7's own verdict must be BENCH PASS. Release 1.6 runs under
+    # release 1.7's bench, which checks release 1.7's timing, registers and
+    # results, and without its assertions, so its verdict only shows that
+    # the run reached its end and its value is printed, not judged.
     verdict = EQUAL
+    tally = {"EQUAL": 0, "DIFFERENT": 0, "FAILED": 0, "INCOMPLETE": 0}
     for run in runs:
         candidate = read_trace(args.candidate, run)
         reference = read_trace(args.reference, run)
@@ -361,17 +370,24 @@ def compare_runs(args):
         problems += ["release 1.6 %s" % reference.problem] if reference.problem else []
         if problems:
             print("%-18s INCOMPLETE %s" % (run, ", ".join(problems)))
+            tally["INCOMPLETE"] += 1
             verdict = INCOMPLETE
             continue
 
         differences, counts, reason = compare(candidate, reference, plusargs[run])
+        bench_failed = candidate.verdict != "PASS"
+        word = "DIFFERENT" if differences else "FAILED" if bench_failed else "EQUAL"
         print("%-18s %-10s %s, bench %s/%s%s" % (
-            run, "DIFFERENT" if differences else "EQUAL", counts, candidate.verdict, reference.verdict,
-            "; " + reason if reason else ""))
+            run, word, counts, candidate.verdict, reference.verdict, "; " + reason if reason else ""))
+        if bench_failed:
+            print("  release 1.7's bench ends in BENCH %s" % candidate.verdict)
         for difference in differences:
             print("  " + difference)
-        if differences and verdict == EQUAL:
+        tally[word] += 1
+        if word != "EQUAL" and verdict == EQUAL:
             verdict = DIFFERENT
+    print("compare: %s of %d runs" % (", ".join("%d %s" % (count, word.lower()) for word, count in tally.items()
+                                                 if count), len(runs)))
     return verdict
 
 

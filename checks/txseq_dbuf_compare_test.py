@@ -43,11 +43,11 @@ def write_side(folder, events, exit_code="0", verdict="BENCH PASS"):
         handle.write(verdict + "\n")
 
 
-def verdict(tmp_path, candidate, reference=None, plusargs="+test=run", **side):
+def verdict(tmp_path, candidate, reference=None, plusargs="+test=run", reference_verdict="BENCH PASS", **side):
     design = tmp_path / "design.json"
     design.write_text(json.dumps({"bench": {"plusargs": [plusargs]}}))
     write_side(str(tmp_path / "candidate"), candidate, **side)
-    write_side(str(tmp_path / "reference"), reference or base_events())
+    write_side(str(tmp_path / "reference"), reference or base_events(), verdict=reference_verdict)
     args = argparse.Namespace(design=str(design), candidate=str(tmp_path / "candidate"),
                               reference=str(tmp_path / "reference"), runs=None)
     return compare.compare_runs(args)
@@ -206,9 +206,30 @@ def test_cut_run_is_incomplete(tmp_path):
     assert verdict(tmp_path, events) == compare.INCOMPLETE
 
 
-@pytest.mark.parametrize("side", [{"exit_code": "1"}, {"verdict": "running"}])
+@pytest.mark.parametrize("side", [{"exit_code": "1"}, {"verdict": "running"}, {"verdict": ""},
+                                  {"verdict": "BENCH FAIL\nBENCH PASS"}])
 def test_failed_simulation_is_incomplete(tmp_path, side):
     assert verdict(tmp_path, base_events(), **side) == compare.INCOMPLETE
+
+
+# The bench ends a failing run with $finish, so the simulator exits 0 and
+# only the verdict line tells.
+def test_failing_bench_with_equal_trace_fails(tmp_path, capsys):
+    assert verdict(tmp_path, base_events(), verdict="BENCH FAIL") == compare.DIFFERENT
+    output = capsys.readouterr().out
+    assert output.split()[:2] == ["run", "FAILED"]
+    assert "release 1.7's bench ends in BENCH FAIL" in output
+
+
+def test_failing_bench_with_different_trace_differs(tmp_path, capsys):
+    events = replaced(base_events(), "L 150 00820003", "L 150 00820007")
+    assert verdict(tmp_path, events, verdict="BENCH FAIL") == compare.DIFFERENT
+    assert " DIFFERENT " in capsys.readouterr().out
+
+
+def test_reference_verdict_present_but_not_judged(tmp_path):
+    assert verdict(tmp_path, base_events(), reference_verdict="BENCH FAIL") == compare.EQUAL
+    assert verdict(tmp_path, base_events(), reference_verdict="running") == compare.INCOMPLETE
 
 
 def test_unclosed_trace_is_incomplete(tmp_path):
