@@ -126,7 +126,8 @@ dbuf_compare_exits = $(foreach run,$(DBUF_COMPARE_RUNS),$(DBUF_COMPARE_DIR)/$(1)
 # Sources first, then the builds and runs of both sides in parallel within
 # DBUF_COMPARE_JOBS threads, then the comparison of each run. The
 # comparison exits 0 when every run compares equal, 1 when a run differs
-# and 2 when a trace is missing or cut short.
+# or release 1.7's bench fails it, and 2 when a trace or a verdict is
+# missing or a run is cut short.
 # Arguments: target, candidate side
 define dbuf_compare_run
 	@mkdir -p $(DBUF_COMPARE_DIR)
@@ -147,8 +148,12 @@ endef
 dbuf-compare:
 	$(call dbuf_compare_run,$@,dbuf)
 	@status=$$(cat $(DBUF_COMPARE_DIR)/$@.status); \
-	if [ "$$status" = 0 ]; then echo "$@: PASS, every run compares equal"; exit 0; fi; \
-	echo "$@: FAIL (comparison exit $$status)"; exit 1
+	case $$status in \
+	  0) echo "$@: PASS, every run compares equal and passes release 1.7's bench"; exit 0;; \
+	  1) echo "$@: FAIL, a run differs or release 1.7's bench fails it (comparison exit 1)";; \
+	  2) echo "$@: FAIL, a trace or verdict is missing or a run was cut short (comparison exit 2)";; \
+	  *) echo "$@: FAIL (comparison exit $$status)";; \
+	esac; exit 1
 
 # The planted fault passes only when every trace is complete and at least
 # one run differs.
@@ -159,7 +164,7 @@ dbuf-compare-fault:
 	  echo "$@: the fault is caught, $$(grep -c ' DIFFERENT ' $(DBUF_COMPARE_DIR)/$@.txt) runs differ"; exit 0; fi; \
 	echo "$@: FAIL (comparison exit $$status, 1 expected)"; exit 1
 
-# The compare script on altered traces: each law, sample, read and
+# The compare script on altered traces: each law, sample, read, verdict and
 # completeness rule must fail on its own alteration and pass on what it
 # leaves out.
 dbuf-compare-check:
