@@ -638,6 +638,9 @@ Law timing at a column boundary        the first law of a column is ready max(32
 Unmapped addresses                     0x078 to 0xFFC, where they were 0x068 to 0xFFC
 Scan shift                             no SRAM is written or read while ``scan_en`` is 1, where a shift
                                        could write the macros
+``srf_ready`` at a frame's end         1 from the first cycle with ``STATUS.busy`` at 0, where it rose a cycle
+                                       later. A first point offered in that cycle is accepted and a focal
+                                       start there is refused.
 =====================================  =====================================================================
 
 The boundary timing holds while the law buffer has room. The law values

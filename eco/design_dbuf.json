@@ -74,7 +74,7 @@
       "+test=reset_sweep_core +fault_set=1 +sram_fault_strip0=sa0:150:5 +sram_fault_strip1=sa1:90:33 +sram_fault_strip2=tfr:109:9 +sram_fault_strip3=tff:33:17 +sram_fault_surface=af:240:15:a +sram_fault_law=cw:42:16 +sram_fault_strip4=sa0:5:3 +sram_fault_strip5=sa1:201:40 +sram_fault_strip6=tfr:64:58 +sram_fault_strip7=tff:190:2",
       "+test=reset_sweep_apb +fault_set=2 +sram_fault_strip0=cb:58:62 +sram_fault_strip1=mw:231:47 +sram_fault_strip2=mw:146:40 +sram_fault_strip3=af:78:211 +sram_fault_surface=tfr:98:9:a +sram_fault_law=tff:20:7 +sram_fault_strip4=cb:17:30 +sram_fault_strip5=mw:99:13 +sram_fault_strip6=nb:120:45 +sram_fault_strip7=af:250:3",
       "+test=apb +fault_set=3 +bist=restart +sram_fault_strip0=mw:65:12 +sram_fault_strip1=cw:24:20 +sram_fault_strip2=sa0:7:54 +sram_fault_strip3=cb:156:30 +sram_fault_surface=sa0:100:5:b +sram_fault_law=sa1:201:11 +sram_fault_strip4=mw:222:7 +sram_fault_strip5=cw:140:60 +sram_fault_strip6=sa0:33:0 +sram_fault_strip7=cb:9:51",
-      "+test=mask_frames +bist=test_mode",
+      "+test=mask_frames +bist=test_mode +dbuf=ready",
       "+test=mask_buffer +fault_set=4 +sram_fault_strip0=af:197:44 +sram_fault_strip1=tff:131:58 +sram_fault_strip2=cw:176:3 +sram_fault_strip3=mw:122:35 +sram_fault_surface=cb:76:6 +sram_fault_law=af:86:244 +sram_fault_strip4=af:12:180 +sram_fault_strip5=tff:77:21 +sram_fault_strip6=cw:210:36 +sram_fault_strip7=mw:45:62",
       "+test=mask_registers +bist=pass +dbuf=pitch"
     ]

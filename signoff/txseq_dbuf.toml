@@ -97,6 +97,13 @@ name  = "load_gate_open"
 build = "patch -s -p1 -d $src < eco/faults/txseq_dbuf_load_gate_open.patch"
 fails = "bench"
 
+# srf_ready follows STATUS.busy's present value again, so it rises a cycle
+# after busy falls and a start in that cycle wins over a first point.
+[[fault]]
+name  = "ready_late"
+build = "patch -s -p1 -d $src < eco/faults/txseq_dbuf_ready_late.patch"
+fails = "bench"
+
 # =============================================================================
 # Memories
 # =============================================================================
