@@ -45,6 +45,13 @@ SURFACE_PORT = re.compile(r"^(\+sram_fault_surface=[^:]+:[^:]+:[^:]+):[ab]$")
 # The sample pipe is refilled this many clk cycles after a core reset ends.
 SAMPLE_SETTLE = 3
 
+# Bench phases that check a deliberate change of release 1.7, left out of
+# both sides' runs and named in each run's result
+CHANGED_PHASES = {
+    "+dbuf=ready": "srf_ready rises on the edge on which STATUS.busy falls, a cycle earlier than in "
+                   "release 1.6 (interface specification, Section 12)",
+}
+
 
 def excluded(address):
     word = address >> 2
@@ -341,10 +348,19 @@ def design_runs(design):
     return runs
 
 
+def changed_phases(entry):
+    return [argument for argument in entry.split() if argument in CHANGED_PHASES]
+
+
+def compared_plusargs(entry):
+    return " ".join(argument for argument in entry.split() if argument not in CHANGED_PHASES)
+
+
 def write_plusargs(args):
     os.makedirs(args.out, exist_ok=True)
     for run, entry in design_runs(args.design).items():
         with open(os.path.join(args.out, run), "w") as handle:
+            entry = compared_plusargs(entry)
             handle.write((reference_plusargs(entry) if args.reference else entry) + "\n")
     return EQUAL
 
@@ -383,6 +399,8 @@ def compare_runs(args):
             print("  release 1.7's bench ends in BENCH %s" % candidate.verdict)
         for difference in differences:
             print("  " + difference)
+        for phase in changed_phases(plusargs[run]):
+            print("  phase %s left out: %s" % (phase, CHANGED_PHASES[phase]))
         tally[word] += 1
         if word != "EQUAL" and verdict == EQUAL:
             verdict = DIFFERENT

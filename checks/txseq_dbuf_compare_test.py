@@ -239,3 +239,15 @@ def test_unclosed_trace_is_incomplete(tmp_path):
 def test_reference_plusargs_drop_the_port():
     assert compare.reference_plusargs(FAULTS) == \
         "+sram_fault_strip0=sa0:1:1 +sram_fault_strip4=sa0:5:3 +sram_fault_surface=sa0:100:4"
+
+
+# A changed phase runs on neither side and is named in the run's result.
+def test_changed_phase_left_out_and_named(tmp_path, capsys):
+    design = tmp_path / "design.json"
+    design.write_text(json.dumps({"bench": {"plusargs": ["+test=run +bist=pass +dbuf=ready", "+test=other"]}}))
+    for side, reference in (("dbuf", False), ("bist", True)):
+        args = argparse.Namespace(design=str(design), out=str(tmp_path / side), reference=reference)
+        compare.write_plusargs(args)
+        assert (tmp_path / side / "run").read_text() == "+test=run +bist=pass\n"
+    assert verdict(tmp_path, base_events(), plusargs="+test=run +dbuf=ready") == compare.EQUAL
+    assert "phase +dbuf=ready left out: srf_ready rises" in capsys.readouterr().out
