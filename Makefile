@@ -499,29 +499,69 @@ bench-periods:
 # and the floorplan check, the same flow checks of the 160 MHz grade, and the
 # release 1.3 bench on its patched copy at 6.25 ns. Release 1.7 gets release
 # 1.0's function and flow checks, then the ordered comparison with release
-# 1.6. Its steps are held to six threads.
+# 1.6.
+# The patched copies are made first, and four chains then run side by side
+# in folders of their own, within the machine's 15 cores: 4 for the function
+# checks of releases 1.0 to 1.2, 3 for releases 1.3 to 1.6, 6 for release
+# 1.7's function checks and 2 for the bench periods, flows and comparison.
+# Every copy must be up to date before the split, because models-march and
+# dbuf-compare both call make dbuf-src, which would otherwise rebuild
+# build/dbuf/src under the other chain. A chain stops at its first failure,
+# and the call fails when any chain does. Each line of a chain is printed
+# under its name and kept in build/ci/CHAIN.log.
+CI_CHAINS  = ci-1.0-1.2 ci-1.3-1.6 ci-1.7 ci-flows
+CI_LOG_DIR = build/ci
+
 ci: model-test dbuf-model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) eco-src
-	signoff run $(MASK_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-mask-function
-	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=4
-	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=4 ECO=1
-	$(MAKE) ci-flow equiv early
-	signoff run $(G160_CONFIG) --only lock,design,bench --out build/signoff/ci-g160-function
-	$(MAKE) g160-ci-flow g160-equiv g160-early
-	$(MAKE) shot-src
-	signoff run $(SHOT_CONFIG) --only lock,design,bench --out build/signoff/ci-shot-function
-	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=4 SHOT=1
-	$(MAKE) lp-src
-	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/ci-lp-function
-	signoff run $(COMPACT_CONFIG) --only lock,design --out build/signoff/ci-compact-design
-	$(MAKE) bist-src
-	$(MAKE) -f tools/sram_models.mk models models-fault models-march
-	signoff run $(BIST_CONFIG) --only lock,design --out build/signoff/ci-bist-design
-	$(MAKE) dbuf-src
+	$(MAKE) eco-src shot-src lp-src bist-src dbuf-src
+	@rm -rf $(CI_LOG_DIR) && mkdir -p $(CI_LOG_DIR)
+	@for chain in $(CI_CHAINS); do \
+	    label=$$(printf '%-8s|' $${chain#ci-}); \
+	    { start=$$(date +%s); $(MAKE) $$chain; echo $$? $$(( $$(date +%s) - start )) > $(CI_LOG_DIR)/$$chain.exit; } 2>&1 \
+	        | tee $(CI_LOG_DIR)/$$chain.log | sed -u "s/^/$$label /" & \
+	done; \
+	wait; \
+	status=0; \
+	for chain in $(CI_CHAINS); do \
+	    code=none; seconds=0; \
+	    [ -s $(CI_LOG_DIR)/$$chain.exit ] && read code seconds < $(CI_LOG_DIR)/$$chain.exit; \
+	    if [ "$$code" = 0 ]; then echo "ci: $$chain passed in $$seconds s"; continue; fi; \
+	    status=1; \
+	    echo "ci: $$chain FAILED (exit $$code) after $$seconds s, the end of $(CI_LOG_DIR)/$$chain.log:"; \
+	    tail -n 40 $(CI_LOG_DIR)/$$chain.log; \
+	done; \
+	exit $$status
+
+.PHONY: ci-1.0-1.2 ci-1.3-1.6 ci-1.7 ci-flows
+
+# Function checks of releases 1.0 to 1.2
+ci-1.0-1.2:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+	signoff run $(MASK_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-mask-function
+	signoff run $(G160_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci-g160-function
+
+# Releases 1.3 to 1.6
+ci-1.3-1.6:
+	signoff run $(SHOT_CONFIG) --only lock,design,bench -j 3 --out build/signoff/ci-shot-function
+	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=3 SHOT=1
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 3 --out build/signoff/ci-lp-function
+	signoff run $(COMPACT_CONFIG) --only lock,design -j 3 --out build/signoff/ci-compact-design
+	$(MAKE) -f tools/sram_models.mk models models-fault models-march JOBS=3
+	signoff run $(BIST_CONFIG) --only lock,design -j 3 --out build/signoff/ci-bist-design
+
+# Function checks of release 1.7
+ci-1.7:
 	signoff run $(DBUF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-dbuf-function
-	$(MAKE) dbuf-ci-flow dbuf-equiv dbuf-early THREADS=6
-	$(MAKE) -f tools/dbuf_compare.mk dbuf-compare-check dbuf-compare
+
+# Bench periods of releases 1.0 and 1.1, flows of releases 1.0, 1.2 and 1.7,
+# and the ordered comparison
+ci-flows:
+	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=2 PARALLEL=2
+	$(MAKE) -f tools/sim.mk periods PERIODS=6.25 JOBS=2 PARALLEL=2 ECO=1
+	$(MAKE) ci-flow equiv early THREADS=2
+	$(MAKE) g160-ci-flow g160-equiv g160-early THREADS=2
+	$(MAKE) dbuf-ci-flow dbuf-equiv dbuf-early THREADS=2
+	$(MAKE) -f tools/dbuf_compare.mk dbuf-compare-check dbuf-compare DBUF_COMPARE_JOBS=2
 
 FORCE:
 
