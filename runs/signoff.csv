@@ -111,21 +111,21 @@ txseq_dbuf,bench_law_cycles,320
 txseq_dbuf,bench_mask_law_cycles,320
 txseq_dbuf,bench_workload_end_ns,72557
 txseq_dbuf,bench_workload_start_ns,4175
-txseq_dbuf,cell_area_um2,928358
+txseq_dbuf,cell_area_um2,924834
 txseq_dbuf,column_load_engine_cycles,4130
 txseq_dbuf,core_area_um2,3.69343e+06
 txseq_dbuf,die_area_um2,3.81142e+06
 txseq_dbuf,excepted_endpoints,2566
 txseq_dbuf,exceptions,14
-txseq_dbuf,hold_slack_ns,0.117943
+txseq_dbuf,hold_slack_ns,0.110327
 txseq_dbuf,max_delays_ns,7.14
 txseq_dbuf,period_ns,7.14
-txseq_dbuf,power_mw,49.1985
-txseq_dbuf,setup_slack_ns,0.181727
-txseq_dbuf,synth_cells,37936
-txseq_dbuf,timed_endpoints,38069
-txseq_dbuf,wire_length_um,3.21237e+06
-txseq_dbuf,workload_run_energy_nj,3364.29
+txseq_dbuf,power_mw,49.6201
+txseq_dbuf,setup_slack_ns,0.281868
+txseq_dbuf,synth_cells,37691
+txseq_dbuf,timed_endpoints,38072
+txseq_dbuf,wire_length_um,3.22529e+06
+txseq_dbuf,workload_run_energy_nj,3393.12
 txseq_lp,bench_column_cycles,2065
 txseq_lp,bench_couplant_engines,2
 txseq_lp,bench_law_cycles,320
