@@ -1356,11 +1356,12 @@ timing at column boundaries, a few registers and the self-test of ten
 macros. Its views are in ``build/dbuf/views`` and its configuration is
 ``signoff/txseq_dbuf.toml``.
 
-Release 1.7 is commit f5af2dd (run 027). Its layout was closed at
-commit 278adca, whose whole sign-off was recorded in a clean clone (run
-026, final DEF MD5 de8f808533575ebf331fed73c622fe4c), and the figures
+Release 1.7 is commit e18f986 (run 029). Its layout was built at
+commit fe81d61, whose whole sign-off was recorded in a clean clone (run
+028, final DEF MD5 174417ead31dd1369a80bc39f4ddf272), and the figures
 below that depend on the layout come from that run and from the views of
-the same DEF.
+the same DEF. The first release 1.7, commit f5af2dd (run 027), raised
+``srf_ready`` a cycle after ``STATUS.busy`` fell and is replaced by it.
 
 20.2 Outline and pin map
 ------------------------
@@ -1410,7 +1411,7 @@ VSS strap every 120 um, which gives 420 feed points on VDD and 390 on VSS,
 generated from the level's final DEF into
 ``signoff/txseq_dbuf_power.toml``.
 
-At the workload the static drop is 0.094% (1.12 mV, run 026), against
+At the workload the static drop is 0.073% (0.88 mV, run 028), against
 0.109% for release 1.6 and the limit of 3%.
 
 20.4 Law timing at column boundaries
@@ -1446,6 +1447,12 @@ a register polled through a frame returns its values at other points of
 the frame. A pulser stall that fills the law buffer holds the compares and
 never the load.
 
+``srf_ready`` is 1 from the first cycle with ``STATUS.busy`` at 0, where
+releases 1.0 to 1.6 raise it a cycle later (TXSEQ Interface
+Specification, Sections 2 and 12). A surface source that waits for
+``srf_ready`` needs no change. When a first point and a focal start are
+performed in that cycle, the point is taken and the start refused.
+
 20.5 Software changes
 ---------------------
 
@@ -1471,7 +1478,7 @@ The test programme of Section 19.2 holds with three changes. Step 2 checks
 the surface store gives its port in bit 28. The surface store reads on
 port B in March elements 3, 4, 9 and 10 only, so bit 28 is 1 exactly when
 the element field (bits 27 to 24) holds one of these. The test still takes
-6,406 ``clk`` cycles from the accepted start to ``done`` (run 026), and
+6,406 ``clk`` cycles from the accepted start to ``done`` (run 028), and
 the state after it is that of Section 19.3, with bank 1's strips holding
 zero like bank 0's.
 
@@ -1518,38 +1525,37 @@ frame and comparing its laws.
 The table below gives the worst arc of each interface from release 1.7's
 views, read as in Section 6, beside release 1.6's (``build/bist/views``,
 the layout of run 023). The release 1.7 figures are those of the layout of
-commit 278adca (run 026).
+commit fe81d61 (run 028), read by ``flow/port_timing.py``.
 
 ================  =================  =================  =====================
 Interface         Setup (ns)         Hold (ns)          Clock to output (ns)
                   slow, 1.6 / 1.7    slow, 1.6 / 1.7    max slow, 1.6 / 1.7
 ================  =================  =================  =====================
-Sample bus in     -0.760 / -0.271    1.524 / 1.523      -
-Sample bus out    -                  -                  4.523 / 4.184
-Surface stream    1.106 / 1.094      1.560 / 1.553      3.823 / 3.797
-Law stream        0.564 / 0.072      1.391 / 1.569      3.227 / 3.460
-Trigger           0.090 / 0.325      1.067 / 1.503      3.952 / 3.853
-APB               2.060 / 1.958      -0.076 / -0.070    1.307 / 1.146
-Scan, chains 0-7  -0.917 / -0.935    1.670 / 1.585      -
-Scan, chain 8     0.323 / 0.304      -0.116 / -0.120    -
+Sample bus in     -0.760 / -0.071    1.524 / 1.573      -
+Sample bus out    -                  -                  4.523 / 3.829
+Surface stream    1.106 / 1.126      1.560 / 1.607      3.823 / 4.276
+Law stream        0.564 / -0.087     1.391 / 1.501      3.227 / 3.502
+Trigger           0.090 / 0.154      1.067 / 1.519      3.952 / 4.094
+APB               2.060 / 1.921      -0.076 / -0.056    1.307 / 1.154
+Scan, chains 0-7  -0.917 / -0.832    1.670 / 1.662      -
+Scan, chain 8     0.323 / 0.335      -0.116 / -0.145    -
 ================  =================  =================  =====================
 
-The insertion delay of ``clk`` at the slow corner is 1.219 to 2.256 ns
-against 1.271 to 2.294 ns, and that of ``pclk`` moves by less than 0.01
-ns, so the chip's clock balance for release 1.6 holds. At the fast corner
-the minimum clock-to-output times are 1.260 ns on the law stream (1.181 ns
-for release 1.6), 1.240 ns on the sample bus (1.371 ns) and 0.416 ns on
-the APB (0.443 ns).
+The insertion delay of ``clk`` at the slow corner is 1.314 to 2.386 ns
+against 1.271 to 2.294 ns for release 1.6, and that of ``pclk`` is 0.409
+to 0.429 ns. At
+the fast corner the minimum clock-to-output times are 1.265 ns on the law
+stream (1.181 ns for release 1.6), 1.216 ns on the sample bus (1.371 ns)
+and 0.431 ns on the APB (0.443 ns).
 
 The budgets count from the mean clock arrival at the registers, which the
-sign-off's timing gives as 2.165 ns at the slow corner and 0.919 ns at the
-fast one for ``clk`` (run 026). Counted from there, the views' arcs leave
-at least 0.77 ns of setup (``srf_valid``) and 0.15 ns of hold (the APB
-inputs) on every interface. The sign-off's own worst port paths on the
-same layout lie between 0.03 ns above and 0.19 ns below the views'
-figures, with at least 0.69 ns of setup and 0.12 ns of hold, since it
-derates cells and wires by 5% and the views carry no derate. The chip's
-timing should derate the views as it derates its own paths.
+sign-off's timing gives as 2.234 ns at the slow corner and 0.932 ns at the
+fast one for ``clk`` (run 028). The sign-off times every port against its
+budget and derates cells and wires by 5%, which the views do not carry.
+Its worst output paths leave 1.54 ns of setup and 0.18 ns of hold, and the
+input paths lie within the block's worst slacks of +0.282 ns of setup and
++0.110 ns of hold, the latter on the sample bus input ``smp_in_data[135]``.
+The chip's timing should derate the views as it derates its own paths.
 
 The views of each corner are written in a session of their own, so the
 fast view carries the fast corner's delays. Of the 569 signal ports, 551
@@ -1561,49 +1567,49 @@ release 1.6.
 20.8 Power
 ----------
 
-At the sustained workload the macro draws 49.20 mW at the typical corner
-over the workload run's window of 68,382 ns (run 026), which is 3,364 nJ
+At the sustained workload the macro draws 49.62 mW at the typical corner
+over the workload run's window of 68,382 ns (run 028), which is 3,393 nJ
 against 3,488 nJ for release 1.6 (37.07 mW over 94,086 ns) and the level's
 limit of 3,750 nJ. The same work ends 27% sooner, so the power rises and
-the energy falls by 3.5%. The supply current at 1.2 V is about 41 mA,
+the energy falls by 2.7%. The supply current at 1.2 V is about 41 mA,
 and the leakage is 13.3 uW. The tables below give the workload power by
-unit and by kind for release 1.6 (run 023) and release 1.7 (run 026), both
+unit and by kind for release 1.6 (run 023) and release 1.7 (run 028), both
 split by ``flow/power_table.py``, in mW.
 
 ==========================  ===========  ===========
 Unit                        Release 1.6  Release 1.7
 ==========================  ===========  ===========
-couplant engines                  10.97        16.34
-table strips                      12.43        15.11
-part engine and row file           1.14         1.55
-lanes                              1.71         2.69
-compare tree                       1.49         2.11
-law buffer                         0.52         0.74
+couplant engines                  10.97        16.57
+table strips                      12.43        15.13
+part engine and row file           1.14         1.52
+lanes                              1.71         2.88
+compare tree                       1.49         2.15
+law buffer                         0.52         0.73
 register file                      0.07         0.08
-surface store                      0.61         0.71
-sample pipe                        3.15         4.02
+surface store                      0.61         0.72
+sample pipe                        3.15         4.22
 APB bridge                         0.18         0.17
-sequencer                          1.64         2.25
+sequencer                          1.64         2.30
 reset synchronizers                0.02         0.02
 self-test                          0.03         0.07
-clock tree above the gates         2.33         3.08
-other                              0.80         0.26
-All                               37.07        49.20
+clock tree above the gates         2.33         2.86
+other                              0.80         0.20
+All                               37.07        49.62
 ==========================  ===========  ===========
 
 ==========================  ===========  ===========
 Kind                        Release 1.6  Release 1.7
 ==========================  ===========  ===========
-Flip-flop clock pins               9.81        13.51
-Flip-flop data                     5.75         7.70
-Tree buffers                       6.48         9.22
+Flip-flop clock pins               9.81        13.57
+Flip-flop data                     5.75         7.61
+Tree buffers                       6.48         9.62
 Clock gates                        0.30         0.42
-SRAMs                             10.61        12.20
-Combinational cells                4.13         6.16
+SRAMs                             10.61        12.18
+Combinational cells                4.13         6.22
 ==========================  ===========  ===========
 
-Over the window the couplant engines take 1,117 nJ against 1,032 nJ, since
-they now run while the lanes compare, and the table strips take 1,033 nJ
+Over the window the couplant engines take 1,133 nJ against 1,032 nJ, since
+they now run while the lanes compare, and the table strips take 1,035 nJ
 against 1,169 nJ. The other moves were not traced further.
 
 20.9 Layout
@@ -1616,8 +1622,8 @@ repairs, and after the downsizing the electrical repair runs again and the
 last hold repair reads the fast corner with the coupling taken as zero,
 because the stage's closing route moves the neighbours of the wires that it
 routes again. The table below compares the layout with release 1.6's. The
-release 1.7 figures are those of the layout of commit 278adca, from the
-sign-off of run 026, its final DEF, its tree log and ``make
+release 1.7 figures are those of the layout of commit fe81d61, from the
+sign-off of run 028, its final DEF, its tree log and ``make
 dbuf-floorplan-check``. The cells of both releases are the sign-off's
 count of the netlist, which leaves out the macros.
 
@@ -1626,18 +1632,18 @@ Figure                             Release 1.6     Release 1.7
 =================================  ==============  ==============
 Die (um)                           1,716.00 x      2,302.08 x
                                    1,224.72        1,655.64
-Cells of the netlist, flip-flops   34,631, 7,787   37,936, 8,445
-Utilization, routed                65.2%           49.3%
-Nets past a strip row, at most     202             336
-Tree buffers on ``clk``, levels    2,465, 13       2,981, 14
-Hold buffers in the final layout   834             1,567
-Placed cells                       44,177          50,157
-Setup slack, slow corner           +0.134 ns       +0.182 ns
-Hold slack, fast corner            +0.118 ns       +0.118 ns
-Static drop at the workload        0.109%          0.094%
-Register clock skew (sign-off)     0.252 ns        0.280 ns
-Port skew (sign-off)               0.131 ns        0.125 ns
-Clock-pin slew (sign-off)          68 ps           66 ps
+Cells of the netlist, flip-flops   34,631, 7,787   37,691, 8,445
+Utilization, routed                65.2%           49.2%
+Nets past a strip row, at most     202             332
+Tree buffers on ``clk``, levels    2,465, 13       2,881, 14
+Hold buffers in the final layout   834             1,213
+Placed cells                       44,177          49,147
+Setup slack, slow corner           +0.134 ns       +0.282 ns
+Hold slack, fast corner            +0.118 ns       +0.110 ns
+Static drop at the workload        0.109%          0.073%
+Register clock skew (sign-off)     0.252 ns        0.370 ns
+Port skew (sign-off)               0.131 ns        0.176 ns
+Clock-pin slew (sign-off)          68 ps           56 ps
 =================================  ==============  ==============
 
 The ceiling for the nets past a strip row is 1,465 in release 1.7 and was
@@ -1657,6 +1663,9 @@ Item                       Release 1.7 against release 1.6
 Function                   next column loaded during the compares,
                            laws at column boundaries after G(R)
                            cycles, were L + 240 (Section 20.4)
+Surface stream             ``srf_ready`` 1 from the first cycle with
+                           ``STATUS.busy`` at 0, was a cycle later
+                           (Section 20.4)
 Registers                  ``CAP`` 0x0510_4012, ``BIST_RESULT6`` to
                            ``BIST_RESULT9``, ``BIST_STATUS`` bits
                            [17:8], ``BIST_RESULT4`` bit 28, unmapped
@@ -1670,8 +1679,8 @@ Pins                       release 1.0's names, edges, layers and
 Supply pins                30 VDD and 30 VSS straps, were 22 and 23
 Feed points, 120 um        420 on VDD and 390 on VSS, were 220 and 230
 Port timing                Section 20.7
-Power at the workload      49.20 mW, was 37.07 mW
-Workload energy            3,364 nJ, was 3,488 nJ
+Power at the workload      49.62 mW, was 37.07 mW
+Workload energy            3,393 nJ, was 3,488 nJ
 Scan                       nine chains, 1,045 and 1,044 flops on
                            ``clk`` and 90 on ``pclk``, no SRAM access
                            in a shift
@@ -1686,19 +1695,18 @@ Views                      ``build/dbuf/views``, was
 ``make views`` builds release 1.7's views with the others, after its
 layout. ``make dbuf-views`` builds the same views from the routed layout
 as it stands and runs ``make dbuf-pins``, without laying the level out
-again after an edit of the Makefile, and took 23 s on four threads. On the
-layout of commit 278adca (run 026) the LEF passed its check against the
-final DEF (571 ports as placed, 563 signal pins with antenna figures, 6
-unconnected), both SDC files were read alone with every end timed, and
-``make dbuf-pins`` found the 571 pins with release 1.0's edges, layers and
-order in the outline.
+again after an edit of the Makefile. ``make dbuf-pins`` needs release
+1.0's views, which ``make views`` builds. On the layout of commit fe81d61
+(runs 028 and 029) the LEF passed its check against the final DEF (571
+ports as placed, 563 signal pins with antenna figures, 6 unconnected),
+both SDC files were read alone with every end timed, and ``make
+dbuf-pins`` found the 571 pins with release 1.0's edges, layers and order
+in the outline.
 
-The level's first whole sign-off (run 025) was made on the trial layout
-of commit 1c1f0b5. The layout of commit 278adca passed the whole sign-off
-in a clean clone, recorded as run 026 with SIGNOFF PASS and 29 checks, and
-the layout figures of Sections 20.3 and 20.7 to 20.10 come from it.
-Release 1.7 is commit f5af2dd, which adds that run's record row.
-``make signoff SIGNOFF_FLAGS=--release`` in one call in a clean clone of
-that commit rebuilt the eight layouts, releases 1.0 to 1.6 with their DEF
-checksums and release 1.7 with run 026's, and gave SIGNOFF PASS for each
-under the release bars (run 027, 3 h 5 min).
+The layout of commit fe81d61 passed the whole sign-off in a clean clone,
+recorded as run 028 with SIGNOFF PASS and 29 checks, and the layout
+figures of Sections 20.3 and 20.7 to 20.10 come from it. Release 1.7 is
+commit e18f986, which adds that run's record row. In a clean clone of that
+commit ``signoff run signoff/txseq_dbuf.toml --release`` rebuilt the
+layout with run 028's DEF checksum and gave SIGNOFF PASS with 30 checks,
+and the level's own checks passed (run 029).

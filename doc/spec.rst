@@ -2266,8 +2266,8 @@ Utilization of the core held                   45.9%
 
 The outline is fixed at this level's RTL freeze (Section 17.12), and the
 limits hold the die area above with the goal ``die_area_um2`` between
-3,811,000 and 3,812,000 um2. The final netlist (37,936 cells) is routed
-at 49.3% of the core held (run 026).
+3,811,000 and 3,812,000 um2. The final netlist (37,691 cells) is routed
+at 49.2% of the core held (run 028).
 
 17.11 Floorplan
 ---------------
@@ -2330,11 +2330,14 @@ keeps a copy of the bank bit for each index (commit e608792).
 
 The RTL of release 1.7 was frozen at commit a4916a2
 (``eco/txseq_dbuf_rtl.patch``), and the trial layout and first whole
-sign-off used it at commit 1c1f0b5 (run 025). The RTL changed once after
-the freeze, at commit 504de7c. The surface store's self-test ports
+sign-off used it at commit 1c1f0b5 (run 025). The RTL changed twice after
+the freeze. At commit 504de7c the surface store's self-test ports
 alternate by operation instead of by element (Section 17.8, TXSEQ Design
 Review, item D5), and the assertion ``count_closed`` requires the load
-counter's gate to be shut while the sequencer is idle. The layout flow
+counter's gate to be shut while the sequencer is idle. At commit fe81d61
+``srf_ready`` takes the next value of ``STATUS.busy``, so that it is 1 in
+the first cycle with busy at 0 (TXSEQ Interface Specification, Sections 2
+and 12), and the assertion ``ready_follows_busy`` holds it there. The layout flow
 changed once. At this level the last hold repair of the downsizing stage reads the
 fast corner with the coupling taken as zero (commit beacb3f), because the
 stage's closing route had moved the neighbours of a sample-bus wire and
@@ -2342,17 +2345,17 @@ taken 79 ps of hold after the repair. The limits now hold the outline as
 the goal ``die_area_um2`` and name the energy goal
 ``workload_run_energy_nj`` (item D6).
 
-The level is closed at commit 278adca. Its whole sign-off, recorded in a
-clean clone, gave SIGNOFF PASS with 29 checks (run 026, final DEF MD5
-de8f808533575ebf331fed73c622fe4c). The figures of both runs are set
-against the budgets and limits below. Release 1.7 is commit f5af2dd,
-signed off under the release bars with the other seven levels in one call
-in a clean clone (run 027).
+The released layout is built at commit fe81d61. Its whole sign-off,
+recorded in a clean clone, gave SIGNOFF PASS with 29 checks (run 028,
+final DEF MD5 174417ead31dd1369a80bc39f4ddf272). The figures of the trial
+and of that run are set against the budgets and limits below. Release 1.7
+is commit e18f986, signed off under the release bars in a clean clone
+(run 029).
 
 =====================================  ========================  ====================  ====================
-Figure                                 Budget or limit           Run 025, trial        Run 026, closed
+Figure                                 Budget or limit           Run 025, trial        Run 028, released
 =====================================  ========================  ====================  ====================
-Cells of the level                     about 38,000, at most     37,715                37,936
+Cells of the level                     about 38,000, at most     37,715                37,691
                                        76,000
 Flip-flops                             none                      8,445                 8,445
 Law period                             at most 360 cycles        320 cycles            320 cycles
@@ -2361,14 +2364,14 @@ Column load at two engines             at most 4,200             4,130          
 Column gap, ``workload_deep``          at most 360 cycles        320 cycles            320 cycles
 Workload window                        about 9,580 cycles        9,577 cycles          9,577 cycles
 Self-test, accepted start to done      at most 8,192 cycles      6,406 cycles          6,406 cycles
-Energy of the workload run             at most 3,750 nJ          3,381 nJ              3,364 nJ
-Power at the workload, typical         none                      49.44 mW              49.20 mW
-Setup slack, slow corner, 5% OCV       at least 0                \+0.306 ns            \+0.182 ns
-Hold slack, fast corner, 5% OCV        at least 0                \+0.093 ns            \+0.118 ns
-Static drop at the workload            at most 3%                0.081%                0.094%
+Energy of the workload run             at most 3,750 nJ          3,381 nJ              3,393 nJ
+Power at the workload, typical         none                      49.44 mW              49.62 mW
+Setup slack, slow corner, 5% OCV       at least 0                \+0.306 ns            \+0.282 ns
+Hold slack, fast corner, 5% OCV        at least 0                \+0.093 ns            \+0.110 ns
+Static drop at the workload            at most 3%                0.081%                0.073%
 Die                                    Section 17.10             3,811,416 um2         3,811,416 um2
-Utilization, routed                    none                      49.2%                 49.3%
-Nets past a strip row                  at most 1,465             375                   336
+Utilization, routed                    none                      49.2%                 49.2%
+Nets past a strip row                  at most 1,465             375                   332
 =====================================  ========================  ====================  ====================
 
 Every boundary gap of the bench's column frames equals G(R) at one, two

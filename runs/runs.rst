@@ -297,3 +297,23 @@ stage does not produce.
      - 0
      - 928,358 (1.7)
      - ``027_release_1_7.rst``
+   * - 028
+     - fe81d61
+     - release 1.7 with ``srf_ready`` from the next value of ``STATUS.busy`` (1 in the first cycle with busy at 0), new phase ``+dbuf=ready``, planted fault ``ready_late``, layout rebuilt, record (SIGNOFF PASS, 29 checks, 49.62 mW, 3,393 nJ, column gap 320 cycles)
+     - \+0.282 (1.7)
+     - 0
+     - \+0.110 (1.7)
+     - 0
+     - 0
+     - 924,834 (1.7)
+     - ``028_dbuf_ready.rst``
+   * - 029
+     - e18f986
+     - release 1.7: signoff run signoff/txseq_dbuf.toml --release in a clean clone with the level's own checks, DEF MD5 equal to run 028
+     - \+0.282 (1.7)
+     - 0
+     - \+0.110 (1.7)
+     - 0
+     - 0
+     - 924,834 (1.7)
+     - ``029_release_1_7.rst``
